@@ -10,37 +10,37 @@ written from it alone.
 Pins
 ----
 
-=================== ====== ============ ===========================================
-Pin                 Dir    Clock        Function
-=================== ====== ============ ===========================================
-``w_rx_clk``        in     (clock)      West receive clock, 77.76 MHz
-``w_rx_data[7:0]``  in     w_rx_clk     West receive byte
-``w_rx_spe``        in     w_rx_clk     byte belongs to an SPE
-``w_rx_c1j1``       in     w_rx_clk     C1 byte (with ``spe`` low) or J1 byte (with ``spe`` high)
-``w_tx_clk``        out    (clock)      ``w_rx_clk`` forwarded with the transmit bus
-``w_tx_data[7:0]``  out    w_tx_clk     West transmit byte
-``w_tx_spe``        out    w_tx_clk     as ``w_rx_spe``
-``w_tx_c1j1``       out    w_tx_clk     as ``w_rx_c1j1``
-``e_rx_*, e_tx_*``  in/out e_rx_clk     East ring, the same as West
-``fab_in_clk``      in     (clock)      fabric clock, 100 MHz
-``fab_in_data[7:0]`` in    fab_in_clk   ingress cell byte
-``fab_in_soc``      in     fab_in_clk   first byte of an ingress cell
-``fab_in_ready``    out    fab_in_clk   the chip can take another cell
-``fab_out_clk``     out    (clock)      ``fab_in_clk`` forwarded with the egress bus
-``fab_out_data[7:0]`` out  fab_out_clk  egress cell byte
-``fab_out_soc``     out    fab_out_clk  first byte of an egress cell
-``core_clk``        in     (clock)      core clock, 117.5 MHz
-``rst_n``           in     async        chip reset, low active
-``test_mode``       in     static       scan test mode
-``scan_en``         in     core_clk     scan shift enable
-``w_sf``, ``e_sf``  in     async        West and East ring signal fail, high active
-``irq``             out    core_clk     interrupt, high active
-=================== ====== ============ ===========================================
+====================== ======= =========== =========================================================
+Pin                    Dir     Clock       Function
+====================== ======= =========== =========================================================
+``w_rx_clk``           in      (clock)     West receive clock, 77.76 MHz
+``w_rx_data[7:0]``     in      w_rx_clk    West receive byte
+``w_rx_spe``           in      w_rx_clk    byte belongs to an SPE
+``w_rx_c1j1``          in      w_rx_clk    C1 byte (with ``spe`` low) or J1 byte (with ``spe`` high)
+``w_tx_clk``           out     (clock)     ``w_rx_clk`` forwarded with the transmit bus
+``w_tx_data[7:0]``     out     w_tx_clk    West transmit byte
+``w_tx_spe``           out     w_tx_clk    as ``w_rx_spe``
+``w_tx_c1j1``          out     w_tx_clk    as ``w_rx_c1j1``
+``e_rx_*``, ``e_tx_*`` in, out e_rx_clk    East ring, the same as West
+``fab_in_clk``         in      (clock)     fabric clock, 100 MHz
+``fab_in_data[7:0]``   in      fab_in_clk  ingress cell byte
+``fab_in_soc``         in      fab_in_clk  first byte of an ingress cell
+``fab_in_ready``       out     fab_in_clk  the chip can take another cell
+``fab_out_clk``        out     (clock)     ``fab_in_clk`` forwarded with the egress bus
+``fab_out_data[7:0]``  out     fab_out_clk egress cell byte
+``fab_out_soc``        out     fab_out_clk first byte of an egress cell
+``core_clk``           in      (clock)     core clock, 117.5 MHz
+``rst_n``              in      async       chip reset, low active
+``test_mode``          in      static      scan test mode
+``scan_en``            in      core_clk    scan shift enable
+``w_sf``, ``e_sf``     in      async       West and East ring signal fail, high active
+``irq``                out     core_clk    interrupt, high active
+====================== ======= =========== =========================================================
 
-All data pins are launched and sampled on the rising edge of their clock. The three
-pad clocks are asynchronous to each other. ``w_rx_clk`` and ``e_rx_clk`` come from
-one framer clock, so they have the same frequency and a phase that wanders slowly.
-Pass-through depends on this. In functional mode ``test_mode`` and ``scan_en`` are
+All data pins are launched and sampled on the rising edge of their clock. The core
+clock, the fabric clock and the line clocks are asynchronous to each other.
+``w_rx_clk`` and ``e_rx_clk`` come from one framer clock, so they have the same
+frequency and a phase that wanders slowly. Pass-through depends on this. In functional mode ``test_mode`` and ``scan_en`` are
 held low.
 
 Telecom bus
@@ -102,8 +102,9 @@ A pass timeslot is sent as AIS instead when any of the following holds:
   slipped in this frame (below).
 
 Transport overhead bytes other than H1, H2 and H3 carry the received byte in a pass
-timeslot and ``0x00`` in add and AIS timeslots. The C1 byte carries the received
-byte when timeslot 0 is a pass timeslot.
+timeslot and ``0x00`` in add and AIS timeslots, including a pass timeslot that is
+sent as AIS. The C1 byte carries the received byte when timeslot 0 is a pass
+timeslot that is not sent as AIS.
 
 Add timeslots
 ~~~~~~~~~~~~~
@@ -168,14 +169,15 @@ Byte   Header field
 7      HEC: CRC-8, polynomial x^8 + x^2 + x + 1, initial value 0, over bytes 0 to 6
 ====== ========================================================================
 
-====== ==================== ===========================================================
-Type   Name                 Byte 0 bits 3:0
-====== ==================== ===========================================================
-0x0    idle                 0
-0x1    drop (egress), add (ingress)  bit 3 port (0 West, 1 East), bits 2:0 drop channel; 0 on ingress
+====== ================================ =====================================================
+Type   Name                             Byte 0 bits 3:0
+====== ================================ =====================================================
+0x0    idle                             0
+0x1    drop (egress), add (ingress)     egress: bit 3 port (0 West, 1 East), bits 2:0 drop
+                                        channel; ingress: 0
 0x2    configuration request (ingress)  0
-0x3    configuration reply (egress)    0
-====== ==================== ===========================================================
+0x3    configuration reply (egress)     0
+====== ================================ =====================================================
 
 An idle cell is 56 zero bytes, since the HEC of zeros is zero.
 
@@ -398,7 +400,7 @@ Address             Access Register
 0x300A              R/W    West ``FILL_LOW``, cells, default 2
 0x3010 + ch         R/W1C  West channel status: bits 3:0 cells held (read only),
                            bit 8 ``UNDERRUN``, bit 9 ``OVERFLOW``, bit 10 playing (read only)
-0x3100 to 0x311A    R/W    East add channels, same layout
+0x3100 to 0x3115    R/W    East add channels, same layout
 =================== ====== =============================================================
 
 Counters saturate at 0xFFFF and clear only by reset. Reset values are 0 unless
@@ -461,7 +463,9 @@ Triggers
   mark them not valid. A ``SWAP`` after a fail swap is therefore refused until the
   host has rewritten and validated the standby banks, so it cannot put traffic back
   on the failed ring.
-* Falling edges of ``w_sf`` and ``e_sf`` do nothing.
+* Falling edges of ``w_sf`` and ``e_sf`` do nothing. A pin that is high when the core
+  leaves reset counts as a rising edge. A second rising edge of the same pin while
+  its swap is still pending adds nothing.
 
 Where triggers meet:
 
@@ -494,6 +498,8 @@ have flipped.
 
 A read of an active bank returns the bank in service in the cycle of the read. A
 read during a swap may return either the old or the new bank, and the order is free.
+Likewise, when a C1 byte reaches the look-up within two core cycles of the arming,
+that frame or the next one may be the first with the new banks.
 
 Resets
 ------
@@ -515,6 +521,9 @@ fabric      the ingress, reply and drop-cell FIFOs are emptied on both sides. Dr
             cells waiting and replies pending are lost. Drop sequence numbers run on.
             ``fab_in_ready`` is low, the egress pins are low.
 =========== ===========================================================================
+
+Requests that the core had taken before a fabric or core reset may get no reply, so
+the host counts its outstanding requests as answered once such a reset is over.
 
 No port takes a transfer while the logic behind it is in reset. A port's first
 transfer after its reset ends is handled normally.

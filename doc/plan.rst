@@ -1,0 +1,610 @@
+Inchworm-ADM plan
+=================
+
+Inchworm-ADM sits between a dual STS-12 framer and a byte-wide cell fabric link. Each
+ring port, West and East, brings in a receive telecom bus and takes a transmit bus.
+Timeslot maps pass each received STS-1 to the opposite ring, drop it to the fabric as
+56-byte cells, or replace it with add traffic from the fabric or with path AIS. The
+host configures the chip with cells on the same fabric link. The chip is built flat in
+IHP SG13G2 with its pad ring, about 31,000 cells and ten SRAM macros, at 117.5 MHz in
+the core.
+
+What is seen at the pins is specified in the Inchworm-ADM interface document and is
+not repeated here. Figures that rest on estimates are marked as such, and those that
+the first synthesis or the first placed run will give stand in the table at the end.
+
+Data flow
+---------
+
+We have two ring paths, one per direction, and a fabric side common to both. The East
+to West path is the mirror image of the one drawn::
+
+    w_rx --> line_rx W --> ring_path WE ------------------------> line_tx E --> e_tx
+                              |        ^
+                              |        +---- add bytes ---- tsi E
+                              v
+                       drop_assembler W --> drop buffer W --> fabric_tx --> fab_out
+                                                                 ^
+    fab_in --> fabric_rx --> ingress FIFO --> add_steer --+      | replies
+                                                          |      |
+                                                          +--> config_ctrl
+                                                          |
+                                                          +--> tsi W, tsi E
+
+* Each received byte is captured at the pads in its line domain, tagged with its row,
+  column and timeslot, and crosses into the core. The ring path looks it up in the
+  receive map of its port and in the transmit map and squelch table of the opposite
+  port. It passes the byte, replaces it with an add byte or with AIS, and writes the
+  result to the opposite port's transmit FIFO. SPE bytes of dropped timeslots also go
+  to the drop assembler of the receive port.
+* The drop assembler packs each channel's bytes into cells in a two-port drop buffer.
+  The fabric side reads completed cells from the other port of that buffer.
+* Add cells from the fabric are steered by connection ID through the connection
+  tables into the add channel buffers of the time-slot interchange (TSI), from which
+  the ring paths play them into add timeslots.
+* Configuration cells go from the ingress path to the configuration controller, which
+  reaches every unit over a small register bus. Its replies leave through the egress
+  in slots that no drop cell needs.
+
+Clocks and domains
+------------------
+
+===================== =============== =========== =========== ==========================================
+Clock (SDC name)      Source pin      Period      Frequency   Domain contents
+===================== =============== =========== =========== ==========================================
+``clk_core``          ``core_clk``    8.510 ns    117.5 MHz   ring paths, maps, squelch, switch
+                                                              controller, drop assemblers, add
+                                                              steering, TSI, configuration
+``clk_line_w``        ``w_rx_clk``    12.860 ns   77.76 MHz   West capture, West transmit launch
+``clk_line_e``        ``e_rx_clk``    12.860 ns   77.76 MHz   East capture, East transmit launch
+``clk_fab``           ``fab_in_clk``  10.000 ns   100 MHz     fabric ingress and egress
+``clk_line_w_tx``     ``w_tx_clk``    as master               generated on the forwarded West clock
+``clk_line_e_tx``     ``e_tx_clk``    as master               generated on the forwarded East clock
+``clk_fab_out``       ``fab_out_clk`` as master               generated on the forwarded fabric clock
+===================== =============== =========== =========== ==========================================
+
+The four pad clocks are asynchronous to each other. The two line clocks come from one
+framer clock, so they have the same frequency and a slowly wandering phase, which the
+pass-through path relies on. Setup uncertainty is 3 % of each period and hold
+uncertainty 50 ps. In scan shift every pad clock runs at 40 ns.
+
+Every crossing goes through a wrapper:
+
+================================ ================= ========================= ==========================
+Crossing                         From, to          Structure                 Depth
+================================ ================= ========================= ==========================
+West and East receive FIFO       line to core      ``cdc_fifo``, Gray        16 entries of byte and tags
+West and East transmit FIFO      core to line      ``cdc_fifo``, Gray        16 entries of byte and marks
+transmit slip                    line to core      toggle and ``sync_bits``  one bit per port
+ingress FIFO                     fabric to core    ``cdc_fifo``, Gray        128 entries of 10 bits
+reply FIFO                       core to fabric    ``cdc_fifo``, Gray        4 entries of 56 bits
+done-slot FIFO, per port         core to fabric    ``cdc_fifo``, Gray        64 entries of 6 bits
+free-slot FIFO, per port         fabric to core    ``cdc_fifo``, Gray        64 entries of 6 bits
+drop buffer, per port            core to fabric    two-port SRAM             36 cells
+``w_sf``, ``e_sf``               pins to core      ``sync_bits``             two bits
+resets                           every domain      ``reset_sync``            one per domain and FIFO side
+================================ ================= ========================= ==========================
+
+* The drop buffer's data crosses without a synchronizer. A slot number is written to
+  the done-slot FIFO only after the last header word of its cell has been written, and
+  the fabric side reads the slot only after it sees that number, two or more fabric
+  cycles later. The free-slot FIFO returns the number after the last read.
+* Every crossing pair is bounded by ``set_max_delay -ignore_clock_latency 8.510`` (one
+  period of the fastest clock) with ``set_false_path -hold`` on the same pairs. This
+  keeps the skew between the bits of a Gray pointer within one core cycle. We use no
+  clock groups and no blanket false paths. The installed timer rejects
+  ``-datapath_only``.
+* A FIFO is reset as a whole. A reset on either side reaches the other side through a
+  ``reset_sync`` with asynchronous assertion, both pointers clear together, and the
+  write side accepts nothing until both sides are out of reset.
+
+Units
+-----
+
+``line_rx`` (two, line domain)
+   Registers the bus at the pads, frames on C1, discards bytes up to the first C1 and
+   writes every later byte into its receive FIFO with its tags: byte, ``spe``,
+   ``c1j1``, frame start, row, column and timeslot. An unexpected C1 reframes at once.
+   Pad to FIFO write takes two line cycles.
+
+``line_tx`` (two, line domain)
+   Reads its transmit FIFO into the output flops one entry every line cycle once the
+   FIFO has reached its start level. If the FIFO is empty when a read is due it sends
+   zeros, waits for the start level again and signals a slip to the core. The transmit
+   clock is the line clock forwarded.
+
+``ring_path`` (two, core)
+   Pops a tagged byte, looks it up, selects pass, add or AIS, and writes the transmit
+   FIFO about five core cycles after the pop. It keeps the transmit frame counter,
+   which follows the received frame and runs on alone when the stream is lost, and it
+   realigns and re-centres after a slip. It feeds the drop stream and pops add bytes,
+   deciding the justification of each add timeslot once a frame at H3. It raises the
+   flip pulse of its direction.
+
+``ts_map`` and ``squelch_table`` (core)
+   Double-banked registers for the receive and transmit maps, the squelch entries and
+   the isolated-node masks, with a West-fail and an East-fail profile. The banks are
+   grouped by direction: West receive map with East transmit map and East squelch,
+   and the mirror image. Each group has its own registered bank select.
+
+``switch_ctrl`` (core)
+   Acts on synchronized rising edges of ``w_sf`` and ``e_sf`` and on ``SWAP`` and
+   ``VALIDATE`` commands. It loads a fail profile, starts the connection table copy,
+   keeps the standby-valid flag, arms the swap, queues or cancels triggers by the
+   priorities of the interface document, and gives the connection flip.
+
+``drop_assembler`` (two, core)
+   Packs the dropped SPE bytes of each enabled channel into 48-byte payloads, in six
+   cell slots per channel of its drop buffer, writes the header with sequence number,
+   J1 offset and HEC, and hands the slot number to the fabric side.
+
+``fabric_tx`` (fabric)
+   Sends cells back to back: complete drop cells first, alternating between the ports,
+   then replies, then idle cells. It prefetches the 14 words of a drop cell from the
+   buffer's read port and returns the slot number when done.
+
+``fabric_rx`` (fabric)
+   Registers the ingress bus, delineates cells on ``soc``, checks the HEC and type, and
+   writes accepted cells and event codes into the ingress FIFO. It drives
+   ``fab_in_ready`` from a flop.
+
+``add_steer`` (core)
+   Reads the ingress FIFO, counts the event codes, passes configuration requests to
+   ``config_ctrl`` and looks add cells up in the four connection table macros. It sends
+   each add cell as 13 words to both TSIs with the channel masks of both ports, serves
+   configuration access to the connection tables and runs the fail copy.
+
+``tsi`` (two, core)
+   Holds six add channels per port in two 512x32 macros, 13 cells of 13 words per
+   channel. It checks ownership and sequence, stores fill cells as a flag, flags
+   overflow and underrun, trims channels that are not played, and plays bytes with
+   their J1 marks through a two-word prefetch per channel.
+
+``config_ctrl`` (core)
+   Executes requests in order over the register bus, counts and discards requests
+   beyond four outstanding, builds replies, and keeps ``ID``, ``STATUS``,
+   ``IRQ_STATUS``, ``IRQ_MASK`` and the discard counter. It pulses the soft-reset
+   requests of ``RESET``.
+
+Wrappers (every domain)
+   ``sram_*``, ``cdc_fifo``, ``sync_bits``, ``reset_sync``, ``reset_ctrl``,
+   ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) and the pad cells.
+
+The number of drop and add channels per port is the parameter ``CHANNELS``, 6, or 4
+to 6 after the first synthesis.
+
+Memories
+--------
+
+================ =================================== ================ ======================= ==========================
+Instances        Macro                               Size (um)        Ports                   Use
+================ =================================== ================ ======================= ==========================
+2, one per port  ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 685.49 x 219.77  A write ``clk_core``,   drop buffer, 36 cells
+                                                                      B read ``clk_fab``
+4, two per port  ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 416.64 x 191.34  ``clk_core``            TSI, three channels each
+4, two per port  ``RM_IHPSG13_1P_256x16_c2_bm_bist`` 236.80 x 118.78  ``clk_core``            connection table, active
+                                                                                              and standby bank
+================ =================================== ================ ======================= ==========================
+
+The ten macros take 0.733 mm2. Clock to DOUT at the slow corner is 6.3 to 6.9 ns for
+the 512x32 macros and about 5.0 ns for the 256x16 ones, 7.2 ns at most with 5 % OCV,
+against an 8.51 ns core period. Every DOUT bit is therefore registered in a flop beside
+the macro with no logic in front of it, and a read returns its data two cycles after
+the request. The BIST ports are tied off and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Drop buffer
+~~~~~~~~~~~
+
+Channel ``ch`` owns slots ``6*ch`` to ``6*ch+5``. Slot ``s`` occupies words ``14*s`` to
+``14*s+13``, so 36 slots use 504 of the 512 words. Within a word the earlier byte is in
+bits 31:24.
+
+======== ==================================================
+Word     Contents
+======== ==================================================
+0        header bytes 0 to 3 (type and channel, connection ID, sequence)
+1        header bytes 4 to 7 (J1 offset, 0, 0, HEC)
+2 to 13  payload bytes 0 to 47, four per word
+======== ==================================================
+
+Payload words are written as they fill. The header words follow the 48th byte.
+
+TSI
+~~~
+
+Channels 0 to 2 of a port are in its first 512x32 macro and channels 3 to 5 in the
+second. Channel ``k`` of a macro starts at word ``169*k``, cell ``c`` of it at word
+``169*k + 13*c``, so three channels use 507 words.
+
+======== ==================================================
+Word     Contents
+======== ==================================================
+0        sequence (bits 31:16), J1 offset (15:8), connection ID (7:0)
+1 to 12  payload bytes 0 to 47, earlier byte in bits 31:24
+======== ==================================================
+
+A fill cell is not written. A flag per cell slot marks it, and it plays as 48 bytes of
+``0xFF`` without J1.
+
+Connection tables
+~~~~~~~~~~~~~~~~~
+
+Each port has two 256x16 macros, one per bank. Word ``cid`` is the entry of connection
+``cid``:
+
+======== ==================================================
+Bits     Contents
+======== ==================================================
+15:14    destination in use: 0 working, 1 West-fail, 2 East-fail, 3 none
+13:12    0
+11:8     working destination, bit 11 valid, bits 10:8 channel
+7:4      West-fail destination
+3:0      East-fail destination
+======== ==================================================
+
+A select register per port names the active macro. Both selects flip in the same
+cycle. Cell look-ups take priority over configuration access and over the fail copy.
+
+Pass-through pipeline and latency
+---------------------------------
+
+The limit is 13 line cycles from a receive pad edge to the transmit pad edge, 167.2 ns.
+The line cycle is 12.860 ns and the core cycle 8.510 ns. Worst cases, stage by stage:
+
+================================================== ======== ============= ========= ===========
+Stage                                              Domain   Cycles        ns        Line cycles
+================================================== ======== ============= ========= ===========
+input flop at the pad, tags, receive FIFO write    line     2             25.7      2.00
+write pointer synchronizer, pop into the ring path core     3             25.5      1.99
+map and squelch look-up, source select             core     2             17.0      1.32
+transport along the L, one register per arm        core     2             17.0      1.32
+transmit FIFO write                                core     1             8.5       0.66
+write pointer synchronizer, read into output flop  line     3             38.6      3.00
+elastic margin of the transmit FIFO (start level)  line     2             25.7      2.00
+total                                                                     158.1     12.29
+================================================== ======== ============= ========= ===========
+
+* The margin is 9.1 ns, 0.71 line cycles. It rests on the stage counts above, which are
+  estimates until the testbench measures ``bench_passthrough_latency_cycles``.
+* The transmit FIFO must start at a level of 2. A start level of 3 adds a line cycle and
+  gives 13.29 cycles, over the limit, unless the core part loses two core cycles.
+* The synchronizer stages count the wait for the first capturing edge as a whole cycle,
+  which covers any phase between the clocks.
+* The transmit FIFO is mesochronous. Its read side runs every line cycle from the start
+  level. A slip re-centres it, the pass timeslots of the next frame carry AIS and
+  ``TX_SLIP`` is raised.
+
+Drop and add rates
+------------------
+
+An STS-1 SPE has 87 x 9 = 783 bytes a frame, 783 / 48 = 16.31 cells. With ``CHANNELS``
+drop channels busy on each port, both ports give ``2 x CHANNELS x 16.31`` cells in each
+125 us frame. The fabric link runs 12,500 cycles a frame, so the mean interval between
+drop cells is
+
+    ``12,500 x 48 / (2 x 783 x CHANNELS) = 383.1 / CHANNELS`` fabric cycles.
+
+========== ==================== ================= =========================
+CHANNELS   Drop cells a frame   Mean interval     Limit of the figure
+========== ==================== ================= =========================
+6          195.75               63.9 cycles       64
+5          163.1                76.6 cycles       77
+4          130.5                95.8 cycles       96
+========== ==================== ================= =========================
+
+The link carries one cell every 56 cycles, 223.2 a frame, which leaves 27.5 slots a frame
+at six channels for replies and idle cells. Drop cells go first, so replies never hold
+them back. The sustained workload prints ``FIGURE drop_cell_cycles``, the mean over
+whole frames in steady state with configuration reads running alongside. Its limit is
+the interval above rounded up, and it is locked again if ``CHANNELS`` changes.
+
+The add load is the same, 195.75 cells a frame on the ingress link, plus at most four
+requests in flight. The core drains the ingress FIFO at 117.5 MHz against 100 MHz of
+arrivals. Each TSI macro takes at most 3 x 16.31 x 13 = 636 writes a frame per
+destination, twice that while a connection is bridged, and 587 playout reads, against
+14,688 core cycles a frame.
+
+Buffer depths
+-------------
+
+Drop buffer, 36 cells
+   A channel fed by one timeslot completes a cell every 48 / 783 x 125 us = 7.66 us.
+   Timeslots are byte-interleaved, so all twelve channels can complete within a few
+   bytes of each other. The last of them then waits behind eleven drop cells and one
+   reply already started, 13 x 0.56 us = 7.28 us including its own transmission. A
+   slot is busy from its cell's start to the return of its number: 7.66 + 7.28 us plus
+   about 0.1 us for the crossings, 15.0 us, under two cell times. At most two slots of
+   a channel are therefore busy at once, and six leave room for about 30 us of extra
+   egress delay. Six is also the most the macro holds at six channels
+   (6 x 6 x 14 = 504 words).
+
+TSI, 13 cells of 13 words per channel
+   Three channels fill a macro (507 words). A channel starts after ``PREFILL`` cells
+   (default 4, 30.7 us), and the justification keeps its fill between ``FILL_LOW`` (2)
+   and ``FILL_HIGH`` (7). The six cells above ``FILL_HIGH`` absorb about 46 us of
+   ingress jitter and a gap filled with ``0xFF`` cells. One justification in four
+   frames moves 2,000 bytes a second against 6.264 Mbyte/s of SPE, so the add channel
+   follows a source within 319 ppm of the transmit frame.
+
+Ingress FIFO, 128 entries, ready threshold 64
+   ``fab_in_ready`` is high only while at least 64 entries are free, counting the rest
+   of a cell in progress as used. The fabric may start a cell up to 8 cycles after the
+   last edge at which it saw ready high. Ready leaves a flop, and a new cell reaches the
+   count through the pad and the input register, so a cell can start that the count
+   has not seen. The threshold covers that cell, 56 entries, plus 8 for the reaction,
+   64 in all. The highest occupancy is then 64 + 56 = 120 entries. Header bytes are
+   written after the HEC check and an event takes one entry, so no cell needs more
+   than 56.
+
+Reply queue, 4 entries
+   The host keeps at most four requests outstanding, and ``config_ctrl`` counts the
+   replies in the queue plus the requests it holds, so a host within its limit never
+   finds the queue full. A request beyond four is discarded and counted. A reply waits
+   only for the next slot without a drop cell.
+
+Line FIFOs, 16 entries
+   The receive FIFO holds two or three entries, since the core pops faster than the
+   line writes. The transmit FIFO runs at its start level of 2 and has room for several
+   bytes of phase wander either way before it slips.
+
+Done-slot and free-slot FIFOs, 64 entries
+   They hold all 36 slot numbers of a port, so they never fill.
+
+I/O budgets
+-----------
+
+External delays are given against the pin of the clock that travels with each bus, 10
+pF loads on every output. Pad delays below are read from the slow-corner I/O Liberty
+tables at 10 pF and are estimates until the first timing run.
+
+========================== ========= ========== ========= =========== ================================
+Bus                        Clock     Period     External  Left inside Pad delay at 10 pF (slow)
+========================== ========= ========== ========= =========== ================================
+``w_rx_*``, ``e_rx_*``     line      12.860 ns  5.8 ns    7.06 ns     input pad 0.13 to 0.9 ns
+``w_tx_*``, ``e_tx_*``     line tx   12.860 ns  5.8 ns    7.06 ns     16 mA data 4.1 to 4.3 ns,
+                                                                      30 mA clock 3.9 to 4.1 ns
+``fab_in_*``               fabric    10.000 ns  5.0 ns    5.00 ns     input pad 0.13 to 0.9 ns
+``fab_out_*``              fabric tx 10.000 ns  5.0 ns    5.00 ns     as the transmit bus
+========================== ========= ========== ========= =========== ================================
+
+* Outputs are timed against the forwarded clock at its pin, so the clock pad's delay
+  cancels most of the data pad's. What remains is the clock tree to the output flop,
+  clock to output and about 0.2 ns of pad difference, well inside 7.06 and 5.0 ns. The
+  data pad is the slower one, so hold at the receiver holds with a minimum output
+  delay of 0.
+* Inputs are captured in a flop at the pad. With a minimum input delay of 0, hold
+  needs the data path to be at least as slow as the clock path from its pad through the
+  clock tree, so hold buffers on the input data are expected.
+* 10 pF is above the output pads' ``max_capacitance`` (2.1 pF for 16 mA, 2.6 pF for
+  30 mA) but inside their delay tables, so each pad output pin is listed as a timing
+  exception with that reason.
+
+Bank swap and its timing
+------------------------
+
+Writes go to the standby banks and the fail profiles. A ``SWAP`` command arms a swap of
+the standby banks as the host wrote and validated them. A rising ``w_sf`` or ``e_sf``
+loads the matching profile into the standby maps and squelch tables in one cycle,
+copies each connection table from the active into the standby bank with the destination
+in use set for the failed ring (about 2.2 us, 256 entries with cell look-ups first),
+marks the standby banks not valid, cancels a queued command and arms. The priorities
+of meeting triggers are those of the interface document, section Bank swap.
+
+* Each direction flips when the C1 byte of a new frame reaches its map look-up, so the
+  frame from one C1 to the next is handled by one bank. The West-to-East flip switches
+  the West receive map, the East transmit map and the East squelch table, and the
+  East-to-West flip the others. A direction whose stream is lost flips at its own
+  transmit frame's C1.
+* The ring path compares one cycle ahead, on the byte at the head of the receive FIFO
+  (C1, swap armed, not yet flipped in this swap), and registers the flip pulse. The
+  select is registered again beside each table: the two group selects beside the maps
+  and squelch tables at the bend, and the connection selects in ``add_steer`` beside
+  the connection macros. The select toggles at the edge that ends the flip cycle, and
+  the look-up of the C1 byte is the first with the new bank.
+* Both ports' connection selects flip in the cycle of the first of the two directions'
+  flips. The path from the flip flop through the gating in ``switch_ctrl`` to the far
+  connection select runs about 1.7 mm along the south arm. It is timed as a normal
+  single-cycle path with no multicycle exception, and we expect about 3 ns of it to be
+  wire and repeaters (estimate).
+* An add cell keeps the channel masks computed at its first word until its last word,
+  so a flip never splits a cell between banks.
+* ``tables_busy`` is high from a pin edge or an arming until both directions have
+  flipped. ``config_ctrl`` answers table writes (0x0100 to 0x03FF and 0x1000 to 0x11FF)
+  and ``VALIDATE`` with ``BUSY`` meanwhile.
+
+Resets
+------
+
+=============== ============================ =================================================
+Domain          Reset source                 Synchronizer
+=============== ============================ =================================================
+core            ``rst_n`` and soft core      ``reset_sync`` on ``clk_core``
+West line       ``rst_n`` and soft West      ``reset_sync`` on ``clk_line_w``
+East line       ``rst_n`` and soft East      ``reset_sync`` on ``clk_line_e``
+fabric          ``rst_n`` and soft fabric    ``reset_sync`` on ``clk_fab``
+soft reset      ``rst_n`` alone              ``reset_sync`` on ``clk_core``
+=============== ============================ =================================================
+
+Each synchronizer asserts at once and releases on the second edge of its clock. A
+``RESET`` request pulses ``reset_ctrl``, which holds the chosen domains in reset for 64
+core cycles. The stretcher itself is reset by ``rst_n`` alone, so a core soft reset can
+end itself. A reply for a line-only reset is written before the reset starts.
+
+* Core alone: every table, register, counter and channel returns to its reset value.
+  Every FIFO to or from the core is emptied on both sides, ``fab_in_ready`` falls, the
+  transmit FIFOs run dry and the transmit pins send zeros.
+* One line domain alone: its receive and transmit FIFOs are emptied and its transmit
+  pins send zeros. The opposite transmit frame runs on alone with AIS in pass
+  timeslots. The transmit port starts again at its start level.
+* Fabric alone: the ingress, reply, done-slot and free-slot FIFOs are emptied, waiting
+  drop cells and pending replies are lost, every drop slot is free again and drop
+  sequence numbers run on. ``fab_in_ready`` and the egress pins are low.
+* No port takes a transfer while the logic behind it is in reset. After a core or
+  fabric reset the core ignores ingress entries up to the next cell start.
+
+In test mode ``rst_n`` drives every reset tree directly, bypassing the synchronizers.
+
+Floorplan
+---------
+
+Die
+~~~
+
+The die is the smallest square that seats the pad ring. The west and east edges hold
+26 pads of 80 um each, 2,080 um, between 180 um corner cells. With the 70 um bond pad
+and 70 um seal-ring offset outside each 180 um pad, the side is
+
+    ``2 x (70 + 70 + 180) + 26 x 80 = 2,720 um``,
+
+plus any I/O filler that a supply pad needs where it abuts another pad. The interior
+inside the pads is 2,080 um square. The south edge holds 25 pads (2,000 um) and the
+north edge 11 (880 um).
+
+Core
+~~~~
+
+* The core is an L of a south arm and a west arm, sized to 53 % utilization of cells and
+  macros over the L's own area. At an estimated 0.60 mm2 of cells and 0.733 mm2 of
+  macros the L is 1.333 / 0.53 = 2.52 mm2.
+* The south arm spans the interior and is 1,040 um tall, the height of the 13 east pad
+  slots that face it. That is 2.16 mm2, which leaves 0.36 mm2 for a west arm about
+  340 um wide over the upper 1,040 um. Each 0.1 mm2 of cells more widens the west arm
+  by about 180 um. Both arms are set from the first synthesis.
+* The northeast region, at least a third of the interior (693 um) each way, has no
+  rows, cells, macros or core straps. At the estimate it is about 1,740 by 1,040 um. A
+  routing channel stays between it and the pads for the east and north pads beside it.
+
+Macros
+~~~~~~
+
+All ten macros are in the south arm, east of the bend: the five West macros from the
+bend eastward and the five East macros at the east end, mostly with their backs to the
+edge next to the free region and their pins facing the logic. A group of five fits
+in three rows (one 2P, two 512x32, two 256x16) of about 850 by 590 um with halos, so
+both groups fit side by side in the 1,740 um east of the west arm, with a strip of
+about 450 um along the south pads for the logic. The drop buffers are the macros of
+each group nearest the middle, so that ``fabric_tx``, under the fabric pads, reaches
+both read ports. Maps, squelch, switch controller and configuration sit at the bend,
+and the west arm holds the West line logic and its FIFOs.
+
+Macros are placed by script from this data flow, on a 0.48 x 3.78 um grid, with halos.
+A channel between macros is either closed or wide enough for its nets, with a partial
+placement blockage so that it is not filled. Signals use Metal2 to Metal5, Metal5 also
+over the macros.
+
+Pad order
+~~~~~~~~~
+
+West and east edges run from south to north, south and north edges from west to east.
+Buses are in bit order 0 to 7.
+
+====== ==================================================================================
+Edge   Pads in order
+====== ==================================================================================
+west   ``w_rx_clk``, ``w_rx_data[7:0]``, ``w_rx_spe``, ``w_rx_c1j1``, VDD, VSS, IOVDD,
+       IOVSS, ``w_tx_clk``, ``w_tx_data[7:0]``, ``w_tx_spe``, ``w_tx_c1j1`` (26)
+east   ``e_rx_clk``, ``e_rx_data[7:0]``, ``e_rx_spe``, ``e_rx_c1j1``, VDD, VSS (13 slots
+       facing the south arm), IOVDD, IOVSS, ``e_tx_clk``, ``e_tx_data[7:0]``,
+       ``e_tx_spe``, ``e_tx_c1j1`` (13 slots beside the free region) (26)
+south  ``fab_in_clk``, ``fab_in_data[7:0]``, ``fab_in_soc``, ``fab_in_ready``, VDD, VSS,
+       IOVDD, IOVSS, ``fab_out_clk``, ``fab_out_data[7:0]``, ``fab_out_soc`` (25)
+north  ``core_clk``, VDD, VSS over the west arm, then ``rst_n``, ``test_mode``,
+       ``scan_en``, ``w_sf``, ``e_sf``, ``irq``, IOVDD, IOVSS beside it (11)
+====== ==================================================================================
+
+The East transmit bus and its forwarded clock sit together beside the free region, so
+data and clock share the longer route.
+
+Power grid and IR drop
+----------------------
+
+* The core grid is on TopMetal1 and TopMetal2 over the L only, with Metal1 rails in the
+  rows and Metal5 stripes over each macro down to its Metal4 ``VDD!``, ``VDDARRAY!`` and
+  ``VSS!`` pins. The eight core supply pads, one VDD and one VSS per edge, feed it.
+* The requirement is at most 2 % static drop per rail at 1.25 times the power of the
+  peak workload (both rings full, every channel busy, a swap each frame). Static drop
+  scales with current, so the peak workload itself may drop 2 % / 1.25 = 1.6 %, which is
+  19.2 mV at 1.20 V. Sign-off measures the peak workload against 1.6 %.
+* The design is flat, so the whole budget belongs to the chip-level grid.
+* Strap width and pitch follow from the first IR analysis at the peak workload's power.
+
+Scan and test
+-------------
+
+Full scan uses ``sg13g2_sdfrbpq_1``. Chains never cross domains, clock gates are
+transparent while ``scan_en`` is high, and every pad clock runs at 25 MHz in shift.
+
+====== ============ ======================= =========================
+Chain  Domain       Scan in                 Scan out
+====== ============ ======================= =========================
+0 to 4 core         ``fab_in_data[0]`` to   ``fab_out_data[0]`` to
+                    ``fab_in_data[4]``      ``fab_out_data[4]``
+5      fabric       ``fab_in_data[5]``      ``fab_out_data[5]``
+6      West line    ``w_rx_data[0]``        ``w_tx_data[0]``
+7      East line    ``e_rx_data[0]``        ``e_tx_data[0]``
+====== ============ ======================= =========================
+
+The five core chains share the core flops equally. A short script simulates a shift
+through every chain.
+
+Spare cells
+-----------
+
+Spare cells are at least 1.5 % of instances, in groups on a square grid of at most
+180 um pitch over the L, so no point is more than 127 um from a grid node. A group that
+falls on a macro or its halo moves to the nearest free rows on the pin side, where the
+DOUT registers are, so every flop stays within 150 um of a group. At 31,000 cells the
+minimum is 465 spare cells. About 78 groups of seven (two NAND2, two NOR2, an inverter,
+a MUX2 and a flop, inputs tied) give 546, 1.76 % (estimate). Decap goes in the free row
+space after placement, and density fill and the seal ring go into the GDS.
+
+Reference model
+---------------
+
+The Python package ``inchworm_model`` under ``model/`` is the reference model of the
+interface document at the level of bytes, cells and requests. It covers the maps and
+squelch with banks and profiles, the swap triggers and flips, drop cell packing, add
+steering and ownership, the add channel buffer, add playout with J1 and justification,
+and configuration requests and replies. Its tests run with
+``python3 -m unittest discover -s tests/model -t .`` from the top of the repository, and
+data-driven cases are in ``tests/cases``.
+
+Where the interface leaves a detail open, the model makes these choices, and the
+testbench should accept them or treat the detail as free:
+
+* A drop cell with two J1 bytes (a channel fed by two timeslots) carries the offset of
+  the first.
+* Re-enabling a drop channel that is already enabled keeps its sequence number running.
+* A J1 offset from 48 to 254 in an add cell marks no byte.
+* The fill that the justification and the status register see counts every cell held,
+  the one being played included.
+* A channel that no transmit map plays is trimmed after each arrival and never
+  overflows, even when a gap fills it with more than 13 cells.
+* Frames in which a timeslot is not added count toward the three frames between its
+  justifications.
+* A pass timeslot sent as AIS carries ``0x00`` in its transport overhead bytes, and in
+  the C1 byte when it is timeslot 0.
+* A ``READ`` answered with ``BAD_ADDRESS`` carries 0 as its data.
+* A write to any address in the table ranges while the tables are busy gets ``BUSY``,
+  even where the address is unused, and so does a write to the fail profiles.
+* ``PREFILL``, ``FILL_HIGH`` and ``FILL_LOW`` hold four bits.
+
+Figures from the build
+----------------------
+
+======================================================= ==============================
+Figure                                                  Value
+======================================================= ==============================
+standard cells and their area                           from the first synthesis
+flops per domain (core, West line, East line, fabric)   from the first synthesis
+``CHANNELS``                                            from the first synthesis
+west arm width and south arm height                     from the first synthesis
+utilization of the L                                    from the first placed run
+scan chain lengths                                      from the first synthesis
+spare cells and groups                                  from the first placed run
+peak workload power and IR drop at it                   from the first placed run
+WNS and TNS per clock, slow and fast                    from the first placed run
+output pad delay at 10 pF, data and clock               from the first placed run
+``bench_passthrough_latency_cycles``                    from the first testbench run
+``bench_drop_cell_cycles``                              from the first testbench run
+======================================================= ==============================
