@@ -50,12 +50,14 @@ module cdc_fifo #(
     assign write_side_rst_n = read_rst_at_write_n;
     assign read_side_rst_n = write_rst_at_read_n;
 
-    // STORAGE
-    reg [WIDTH-1:0] storage [0:DEPTH-1];
+    // STORAGE AND POINTERS
+    reg [WIDTH-1:0]    storage [0:DEPTH-1];
+    reg [ADDR_BITS:0]  write_pointer;
+    reg [ADDR_BITS:0]  write_gray;
+    reg [ADDR_BITS:0]  read_pointer;
+    reg [ADDR_BITS:0]  read_gray;
 
     // WRITE SIDE
-    reg  [ADDR_BITS:0] write_pointer;
-    reg  [ADDR_BITS:0] write_gray;
     wire [ADDR_BITS:0] read_gray_at_write;
     wire [ADDR_BITS:0] read_pointer_at_write;
     wire [ADDR_BITS:0] write_pointer_next;
@@ -94,8 +96,6 @@ module cdc_fifo #(
     end
 
     // READ SIDE
-    reg  [ADDR_BITS:0] read_pointer;
-    reg  [ADDR_BITS:0] read_gray;
     wire [ADDR_BITS:0] write_gray_at_read;
     wire [ADDR_BITS:0] write_pointer_at_read;
     wire [ADDR_BITS:0] read_pointer_next;
