@@ -136,17 +136,22 @@ This holds in steady state with the two line clocks at one frequency and any pha
 Stream loss, realignment and slip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A receive stream is lost while its line domain is in reset or when no byte has
-arrived for 64 core cycles. The opposite transmit frame then runs on alone at its
-last phase: pass timeslots carry AIS, add and AIS timeslots go on as mapped, and
-``STREAM_LOST`` is raised. When bytes arrive again, pass timeslots stay AIS until a
-whole frame of the returned stream has been received from C1 to C1. The transmit
-frame then takes the returned stream's phase at its next C1. That one transmit frame
-can be shorter or longer than 9720 bytes. Pass-through then resumes.
+A receive stream pauses when its bytes stop arriving, for example because its clock
+stops. The opposite transmit frame then runs on alone at its last phase from the
+first missing byte, so the transmit port never runs dry: pass timeslots carry AIS,
+and add and AIS timeslots go on as mapped. The stream is lost while its line domain
+is in reset or once the pause has lasted 64 core cycles, and ``STREAM_LOST`` is then
+raised. When bytes arrive again after any pause, short or long, pass timeslots stay
+AIS until a whole frame of the stream has been received from C1 to C1. The transmit
+frame then takes the stream's phase at that C1. That one transmit frame can be
+shorter or longer than 9720 bytes. Pass-through then resumes.
 
 The transmit FIFO between the core and a transmit port runs at a fixed fill. If it
-runs dry or overflows, it is filled again to that level, every pass timeslot of the
-next whole transmit frame carries AIS, and ``TX_SLIP`` is raised.
+runs dry or overflows while its stream is present (its transmit clock stalls or
+runs fast against the opposite receive clock), it is filled again to that level,
+every pass timeslot of the rest of that frame and of the next whole transmit frame
+carries AIS, and ``TX_SLIP`` is raised. While it refills the transmit port sends
+zeros.
 
 Fabric link
 -----------
