@@ -1,0 +1,3240 @@
+// Self-checking top-level testbench for the Inchworm-ADM chip.
+`timescale 1ns/1ps
+
+package inchworm_tb_pkg;
+  // CONSTANTS
+  localparam int  FRAME_BYTES = 9720;
+  localparam real LINE_HALF   = 6.43005;
+  localparam real FAB_HALF    = 5.0;
+  localparam real FRAME_NS    = 9720 * 12.86;
+  localparam real CELL_NS     = FRAME_NS * 48.0 / 783.0;   // one add cell of one timeslot
+  localparam real INGRESS_NS  = 3000.0;   // fabric pins to add channel, upper bound
+  localparam real LOOKUP_NS   = 400.0;    // receive C1 pin to map look-up, upper bound
+  localparam int  N_ERR_STOP  = 25;
+  localparam int  OP_WRITE = 1, OP_READ = 2, OP_SWAP = 3, OP_VALIDATE = 4, OP_RESET = 5;
+  localparam int  ST_OK = 0, ST_BUSY = 1, ST_REFUSED = 2, ST_BAD_ADDRESS = 3, ST_BAD_OPCODE = 4;
+
+  // MODEL CLASSES
+  class AddCell;
+    bit  fill;
+    int  cid, seq, j1;
+    real t_sent;
+    bit  optional;     // may have been discarded by the chip (overflow or steering window)
+  endclass
+
+  class AddChan;
+    AddCell cells[$];
+    bit  have_first;
+    int  exp_seq;
+  endclass
+
+  class TxHyp;
+    int  mode [6];          // 0 filling, 1 playing, 2 resynchronising
+    int  ptr [6];
+    int  idx [6];
+    bit  played [6];
+    real played_since [6];
+    real unplayed_since [6];
+    int  sync_n [6];
+    logic [7:0] sync_d [6][6];
+    int  sync_tries [6];
+    int  last_just_ts [12];
+    int  last_just_ch [6];
+    int  just [12];
+    int  pass_state;        // -1 undecided, 0 AIS, 1 data
+    int  errors;
+    string msgs [$];
+    int  done_cells [$];
+    int  played_bytes [6];
+    int  filler_after_play [6];
+    bit  counting [6];
+    logic [7:0] pre [6][8];      // first bytes after a start, to settle an ambiguous start
+    bit  fresh [6];
+    function TxHyp copy();
+      TxHyp h = new;
+      h.mode = mode; h.ptr = ptr; h.idx = idx; h.played = played;
+      h.played_since = played_since; h.unplayed_since = unplayed_since; h.sync_n = sync_n; h.sync_d = sync_d;
+      h.sync_tries = sync_tries;
+      h.last_just_ts = last_just_ts; h.last_just_ch = last_just_ch; h.just = just;
+      h.pass_state = pass_state; h.errors = 0; h.played_bytes = played_bytes;
+      h.filler_after_play = filler_after_play; h.counting = counting; h.pre = pre; h.fresh = fresh;
+      return h;
+    endfunction
+  endclass
+
+  class DropCellRx;
+    int  seq, j1;
+    logic [7:0] pl [48];
+    real t;
+  endclass
+
+  class DropChan;
+    logic [7:0] d [$];
+    bit  j [$];
+    real t [$];
+    longint base;          // stream index of d[0]
+    longint srch;          // first stream index a first cell may start at, -1 none
+    real srch_t;           // enable time, bytes received after it open the search
+    bit  want_srch;
+    bit  synced;
+    longint off;           // stream index of sequence number 0
+    int  last_seq;
+    bit  gap_ok;
+    bit  seq_noted;
+    bit  stale_noted;
+    DropCellRx pend [$];
+    int  checked;
+  endclass
+
+  typedef class Swap;
+
+  class Req;
+    int  tag, op, addr, data;
+    bit  reply_expected;
+    bit  may_discard;
+    bit  may_lose;
+    real t_start, t_end, t_reply;
+    bit  sent, answered, discarded;
+    int  got_status, got_data;
+    int  want_status;      // -1 any of the allowed ones
+    Swap swap;
+  endclass
+
+  class InCell;
+    logic [7:0] b [56];
+    int  kind;             // 0 add, 1 request, 2 raw
+    int  len;              // bytes sent, 56 unless short
+    Req  req;
+    int  cid, seq, j1;
+    bit  count_add;        // steer into the add channel model
+  endclass
+
+  class Conn;
+    int  cid, seq, seq0, j0, burst, sent, corrupt;
+    real rate, t0;
+    bit  on;
+  endclass
+
+  class Swap;
+    int  kind;             // 0 command, 1 West pin, 2 East pin
+    bit  prov;             // command not answered yet
+    real cmd_t0, cmd_t1, start_t;
+    real arm_lo, arm_hi;
+    bit  arm_known;
+    real flip [2];
+    bit  started;
+    bit  cancelled;
+    bit  done;
+  endclass
+
+
+  localparam logic [15:0] IRQ_LOST_W = 16'h0001, IRQ_LOST_E = 16'h0002, IRQ_SLIP_E = 16'h0004,
+                          IRQ_SLIP_W = 16'h0008, IRQ_UNDERRUN = 16'h0010, IRQ_OVERFLOW = 16'h0020,
+                          IRQ_DROP_OVF = 16'h0040, IRQ_SWAP_DONE = 16'h0080,
+                          IRQ_SWAP_CANCEL = 16'h0100, IRQ_HEC = 16'h0200, IRQ_DISCARD = 16'h0400;
+
+  class Bench;
+    string test_name;
+    int  errors = 0;
+    bit  debug = 0;
+    longint line_edges [2];
+    real    line_last [2];
+    logic [7:0] drv_d [2];
+    logic   drv_spe [2], drv_c1j1 [2];
+    logic [7:0] host_d;
+    logic   host_soc;
+    real t_steady = 1.0e18;   // start of steady state for the figures
+
+    // REPORTING
+    function string tstr();
+      return $sformatf("%0.3f us", $realtime / 1000.0);
+    endfunction
+
+    function void fail(string msg);
+      errors++;
+      if (errors <= N_ERR_STOP)
+        $display("[%s] ERROR %s", tstr(), msg);
+      if (errors == N_ERR_STOP) begin
+        $display("[%s] ERROR too many errors, stopping", tstr());
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        $finish;
+      end
+    endfunction
+
+    function void note(string msg);
+      $display("[%s] %s", tstr(), msg);
+    endfunction
+
+    function void check(bit ok, string msg);
+      if (!ok) fail(msg);
+    endfunction
+
+    // CELL HELPERS
+    function logic [7:0] crc8(input logic [7:0] hdr [56]);
+      logic [7:0] c = 8'h00;
+      for (int i = 0; i < 7; i++) begin
+        c = c ^ hdr[i];
+        for (int b = 0; b < 8; b++)
+          c = c[7] ? ((c << 1) ^ 8'h07) : (c << 1);
+      end
+      return c;
+    endfunction
+
+    function logic [7:0] add_payload(int cid, int seq, int i);
+      bit [31:0] x;
+      x = (cid * 32'h9E3779B1) ^ (seq * 32'h85EBCA6B) ^ ((i + 1) * 32'hC2B2AE35);
+      x = x ^ (x >> 15);
+      x = x * 32'h2C1B3C6D;
+      x = x ^ (x >> 12);
+      return 8'(x % 255);
+    endfunction
+
+    // FRAMERS
+    int  fr_pos [2], fr_fid [2];
+    int  fr_ptr [2][12], fr_cnt [2][12], fr_just [2][12], fr_just_req [2][12], fr_jump [2][12];
+    bit [31:0] fr_rng [2];
+    bit  fr_c1_on [2];
+    int  drv_pos [2], drv_fid [2];
+
+    function logic [7:0] fr_rand(int p);
+      bit [31:0] x = fr_rng[p];
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      fr_rng[p] = x;
+      return x[15:8];
+    endfunction
+
+    function void fr_spe(int p, int ts, output logic [7:0] d, output logic j1);
+      d = fr_rand(p);
+      if (d == 8'hFF) d = 8'h5A;
+      j1 = (fr_cnt[p][ts] == 0);
+      fr_cnt[p][ts] = j1 ? 782 : fr_cnt[p][ts] - 1;
+    endfunction
+
+    function void fr_frame_start(int p);
+      for (int ts = 0; ts < 12; ts++) begin
+        if (fr_jump[p][ts] >= 0) begin
+          fr_ptr[p][ts] = fr_jump[p][ts];
+          fr_cnt[p][ts] = fr_ptr[p][ts] < 522 ? 261 + fr_ptr[p][ts] : fr_ptr[p][ts] - 522;
+          fr_jump[p][ts] = -1;
+        end
+        fr_just[p][ts] = fr_just_req[p][ts];
+        fr_just_req[p][ts] = 0;
+        if (fr_just[p][ts] == 1) fr_ptr[p][ts] = (fr_ptr[p][ts] + 782) % 783;
+        if (fr_just[p][ts] == 2) fr_ptr[p][ts] = (fr_ptr[p][ts] + 1) % 783;
+      end
+    endfunction
+
+    function void fr_next(int p, output logic [7:0] d, output logic spe, output logic c1j1);
+      int pos = fr_pos[p];
+      int row = pos / 1080;
+      int b = pos % 1080;
+      int ts = b % 12;
+      int col = b / 12;
+      logic j1;
+      if (pos == 0) fr_frame_start(p);
+      spe = 0;
+      c1j1 = 0;
+      if (col < 3) begin
+        if (row == 0 && b == 24) begin
+          d = 8'((fr_fid[p] % 250) + 3);
+          c1j1 = fr_c1_on[p];
+        end else if (row == 3 && col == 0) d = 8'h60 | 8'(fr_ptr[p][ts] >> 8);
+        else if (row == 3 && col == 1) d = 8'(fr_ptr[p][ts]);
+        else if (row == 3 && col == 2) begin
+          if (fr_just[p][ts] == 1) begin
+            fr_spe(p, ts, d, j1);
+            spe = 1;
+            c1j1 = j1;
+          end else d = 8'h00;
+        end else begin
+          d = fr_rand(p) | 8'h01;
+          if (d == 8'hFF) d = 8'hFE;
+        end
+      end else if (row == 3 && col == 3 && fr_just[p][ts] == 2) d = 8'h00;
+      else begin
+        fr_spe(p, ts, d, j1);
+        spe = 1;
+        c1j1 = j1;
+      end
+      fr_pos[p] = pos + 1;
+      if (fr_pos[p] == FRAME_BYTES) begin
+        fr_pos[p] = 0;
+        fr_fid[p]++;
+      end
+    endfunction
+
+    // Start a framer so that its first C1 is sent at a chosen byte count.
+    function void fr_init(int p, int bytes_to_c1, bit [31:0] seed);
+      logic [7:0] d;
+      logic s, c;
+      int start = (24 - bytes_to_c1 + 100 * FRAME_BYTES) % FRAME_BYTES;
+      fr_rng[p] = seed;
+      fr_c1_on[p] = 1;
+      fr_pos[p] = 0;
+      fr_fid[p] = -1;
+      for (int ts = 0; ts < 12; ts++) begin
+        fr_ptr[p][ts] = (ts * 131 + 17 * p + 9) % 783;
+        fr_jump[p][ts] = fr_ptr[p][ts];
+        fr_just[p][ts] = 0;
+        fr_just_req[p][ts] = 0;
+      end
+      for (int i = 0; i < start; i++) fr_next(p, d, s, c);
+    endfunction
+
+    // RECEIVE HISTORY
+    logic [7:0] rx_d [2][FRAME_BYTES];
+    logic [1:0] rx_f [2][FRAME_BYTES];
+    longint     rx_stamp [2][FRAME_BYTES];
+    logic [7:0] rx_rd [2][2][FRAME_BYTES];
+    logic [1:0] rx_rf [2][2][FRAME_BYTES];
+    int         rx_rfid [2][2][FRAME_BYTES];
+    real        rx_rt [2][2][FRAME_BYTES];
+    real        c1_t [2][$];
+    int         c1_fid [2][$];
+    int         c1_count [2];
+    real        rx_last_t [2];
+    real        ir_lo [2][$], ir_hi [2][$];   // possible interruptions of a receive stream
+    real        ic_lo [2][$], ic_hi [2][$];   // certain interruptions
+
+    function void rx_record(int p);
+      int pos = drv_pos[p];
+      int fid = drv_fid[p];
+      int q = 1 - p;
+      int slot = fid & 1;
+      longint st = line_edges[q];
+      if (line_last[q] == $realtime) st--;
+      if (fid < 0) return;
+      rx_d[p][pos] = drv_d[p];
+      rx_f[p][pos] = {drv_c1j1[p], drv_spe[p]};
+      rx_stamp[p][pos] = st;
+      rx_rd[p][slot][pos] = drv_d[p];
+      rx_rf[p][slot][pos] = {drv_c1j1[p], drv_spe[p]};
+      rx_rfid[p][slot][pos] = fid;
+      rx_rt[p][slot][pos] = $realtime;
+      rx_last_t[p] = $realtime;
+      if (drv_c1j1[p] && !drv_spe[p]) begin
+        c1_t[p].push_back($realtime);
+        c1_fid[p].push_back(fid);
+        if (c1_t[p].size() > 12) begin
+          void'(c1_t[p].pop_front());
+          void'(c1_fid[p].pop_front());
+        end
+        c1_count[p]++;
+      end
+      if (pos == 5000) drop_timeout(p, fid - 1);
+      if (pos == 24 + 24) follow_check(p);
+    endfunction
+
+    function void line_edge(int p);
+      line_edges[p]++;
+      line_last[p] = $realtime;
+      rx_record(p);
+    endfunction
+
+    // The transmit frame must take up every receive C1 that ends a whole, uninterrupted frame.
+    function void follow_check(int p);
+      int q = 1 - p;
+      real tc;
+      bit seen = 0;
+      if (c1_t[p].size() == 0 || !tm_on[q] || tm_in_dist[q] || tm_dist_t[q] < 1.0e17) return;
+      tc = c1_t[p][c1_t[p].size() - 1];
+      if (rx_validity(p, tc) != 1) return;
+      foreach (tm_c1_hist[q][i]) if (tm_c1_hist[q][i] >= tc && tm_c1_hist[q][i] <= tc + 16.0 * 12.86) seen = 1;
+      if (!seen)
+        fail($sformatf("%s transmit frame does not follow the %s receive C1 at %0.3f us", q ? "East" : "West",
+                       p ? "East" : "West", tc / 1000.0));
+    endfunction
+
+    function void rx_drive(int p);
+      logic [7:0] d;
+      logic s, c;
+      drv_pos[p] = fr_pos[p];
+      drv_fid[p] = fr_fid[p];
+      fr_next(p, d, s, c);
+      drv_d[p] = d;
+      drv_spe[p] = s;
+      drv_c1j1[p] = c;
+    endfunction
+
+    // Whether the transmit frame carried on receive C1 at tc may pass data:
+    // 0 must be AIS, 1 must pass, 2 either.
+    function int rx_validity(int p, real tc);
+      int i = -1;
+      real tp;
+      for (int k = c1_t[p].size() - 1; k >= 0; k--)
+        if (c1_t[p][k] == tc) begin
+          i = k;
+          break;
+        end
+      if (i <= 0) return 0;
+      if (c1_fid[p][i - 1] != c1_fid[p][i] - 1) return 0;
+      tp = c1_t[p][i - 1];
+      for (int k = 0; k < ic_lo[p].size(); k++)
+        if (ic_lo[p][k] <= tc && ic_hi[p][k] >= tp - 50.0) return 0;
+      for (int k = 0; k < ir_lo[p].size(); k++)
+        if (ir_lo[p][k] <= tc && ir_hi[p][k] >= tp - 50.0) return 2;
+      return 1;
+    endfunction
+
+    function void interrupt(int p, real lo, real hi, bit certain);
+      if (certain) begin
+        ic_lo[p].push_back(lo);
+        ic_hi[p].push_back(hi);
+      end else begin
+        ir_lo[p].push_back(lo);
+        ir_hi[p].push_back(hi);
+      end
+    endfunction
+
+
+    // CONFIGURATION MODEL
+    logic [4:0]  m_rxmap [2][2][12];    // [bank][port][timeslot]
+    logic [4:0]  m_txmap [2][2][12];
+    logic [7:0]  m_sq    [2][2][12];
+    logic [15:0] m_iso   [2][2];
+    logic [15:0] m_conn  [2][2][256];
+    logic [4:0]  f_rxmap [2][2][12];    // [profile][port][timeslot], profile 0 West-fail
+    logic [4:0]  f_txmap [2][2][12];
+    logic [7:0]  f_sq    [2][2][12];
+    logic [15:0] f_iso   [2][2];
+    int          bank_dir [2];          // bank in service, direction 0 West to East
+    int          bank_conn;
+    bit          m_valid;
+    real         valid_unsure_until;
+    logic [15:0] m_drop [2][6];
+    bit          drop_track [2][6];
+    bit          drop_ovf_may [2];
+    logic [15:0] m_owner [2][6];
+    int          m_prefill [2], m_fill_high [2], m_fill_low [2];
+    logic [15:0] m_irq_mask;
+    int          m_cnt [4];             // request discards, header errors, unknown cells, short cells
+    logic [15:0] irq_may, irq_must;
+    logic [15:0] chs_may [2][6], chs_must [2][6];
+    real         last_flip_t = -1.0e9;
+    real         swap_free_t = 0.0;     // every swap known complete before this
+    Swap         swq [$];
+    AddChan      ach [2][6];
+    DropChan     dch [2][6];
+
+
+    function void model_reset(bit keep_drop_streams);
+      for (int b = 0; b < 2; b++)
+        for (int p = 0; p < 2; p++) begin
+          for (int ts = 0; ts < 12; ts++) begin
+            m_rxmap[b][p][ts] = 0;
+            m_txmap[b][p][ts] = 0;
+            m_sq[b][p][ts] = 0;
+            f_rxmap[b][p][ts] = 0;
+            f_txmap[b][p][ts] = 0;
+            f_sq[b][p][ts] = 0;
+          end
+          m_iso[b][p] = 0;
+          f_iso[b][p] = 0;
+          for (int c = 0; c < 256; c++) m_conn[b][p][c] = 0;
+        end
+      bank_dir[0] = 0;
+      bank_dir[1] = 0;
+      bank_conn = 0;
+      m_valid = 0;
+      valid_unsure_until = 0.0;
+      for (int p = 0; p < 2; p++) begin
+        m_prefill[p] = 4;
+        m_fill_high[p] = 7;
+        m_fill_low[p] = 2;
+        drop_ovf_may[p] = 0;
+        for (int c = 0; c < 6; c++) begin
+          m_drop[p][c] = 0;
+          m_owner[p][c] = 0;
+          chs_may[p][c] = 0;
+          chs_must[p][c] = 0;
+          ach[p][c] = new;
+          if (!keep_drop_streams || dch[p][c] == null) dch[p][c] = new;
+          dch[p][c].srch = -1;
+          dch[p][c].synced = 0;
+          dch[p][c].want_srch = 0;
+          drop_track[p][c] = 0;
+        end
+      end
+      m_irq_mask = 0;
+      for (int i = 0; i < 4; i++) m_cnt[i] = 0;
+      irq_must = 0;
+      swq.delete();
+      swap_free_t = $realtime;
+    endfunction
+
+    function bit swap_busy_now();
+      foreach (swq[i]) if (!swq[i].done && !swq[i].cancelled) return 1;
+      return 0;
+    endfunction
+
+    // Whether the active and standby banks may differ from the model at time t.
+    function bit bank_unsure(real t);
+      return swap_busy_now() || (t - last_flip_t < 2.0 * FRAME_NS);
+    endfunction
+
+    // TABLE ACCESS
+    // page 1 standby, 4 active; returns the bank for a table group
+    function int tbl_bank(int page, int grp, int i);
+      int d;
+      if (grp <= 1) d = grp;                  // receive map of port grp
+      else if (grp <= 3) d = 1 - (grp - 2);   // transmit map of port grp-2
+      else if (grp <= 5) d = 1 - (grp - 4);   // squelch of port grp-4
+      else d = 1 - i;                          // isolated-node mask of port i
+      return page == 4 ? bank_dir[d] : 1 - bank_dir[d];
+    endfunction
+
+    function bit tbl_addr(int lo, output int grp, output int i);
+      grp = lo >> 4;
+      i = lo & 15;
+      if (grp <= 5) return i < 12;
+      if (grp == 6) return i < 2;
+      return 0;
+    endfunction
+
+    function logic [15:0] tbl_get(int page, int grp, int i, int bank);
+      if (page == 2 || page == 3) begin
+        int f = page - 2;
+        case (grp)
+          0, 1: return 16'(f_rxmap[f][grp][i]);
+          2, 3: return 16'(f_txmap[f][grp - 2][i]);
+          4, 5: return 16'(f_sq[f][grp - 4][i]);
+          default: return f_iso[f][i];
+        endcase
+      end
+      case (grp)
+        0, 1: return 16'(m_rxmap[bank][grp][i]);
+        2, 3: return 16'(m_txmap[bank][grp - 2][i]);
+        4, 5: return 16'(m_sq[bank][grp - 4][i]);
+        default: return m_iso[bank][i];
+      endcase
+    endfunction
+
+    function void tbl_set(int page, int grp, int i, logic [15:0] v);
+      int bank = tbl_bank(page, grp, i);
+      if (page == 2 || page == 3) begin
+        int f = page - 2;
+        case (grp)
+          0, 1: f_rxmap[f][grp][i] = v[4:0];
+          2, 3: f_txmap[f][grp - 2][i] = v[4:0];
+          4, 5: f_sq[f][grp - 4][i] = v[7:0];
+          default: f_iso[f][i] = v;
+        endcase
+        return;
+      end
+      case (grp)
+        0, 1: m_rxmap[bank][grp][i] = v[4:0];
+        2, 3: m_txmap[bank][grp - 2][i] = v[4:0];
+        4, 5: m_sq[bank][grp - 4][i] = v[7:0];
+        default: m_iso[bank][i] = v;
+      endcase
+    endfunction
+
+    // Load a fail profile into the standby maps and squelch tables, and copy the
+    // connection tables with the destination in use set.
+    function void load_profile(int f);
+      for (int p = 0; p < 2; p++) begin
+        for (int ts = 0; ts < 12; ts++) begin
+          m_rxmap[1 - bank_dir[p]][p][ts] = f_rxmap[f][p][ts];
+          m_txmap[1 - bank_dir[1 - p]][p][ts] = f_txmap[f][p][ts];
+          m_sq[1 - bank_dir[1 - p]][p][ts] = f_sq[f][p][ts];
+        end
+        m_iso[1 - bank_dir[1 - p]][p] = f_iso[f][p];
+        for (int c = 0; c < 256; c++)
+          m_conn[1 - bank_conn][p][c] = {2'(f + 1), m_conn[bank_conn][p][c][13:0]};
+      end
+    endfunction
+
+    // SWAP RECORDS
+    function Swap swap_current(int d);
+      foreach (swq[i])
+        if (!swq[i].cancelled && swq[i].flip[d] < 0.0) return swq[i];
+      return null;
+    endfunction
+
+    function void swap_start(Swap s, real t);
+      s.started = 1;
+      s.start_t = t;
+      if (s.kind == 0) cmd_arm(s);
+      else begin
+        load_profile(s.kind - 1);
+        s.arm_lo = t + 1500.0;
+        s.arm_hi = t + 4500.0;
+        m_valid = 0;
+        valid_unsure_until = s.arm_hi;
+        // a command swap queued behind this one is cancelled when it arms
+        foreach (swq[i])
+          if (swq[i] != s && !swq[i].started && !swq[i].cancelled && swq[i].kind == 0) begin
+            swq[i].cancelled = 1;
+            irq_must |= IRQ_SWAP_CANCEL;
+            irq_may |= IRQ_SWAP_CANCEL;
+            note("queued SWAP command is expected to be cancelled by the pin swap");
+          end
+      end
+      s.arm_known = 1;
+    endfunction
+
+    // A SWAP command arms once it is processed and no earlier swap is in progress.
+    function void cmd_arm(Swap s);
+      s.arm_lo = s.start_t > s.cmd_t0 ? s.start_t : s.cmd_t0;
+      s.arm_hi = s.start_t + LOOKUP_NS + 1000.0 > s.cmd_t1 ? s.start_t + LOOKUP_NS + 1000.0 : s.cmd_t1;
+    endfunction
+
+    function Swap swap_new(int kind, real arm_lo, real arm_hi);
+      Swap s = new;
+      s.kind = kind;
+      if (debug) note($sformatf("debug swap kind %0d arm window %0.3f..%0.3f us, busy %0b", kind, arm_lo / 1000.0, arm_hi / 1000.0, swap_busy_now()));
+      s.flip[0] = -1.0;
+      s.flip[1] = -1.0;
+      s.arm_lo = 1.0e18;
+      s.arm_hi = 1.0e18;
+      if (!swap_busy_now()) begin
+        swq.push_back(s);
+        if (kind == 0) begin
+          s.cmd_t0 = arm_lo;
+          s.cmd_t1 = arm_hi;
+          swap_start(s, arm_lo);
+        end else swap_start(s, arm_lo);
+      end else begin
+        swq.push_back(s);
+        s.cmd_t0 = arm_lo;
+        s.cmd_t1 = arm_hi;
+        if (kind != 0) begin
+          // a pin edge waits, and cancels a command that is queued ahead of it
+          foreach (swq[i])
+            if (swq[i] != s && !swq[i].started && !swq[i].cancelled && swq[i].kind == 0) begin
+              swq[i].cancelled = 1;
+              irq_must |= IRQ_SWAP_CANCEL;
+              irq_may |= IRQ_SWAP_CANCEL;
+            end
+        end
+      end
+      return s;
+    endfunction
+
+    // A direction put the standby tables into service for the frame whose C1 was seen at tc.
+    function void flip_dir(int d, real tc);
+      Swap s = swap_current(d);
+      if (s == null) begin
+        fail($sformatf("bench: flip of direction %0d without a swap", d));
+        return;
+      end
+      s.flip[d] = tc;
+      bank_dir[d] ^= 1;
+      last_flip_t = $realtime;
+      note($sformatf("%s direction flipped to bank %0d (frame C1 at %0.3f us)",
+                     d == 0 ? "West-to-East" : "East-to-West", bank_dir[d], tc / 1000.0));
+      if (s.flip[1 - d] < 0.0) bank_conn ^= 1;
+      else begin
+        s.done = 1;
+        irq_must |= IRQ_SWAP_DONE;
+        irq_may |= IRQ_SWAP_DONE;
+        swap_free_t = $realtime + LOOKUP_NS;
+        foreach (swq[i])
+          if (!swq[i].cancelled && !swq[i].started) begin
+            swap_start(swq[i], tc);
+            break;
+          end
+      end
+    endfunction
+
+    // Possible outcomes of a table write or VALIDATE processed between t0 and t1:
+    // 0 never busy, 1 certainly busy, 2 either.
+    function int busy_state(real t0, real t1);
+      bit maybe = (t0 < swap_free_t);
+      bit surely = 0;
+      foreach (swq[i]) begin
+        Swap s = swq[i];
+        real done_t;
+        bit open_at_t1;
+        if (s.cancelled) continue;
+        if (s.done) done_t = (s.flip[0] > s.flip[1] ? s.flip[0] : s.flip[1]);
+        else done_t = 1.0e18;
+        if (s.started && s.arm_lo - (s.kind != 0 ? 4500.0 : 0.0) <= t1 && done_t + LOOKUP_NS >= t0) maybe = 1;
+        if (!s.started) maybe = 1;
+        // certainly busy: began before t0, and no flip could have completed it before t1
+        open_at_t1 = 1;
+        for (int d = 0; d < 2; d++)
+          if (s.flip[d] >= 0.0 && s.flip[d] < t1) open_at_t1 = open_at_t1 && (s.flip[1 - d] < 0.0 || s.flip[1 - d] >= t1);
+        if (s.started && (s.kind != 0 ? s.arm_lo - 1500.0 + 200.0 : s.arm_hi) <= t0 && open_at_t1 &&
+            !s.done) begin
+          bit c1_seen = 0;
+          for (int d = 0; d < 2; d++)
+            if (s.flip[d] < 0.0)
+              foreach (c1_t[d][k]) if (c1_t[d][k] >= s.arm_lo && c1_t[d][k] <= t1) c1_seen = 1;
+          if (!c1_seen) surely = 1;
+        end
+      end
+      return surely ? 1 : (maybe ? 2 : 0);
+    endfunction
+
+
+    // REGISTER EXPECTATIONS
+    real irq_must_t [16];     // a required status bit is only required after this time
+
+    function void irq_expect(logic [15:0] bits, real after);
+      irq_may |= bits;
+      irq_must |= bits;
+      for (int i = 0; i < 16; i++) if (bits[i] && irq_must_t[i] < after) irq_must_t[i] = after;
+    endfunction
+
+    function logic [15:0] irq_must_at(real t);
+      logic [15:0] m = 0;
+      for (int i = 0; i < 16; i++) if (irq_must[i] && irq_must_t[i] <= t) m[i] = 1;
+      return m;
+    endfunction
+
+    function bit reg_readable(int a);
+      int grp, i;
+      int page = a >> 8;
+      int lo = a & 255;
+      if (a <= 16'h0007) return 1;
+      if (page >= 1 && page <= 4) return tbl_addr(lo, grp, i);
+      if (page >= 16'h10 && page <= 16'h13) return 1;
+      if (page == 16'h20 || page == 16'h21) return lo <= 5 || lo == 8;
+      if (page == 16'h30 || page == 16'h31) return lo <= 5 || (lo >= 8 && lo <= 10) || (lo >= 16 && lo <= 21);
+      return 0;
+    endfunction
+
+    function bit reg_writable(int a);
+      int grp, i;
+      int page = a >> 8;
+      int lo = a & 255;
+      if (a == 16'h0002 || a == 16'h0003) return 1;
+      if (page >= 1 && page <= 3) return tbl_addr(lo, grp, i);
+      if (page == 16'h10 || page == 16'h11) return 1;
+      if (page == 16'h20 || page == 16'h21) return lo <= 5;
+      if (page == 16'h30 || page == 16'h31) return lo <= 5 || (lo >= 8 && lo <= 10) || (lo >= 16 && lo <= 21);
+      return 0;
+    endfunction
+
+    function bit is_table_write(int a);
+      int page = a >> 8;
+      return page == 1 || page == 16'h10 || page == 16'h11;
+    endfunction
+
+    // Check read data; returns an empty string when it is allowed.
+    function string read_check(Req r, logic [15:0] v);
+      int a = r.addr;
+      int page = a >> 8;
+      int lo = a & 255;
+      int grp, i;
+      logic [15:0] e1, e2;
+      bit alt = bank_unsure(r.t_start);
+      if (a == 0) return v == 16'h0ADA ? "" : $sformatf("ID reads %04h, expected 0ADA", v);
+      if (a == 1) begin
+        logic [15:0] m = 16'hFFE0;
+        e1 = {11'b0, 1'(bank_dir[1]), 1'(bank_dir[0]), 2'b00, 1'(m_valid)};
+        if (alt) m = m | 16'h0000;
+        else m = m | 16'h001E;
+        if (r.t_start >= valid_unsure_until && !alt) m[0] = 1;
+        return (v & m) == (e1 & m) ? "" : $sformatf("STATUS reads %04h, expected %04h under mask %04h", v, e1, m);
+      end
+      if (a == 2) begin
+        logic [15:0] must = irq_must_at(r.t_start);
+        if ((v & ~irq_may) != 0)
+          return $sformatf("IRQ_STATUS reads %04h, bits %04h should not be set", v, v & ~irq_may);
+        if ((v & must) != must)
+          return $sformatf("IRQ_STATUS reads %04h, bits %04h should be set", v, must & ~v);
+        return "";
+      end
+      if (a == 3) return v == m_irq_mask ? "" : $sformatf("IRQ_MASK reads %04h, expected %04h", v, m_irq_mask);
+      if (a >= 4 && a <= 7) begin
+        int e = m_cnt[a - 4] > 16'hFFFF ? 16'hFFFF : m_cnt[a - 4];
+        return v == 16'(e) ? "" : $sformatf("counter %04h reads %0d, expected %0d", a, v, e);
+      end
+      if (page >= 1 && page <= 4) begin
+        void'(tbl_addr(lo, grp, i));
+        e1 = tbl_get(page, grp, i, tbl_bank(page, grp, i));
+        e2 = (page == 1 || page == 4) && alt ? tbl_get(page, grp, i, 1 - tbl_bank(page, grp, i)) : e1;
+        return (v == e1 || v == e2) ? "" : $sformatf("table %04h reads %04h, expected %04h%s", a, v, e1,
+                                                     e1 != e2 ? $sformatf(" or %04h", e2) : "");
+      end
+      if (page >= 16'h10 && page <= 16'h13) begin
+        int p = page & 1;
+        int bank = page >= 16'h12 ? bank_conn : 1 - bank_conn;
+        e1 = m_conn[bank][p][lo];
+        e2 = alt ? m_conn[1 - bank][p][lo] : e1;
+        return (v == e1 || v == e2) ? "" : $sformatf("connection entry %04h reads %04h, expected %04h", a, v, e1);
+      end
+      if (page == 16'h20 || page == 16'h21) begin
+        int p = page & 1;
+        if (lo == 8) begin
+          if (!drop_ovf_may[p] && v != 0) return $sformatf("drop overflow count %04h reads %0d, expected 0", a, v);
+          return "";
+        end
+        return v == m_drop[p][lo] ? "" : $sformatf("drop channel %04h reads %04h, expected %04h", a, v, m_drop[p][lo]);
+      end
+      if (page == 16'h30 || page == 16'h31) begin
+        int p = page & 1;
+        if (lo <= 5) return v == m_owner[p][lo] ? "" : $sformatf("OWNER %04h reads %04h, expected %04h", a, v, m_owner[p][lo]);
+        if (lo == 8) return v == 16'(m_prefill[p]) ? "" : $sformatf("PREFILL reads %0d, expected %0d", v, m_prefill[p]);
+        if (lo == 9) return v == 16'(m_fill_high[p]) ? "" : $sformatf("FILL_HIGH reads %0d, expected %0d", v, m_fill_high[p]);
+        if (lo == 10) return v == 16'(m_fill_low[p]) ? "" : $sformatf("FILL_LOW reads %0d, expected %0d", v, m_fill_low[p]);
+        if (lo >= 16) begin
+          int c = lo - 16;
+          if ((v & 16'hF8F0) != 0) return $sformatf("channel status %04h reads %04h, unused bits set", a, v);
+          if (v[3:0] > 13) return $sformatf("channel status %04h holds %0d cells, more than 13", a, v[3:0]);
+          if ((v & 16'h0300 & ~chs_may[p][c]) != 0) return $sformatf("channel status %04h reads %04h, flags %04h unexpected", a, v, v & 16'h0300 & ~chs_may[p][c]);
+          if ((v & chs_must[p][c]) != chs_must[p][c]) return $sformatf("channel status %04h reads %04h, flags %04h missing", a, v, chs_must[p][c] & ~v);
+          return "";
+        end
+      end
+      return "bench: read of an unknown address";
+    endfunction
+
+    function void write_apply(Req r);
+      int a = r.addr;
+      int page = a >> 8;
+      int lo = a & 255;
+      int grp, i;
+      logic [15:0] v = 16'(r.data);
+      if (a == 2) begin
+        irq_must &= ~v;
+        return;
+      end
+      if (a == 3) begin
+        m_irq_mask = v;
+        return;
+      end
+      if (page >= 1 && page <= 3) begin
+        void'(tbl_addr(lo, grp, i));
+        tbl_set(page, grp, i, v);
+        return;
+      end
+      if (page == 16'h10 || page == 16'h11) begin
+        m_conn[1 - bank_conn][page & 1][lo] = v & 16'hCFFF;
+        return;
+      end
+      if (page == 16'h20 || page == 16'h21) begin
+        int p = page & 1;
+        bit was = m_drop[p][lo][15];
+        m_drop[p][lo] = v & 16'h80FF;
+        if (v[15] && !was) begin
+          dch[p][lo].synced = 0;
+          dch[p][lo].want_srch = 1;
+          dch[p][lo].srch = -1;
+          dch[p][lo].srch_t = r.t_start;
+          dch[p][lo].last_seq = -1;
+          dch[p][lo].seq_noted = 0;
+          drop_track[p][lo] = 1;
+        end
+        return;
+      end
+      if (page == 16'h30 || page == 16'h31) begin
+        int p = page & 1;
+        if (lo <= 5) begin
+          m_owner[p][lo] = v & 16'h80FF;
+          add_chan_empty(p, lo);
+        end else if (lo == 8) m_prefill[p] = v;
+        else if (lo == 9) m_fill_high[p] = v;
+        else if (lo == 10) m_fill_low[p] = v;
+        else if (lo >= 16) chs_must[p][lo - 16] &= ~(v & 16'h0300);
+      end
+    endfunction
+
+
+    // FABRIC HOST
+    Req     req_q [$];
+    real    reply_times [$];
+    int     tag_next = 1;
+    int     accepted_total = 0;
+    int     n_replies = 0;
+    InCell  in_q [$];
+    InCell  in_cur;
+    int     in_idx = 0;
+    bit [7:0] rdy_hist = 0;
+    int     host_lag = 8;         // ready is looked at over this many past edges
+    bit     host_junk = 0;        // random bytes between cells
+    bit     host_hold_add = 0;
+    bit     host_add_first = 1;
+    bit     in_q_first = 0;
+    bit     host_hold_cfg = 0;
+    bit     host_greedy = 0;      // send idle-type filler cells whenever allowed
+    int     ready_low_cycles = 0;
+    bit     must_follow = 0;
+    int     host_max_out = 4;
+    Conn    conns [$];
+    int     n_add_sent = 0, n_req_sent = 0, n_raw_sent = 0;
+    int     host_starts_late = 0;
+
+    function int head_tag();
+      if (req_q.size() > 0) return req_q[0].tag;
+      return -1;
+    endfunction
+
+    function int outstanding();
+      int n = 0;
+      foreach (req_q[i]) if (req_q[i].reply_expected && !req_q[i].may_lose && !req_q[i].may_discard) n++;
+      return n;
+    endfunction
+
+    function InCell make_req_cell(Req r);
+      InCell c = new;
+      c.kind = 1;
+      c.len = 56;
+      c.req = r;
+      c.b[0] = 8'h20;
+      c.b[1] = 8'(r.tag);
+      for (int i = 2; i < 7; i++) c.b[i] = 0;
+      c.b[7] = crc8(c.b);
+      c.b[8] = 8'(r.op);
+      c.b[9] = 8'(r.addr >> 8);
+      c.b[10] = 8'(r.addr);
+      c.b[11] = 8'(r.data >> 8);
+      c.b[12] = 8'(r.data);
+      for (int i = 13; i < 56; i++) c.b[i] = 8'($urandom);
+      return c;
+    endfunction
+
+    // Queue a configuration request; force ignores the outstanding bound.
+    function Req cfg_req(int op, int addr, int data, bit force_send = 0);
+      Req r = new;
+      r.tag = tag_next;
+      tag_next = (tag_next + 1) & 255;
+      r.op = op;
+      r.addr = addr & 16'hFFFF;
+      r.data = data & 16'hFFFF;
+      r.reply_expected = !(op == OP_RESET && (data & 9) != 0);
+      r.want_status = -1;
+      r.may_discard = force_send && outstanding() >= 4;
+      req_q.push_back(r);
+      in_q.push_back(make_req_cell(r));
+      return r;
+    endfunction
+
+    function int conn_j1(Conn k, int seq);
+      int n = (seq - k.seq0) & 16'hFFFF;
+      int off = ((k.j0 - 48 * n) % 783 + 783) % 783;
+      return off < 48 ? off : 255;
+    endfunction
+
+    function InCell make_raw(int typ, int sub);
+      InCell c = new;
+      c.kind = 2;
+      c.len = 56;
+      c.b[0] = 8'((typ << 4) | sub);
+      c.b[1] = 8'($urandom);
+      for (int i = 2; i < 7; i++) c.b[i] = 0;
+      c.b[7] = crc8(c.b);
+      for (int i = 8; i < 56; i++) c.b[i] = 8'($urandom);
+      return c;
+    endfunction
+
+    function InCell make_idle();
+      InCell c = new;
+      c.kind = 2;
+      c.len = 56;
+      for (int i = 0; i < 56; i++) c.b[i] = 0;
+      return c;
+    endfunction
+
+    function InCell make_add_cell(int cid, int seq, int j1);
+      InCell c = new;
+      c.kind = 0;
+      c.len = 56;
+      c.cid = cid;
+      c.seq = seq & 16'hFFFF;
+      c.j1 = j1;
+      c.count_add = 1;
+      c.b[0] = 8'h10;
+      c.b[1] = 8'(cid);
+      c.b[2] = 8'(seq >> 8);
+      c.b[3] = 8'(seq);
+      c.b[4] = 8'(j1);
+      c.b[5] = 0;
+      c.b[6] = 0;
+      c.b[7] = crc8(c.b);
+      for (int i = 0; i < 48; i++) c.b[8 + i] = add_payload(cid, seq & 16'hFFFF, i);
+      return c;
+    endfunction
+
+    function Conn conn_add(int cid, int j0, int burst, real rate = 1.0);
+      Conn k = new;
+      k.cid = cid;
+      k.seq = 16'($urandom);
+      k.seq0 = k.seq;
+      k.j0 = j0;
+      k.burst = burst;
+      k.rate = rate;
+      k.t0 = $realtime;
+      k.on = 1;
+      conns.push_back(k);
+      return k;
+    endfunction
+
+    // The most overdue connection gets the next cell slot, ahead of requests.
+    function InCell host_pace();
+      int best = -1, best_late = 0;
+      if (host_hold_add) return null;
+      foreach (conns[i]) begin
+        Conn k = conns[i];
+        int late;
+        if (!k.on) continue;
+        late = k.burst + int'($floor(($realtime - k.t0) * k.rate / CELL_NS)) - k.sent;
+        if (late > best_late) begin
+          best = i;
+          best_late = late;
+        end
+      end
+      if (best < 0) return null;
+      begin
+        Conn k = conns[best];
+        InCell c = make_add_cell(k.cid, k.seq, conn_j1(k, k.seq));
+        if (k.corrupt > 0) begin
+          c.b[7] = c.b[7] ^ 8'h10;
+          c.count_add = 0;
+          k.corrupt--;
+          m_cnt[1]++;
+          irq_expect(IRQ_HEC, $realtime + 3000.0);
+          note($sformatf("add cell of connection %02h seq %0d sent with a wrong HEC", k.cid, k.seq));
+        end
+        k.seq = (k.seq + 1) & 16'hFFFF;
+        k.sent++;
+        return c;
+      end
+    endfunction
+
+    function void cell_sent(InCell c);
+      real t = $realtime + FAB_HALF;
+      if (c.kind == 0) begin
+        n_add_sent++;
+        if (c.count_add) steer_add(c.cid, c.seq, c.j1, t);
+      end else if (c.kind == 1) begin
+        n_req_sent++;
+        c.req.sent = 1;
+        c.req.t_end = t;
+        if (c.req.op == OP_SWAP) begin
+          c.req.swap = swap_new(0, t, 1.0e18);
+          c.req.swap.prov = 1;
+        end
+      end else n_raw_sent++;
+    endfunction
+
+    function void host_step(logic fab_in_ready);
+      bit can_start = 0;
+      for (int i = 0; i < host_lag; i++) if (rdy_hist[i]) can_start = 1;
+      if (in_cur != null) begin
+        host_d = in_cur.b[in_idx];
+        host_soc = 0;
+        in_idx++;
+        if (in_idx == in_cur.len) begin
+          if (in_cur.len < 56) must_follow = 1;
+          cell_sent(in_cur);
+          in_cur = null;
+        end
+      end else begin
+        if (can_start || must_follow) begin
+          if (in_q.size() > 0 && (!host_add_first || in_q_first)) in_cur = in_q.pop_front();
+          else begin
+            in_cur = host_pace();
+            if (in_cur == null && in_q.size() > 0) in_cur = in_q.pop_front();
+          end
+          if (in_cur == null && (host_greedy || must_follow)) in_cur = make_idle();
+          must_follow = 0;
+          if (in_cur != null) in_q_first = 0;
+        end
+        if (in_cur != null) begin
+          if (in_cur.kind == 1) in_cur.req.t_start = $realtime;
+          if (!rdy_hist[0]) host_starts_late++;
+          host_d = in_cur.b[0];
+          host_soc = 1;
+          in_idx = 1;
+          if (in_cur.len == 1) begin
+            cell_sent(in_cur);
+            in_cur = null;
+          end
+        end else begin
+          host_d = host_junk ? 8'($urandom) : 8'h00;
+          host_soc = 0;
+        end
+      end
+      if (fab_in_ready !== 1'b1) ready_low_cycles++;
+      rdy_hist = {rdy_hist[6:0], fab_in_ready === 1'b1};
+    endfunction
+
+
+    // REPLIES
+    function int replies_before(real t);
+      int n = 0;
+      foreach (reply_times[i]) if (reply_times[i] < t) n++;
+      return n;
+    endfunction
+
+    function void reply_rx(logic [7:0] c [56], real t);
+      int tag = c[1];
+      Req r = null;
+      while (req_q.size() > 0) begin
+        Req h = req_q[0];
+        if (h.tag == tag && h.sent && h.reply_expected) begin
+          r = h;
+          void'(req_q.pop_front());
+          break;
+        end
+        if ((h.may_discard || h.may_lose || !h.reply_expected) && h.sent) begin
+          void'(req_q.pop_front());
+          h.answered = 1;
+          h.discarded = 1;
+          if (h.may_discard) begin
+            int pend_max = accepted_total - replies_before(h.t_start - 600.0);
+            m_cnt[0]++;
+            irq_expect(IRQ_DISCARD, t + 2000.0);
+            note($sformatf("request tag %0d was discarded (%0d replies could be pending)", h.tag, pend_max));
+            if (pend_max < 4)
+              fail($sformatf("request tag %0d discarded although at most %0d replies were pending", h.tag, pend_max));
+          end
+          continue;
+        end
+        break;
+      end
+      if (r == null) begin
+        fail($sformatf("reply with tag %0d does not answer the oldest request (tag %0d)", tag,
+                       head_tag()));
+        reply_times.push_back(t);
+        return;
+      end
+      if (r.may_discard) begin
+        int pend_min = accepted_total - replies_before(r.t_end + 2000.0);
+        if (pend_min >= 4)
+          fail($sformatf("request tag %0d was answered although %0d replies were pending at its arrival", r.tag, pend_min));
+      end
+      reply_times.push_back(t);
+      accepted_total++;
+      n_replies++;
+      reply_check(r, c, t);
+    endfunction
+
+    function void reply_check(Req r, logic [7:0] c [56], real t);
+      logic [7:0] pl [48];
+      int st;
+      logic [15:0] d;
+      bit ok_ok = 0, ok_busy = 0, ok_ref = 0, ok_bad_addr = 0, ok_bad_op = 0;
+      string what;
+      for (int i = 0; i < 48; i++) pl[i] = c[8 + i];
+      st = pl[5];
+      d = {pl[3], pl[4]};
+      r.t_reply = t;
+      r.answered = 1;
+      r.got_status = st;
+      r.got_data = d;
+      what = $sformatf("reply tag %0d (opcode %0d address %04h data %04h)", r.tag, r.op, r.addr, r.data);
+      for (int i = 2; i < 7; i++) if (c[i] != 0) fail($sformatf("%s: header byte %0d is %02h", what, i, c[i]));
+      if (pl[0] != 8'(r.op) || {pl[1], pl[2]} != 16'(r.addr))
+        fail($sformatf("%s: echoes opcode %0d address %04h", what, pl[0], {pl[1], pl[2]}));
+      for (int i = 6; i < 48; i++)
+        if (pl[i] != 0) begin
+          fail($sformatf("%s: payload byte %0d is %02h", what, i, pl[i]));
+          break;
+        end
+      if (r.op < 1 || r.op > 5) ok_bad_op = 1;
+      else if (r.op == OP_WRITE) begin
+        if (!reg_writable(r.addr)) ok_bad_addr = 1;
+        else if (is_table_write(r.addr) || (r.addr >> 8) == 2 || (r.addr >> 8) == 3) begin
+          int bs = busy_state(r.t_end, t);
+          if ((r.addr >> 8) == 2 || (r.addr >> 8) == 3) begin
+            ok_ok = 1;
+            ok_busy = bs != 0;
+          end else begin
+            ok_ok = bs != 1;
+            ok_busy = bs != 0;
+          end
+        end else ok_ok = 1;
+      end else if (r.op == OP_READ) begin
+        if (!reg_readable(r.addr)) ok_bad_addr = 1;
+        else ok_ok = 1;
+      end else if (r.op == OP_SWAP) begin
+        bit queued = 0;
+        bit unsure = r.t_start < valid_unsure_until;
+        foreach (swq[i]) begin
+          if (swq[i] == r.swap) break;
+          if (swq[i].kind == 0 && !swq[i].started && !swq[i].cancelled) queued = 1;
+        end
+        ok_ok = (m_valid || unsure) && !queued;
+        ok_ref = !m_valid || unsure || queued;
+      end else if (r.op == OP_VALIDATE) begin
+        int bs = busy_state(r.t_end, t);
+        ok_ok = bs != 1;
+        ok_busy = bs != 0;
+      end else ok_ok = 1;
+      if (r.want_status >= 0 && st != r.want_status)
+        fail($sformatf("%s: status %0d, the test expects %0d", what, st, r.want_status));
+      if (!((st == ST_OK && ok_ok) || (st == ST_BUSY && ok_busy) || (st == ST_REFUSED && ok_ref) ||
+            (st == ST_BAD_ADDRESS && ok_bad_addr) || (st == ST_BAD_OPCODE && ok_bad_op))) begin
+        fail($sformatf("%s: status %0d not allowed (OK %0d BUSY %0d REFUSED %0d BAD_ADDRESS %0d BAD_OPCODE %0d)",
+                       what, st, ok_ok, ok_busy, ok_ref, ok_bad_addr, ok_bad_op));
+        return;
+      end
+      if (r.op == OP_SWAP && r.swap != null && st != ST_OK) begin
+        if (r.swap.flip[0] >= 0.0 || r.swap.flip[1] >= 0.0)
+          fail($sformatf("%s: refused, but a transmit frame already took the standby tables", what));
+        r.swap.cancelled = 1;
+      end
+      if (r.op == OP_READ && st == ST_OK) begin
+        string m = read_check(r, d);
+        if (m != "") fail($sformatf("%s: %s", what, m));
+      end else if (r.op == OP_READ) begin
+        if (d != 0 && d != 16'(r.data)) fail($sformatf("%s: data %04h on a refused read", what, d));
+      end else if (d != 16'(r.data)) fail($sformatf("%s: echoes data %04h", what, d));
+      if (st != ST_OK) return;
+      if (r.op == OP_WRITE) write_apply(r);
+      if (r.op == OP_VALIDATE) m_valid = 1;
+      if (r.op == OP_SWAP) begin
+        Swap s = r.swap;
+        s.prov = 0;
+        s.cmd_t1 = t;
+        if (s.started) cmd_arm(s);
+        // a command that meets a pin swap still copying is cancelled when that swap arms
+        foreach (swq[i])
+          if (swq[i] != s && swq[i].kind != 0 && swq[i].started && !swq[i].done && swq[i].arm_hi > r.t_start &&
+              !s.cancelled && !s.started) begin
+            s.cancelled = 1;
+            irq_expect(IRQ_SWAP_CANCEL, swq[i].arm_hi + 1000.0);
+            note("SWAP queued behind a pin swap, expected to be cancelled");
+          end
+      end
+    endfunction
+
+    // EGRESS MONITOR
+    logic [7:0] eg_b [56];
+    int   eg_n = 0, eg_cnt = 0;
+    bit   eg_sync = 0;
+    bit   eg_missing = 0;
+    int   eg_types [16];
+    real  drop_soc_t [$];
+    bit   fab_rst_window = 0;
+    int   eg_nonzero_in_reset = 0;
+    int   ready_low_run = 0;
+    real  eg_first_after_t = -1.0;
+    int   idle_cells = 0;
+
+    function void eg_step(logic [7:0] d, logic s, logic fab_in_ready);
+      real t = $realtime;
+      if (fab_in_ready !== 1'b1) ready_low_run++;
+      else ready_low_run = 0;
+      if (fab_rst_window && ready_low_run > 6 && (d !== 8'h00 || s !== 1'b0)) begin
+        if (eg_nonzero_in_reset == 0) fail($sformatf("egress pins not low during the fabric reset (data %02h soc %0b)", d, s));
+        eg_nonzero_in_reset++;
+      end
+      if (s === 1'b1) begin
+        if (eg_sync && eg_cnt != 56 && !fab_rst_window)
+          fail($sformatf("fab_out_soc after %0d cycles, expected 56", eg_cnt));
+        if (eg_first_after_t >= 0.0) begin
+          if (t - eg_first_after_t > 64.0 * 10.0 + 5.0)
+            fail($sformatf("first egress cell %0.0f ns after the end of reset, expected within 64 cycles", t - eg_first_after_t));
+          eg_first_after_t = -1.0;
+        end
+        eg_sync = 1;
+        eg_cnt = 0;
+        eg_n = 0;
+        eg_missing = 0;
+      end
+      if (!eg_sync) return;
+      if (eg_n < 56) begin
+        eg_b[eg_n] = d;
+        eg_n++;
+        if (eg_n == 56) eg_cell(t - 55.0 * 10.0);
+      end
+      eg_cnt++;
+      if (eg_cnt > 56 && !eg_missing && !fab_rst_window) begin
+        fail("no fab_out_soc 56 cycles after the previous one");
+        eg_missing = 1;
+      end
+    endfunction
+
+    function void eg_cell(real t_soc);
+      logic [7:0] h = crc8(eg_b);
+      int typ = eg_b[0][7:4];
+      eg_types[typ]++;
+      if (eg_b[7] != h) begin
+        fail($sformatf("egress cell HEC %02h, expected %02h (header %02h %02h %02h %02h %02h %02h %02h)", eg_b[7], h,
+                       eg_b[0], eg_b[1], eg_b[2], eg_b[3], eg_b[4], eg_b[5], eg_b[6]));
+        return;
+      end
+      case (typ)
+        0: begin
+          idle_cells++;
+          for (int i = 0; i < 56; i++)
+            if (eg_b[i] != 0) begin
+              fail($sformatf("idle cell byte %0d is %02h", i, eg_b[i]));
+              break;
+            end
+        end
+        1: begin
+          int p = eg_b[0][3];
+          int c = eg_b[0][2:0];
+          DropCellRx x = new;
+          if (c > 5) begin
+            fail($sformatf("drop cell for channel %0d", c));
+            return;
+          end
+          x.seq = {eg_b[2], eg_b[3]};
+          x.j1 = eg_b[4];
+          x.t = t_soc;
+          for (int i = 0; i < 48; i++) x.pl[i] = eg_b[8 + i];
+          if (eg_b[5] != 0 || eg_b[6] != 0) fail($sformatf("drop cell header bytes 5, 6 are %02h %02h", eg_b[5], eg_b[6]));
+          if (eg_b[1] != m_drop[p][c][7:0] && m_drop[p][c][15])
+            fail($sformatf("drop cell %s channel %0d carries connection %02h, register holds %02h",
+                           p ? "East" : "West", c, eg_b[1], m_drop[p][c][7:0]));
+          if (x.j1 > 47 && x.j1 != 255) fail($sformatf("drop cell J1 offset %0d", x.j1));
+          drop_soc_t.push_back(t_soc);
+          drop_cell_rx(p, c, x);
+        end
+        3: reply_rx(eg_b, t_soc);
+        default: fail($sformatf("egress cell of type %0d", typ));
+      endcase
+    endfunction
+
+
+
+    // DROP STREAMS AND CHECKER
+    int     db_done [2];
+    longint drop_cells_checked = 0;
+    real    drop_off_t [2][6];
+
+    function void drop_build(int p, int fid, int bank);
+      int slot = fid & 1;
+      if (fid <= db_done[p]) return;
+      db_done[p] = fid;
+      for (int pos = 0; pos < FRAME_BYTES; pos++) begin
+        int ts, c;
+        logic [4:0] m;
+        DropChan k;
+        if (rx_rfid[p][slot][pos] != fid || !rx_rf[p][slot][pos][0]) continue;
+        ts = (pos % 1080) % 12;
+        m = m_rxmap[bank][p][ts];
+        if (m[4:3] != 2'd1 && m[4:3] != 2'd2) continue;
+        c = m[2:0];
+        if (c > 5 || !drop_track[p][c]) continue;
+        k = dch[p][c];
+        if (k.want_srch && rx_rt[p][slot][pos] >= k.srch_t) begin
+          k.srch = k.base + k.d.size();
+          k.want_srch = 0;
+        end
+        k.d.push_back(rx_rd[p][slot][pos]);
+        k.j.push_back(rx_rf[p][slot][pos][1]);
+        k.t.push_back(rx_rt[p][slot][pos]);
+      end
+      for (int c = 0; c < 6; c++) drop_try(p, c);
+    endfunction
+
+    function void drop_timeout(int p, int fid);
+      if (fid > db_done[p]) drop_build(p, fid, bank_dir[p]);
+    endfunction
+
+    function void drop_cell_rx(int p, int c, DropCellRx x);
+      DropChan k = dch[p][c];
+      if (!m_drop[p][c][15]) begin
+        if ($realtime - drop_off_t[p][c] > 20000.0)
+          fail($sformatf("drop cell from disabled %s channel %0d (seq %0d)", p ? "East" : "West", c, x.seq));
+        return;
+      end
+      k.pend.push_back(x);
+      drop_try(p, c);
+    endfunction
+
+    function void drop_try(int p, int c);
+      DropChan k = dch[p][c];
+      string nm = $sformatf("%s drop channel %0d", p ? "East" : "West", c);
+      while (k.pend.size() > 0) begin
+        DropCellRx x = k.pend[0];
+        longint total = k.base + k.d.size();
+        longint pos;
+        bit ok;
+        int jexp [$];
+        if (!k.synced) begin
+          longint found = -1;
+          if (k.srch < 0) begin
+            if ($realtime - x.t > 3.0 * FRAME_NS) begin
+              fail($sformatf("%s: cell seq %0d arrived but no enabled stream feeds it", nm, x.seq));
+              void'(k.pend.pop_front());
+              continue;
+            end
+            break;
+          end
+          if (x.seq != 0 && k.last_seq < 0 && !k.seq_noted) begin
+            fail($sformatf("%s: first cell after enable has sequence number %0d, expected 0", nm, x.seq));
+            k.seq_noted = 1;
+          end
+          for (longint i = (k.srch - 1600 > k.base ? k.srch - 1600 : k.base); i + 48 <= total; i++) begin
+            bit m = 1;
+            for (int b = 0; b < 48; b++)
+              if (k.d[i - k.base + b] != x.pl[b]) begin
+                m = 0;
+                break;
+              end
+            if (m) begin
+              found = i;
+              break;
+            end
+          end
+          if (found < 0) begin
+            if (total - k.srch > 3 * 1600 || $realtime - x.t > 3.0 * FRAME_NS) begin
+              fail($sformatf("%s: payload of cell seq %0d matches no 48 received SPE bytes of its timeslots", nm, x.seq));
+              k.last_seq = x.seq;
+              void'(k.pend.pop_front());
+              continue;
+            end
+            break;
+          end
+          // a cell packed before the enable is reported and not taken as the start of the new stream
+          if (found < k.srch) begin
+            if (!k.stale_noted)
+              fail($sformatf("%s: first cell after enable (seq %0d) carries bytes received %0d bytes before the enable",
+                             nm, x.seq, k.srch - found));
+            else note($sformatf("%s: cell seq %0d also carries bytes from before the enable", nm, x.seq));
+            k.stale_noted = 1;
+            void'(k.pend.pop_front());
+            continue;
+          end
+          k.synced = 1;
+          k.off = found - 48 * longint'(x.seq);
+        end
+        pos = k.off + 48 * longint'(x.seq);
+        if (pos + 48 > total) begin
+          if ($realtime - x.t > 3.0 * FRAME_NS) begin
+            fail($sformatf("%s: cell seq %0d left the chip before its bytes were received", nm, x.seq));
+            void'(k.pend.pop_front());
+            continue;
+          end
+          break;
+        end
+        if (pos < k.base) begin
+          fail($sformatf("%s: cell seq %0d repeats bytes already delivered", nm, x.seq));
+          void'(k.pend.pop_front());
+          continue;
+        end
+        ok = 1;
+        for (int b = 0; b < 48; b++) begin
+          if (k.d[pos - k.base + b] != x.pl[b]) begin
+            if (ok) begin
+              int sh = 999;
+              fail($sformatf("%s: cell seq %0d byte %0d is %02h, received SPE byte was %02h (received at %0.3f us)", nm, x.seq, b,
+                             x.pl[b], k.d[pos - k.base + b], k.t[pos - k.base + b] / 1000.0));
+              for (int d = -64; d <= 64 && sh == 999; d++) begin
+                bit m = 1;
+                for (int e = b; e < 48 && m; e++)
+                  if (pos - k.base + e + d < 0 || pos + e + d >= total || k.d[pos - k.base + e + d] != x.pl[e]) m = 0;
+                if (m) sh = d;
+              end
+              if (sh != 999) note($sformatf("%s: the rest of the cell matches the received bytes %0d bytes %s", nm,
+                                            sh < 0 ? -sh : sh, sh < 0 ? "earlier (bytes repeated)" : "later (bytes lost)"));
+            end
+            ok = 0;
+          end
+          if (k.j[pos - k.base + b]) jexp.push_back(b);
+        end
+        if (!ok) begin
+          int nbad = 0;
+          for (int b = 0; b < 48; b++) if (k.d[pos - k.base + b] != x.pl[b]) nbad++;
+          note($sformatf("%s: cell seq %0d differs in %0d of 48 bytes, starts %02h %02h %02h %02h, expected %02h %02h %02h %02h",
+                         nm, x.seq, nbad, x.pl[0], x.pl[1], x.pl[2], x.pl[3], k.d[pos - k.base], k.d[pos - k.base + 1],
+                         k.d[pos - k.base + 2], k.d[pos - k.base + 3]));
+        end
+        if (jexp.size() == 0 && x.j1 != 255)
+          fail($sformatf("%s: cell seq %0d J1 offset %0d, no J1 in its bytes", nm, x.seq, x.j1));
+        if (jexp.size() > 0) begin
+          bit any = 0;
+          foreach (jexp[i]) if (jexp[i] == x.j1) any = 1;
+          if (!any) fail($sformatf("%s: cell seq %0d J1 offset %0d, expected %0d", nm, x.seq, x.j1, jexp[0]));
+        end
+        if (k.last_seq >= 0 && x.seq != k.last_seq + 1 && !(k.gap_ok && x.seq > k.last_seq))
+          fail($sformatf("%s: sequence number %0d follows %0d", nm, x.seq, k.last_seq));
+        k.last_seq = x.seq;
+        k.checked++;
+        drop_cells_checked++;
+        void'(k.pend.pop_front());
+        while (k.base < pos + 48 && k.d.size() > 0) begin
+          void'(k.d.pop_front());
+          void'(k.j.pop_front());
+          void'(k.t.pop_front());
+          k.base++;
+        end
+      end
+      if (!k.synced && k.srch < 0 && !k.want_srch) begin
+        k.base += k.d.size();
+        k.d.delete();
+        k.j.delete();
+        k.t.delete();
+      end
+    endfunction
+
+    // Fold in what has arrived of the frames still open, then nothing may be left over.
+    function void drop_final_check();
+      for (int p = 0; p < 2; p++) begin
+        int fid = drv_fid[p];
+        if (fid - 1 > db_done[p]) drop_build(p, fid - 1, bank_dir[p]);
+        if (fid > db_done[p]) drop_build(p, fid, bank_dir[p]);
+      end
+      for (int p = 0; p < 2; p++)
+        for (int c = 0; c < 6; c++)
+          if (dch[p][c].pend.size() > 0) begin
+            DropChan k = dch[p][c];
+            fail($sformatf("%s drop channel %0d: %0d cells left unchecked (first seq %0d)", p ? "East" : "West", c,
+                           k.pend.size(), k.pend[0].seq));
+            if (debug) note($sformatf("debug synced %0b off %0d base %0d total %0d srch %0d last %0d", k.synced, k.off, k.base,
+                                      k.base + k.d.size(), k.srch, k.last_seq));
+          end
+    endfunction
+
+
+    // ADD CHANNEL MODEL
+    bit  played_seq [int];
+    int  played_cells [2][6];
+
+    function void add_chan_empty(int p, int c);
+      ach[p][c] = new;
+      if (tm_h[p][0] != null) begin
+        tm_h[p][0].ptr[c] = 0;
+        tm_h[p][0].idx[c] = 0;
+        tm_h[p][0].mode[c] = 0;
+      end
+      if (tm_h[p][1] != null) begin
+        tm_h[p][1].ptr[c] = 0;
+        tm_h[p][1].idx[c] = 0;
+        tm_h[p][1].mode[c] = 0;
+      end
+    endfunction
+
+    function bit chan_played(int p, int c, int bank);
+      for (int ts = 0; ts < 12; ts++)
+        if (m_txmap[bank][p][ts][4:3] == 2'd1 && m_txmap[bank][p][ts][2:0] == 3'(c)) return 1;
+      return 0;
+    endfunction
+
+    function void chan_accept(int p, int c, int cid, int seq, int j1, real t, bit maybe);
+      AddChan ch = ach[p][c];
+      TxHyp h = tm_h[p][0];
+      int nfill = 0;
+      int held_hi, held_lo = 0;
+      bit ovf_may = 0;
+      if (ch.have_first) begin
+        int k = (seq - ch.exp_seq) & 16'hFFFF;
+        if (k >= 1 && k <= 12) nfill = k;
+      end
+      held_hi = ch.cells.size() - h.ptr[c];
+      for (int i = h.ptr[c]; i < ch.cells.size(); i++)
+        if (!ch.cells[i].optional && ch.cells[i].t_sent + INGRESS_NS <= t) held_lo++;
+      held_lo -= 2;
+      if (chan_played(p, c, bank_dir[1 - p]) || (bank_unsure(t) && chan_played(p, c, 1 - bank_dir[1 - p]))) begin
+        if (held_lo + nfill + 1 > 13 && !bank_unsure(t)) begin
+          irq_expect(IRQ_OVERFLOW, t + INGRESS_NS + 1000.0);
+          chs_may[p][c] |= 16'h0200;
+          chs_must[p][c] |= 16'h0200;
+          ch.have_first = 1;
+          ch.exp_seq = (seq + 1) & 16'hFFFF;
+          return;
+        end
+        if (held_hi + nfill + 1 > 13) begin
+          ovf_may = 1;
+          irq_may |= IRQ_OVERFLOW;
+          chs_may[p][c] |= 16'h0200;
+        end
+      end
+      for (int i = 0; i < nfill; i++) begin
+        AddCell f = new;
+        f.fill = 1;
+        f.cid = cid;
+        f.seq = -1;
+        f.j1 = 255;
+        f.t_sent = t;
+        f.optional = maybe || ovf_may;
+        ch.cells.push_back(f);
+      end
+      begin
+        AddCell x = new;
+        x.fill = 0;
+        x.cid = cid;
+        x.seq = seq;
+        x.j1 = j1;
+        x.t_sent = t;
+        x.optional = maybe || ovf_may;
+        ch.cells.push_back(x);
+      end
+      ch.have_first = 1;
+      ch.exp_seq = (seq + 1) & 16'hFFFF;
+    endfunction
+
+    // An add cell reaches every channel that its connection entries name and that it owns.
+    function void steer_add(int cid, int seq, int j1, real t);
+      bit unsure = bank_unsure(t);
+      for (int p = 0; p < 2; p++) begin
+        bit [5:0] sure = 0, maybe = 0;
+        for (int alt = 0; alt < 2; alt++) begin
+          int a = alt ? 1 - bank_conn : bank_conn;
+          logic [15:0] e = m_conn[a][p][cid];
+          logic [15:0] s = m_conn[1 - a][p][cid];
+          bit [5:0] m = 0;
+          logic [3:0] u;
+          if (alt && !unsure) continue;
+          if (e[11] && e[10:8] < 6) m[e[10:8]] = 1;
+          if (e[7] && e[6:4] < 6) m[e[6:4]] = 1;
+          if (e[3] && e[2:0] < 6) m[e[2:0]] = 1;
+          case (s[15:14])
+            2'd0: u = s[11:8];
+            2'd1: u = s[7:4];
+            2'd2: u = s[3:0];
+            default: u = 0;
+          endcase
+          if (u[3] && u[2:0] < 6) m[u[2:0]] = 1;
+          if (!alt) sure = m;
+          else maybe = m ^ sure;
+        end
+        for (int c = 0; c < 6; c++)
+          if ((sure[c] || maybe[c]) && m_owner[p][c][15] && m_owner[p][c][7:0] == 8'(cid))
+            chan_accept(p, c, cid, seq, j1, t, maybe[c]);
+      end
+    endfunction
+
+    // TRANSMIT MONITORS
+    int     tm_pos [2], tm_len [2], tm_frame [2];
+    bit     tm_dual [2];
+    TxHyp   tm_h [2][2];
+    int     tm_bank [2][2];
+    int     tm_mode [2];
+    bit     tm_aligned [2];
+    int     tm_ref_fid [2];
+    real    tm_ref_t [2];
+    real    tm_dist_t [2];
+    bit     tm_in_dist [2];
+    bit     tm_dist_slip [2];
+    int     tm_force_ais [2];
+    int     tm_either [2];
+    bit     tm_len_free [2];
+    bit     tm_on [2];
+    int     tm_just_from [2];
+    int     tm_frames [2];
+    int     tm_zrun [2], tm_zrun_max [2];
+    real    tm_zrun_t0 [2], tm_zrun_a [2], tm_zrun_b [2];
+    real    tm_c1_hist [2][$];
+    real    tm_zero_lo [2], tm_zero_hi [2];
+    bit     tm_seen_c1 [2];
+    real    lat_max = 0.0;
+    int     just_seen [2];
+    longint pass_checked = 0, add_checked = 0, ais_checked = 0;
+    longint pass_port [2];
+    bit     tm_realign [2];
+
+    function void herr(int q, TxHyp h, string msg);
+      string m = $sformatf("%s transmit frame %0d: %s", q ? "East" : "West", tm_frame[q], msg);
+      h.errors++;
+      if (!tm_dual[q]) fail(m);
+      else if (h.msgs.size() < 4) h.msgs.push_back(m);
+    endfunction
+
+    function void play_update(int q, TxHyp h, int bank);
+      for (int c = 0; c < 6; c++) begin
+        bit pl = chan_played(q, c, bank);
+        if (pl && !h.played[c]) begin
+          h.played[c] = 1;
+          h.played_since[c] = tm_ref_t[q];
+          h.filler_after_play[c] = 0;
+          h.counting[c] = 1;
+          if (h.mode[c] != 2) h.mode[c] = 0;
+        end
+        if (!pl && h.played[c]) begin
+          h.played[c] = 0;
+          h.unplayed_since[c] = tm_ref_t[q];
+        end
+      end
+      for (int ts = 0; ts < 12; ts++) h.just[ts] = 0;
+      h.pass_state = -1;
+      h.errors = 0;
+      h.msgs.delete();
+      h.done_cells.delete();
+    endfunction
+
+    function int cell_seq(int q, int c, int k);
+      if (k < ach[q][c].cells.size()) return ach[q][c].cells[k].seq;
+      return -1;
+    endfunction
+
+    function bit add_skippable(int q, TxHyp h, int c, int k);
+      AddChan ch = ach[q][c];
+      int n = ch.cells.size();
+      if (ch.cells[k].optional) return 1;
+      if (k + m_prefill[q] < n)
+        if (ch.cells[k + m_prefill[q]].t_sent < h.played_since[c] + LOOKUP_NS + 2000.0) return 1;
+      return 0;
+    endfunction
+
+    function int add_find(int q, TxHyp h, int c, logic [7:0] d, logic j1, bit fill_ok);
+      AddChan ch = ach[q][c];
+      for (int k = h.ptr[c]; k < ch.cells.size(); k++) begin
+        AddCell x = ch.cells[k];
+        if (!x.fill && d == add_payload(x.cid, x.seq, 0) && j1 == (x.j1 == 0)) return k;
+        if (!(x.fill && fill_ok) && !add_skippable(q, h, c, k)) return -1;
+      end
+      return -1;
+    endfunction
+
+    // Cells held by an add channel when the pins show the current byte: lo and hi bounds.
+    function void fill_bounds(int q, TxHyp h, int c, output int lo, output int hi);
+      AddChan ch = ach[q][c];
+      int n = ch.cells.size();
+      int used = h.ptr[c] + ((h.mode[c] == 1 && h.idx[c] > 0) ? 1 : 0);
+      int arr = 0;
+      real t = $realtime - 1000.0;
+      for (int k = n - 1; k >= 0; k--)
+        if (ch.cells[k].t_sent + INGRESS_NS <= t) begin
+          arr = k + 1;
+          break;
+        end
+      hi = n - used + 1;
+      lo = arr - used - 1;
+      if (lo < 0) lo = 0;
+      if (hi > 13) hi = 13;
+    endfunction
+
+    function void add_resync(int q, TxHyp h, int c, logic [7:0] d);
+      AddChan ch = ach[q][c];
+      if (d == 8'hFF) begin
+        h.sync_n[c] = 0;
+        return;
+      end
+      for (int i = 0; i < 5; i++) h.sync_d[c][i] = h.sync_d[c][i + 1];
+      h.sync_d[c][5] = d;
+      if (h.sync_n[c] < 6) h.sync_n[c]++;
+      if (h.sync_n[c] < 6) return;
+      for (int k = (h.ptr[c] > 3 ? h.ptr[c] - 3 : 0); k < ch.cells.size(); k++) begin
+        AddCell x = ch.cells[k];
+        if (x.fill) continue;
+        for (int i = 0; i <= 42; i++) begin
+          bit m = 1;
+          for (int b = 0; b < 6; b++)
+            if (add_payload(x.cid, x.seq, i + b) != h.sync_d[c][b]) begin
+              m = 0;
+              break;
+            end
+          if (m) begin
+            h.ptr[c] = k;
+            h.idx[c] = i + 6;
+            h.mode[c] = 1;
+            h.sync_tries[c] = 0;
+            return;
+          end
+        end
+      end
+      h.sync_tries[c]++;
+      if (h.sync_tries[c] == 300) herr(q, h, $sformatf("add channel %0d stream not found again after a disturbance", c));
+    endfunction
+
+    function void add_play(int q, TxHyp h, int c, logic [7:0] d, logic j1);
+      AddChan ch = ach[q][c];
+      int n = ch.cells.size();
+      add_checked++;
+      h.played_bytes[c]++;
+      if (h.mode[c] == 2) begin
+        add_resync(q, h, c, d);
+        return;
+      end
+      if (h.mode[c] == 0) begin
+        int k;
+        if (d == 8'hFF && !j1) begin
+          int held = 0;
+          if (h.counting[c]) h.filler_after_play[c]++;
+          for (int i = (h.ptr[c] > n - 20 ? h.ptr[c] : n - 20); i < n; i++)
+            if (i >= h.ptr[c] && ch.cells[i].t_sent + INGRESS_NS + 1500.0 < $realtime) held++;
+          if (held >= m_prefill[q] && h.played_bytes[c] % 48 == 0)
+            herr(q, h, $sformatf("add channel %0d plays filler although it holds %0d cells (PREFILL %0d)", c, held, m_prefill[q]));
+          return;
+        end
+        if (h.idx[c] > 0 && h.idx[c] < 48 && h.ptr[c] < n) begin
+          AddCell x = ch.cells[h.ptr[c]];
+          if (!x.fill && d == add_payload(x.cid, x.seq, h.idx[c]) && j1 == (x.j1 == h.idx[c])) begin
+            h.mode[c] = 1;
+            h.idx[c]++;
+            return;
+          end
+        end
+        if (h.idx[c] > 0) begin
+          h.ptr[c]++;
+          h.idx[c] = 0;
+        end
+        k = add_find(q, h, c, d, j1, 1);
+        if (k < 0) begin
+          herr(q, h, $sformatf("add channel %0d starts with byte %02h (J1 %0b), not the first byte of a permitted cell (next seq %0d)",
+                               c, d, j1, cell_seq(q, c, h.ptr[c])));
+          h.mode[c] = 2;
+          h.sync_n[c] = 0;
+          return;
+        end
+        if (n - k < m_prefill[q] && h.played_since[c] < $realtime - 2.0 * FRAME_NS)
+          herr(q, h, $sformatf("add channel %0d starts playing with %0d cells sent, PREFILL is %0d", c, n - k, m_prefill[q]));
+        begin
+          // cells that PREFILL newer ones followed well before the channel came into play must be gone
+          int kk = k + m_prefill[q];
+          if (kk < n) begin
+            AddCell y = ch.cells[kk];
+            if (y.t_sent + INGRESS_NS < h.played_since[c] - 1000.0 && y.t_sent > h.unplayed_since[c] + 1000.0 && !y.optional)
+              herr(q, h, $sformatf("add channel %0d starts with cell seq %0d although %0d newer cells (up to seq %0d) reached it while it was not played; PREFILL is %0d",
+                                   c, ch.cells[k].seq, n - k - 1, ch.cells[n - 1].seq, m_prefill[q]));
+          end
+        end
+        if (debug) note($sformatf("debug %s add channel %0d starts at cell %0d seq %0d with %0d cells sent", q ? "East" : "West", c, k, ch.cells[k].seq, n - k));
+        h.ptr[c] = k;
+        h.idx[c] = 1;
+        h.mode[c] = 1;
+        h.counting[c] = 0;
+        h.fresh[c] = 1;
+        h.pre[c][0] = d;
+        return;
+      end
+      if (h.idx[c] >= 48) begin
+        AddCell x = ch.cells[h.ptr[c]];
+        if (!x.fill) h.done_cells.push_back((q << 28) | (c << 24) | (x.cid << 16) | x.seq);
+        h.ptr[c]++;
+        h.idx[c] = 0;
+      end
+      if (h.idx[c] == 0) begin
+        int k = h.ptr[c];
+        int k2;
+        if (k < n) begin
+          AddCell x = ch.cells[k];
+          if (x.fill && d == 8'hFF && !j1) begin
+            h.idx[c] = 1;
+            return;
+          end
+          if (!x.fill && d == add_payload(x.cid, x.seq, 0) && j1 == (x.j1 == 0)) begin
+            h.idx[c] = 1;
+            return;
+          end
+        end
+        if (d == 8'hFF && !j1) begin
+          if (k < n) begin
+            AddCell x = ch.cells[k];
+            if (!x.optional && x.t_sent + INGRESS_NS + 2000.0 < $realtime)
+              herr(q, h, $sformatf("add channel %0d underruns although cell seq %0d was sent %0.1f us ago", c,
+                                   x.seq, ($realtime - x.t_sent) / 1000.0));
+          end
+          h.mode[c] = 0;
+          if (!tm_dual[q]) begin
+            irq_expect(IRQ_UNDERRUN, $realtime + 2000.0);
+            chs_may[q][c] |= 16'h0100;
+            chs_must[q][c] |= 16'h0100;
+          end else begin
+            irq_may |= IRQ_UNDERRUN;
+            chs_may[q][c] |= 16'h0100;
+          end
+          return;
+        end
+        k2 = add_find(q, h, c, d, j1, 0);
+        if (k2 >= 0) begin
+          h.ptr[c] = k2;
+          h.idx[c] = 1;
+          return;
+        end
+        if (debug) begin
+          string m = "";
+          for (int i = (k > 3 ? k - 3 : 0); i < n && i < k + 6; i++)
+            m = {m, $sformatf(" [%0d seq %0d fill %0b opt %0b first %02h sent %0.2f]", i, ch.cells[i].seq, ch.cells[i].fill,
+                             ch.cells[i].optional, add_payload(ch.cells[i].cid, ch.cells[i].seq, 0), ch.cells[i].t_sent / 1000.0)};
+          note($sformatf("debug channel %0d ptr %0d:%s", c, k, m));
+          for (int i = 0; i < n; i++)
+            for (int b = 0; b < 48; b++)
+              if (!ch.cells[i].fill && add_payload(ch.cells[i].cid, ch.cells[i].seq, b) == d)
+                note($sformatf("debug   byte %02h is cell %0d seq %0d index %0d", d, i, ch.cells[i].seq, b));
+        end
+        herr(q, h, $sformatf("add channel %0d byte %02h (J1 %0b) where cell seq %0d starts", c, d, j1,
+                             cell_seq(q, c, k)));
+        h.mode[c] = 2;
+        h.sync_n[c] = 0;
+        return;
+      end
+      begin
+        AddCell x = ch.cells[h.ptr[c]];
+        logic [7:0] e = x.fill ? 8'hFF : add_payload(x.cid, x.seq, h.idx[c]);
+        bit ej = !x.fill && x.j1 == h.idx[c];
+        // a start taken on one matching byte may belong to a later permitted cell
+        if ((d != e || j1 != ej) && h.fresh[c] && h.idx[c] < 8) begin
+          for (int k = h.ptr[c] + 1; k < n; k++) begin
+            AddCell y = ch.cells[k];
+            bit m;
+            if (!add_skippable(q, h, c, k - 1)) break;
+            if (y.fill) continue;
+            m = d == add_payload(y.cid, y.seq, h.idx[c]) && j1 == (y.j1 == h.idx[c]);
+            for (int b = 0; b < h.idx[c] && m; b++)
+              if (add_payload(y.cid, y.seq, b) != h.pre[c][b] || (y.j1 == b) != (x.j1 == b)) m = 0;
+            if (m) begin
+              h.ptr[c] = k;
+              x = y;
+              e = d;
+              ej = j1;
+              break;
+            end
+          end
+        end
+        if (h.fresh[c] && h.idx[c] < 8) h.pre[c][h.idx[c]] = d;
+        if (h.idx[c] >= 8) h.fresh[c] = 0;
+        if (d != e || j1 != ej) begin
+          if (debug)
+            for (int i = 0; i < n; i++)
+              for (int b = 0; b < 48; b++)
+                if (!ch.cells[i].fill && add_payload(ch.cells[i].cid, ch.cells[i].seq, b) == d)
+                  note($sformatf("debug   byte %02h is cell %0d seq %0d index %0d (current cell %0d)", d, i, ch.cells[i].seq, b, h.ptr[c]));
+          herr(q, h, $sformatf("add channel %0d cell seq %0d byte %0d is %02h J1 %0b, expected %02h J1 %0b", c,
+                               x.seq, h.idx[c], d, j1, e, ej));
+          h.mode[c] = 2;
+          h.sync_n[c] = 0;
+          return;
+        end
+        h.idx[c]++;
+      end
+    endfunction
+
+    function void just_eval(int q, TxHyp h, int ts, int c);
+      int j = h.just[ts];
+      int fr = tm_frame[q];
+      bit ok_ts = fr - h.last_just_ts[ts] >= 4;
+      bit ok_ch = fr - h.last_just_ch[c] >= 4;
+      int lo, hi;
+      fill_bounds(q, h, c, lo, hi);
+      if (j != 0) begin
+        if (!ok_ts) herr(q, h, $sformatf("timeslot %0d justifies %0d frames after its previous justification", ts, fr - h.last_just_ts[ts]));
+        if (j == 1 && hi < m_fill_high[q])
+          herr(q, h, $sformatf("timeslot %0d negative justification with at most %0d cells held (FILL_HIGH %0d)", ts, hi, m_fill_high[q]));
+        if (j == 2 && lo > m_fill_low[q])
+          herr(q, h, $sformatf("timeslot %0d positive justification with at least %0d cells held (FILL_LOW %0d)", ts, lo, m_fill_low[q]));
+        h.last_just_ts[ts] = fr;
+        h.last_just_ch[c] = fr;
+        just_seen[j - 1]++;
+        if (debug) note($sformatf("debug %s timeslot %0d %s justification, fill %0d..%0d", q ? "East" : "West", ts, j == 1 ? "negative" : "positive", lo, hi));
+      end else if (ok_ts && ok_ch && fr >= tm_just_from[q]) begin
+        if (lo >= m_fill_high[q])
+          herr(q, h, $sformatf("timeslot %0d no negative justification with at least %0d cells held (FILL_HIGH %0d)", ts, lo, m_fill_high[q]));
+        if (hi <= m_fill_low[q])
+          herr(q, h, $sformatf("timeslot %0d no positive justification with at most %0d cells held (FILL_LOW %0d)", ts, hi, m_fill_low[q]));
+      end
+    endfunction
+
+    function void check_ais(int q, TxHyp h, int pos, logic [7:0] d, logic spe, logic c1j1, bit toh_either);
+      int row = pos / 1080;
+      int col = (pos % 1080) / 12;
+      ais_checked++;
+      if (row == 3 && col < 3) begin
+        if (d != 8'hFF || spe || c1j1) herr(q, h, $sformatf("AIS pointer byte at %0d is %02h spe %0b c1j1 %0b", pos, d, spe, c1j1));
+      end else if (col >= 3) begin
+        if (d != 8'hFF || !spe || c1j1) herr(q, h, $sformatf("AIS byte at %0d (timeslot %0d) is %02h spe %0b c1j1 %0b", pos, (pos % 1080) % 12, d, spe, c1j1));
+      end else begin
+        if (spe || c1j1 != (pos == 24) || !(d == 8'h00 || (toh_either && d == rx_d[1 - q][pos])))
+          herr(q, h, $sformatf("overhead byte at %0d of an AIS timeslot is %02h spe %0b c1j1 %0b", pos, d, spe, c1j1));
+      end
+    endfunction
+
+    function bit pass_match(int q, int pos, logic [7:0] d, logic spe, logic c1j1, output int lat);
+      int p = 1 - q;
+      lat = int'(line_edges[q] - rx_stamp[p][pos]);
+      return d == rx_d[p][pos] && {c1j1, spe} == rx_f[p][pos];
+    endfunction
+
+    function bit ais_match(int pos, logic [7:0] d, logic spe, logic c1j1);
+      int row = pos / 1080;
+      int col = (pos % 1080) / 12;
+      if (row == 3 && col < 3) return d == 8'hFF && !spe && !c1j1;
+      if (col >= 3) return d == 8'hFF && spe && !c1j1;
+      return !spe && (c1j1 == (pos == 24));
+    endfunction
+
+    function void check_pass(int q, TxHyp h, int pos, logic [7:0] d, logic spe, logic c1j1);
+      int lat;
+      int p = 1 - q;
+      pass_checked++;
+      if (!pass_match(q, pos, d, spe, c1j1, lat)) begin
+        herr(q, h, $sformatf("pass byte at %0d (row %0d timeslot %0d) is %02h spe %0b c1j1 %0b, received %02h spe %0b c1j1 %0b",
+                             pos, pos / 1080, (pos % 1080) % 12, d, spe, c1j1, rx_d[p][pos], rx_f[p][pos][0], rx_f[p][pos][1]));
+        return;
+      end
+      if (lat < 1 || lat > 13) begin
+        herr(q, h, $sformatf("pass byte at %0d left %0d line cycles after it was received, at most 13 allowed", pos, lat));
+        return;
+      end
+      pass_port[q]++;
+      if ($realtime >= t_steady && real'(lat) > lat_max) lat_max = lat;
+    endfunction
+
+    function void tx_check(int q, TxHyp h, int bank, logic [7:0] d, logic spe, logic c1j1);
+      int pos = tm_pos[q];
+      int row = pos / 1080;
+      int b = pos % 1080;
+      int ts = b % 12;
+      int col = b / 12;
+      int p = 1 - q;
+      logic [4:0] tx = m_txmap[bank][q][ts];
+      if (tx[4:3] == 2'd0) begin
+        logic [4:0] rxm = m_rxmap[bank][p][ts];
+        logic [7:0] sq = m_sq[bank][q][ts];
+        logic [15:0] iso = m_iso[bank][q];
+        bit forced = rxm[4:3] == 2'd1 || iso[sq[7:4]] || iso[sq[3:0]];
+        int mode = tm_mode[q];
+        if (forced) check_ais(q, h, pos, d, spe, c1j1, 1);
+        else if (mode == 0) check_ais(q, h, pos, d, spe, c1j1, 1);
+        else if (mode == 1) check_pass(q, h, pos, d, spe, c1j1);
+        else begin
+          if (h.pass_state < 0) begin
+            int lat;
+            bit pm = pass_match(q, pos, d, spe, c1j1, lat) && lat >= 1 && lat <= 13;
+            bit am = ais_match(pos, d, spe, c1j1) && (d == 8'h00 || d == 8'hFF || col >= 3 || row == 3);
+            if (pm && !am) h.pass_state = 1;
+            else if (am && !pm) h.pass_state = 0;
+          end
+          if (h.pass_state == 1) check_pass(q, h, pos, d, spe, c1j1);
+          else check_ais(q, h, pos, d, spe, c1j1, 1);
+        end
+      end else if (tx[4:3] == 2'd1) begin
+        int c = tx[2:0];
+        if (c > 5) begin
+          herr(q, h, "bench: add channel number above 5");
+          return;
+        end
+        if (col < 3) begin
+          if (row == 3 && col == 2) begin
+            if (spe) begin
+              h.just[ts] = 1;
+              add_play(q, h, c, d, c1j1);
+            end else if (d != 0 || c1j1) herr(q, h, $sformatf("H3 of add timeslot %0d is %02h c1j1 %0b", ts, d, c1j1));
+          end else if (d != 0 || spe || c1j1 != (pos == 24))
+            herr(q, h, $sformatf("overhead byte at %0d of add timeslot %0d is %02h spe %0b c1j1 %0b", pos, ts, d, spe, c1j1));
+        end else if (row == 3 && col == 3) begin
+          if (!spe) begin
+            if (d != 0 || c1j1) herr(q, h, $sformatf("positive justification byte of timeslot %0d is %02h c1j1 %0b", ts, d, c1j1));
+            if (h.just[ts] == 1) herr(q, h, $sformatf("timeslot %0d justifies both ways in one frame", ts));
+            h.just[ts] = 2;
+          end else add_play(q, h, c, d, c1j1);
+          just_eval(q, h, ts, c);
+        end else if (!spe) herr(q, h, $sformatf("spe low at %0d in add timeslot %0d", pos, ts));
+        else add_play(q, h, c, d, c1j1);
+      end else check_ais(q, h, pos, d, spe, c1j1, 0);
+    endfunction
+
+    function void tx_frame_end(int q);
+      int p = 1 - q;
+      TxHyp h = tm_h[q][0];
+      if (tm_dual[q]) begin
+        TxHyp h0 = tm_h[q][0], h1 = tm_h[q][1];
+        int pick;
+        if (h0.errors == 0 && h1.errors > 0) pick = 0;
+        else if (h1.errors == 0 && h0.errors > 0) pick = 1;
+        else if (h0.errors == 0) begin
+          Swap s = swap_current(p);
+          pick = 0;
+          if (s != null) pick = (tm_ref_t[q] - s.arm_lo > s.arm_hi - tm_ref_t[q]) ? 1 : 0;
+          note($sformatf("%s transmit frame %0d: old and new banks look alike, taking the %s one", q ? "East" : "West",
+                         tm_frame[q], pick ? "new" : "old"));
+        end else begin
+          pick = h1.errors < h0.errors ? 1 : 0;
+          fail($sformatf("%s transmit frame %0d matches neither the old nor the new bank (a mixed frame or wrong contents):",
+                         q ? "East" : "West", tm_frame[q]));
+          foreach (tm_h[q][pick].msgs[i]) fail(tm_h[q][pick].msgs[i]);
+        end
+        h = tm_h[q][pick];
+        tm_h[q][0] = h;
+        tm_h[q][1] = null;
+        tm_dual[q] = 0;
+        if (pick == 1) flip_dir(p, tm_ref_t[q]);
+      end
+      foreach (h.done_cells[i]) begin
+        int v = h.done_cells[i];
+        played_seq[v & 32'h00FFFFFF] = 1;
+        played_cells[(v >> 28) & 1][(v >> 24) & 7]++;
+      end
+      h.done_cells.delete();
+      if (tm_ref_fid[q] >= 0 && tm_ref_fid[q] < drv_fid[p]) drop_build(p, tm_ref_fid[q], bank_dir[p]);
+      tm_frames[q]++;
+    endfunction
+
+    function void tx_frame_start(int q);
+      int p = 1 - q;
+      real now = $realtime;
+      int fid = -1;
+      real tr = -1.0;
+      Swap s;
+      int fl = 0;
+      for (int k = c1_t[p].size() - 1; k >= 0; k--)
+        if (c1_t[p][k] <= now && c1_t[p][k] >= now - 16.0 * 12.86 - 1.0) begin
+          fid = c1_fid[p][k];
+          tr = c1_t[p][k];
+          break;
+        end
+      tm_aligned[q] = fid >= 0;
+      tm_ref_fid[q] = fid;
+      tm_ref_t[q] = fid >= 0 ? tr : now - 200.0;
+      tm_frame[q]++;
+      tm_mode[q] = fid >= 0 ? rx_validity(p, tr) : 0;
+      if (fid < 0 && c1_t[p].size() > 0 && now - c1_t[p][c1_t[p].size() - 1] < FRAME_NS / 2.0 &&
+          rx_validity(p, c1_t[p][c1_t[p].size() - 1]) == 1 && tm_seen_c1[q] && !tm_in_dist[q])
+        fail($sformatf("%s transmit C1 at %0.3f us does not follow the %s receive C1 at %0.3f us", q ? "East" : "West",
+                       now / 1000.0, p ? "East" : "West", c1_t[p][c1_t[p].size() - 1] / 1000.0));
+      if (tm_force_ais[q] > 0) begin
+        tm_force_ais[q]--;
+        if (tm_mode[q] != 0) tm_mode[q] = 0;
+      end else if (tm_either[q] > 0) begin
+        tm_either[q]--;
+        if (tm_mode[q] == 1) tm_mode[q] = 2;
+      end
+      s = swap_current(p);
+      if (s != null) if (s.started && s.arm_known && !s.cancelled) begin
+        if (s.arm_hi < tm_ref_t[q]) fl = 1;
+        else if (s.arm_lo > tm_ref_t[q] + LOOKUP_NS) fl = 0;
+        else fl = 2;
+      end
+      if (fl == 1) flip_dir(p, tm_ref_t[q]);
+      if (debug) note($sformatf("debug %s transmit C1, aligned %0b (receive C1 %0.3f us), pass mode %0d, flip %0d, previous length %0d",
+                                q ? "East" : "West", tm_aligned[q], tr / 1000.0, tm_mode[q], fl, tm_len[q]));
+      if (tm_h[q][0] == null) begin
+        tm_h[q][0] = new;
+        for (int ts = 0; ts < 12; ts++) tm_h[q][0].last_just_ts[ts] = -100;
+        for (int c = 0; c < 6; c++) tm_h[q][0].last_just_ch[c] = -100;
+      end
+      tm_bank[q][0] = bank_dir[p];
+      tm_dual[q] = fl == 2;
+      play_update(q, tm_h[q][0], bank_dir[p]);
+      if (fl == 2) begin
+        tm_h[q][1] = tm_h[q][0].copy();
+        tm_bank[q][1] = 1 - bank_dir[p];
+        play_update(q, tm_h[q][1], 1 - bank_dir[p]);
+      end
+      tm_seen_c1[q] = 1;
+    endfunction
+
+    function void tx_boundary(int q);
+      bit was_aligned = tm_aligned[q];
+      bit was_dist = tm_in_dist[q];
+      int was_mode = tm_mode[q];
+      int len = tm_len[q];
+      tm_c1_hist[q].push_back($realtime);
+      if (tm_c1_hist[q].size() > 16) void'(tm_c1_hist[q].pop_front());
+      if (tm_pos[q] >= 0 && tm_on[q]) tx_frame_end(q);
+      tx_frame_start(q);
+      if (tm_pos[q] >= 0 && tm_on[q] && len != FRAME_BYTES && !was_dist && !tm_len_free[q] &&
+          !(tm_aligned[q] && !was_aligned) && !(tm_mode[q] != 0 && was_mode == 0) && !tm_realign[q])
+        fail($sformatf("%s transmit frame %0d is %0d bytes long, expected 9720", q ? "East" : "West", tm_frame[q] - 1, len));
+      tm_len_free[q] = 0;
+      // the frame that takes up a returned stream may be of any length, even one byte
+      tm_realign[q] = tm_mode[q] != 0 && was_mode == 0;
+      if (was_dist) begin
+        tm_in_dist[q] = 0;
+        tm_dist_t[q] = 1.0e18;
+        for (int c = 0; c < 6; c++)
+          if (tm_h[q][0].mode[c] == 1) begin
+            tm_h[q][0].mode[c] = 2;
+            tm_h[q][0].sync_n[c] = 0;
+            tm_h[q][0].sync_tries[c] = 0;
+          end
+        if (tm_dist_slip[q]) begin
+          tm_mode[q] = 0;
+          tm_dist_slip[q] = 0;
+        end
+      end
+      if (!tm_on[q]) begin
+        tm_just_from[q] = tm_frame[q] + 4;
+        if (tm_in_dist[q]) begin
+          tm_in_dist[q] = 0;
+          tm_dist_t[q] = 1.0e18;
+          if (tm_dist_slip[q]) tm_mode[q] = 0;
+          tm_dist_slip[q] = 0;
+        end
+      end
+      tm_on[q] = 1;
+      tm_pos[q] = 24;
+      tm_len[q] = 1;
+    endfunction
+
+    // Stop checking a transmit port from time t to its next C1; with slip set the
+    // next whole frame must carry AIS in every pass timeslot.
+    function void tx_disturb(int q, real t, bit slip);
+      if (t < tm_dist_t[q]) tm_dist_t[q] = t;
+      tm_dist_slip[q] = slip;
+    endfunction
+
+    function void tx_sample(int q, logic [7:0] d, logic spe, logic c1j1);
+      real now = $realtime;
+      if (d === 8'h00 && spe === 1'b0 && c1j1 === 1'b0) begin
+        if (tm_zrun[q] == 0) tm_zrun_t0[q] = now;
+        tm_zrun[q]++;
+        if (tm_zrun[q] > tm_zrun_max[q] && now >= tm_zero_lo[q] && now <= tm_zero_hi[q]) begin
+          tm_zrun_max[q] = tm_zrun[q];
+          tm_zrun_a[q] = tm_zrun_t0[q];
+          tm_zrun_b[q] = now;
+        end
+      end else tm_zrun[q] = 0;
+      if (c1j1 === 1'b1 && spe === 1'b0) begin
+        tx_boundary(q);
+      end else if (tm_pos[q] >= 0) begin
+        tm_pos[q] = tm_pos[q] + 1 == FRAME_BYTES ? 0 : tm_pos[q] + 1;
+        tm_len[q]++;
+        if (tm_len[q] > FRAME_BYTES + 4 && !(tm_in_dist[q] && tm_len[q] < FRAME_BYTES + 400)) begin
+          if (!tm_in_dist[q] && now < tm_dist_t[q])
+            fail($sformatf("%s transmit port: no C1 for %0d bytes", q ? "East" : "West", tm_len[q]));
+          tm_pos[q] = -1;
+          tm_on[q] = 0;
+          tm_dual[q] = 0;
+          return;
+        end
+      end
+      if (tm_pos[q] < 0 || !tm_on[q] || tm_in_dist[q]) return;
+      if (now >= tm_dist_t[q]) begin
+        tm_in_dist[q] = 1;
+        return;
+      end
+      if (^{d, spe, c1j1} === 1'bx) begin
+        fail($sformatf("%s transmit pins undefined", q ? "East" : "West"));
+        return;
+      end
+      tx_check(q, tm_h[q][0], tm_bank[q][0], d, spe, c1j1);
+      if (tm_dual[q]) tx_check(q, tm_h[q][1], tm_bank[q][1], d, spe, c1j1);
+    endfunction
+
+
+  endclass
+
+endpackage
+
+module inchworm_tb;
+  import inchworm_tb_pkg::*;
+
+  // PINS
+  logic       core_clk = 0, fab_in_clk = 0;
+  logic       rst_n = 0, test_mode = 0, scan_en = 0, w_sf = 0, e_sf = 0;
+  logic [7:0] fab_in_data = 0;
+  logic       fab_in_soc = 0;
+  logic       rx_clk [2];
+  logic [7:0] drv_d [2];
+  logic       drv_spe [2], drv_c1j1 [2];
+  wire        w_rx_clk = rx_clk[0], e_rx_clk = rx_clk[1];
+  wire  [7:0] w_rx_data = drv_d[0], e_rx_data = drv_d[1];
+  wire        w_rx_spe = drv_spe[0], e_rx_spe = drv_spe[1];
+  wire        w_rx_c1j1 = drv_c1j1[0], e_rx_c1j1 = drv_c1j1[1];
+  wire        w_tx_clk, e_tx_clk, fab_out_clk, fab_in_ready, fab_out_soc, irq;
+  wire  [7:0] w_tx_data, e_tx_data, fab_out_data;
+  wire        w_tx_spe, w_tx_c1j1, e_tx_spe, e_tx_c1j1;
+
+  inchworm dut (
+    .w_rx_clk(w_rx_clk), .w_rx_data(w_rx_data), .w_rx_spe(w_rx_spe), .w_rx_c1j1(w_rx_c1j1),
+    .w_tx_clk(w_tx_clk), .w_tx_data(w_tx_data), .w_tx_spe(w_tx_spe), .w_tx_c1j1(w_tx_c1j1),
+    .e_rx_clk(e_rx_clk), .e_rx_data(e_rx_data), .e_rx_spe(e_rx_spe), .e_rx_c1j1(e_rx_c1j1),
+    .e_tx_clk(e_tx_clk), .e_tx_data(e_tx_data), .e_tx_spe(e_tx_spe), .e_tx_c1j1(e_tx_c1j1),
+    .fab_in_clk(fab_in_clk), .fab_in_data(fab_in_data), .fab_in_soc(fab_in_soc),
+    .fab_in_ready(fab_in_ready), .fab_out_clk(fab_out_clk), .fab_out_data(fab_out_data),
+    .fab_out_soc(fab_out_soc), .core_clk(core_clk), .rst_n(rst_n), .test_mode(test_mode),
+    .scan_en(scan_en), .w_sf(w_sf), .e_sf(e_sf), .irq(irq)
+  );
+
+  Bench tb = new;
+  bit   started = 0;
+  bit   judging = 0;
+  real  core_half = 4.2553;
+  real  line_start_ns [2];
+  bit   line_run [2];
+  real  line_stall_ns [2];
+  int   line_fast [2];
+
+  // CLOCKS
+  initial begin
+    wait (started);
+    forever #(core_half) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (started);
+    forever begin
+      #(FAB_HALF) fab_in_clk = 1;
+      #(FAB_HALF) fab_in_clk = 0;
+    end
+  end
+
+  // A receive clock can be started at a phase, stopped, stalled for a while or
+  // run at twice its rate for some cycles; the framer drives on the falling edge.
+  for (genvar p = 0; p < 2; p++) begin : g_line
+    task automatic drive();
+      tb.rx_drive(p);
+      drv_d[p] = tb.drv_d[p];
+      drv_spe[p] = tb.drv_spe[p];
+      drv_c1j1[p] = tb.drv_c1j1[p];
+    endtask
+
+    initial begin
+      rx_clk[p] = 0;
+      drv_d[p] = 0;
+      drv_spe[p] = 0;
+      drv_c1j1[p] = 0;
+      wait (started);
+      drive();
+      #(line_start_ns[p]);
+      forever begin
+        if (!line_run[p]) wait (line_run[p]);
+        if (line_stall_ns[p] > 0.0) begin
+          #(line_stall_ns[p]);
+          line_stall_ns[p] = 0.0;
+        end
+        rx_clk[p] = 1;
+        tb.line_edge(p);
+        if (line_fast[p] > 0) begin
+          line_fast[p]--;
+          #(LINE_HALF / 2.0);
+          rx_clk[p] = 0;
+          drive();
+          #(LINE_HALF / 2.0);
+        end else begin
+          #(LINE_HALF);
+          rx_clk[p] = 0;
+          drive();
+          #(LINE_HALF);
+        end
+      end
+    end
+  end
+
+  // MONITORS
+  always @(negedge fab_in_clk)
+    if (started) begin
+      tb.host_step(fab_in_ready);
+      fab_in_data <= tb.host_d;
+      fab_in_soc <= tb.host_soc;
+    end
+
+  // Outputs are judged only once the reset has acted.
+  always @(negedge fab_out_clk) if (judging) tb.eg_step(fab_out_data, fab_out_soc, fab_in_ready);
+  always @(negedge w_tx_clk) if (judging) tb.tx_sample(0, w_tx_data, w_tx_spe, w_tx_c1j1);
+  always @(negedge e_tx_clk) if (judging) tb.tx_sample(1, e_tx_data, e_tx_spe, e_tx_c1j1);
+
+  // TEST HELPERS
+  real watchdog_ns = 2.0e6;
+  bit  bg_reads = 0;
+  int  bg_count = 0;
+
+  task automatic wait_ns(real t);
+    #(t);
+  endtask
+
+  task automatic wait_c1(int p, int n = 1);
+    int c0 = tb.c1_count[p];
+    while (tb.c1_count[p] < c0 + n) @(posedge core_clk);
+  endtask
+
+  function automatic real last_c1(int p);
+    return tb.c1_t[p][tb.c1_t[p].size() - 1];
+  endfunction
+
+  // Wait until t ns before the next receive C1 of port p.
+  task automatic before_c1(int p, real t);
+    real when = last_c1(p) + FRAME_NS - t;
+    if (when < $realtime) when += FRAME_NS;
+    #(when - $realtime);
+  endtask
+
+  task automatic wait_req(Req r);
+    while (!r.answered) @(posedge fab_in_clk);
+  endtask
+
+  task automatic wait_out(int limit);
+    while (tb.outstanding() >= limit) @(posedge fab_in_clk);
+  endtask
+
+  task automatic wait_all();
+    while (tb.outstanding() > 0) @(posedge fab_in_clk);
+  endtask
+
+  task automatic req(int op, int addr, int data, output Req r);
+    wait_out(tb.host_max_out);
+    r = tb.cfg_req(op, addr, data);
+  endtask
+
+  task automatic wr(int addr, int data);
+    Req r;
+    req(OP_WRITE, addr, data, r);
+  endtask
+
+  task automatic rd(int addr);
+    Req r;
+    req(OP_READ, addr, 0, r);
+  endtask
+
+  task automatic wr_want(int addr, int data, int st);
+    Req r;
+    req(OP_WRITE, addr, data, r);
+    r.want_status = st;
+  endtask
+
+  task automatic rd_want(int addr, int st);
+    Req r;
+    req(OP_READ, addr, 0, r);
+    r.want_status = st;
+  endtask
+
+  task automatic cmd_want(int op, int addr, int data, int st, output Req r);
+    req(op, addr, data, r);
+    r.want_status = st;
+  endtask
+
+  task automatic rd_wait(int addr, output int v);
+    Req r;
+    req(OP_READ, addr, 0, r);
+    wait_req(r);
+    v = r.got_data;
+  endtask
+
+  // Map entry address: page 1 standby, 2 West-fail, 3 East-fail; kind 0 receive, 1 transmit, 2 squelch.
+  function automatic int map_addr(int page, int kind, int port, int ts);
+    return (page << 8) | (kind * 32 + port * 16 + ts);
+  endfunction
+
+  // Rings full: timeslots 0-5 dropped and added, 6-11 pass through; set 1 rotates the channels.
+  task automatic cfg_ring(int set, int page = 1, bit conn = 1);
+    for (int p = 0; p < 2; p++) begin
+      for (int ts = 0; ts < 6; ts++) begin
+        wr(map_addr(page, 0, p, ts), 8 + (ts + set) % 6);
+        wr(map_addr(page, 1, p, ts), 8 + (ts + set) % 6);
+      end
+      // set B also sends AIS in timeslot 11, so that each direction shows which set it uses
+      if (set == 1) wr(map_addr(page, 1, p, 11), 16);
+      if (page == 1 && conn)
+        for (int c = 0; c < 6; c++) wr(16'h1000 + 256 * p + 16'h40 + 16 * p + c, 16'h0800 | (c << 8));
+    end
+  endtask
+
+  task automatic cfg_owners();
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++) wr(16'h3000 + 256 * p + c, 16'h8000 | (16'h40 + 16 * p + c));
+  endtask
+
+  task automatic cfg_drops(bit on);
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++) wr(16'h2000 + 256 * p + c, on ? 16'h8000 | (16'h10 + 16 * p + c) : 0);
+  endtask
+
+  task automatic start_traffic(int burst, bit west_only = 0);
+    for (int p = 0; p < (west_only ? 1 : 2); p++)
+      for (int c = 0; c < 6; c++) void'(tb.conn_add(16'h40 + 16 * p + c, (c * 97 + p * 300 + 11) % 783, burst));
+  endtask
+
+  task automatic swap_cmd(output Req rs);
+    Req rv;
+    req(OP_VALIDATE, 0, 0, rv);
+    req(OP_SWAP, 0, 0, rs);
+    wait_req(rs);
+  endtask
+
+  task automatic wait_swaps_done();
+    while (tb.swap_busy_now()) @(posedge fab_in_clk);
+  endtask
+
+  // Set A goes into service at the second receive C1. Set B is then written into
+  // standby and the add traffic starts: the fabric has room for few requests once
+  // twelve add channels are fed, so the tables are written first.
+  task automatic bringup(bit set_b = 1, bit drops = 1, int traffic = 2, bit prot = 0);
+    Req rs;
+    cfg_ring(0);
+    cfg_owners();
+    // with prot every West connection also names two protection channels
+    if (prot)
+      for (int c = 0; c < 6; c++) wr(16'h1040 + c, 16'h0888 | (c << 8) | (((c + 1) % 6) << 4) | ((c + 2) % 6));
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, "bring-up SWAP refused");
+    wait_swaps_done();
+    if (set_b) cfg_ring(1, 1, 0);
+    if (drops) cfg_drops(1);
+    wait_all();
+    if (traffic > 0) start_traffic(4, traffic == 1);
+  endtask
+
+  task automatic bg_reader();
+    int list [$] = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h0007,
+                     16'h0105, 16'h0403, 16'h0427, 16'h0434, 16'h0461, 16'h1042, 16'h1254, 16'h1353,
+                     16'h2003, 16'h2108, 16'h3001, 16'h3108, 16'h3009, 16'h310A, 16'h3012, 16'h3115};
+    while (bg_reads) begin
+      if (tb.outstanding() == 0) begin
+        Req r = tb.cfg_req(OP_READ, list[bg_count % list.size()], 0);
+        bg_count++;
+      end
+      #(1500.0);
+    end
+  endtask
+
+  task automatic irq_clear_all(logic [15:0] allowed);
+    Req r;
+    req(OP_WRITE, 2, 16'hFFFF, r);
+    wait_req(r);
+    tb.irq_may = allowed;
+    tb.irq_must = 0;
+  endtask
+
+  task automatic irq_read();
+    Req r;
+    req(OP_READ, 2, 0, r);
+    wait_req(r);
+  endtask
+
+  // Transmit pins must show a run of zero bytes in the window (a domain in reset).
+  task automatic zero_window(int q, real lo, real hi);
+    tb.tm_zero_lo[q] = lo;
+    tb.tm_zero_hi[q] = hi;
+    tb.tm_zrun_max[q] = 0;
+  endtask
+
+  task automatic ready_edge(bit level, real limit, string what, output real t);
+    real t0 = $realtime;
+    while ((fab_in_ready === 1'b1) != level && $realtime - t0 < limit) @(negedge fab_in_clk);
+    t = $realtime;
+    tb.check((fab_in_ready === 1'b1) == level, $sformatf("fab_in_ready did not go %s within %0.1f us %s", level ? "high" : "low",
+                                                       limit / 1000.0, what));
+  endtask
+
+  // Everything that was in flight towards a domain in reset may be lost.
+  function automatic void lose_outstanding();
+    foreach (tb.req_q[i]) if (!tb.req_q[i].answered) tb.req_q[i].may_lose = 1;
+  endfunction
+
+  // RUNS
+  real fig_t0, fig_t1;
+  int  fig_c0, fig_c1;
+
+  task automatic test_workload();
+    int frames = 3;
+    Req rs;
+    bringup();
+    wait_c1(0);
+    irq_clear_all(IRQ_SWAP_DONE);
+    tb.t_steady = last_c1(0);
+    fig_t0 = tb.t_steady;
+    fig_c0 = 0;
+    foreach (tb.drop_soc_t[i]) if (tb.drop_soc_t[i] < fig_t0) fig_c0++;
+    bg_reads = 1;
+    fork
+      bg_reader();
+    join_none
+    for (int f = 0; f < frames; f++) begin
+      wait_ns(5000.0);
+      swap_cmd(rs);
+      tb.check(rs.got_status == ST_OK, "workload SWAP refused");
+      wait_c1(0);
+      wait_swaps_done();
+    end
+    fig_t1 = last_c1(0);
+    bg_reads = 0;
+    irq_read();
+    wait_ns(3000.0);
+    fig_c1 = 0;
+    foreach (tb.drop_soc_t[i]) if (tb.drop_soc_t[i] < fig_t1) fig_c1++;
+    begin
+      real x = (fig_t1 - fig_t0) / 10.0 / real'(fig_c1 - fig_c0);
+      $display("FIGURE drop_cell_cycles %0.2f", x);
+      $display("FIGURE passthrough_latency_cycles %0d", int'(tb.lat_max));
+      tb.check(fig_c1 > fig_c0, "no drop cells in the measured frames");
+      tb.check(x <= 64.0, $sformatf("mean spacing of drop cells %0.2f fabric cycles, limit 64", x));
+      tb.check(tb.lat_max <= 13.0 && tb.lat_max > 0.0, $sformatf("pass-through latency %0.0f line cycles, limit 13", tb.lat_max));
+    end
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++)
+        tb.check(tb.played_cells[p][c] > 30, $sformatf("%s add channel %0d played only %0d cells", p ? "East" : "West", c,
+                                                      tb.played_cells[p][c]));
+  endtask
+
+  task automatic test_reset_core();
+    Req r, r2, bad;
+    real t_fall, t_rise;
+    longint pass0;
+    InCell c;
+    bringup(0, 1);
+    wait_c1(0);
+    irq_clear_all(IRQ_SWAP_DONE);
+    // leave a header error, an unmasked interrupt and a written register behind
+    c = tb.make_raw(2, 0);
+    c.b[7] = c.b[7] ^ 8'h01;
+    tb.in_q.push_back(c);
+    tb.m_cnt[1]++;
+    tb.irq_expect(IRQ_HEC, $realtime + 3000.0);
+    wr(3, IRQ_HEC);
+    rd(5);
+    wr(16'h3108, 9);
+    wait_all();
+    wait_ns(2000.0);
+    tb.check(irq === 1'b1, "irq low with HEADER_ERROR set and unmasked");
+    wait_ns(20000.0);
+    tb.host_hold_add = 1;
+    wait_ns(4000.0);
+    req(OP_RESET, 0, 1, r);
+    while (!r.sent) @(posedge fab_in_clk);
+    for (int q = 0; q < 2; q++) begin
+      tb.tx_disturb(q, r.t_end, 0);
+      zero_window(q, r.t_end, r.t_end + 8000.0);
+    end
+    ready_edge(0, 3000.0, "after the core RESET", t_fall);
+    lose_outstanding();
+    tb.model_reset(0);
+    tb.conns.delete();
+    for (int q = 0; q < 2; q++) begin
+      tb.tm_pos[q] = -1;
+      tb.tm_on[q] = 0;
+      tb.tm_h[q][0] = null;
+      tb.tm_h[q][1] = null;
+      tb.tm_dual[q] = 0;
+      for (int ch = 0; ch < 6; ch++) tb.drop_off_t[q][ch] = $realtime;
+    end
+    repeat (10) @(posedge fab_in_clk);
+    r2 = tb.cfg_req(OP_READ, 0, 0);
+    tb.in_q_first = 1;
+    ready_edge(1, 3000.0, "after the core RESET", t_rise);
+    tb.check(t_rise - t_fall > 400.0, $sformatf("fab_in_ready low for only %0.0f ns in a core reset of 64 cycles", t_rise - t_fall));
+    for (int p = 0; p < 2; p++) begin
+      tb.interrupt(p, r.t_end, t_rise + 1500.0, 0);
+      tb.interrupt(p, t_fall, t_rise, 1);
+    end
+    wait_req(r2);
+    tb.check(r2.t_start - t_rise < 15.0, $sformatf("first request after the reset left %0.0f ns after fab_in_ready rose", r2.t_start - t_rise));
+    tb.check(r2.got_status == ST_OK && r2.got_data == 16'h0ADA, "first request after the core reset not handled");
+    for (int q = 0; q < 2; q++)
+      tb.check(tb.tm_zrun_max[q] >= 30, $sformatf("%s transmit pins sent only %0d zero bytes in a row during the core reset",
+                                               q ? "East" : "West", tb.tm_zrun_max[q]));
+    wait_ns(1000.0);
+    tb.check(irq === 1'b0, "irq high after the core reset cleared IRQ_MASK");
+    foreach (reset_regs[i]) rd(reset_regs[i]);
+    wait_all();
+    pass0 = tb.pass_checked;
+    wait_c1(0, 3);
+    tb.check(tb.pass_checked > pass0 + 15000, "pass-through did not resume after the core reset");
+  endtask
+
+  int reset_regs [$] = '{16'h0000, 16'h0001, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h0007, 16'h0100, 16'h0125,
+                         16'h0153, 16'h0161, 16'h0400, 16'h0431, 16'h0461, 16'h0205, 16'h0311, 16'h1040, 16'h1240,
+                         16'h1355, 16'h2000, 16'h2105, 16'h3000, 16'h3105, 16'h3008, 16'h3009, 16'h300A, 16'h3108,
+                         16'h3010, 16'h3115};
+
+  task automatic test_reset_line();
+    Req r;
+    longint pass0;
+    bringup(0, 1);
+    wait_c1(0);
+    irq_clear_all(IRQ_SWAP_DONE);
+    wait_ns(20000.0);
+    for (int c = 0; c < 6; c++) wr(16'h2000 + c, 0);
+    wait_all();
+    for (int c = 0; c < 6; c++) tb.drop_off_t[0][c] = $realtime;
+    req(OP_RESET, 0, 2, r);
+    r.want_status = ST_OK;
+    while (!r.sent) @(posedge fab_in_clk);
+    tb.tx_disturb(0, r.t_end, 0);
+    tb.tx_disturb(1, r.t_end, 0);
+    zero_window(0, r.t_end, r.t_end + 20000.0);
+    tb.irq_may |= IRQ_LOST_W | IRQ_SLIP_E | IRQ_SLIP_W;
+    wait_req(r);
+    wait_ns(3000.0);
+    tb.check(tb.tm_zrun_max[0] >= 30, $sformatf("West transmit pins sent only %0d zero bytes in a row during the West line reset",
+                                             tb.tm_zrun_max[0]));
+    tb.interrupt(0, r.t_end - 100.0, r.t_reply + 2000.0, 0);
+    if (tb.tm_zrun_max[0] >= 30) tb.interrupt(0, tb.tm_zrun_a[0] + 50.0, tb.tm_zrun_b[0] - 50.0, 1);
+    tb.tm_either[0] = 1;
+    tb.irq_expect(IRQ_LOST_W, $realtime);
+    irq_read();
+    for (int c = 0; c < 6; c++) wr(16'h2000 + c, 16'h8000 | (16'h10 + c));
+    pass0 = tb.pass_port[1];
+    wait_c1(0, 3);
+    tb.check(tb.pass_port[1] > pass0 + 4000, "pass-through did not resume after the line reset");
+    for (int c = 0; c < 6; c++)
+      tb.check(tb.dch[0][c].checked > 5, $sformatf("West drop channel %0d delivered too few cells after the line reset", c));
+  endtask
+
+  task automatic test_reset_fabric();
+    Req r, r2;
+    real t_fall, t_rise;
+    int drops0;
+    bringup(0, 1);
+    wait_c1(0);
+    irq_clear_all(IRQ_SWAP_DONE);
+    wait_ns(20000.0);
+    tb.host_hold_add = 1;
+    wait_ns(4000.0);
+    req(OP_RESET, 0, 8, r);
+    while (!r.sent) @(posedge fab_in_clk);
+    tb.fab_rst_window = 1;
+    ready_edge(0, 3000.0, "after the fabric RESET", t_fall);
+    lose_outstanding();
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++) tb.dch[p][c].gap_ok = 1;
+    repeat (10) @(posedge fab_in_clk);
+    r2 = tb.cfg_req(OP_READ, 0, 0);
+    tb.in_q_first = 1;
+    ready_edge(1, 3000.0, "after the fabric RESET", t_rise);
+    tb.eg_first_after_t = t_rise;
+    tb.check(t_rise - t_fall > 400.0, $sformatf("fab_in_ready low for only %0.0f ns in a fabric reset", t_rise - t_fall));
+    tb.host_hold_add = 0;
+    wait_req(r2);
+    tb.check(r2.t_start - t_rise < 15.0, $sformatf("first request after the reset left %0.0f ns after fab_in_ready rose", r2.t_start - t_rise));
+    tb.check(r2.got_status == ST_OK && r2.got_data == 16'h0ADA, "first request after the fabric reset not handled");
+    wait_ns(2000.0);
+    tb.fab_rst_window = 0;
+    tb.check(tb.eg_first_after_t < 0.0, "no egress cell after the fabric reset");
+    drops0 = tb.drop_cells_checked;
+    wait_c1(0, 2);
+    wait_ns(2000.0);
+    for (int p = 0; p < 2; p++)
+      tb.note($sformatf("%s drop channels checked %0d %0d %0d %0d %0d %0d cells", p ? "East" : "West", tb.dch[p][0].checked,
+                        tb.dch[p][1].checked, tb.dch[p][2].checked, tb.dch[p][3].checked, tb.dch[p][4].checked, tb.dch[p][5].checked));
+    tb.check(tb.drop_cells_checked > drops0 + 200, "drop cells did not resume after the fabric reset");
+  endtask
+
+  task automatic test_stream_stop();
+    real t_stop, t_go, c1_old;
+    longint pass0;
+    bringup(0, 1);
+    wait_c1(0);
+    irq_clear_all(IRQ_SWAP_DONE);
+    wait_ns(60000.0);
+    c1_old = tb.tm_c1_hist[1][tb.tm_c1_hist[1].size() - 1];
+    t_stop = $realtime;
+    line_run[0] = 0;
+    // the West transmit port stops with its clock; its FIFO slip may fall into the frame
+    // that is cut by the stop or into the next one, so that frame may carry AIS or data
+    tb.tx_disturb(1, t_stop, 0);
+    tb.tx_disturb(0, t_stop, 0);
+    tb.tm_either[0] = 1;
+    tb.irq_may |= IRQ_LOST_W | IRQ_SLIP_E | IRQ_SLIP_W;
+    tb.irq_expect(IRQ_LOST_W, t_stop + 3000.0);
+    wait_ns(10000.0);
+    irq_read();
+    wait_ns(70000.0);
+    t_go = $realtime;
+    tb.interrupt(0, t_stop, t_go, 1);
+    line_run[0] = 1;
+    // the East transmit frame ran on alone at its old phase
+    begin
+      real c1_new = tb.tm_c1_hist[1][tb.tm_c1_hist[1].size() - 1];
+      real k = $floor((c1_new - c1_old) / FRAME_NS + 0.5);
+      real dev;
+      tb.check(c1_new > t_stop, "no East transmit C1 while the West receive clock was stopped");
+      dev = c1_new - c1_old - k * FRAME_NS;
+      tb.check(dev < 3.0 * 12.86 && dev > -3.0 * 12.86,
+               $sformatf("East transmit C1 moved by %0.1f ns while the West stream was lost", c1_new - c1_old - k * FRAME_NS));
+    end
+    pass0 = tb.pass_port[1];
+    wait_c1(0, 3);
+    tb.check(tb.pass_port[1] > pass0 + 4000, "pass-through did not resume after the stream returned");
+  endtask
+
+  task automatic pin_edge(int which, output Swap s);
+    if (which == 1) w_sf = 1;
+    else e_sf = 1;
+    s = tb.swap_new(which, $realtime, $realtime);
+    tb.note($sformatf("%s rising", which == 1 ? "w_sf" : "e_sf"));
+  endtask
+
+  // Fail profiles: West-fail squelches pass timeslots 6-8 of both ports, East-fail 9-11.
+  // The receive maps of the profiles stay all pass, as the drop channels are off in that run.
+  task automatic cfg_profiles(int variant);
+    for (int f = 0; f < 2; f++)
+      for (int p = 0; p < 2; p++)
+        for (int ts = 0; ts < 12; ts++) begin
+          if (ts < 6) wr(map_addr(2 + f, 1, p, ts), 8 + (ts + variant) % 6);
+          else if ((f == 0 && ts < 9) || (f == 1 && ts >= 9)) wr(map_addr(2 + f, 1, p, ts), 16);
+        end
+  endtask
+
+  task automatic test_swap();
+    Req r1, r2, r3, r4, rs;
+    Swap s;
+    bringup(1, 0, 1);
+    cfg_profiles(0);
+    wait_all();
+    // command swap with a table write, VALIDATE and two more SWAPs inside the window
+    wait_c1(0);
+    wait_ns(10000.0);
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, "SWAP refused with valid standby banks");
+    cmd_want(OP_WRITE, 16'h0105, 9, ST_BUSY, r1);
+    cmd_want(OP_VALIDATE, 0, 0, ST_BUSY, r2);
+    cmd_want(OP_SWAP, 0, 0, ST_OK, r3);
+    cmd_want(OP_SWAP, 0, 0, ST_REFUSED, r4);
+    rd(1);
+    wait_all();
+    wait_swaps_done();
+    irq_read();
+    // a pin edge with a SWAP command close behind it: the command is queued and cancelled
+    wait_ns(10000.0);
+    req(OP_VALIDATE, 0, 0, r1);
+    wait_req(r1);
+    pin_edge(1, s);
+    wait_ns(300.0);
+    req(OP_SWAP, 0, 0, r2);
+    wait_req(r2);
+    if (r2.t_reply < s.arm_lo)
+      tb.check(r2.got_status == ST_OK, "SWAP during the connection table copy of a pin swap was not queued");
+    wait_swaps_done();
+    irq_read();
+    cmd_want(OP_SWAP, 0, 0, ST_REFUSED, r3);
+    rd(1);
+    wait_all();
+    // after VALIDATE a SWAP is taken again; this one is timed at a frame boundary
+    cfg_ring(1);
+    req(OP_VALIDATE, 0, 0, r1);
+    wait_req(r1);
+    before_c1(0, 700.0);
+    cmd_want(OP_SWAP, 0, 0, ST_OK, r2);
+    wait_req(r2);
+    wait_swaps_done();
+    // both pins in one cycle: West first, East when it has completed
+    cfg_profiles(3);
+    wait_all();
+    w_sf = 0;
+    wait_ns(15000.0);
+    w_sf = 1;
+    e_sf = 1;
+    void'(tb.swap_new(1, $realtime, $realtime));
+    void'(tb.swap_new(2, $realtime, $realtime));
+    wait_swaps_done();
+    irq_read();
+    cmd_want(OP_SWAP, 0, 0, ST_REFUSED, r1);
+    wait_all();
+  endtask
+
+  // A connection moves from a West add channel to an East one, and another to an
+  // East protection channel that its entry has named from set-up.
+  task automatic test_move();
+    Req rs;
+    int missing [2];
+    cfg_ring(0);
+    for (int c = 0; c < 6; c++) begin
+      wr(16'h3000 + c, 16'h8000 | (16'h40 + c));
+      if (c < 4) wr(16'h3100 + c, 16'h8000 | (16'h50 + c));
+    end
+    wr(16'h3104, 16'h8044);
+    wr(16'h3105, 16'h8045);
+    wr(map_addr(1, 1, 1, 4), 16);
+    wr(map_addr(1, 1, 1, 5), 16);
+    wr(16'h1144, 16'h00C0);
+    wr(16'h1145, 16'h0D00);
+    wr(16'h1154, 0);
+    wr(16'h1155, 0);
+    swap_cmd(rs);
+    wait_swaps_done();
+    // the move set: West timeslots 4 and 5 go to AIS, East ones play channels 4 and 5
+    wr(map_addr(1, 1, 0, 4), 16);
+    wr(map_addr(1, 1, 0, 5), 16);
+    wr(map_addr(1, 1, 1, 4), 8 + 4);
+    wr(map_addr(1, 1, 1, 5), 8 + 5);
+    for (int p = 0; p < 2; p++)
+      for (int ts = 0; ts < 6; ts++) wr(map_addr(1, 0, p, ts), 8 + ts);
+    for (int ts = 0; ts < 4; ts++) wr(map_addr(1, 1, 0, ts), 8 + ts);
+    for (int ts = 0; ts < 4; ts++) wr(map_addr(1, 1, 1, ts), 8 + ts);
+    for (int c = 0; c < 4; c++) begin
+      wr(16'h1040 + c, 16'h0800 | (c << 8));
+      wr(16'h1150 + c, 16'h0800 | (c << 8));
+    end
+    wr(16'h1044, 16'hCC00);
+    wr(16'h1045, 16'hCD00);
+    wr(16'h1144, 16'h40C0);
+    wr(16'h1145, 16'h0D00);
+    cfg_drops(1);
+    wait_all();
+    for (int c = 0; c < 6; c++) void'(tb.conn_add(16'h40 + c, (c * 97 + 11) % 783, 4));
+    for (int c = 0; c < 4; c++) void'(tb.conn_add(16'h50 + c, (c * 97 + 311) % 783, 4));
+    wait_c1(0);
+    req(OP_VALIDATE, 0, 0, rs);
+    wait_req(rs);
+    before_c1(0, 9000.0);
+    req(OP_SWAP, 0, 0, rs);
+    wait_req(rs);
+    tb.check(rs.got_status == ST_OK, "move SWAP refused");
+    wait_swaps_done();
+    wait_c1(0, 2);
+    wait_ns(5000.0);
+    // every cell of the moved connections was played on one pad or the other
+    for (int k = 0; k < 2; k++) begin
+      int cid = 16'h44 + k;
+      int lo = 1 << 30, hi = -1, n = 0;
+      foreach (tb.played_seq[key]) if (((key >> 16) & 255) == cid) begin
+        int sq = key & 16'hFFFF;
+        if (sq < lo) lo = sq;
+        if (sq > hi) hi = sq;
+        n++;
+      end
+      missing[k] = (hi - lo + 1) - n;
+      for (int sq = lo; sq <= hi && missing[k] > 0; sq++)
+        if (!tb.played_seq.exists((cid << 16) | sq)) tb.note($sformatf("connection %02h cell %0d never played", cid, sq));
+      tb.note($sformatf("connection %02h: cells %0d to %0d played, %0d missing, %0d on the West pad and %0d on the East pad",
+                        cid, lo, hi, missing[k], tb.played_cells[0][4 + k], tb.played_cells[1][4 + k]));
+      tb.check(missing[k] == 0, $sformatf("connection %02h lost %0d cells in the move", cid, missing[k]));
+      tb.check(tb.played_cells[1][4 + k] > 10, $sformatf("East add channel %0d played only %0d cells after the move", 4 + k, tb.played_cells[1][4 + k]));
+    end
+    for (int c = 4; c < 6; c++)
+      tb.check(tb.tm_h[1][0].filler_after_play[c] <= 48,
+               $sformatf("East add channel %0d played %0d filler bytes after the move brought it in", c, tb.tm_h[1][0].filler_after_play[c]));
+  endtask
+
+  task automatic test_config();
+    Req r;
+    int v;
+    bringup(0, 0, 0);
+    // every register group, written and read back
+    rd(0);
+    rd(1);
+    rd(3);
+    for (int a = 4; a < 8; a++) rd(a);
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 3; k++) begin
+        wr(map_addr(1, k, p, 3 + 4 * p), 16'hFFFF);
+        rd(map_addr(1, k, p, 3 + 4 * p));
+        wr(map_addr(2, k, p, 7), 16'h0013 + k);
+        rd(map_addr(2, k, p, 7));
+        wr(map_addr(3, k, p, 11), 16'h0012 + k);
+        rd(map_addr(3, k, p, 11));
+        rd(map_addr(4, k, p, 2 + p));
+      end
+    wr(16'h0160, 16'hA5C3);
+    wr(16'h0161, 16'h0001);
+    rd(16'h0160);
+    rd(16'h0161);
+    wr(16'h0260, 16'h1234);
+    rd(16'h0260);
+    wr(16'h0361, 16'h8001);
+    rd(16'h0361);
+    rd(16'h0460);
+    wr(16'h10A7, 16'hFFFF);
+    rd(16'h10A7);
+    wr(16'h11FF, 16'h4A5C);
+    rd(16'h11FF);
+    rd(16'h1240);
+    rd(16'h13FF);
+    wr(16'h2004, 16'h7FFF);
+    rd(16'h2004);
+    wr(16'h2004, 0);
+    rd(16'h2008);
+    rd(16'h2108);
+    wr(16'h3102, 16'h7F55);
+    rd(16'h3102);
+    wr(16'h3102, 16'h8052);
+    wr(16'h3008, 6);
+    wr(16'h3009, 9);
+    wr(16'h300A, 3);
+    rd(16'h3008);
+    rd(16'h3009);
+    rd(16'h300A);
+    wr(16'h3008, 4);
+    wr(16'h3009, 7);
+    wr(16'h300A, 2);
+    rd(16'h3013);
+    wr(16'h3013, 16'h0300);
+    rd(16'h3115);
+    // unused and read-only addresses, unknown opcodes
+    foreach (bad_reads[i]) rd_want(bad_reads[i], ST_BAD_ADDRESS);
+    foreach (bad_writes[i]) wr_want(bad_writes[i], 16'h0001, ST_BAD_ADDRESS);
+    cmd_want(0, 16'h0000, 16'h1234, ST_BAD_OPCODE, r);
+    cmd_want(6, 16'h0003, 16'h0001, ST_BAD_OPCODE, r);
+    cmd_want(8'hFF, 16'h2000, 16'h8000, ST_BAD_OPCODE, r);
+    wait_all();
+    // IRQ status, mask and pin
+    begin
+      InCell c = tb.make_raw(2, 0);
+      c.b[7] = c.b[7] ^ 8'h80;
+      tb.in_q.push_back(c);
+      tb.m_cnt[1]++;
+      tb.irq_expect(IRQ_HEC, $realtime + 3000.0);
+    end
+    irq_clear_all(16'h00FF);
+    tb.irq_expect(IRQ_HEC, 0.0);
+    tb.irq_may |= IRQ_HEC;
+    begin
+      InCell c = tb.make_raw(2, 0);
+      c.b[7] = c.b[7] ^ 8'h80;
+      tb.in_q.push_back(c);
+      tb.m_cnt[1]++;
+    end
+    rd(5);
+    irq_read();
+    wait_ns(1000.0);
+    tb.check(irq === 1'b0, "irq high with IRQ_MASK clear");
+    wr(3, IRQ_HEC | IRQ_DROP_OVF);
+    wait_all();
+    wait_ns(1000.0);
+    tb.check(irq === 1'b1, "irq low with HEADER_ERROR set and unmasked");
+    wr(3, IRQ_DROP_OVF);
+    wait_all();
+    wait_ns(1000.0);
+    tb.check(irq === 1'b0, "irq high with HEADER_ERROR masked");
+    wr(3, IRQ_HEC);
+    wr(2, IRQ_HEC);
+    wait_all();
+    tb.irq_may &= ~IRQ_HEC;
+    irq_read();
+    wait_ns(1000.0);
+    tb.check(irq === 1'b0, "irq high after HEADER_ERROR was cleared");
+    // a table write while the tables are busy
+    wait_c1(0);
+    wait_ns(5000.0);
+    cfg_ring(1);
+    swap_cmd(r);
+    cmd_want(OP_WRITE, 16'h1040, 16'h0900, ST_BUSY, r);
+    cmd_want(OP_VALIDATE, 0, 0, ST_BUSY, r);
+    rd(16'h0400);
+    wait_all();
+    wait_swaps_done();
+    // more than four requests outstanding, with drop cells holding the replies back
+    cfg_drops(1);
+    wait_all();
+    wait_ns(20000.0);
+    for (int i = 0; i < 9; i++) r = tb.cfg_req(OP_READ, 16'h0000, 0, 1);
+    wait_ns(40000.0);
+    rd(4);
+    wait_all();
+    irq_read();
+    tb.check(tb.m_cnt[0] > 0, "no request was discarded with nine sent back to back");
+  endtask
+
+  int bad_reads [$] = '{16'h0008, 16'h00FF, 16'h010C, 16'h011F, 16'h0162, 16'h01FF, 16'h0470, 16'h0500, 16'h1400,
+                        16'h2006, 16'h2009, 16'h2200, 16'h3006, 16'h300B, 16'h3016, 16'h3200, 16'h8000, 16'hFFFF};
+  int bad_writes [$] = '{16'h0000, 16'h0001, 16'h0004, 16'h0007, 16'h0008, 16'h0400, 16'h0461, 16'h1200, 16'h13FF,
+                         16'h2008, 16'h2108, 16'h2006, 16'h300B, 16'h4000};
+
+  task automatic test_cells();
+    Req r;
+    InCell c;
+    Conn k;
+    bringup(0, 0);
+    tb.host_junk = 1;
+    wait_c1(0);
+    // an add cell lost to a header error: one cell of ones, J1 right after it
+    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h42) tb.conns[i].corrupt = 1;
+    // unknown types, an idle cell with a good HEC and short cells
+    for (int t = 4; t < 16; t += 5) begin
+      tb.in_q.push_back(tb.make_raw(t, 0));
+      tb.m_cnt[2]++;
+    end
+    tb.in_q.push_back(tb.make_raw(0, 0));
+    for (int n = 20; n <= 40; n += 20) begin
+      c = tb.make_raw(2, 0);
+      c.len = n;
+      tb.in_q.push_back(c);
+      tb.m_cnt[3]++;
+      rd(0);
+    end
+    // a connection that names West channel 2, which another connection owns
+    wr(16'h104F, 16'h0A00);
+    wait_all();
+    k = tb.conn_add(16'h4F, 100, 2);
+    // sequence numbers far ahead and behind: stored, no fill
+    wait_ns(30000.0);
+    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq += 40;
+    wait_ns(30000.0);
+    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq -= 9;
+    wait_ns(10000.0);
+    for (int a = 4; a < 8; a++) rd(a);
+    irq_read();
+    wait_c1(0, 2);
+    wait_all();
+    tb.host_junk = 0;
+  endtask
+
+  task automatic test_tsi();
+    Req rs;
+    Conn k [6];
+    int v;
+    // East channel 5 is fed as a bridge of West connection 40 but not played
+    cfg_ring(0);
+    cfg_owners();
+    wr(16'h3105, 16'h8040);
+    wr(16'h1140, 16'h0D00);
+    wr(map_addr(1, 1, 1, 5), 16);
+    wr(16'h3108, 6);
+    swap_cmd(rs);
+    wait_swaps_done();
+    wr(map_addr(1, 1, 1, 5), 8 + 5);
+    for (int p = 0; p < 2; p++)
+      for (int ts = 0; ts < 6; ts++) begin
+        wr(map_addr(1, 0, p, ts), 8 + ts);
+        if (p == 0 || ts < 5) wr(map_addr(1, 1, p, ts), 8 + ts);
+      end
+    for (int c = 0; c < 6; c++) wr(16'h1040 + c, 16'h0800 | (c << 8));
+    for (int c = 0; c < 5; c++) wr(16'h1150 + c, 16'h0800 | (c << 8));
+    wr(16'h1140, 16'h0D00);
+    wait_all();
+    for (int c = 0; c < 6; c++) k[c] = tb.conn_add(16'h40 + c, (c * 97 + 11) % 783, 4);
+    for (int c = 0; c < 5; c++) void'(tb.conn_add(16'h50 + c, (c * 97 + 311) % 783, 4));
+    wait_c1(0);
+    irq_clear_all(IRQ_SWAP_DONE);
+    // underrun and refill on West channel 1
+    k[1].on = 0;
+    // overflow on West channel 3
+    k[3].burst += 16;
+    // West channel 4 fills up past FILL_HIGH
+    k[4].burst += 4;
+    wait_ns(50000.0);
+    k[1].on = 1;
+    k[1].t0 = $realtime;
+    k[1].sent = 0;
+    k[1].burst = 0;
+    // West channel 5 runs low
+    k[5].on = 0;
+    wait_ns(15000.0);
+    k[5].on = 1;
+    k[5].t0 = $realtime;
+    k[5].sent = 0;
+    k[5].burst = 1;
+    rd(16'h3011);
+    rd(16'h3013);
+    irq_read();
+    wait_c1(0);
+    // the bridged channel comes into play with its newest PREFILL cells
+    req(OP_VALIDATE, 0, 0, rs);
+    req(OP_SWAP, 0, 0, rs);
+    wait_req(rs);
+    wait_swaps_done();
+    wait_c1(0, 3);
+    for (int c = 0; c < 6; c++) rd(16'h3010 + c);
+    irq_read();
+    wait_all();
+    tb.check(tb.just_seen[0] > 0 && tb.just_seen[1] > 0, $sformatf("justifications seen: %0d negative, %0d positive",
+                                                                 tb.just_seen[0], tb.just_seen[1]));
+    tb.check(tb.tm_h[1][0].filler_after_play[5] <= 48,
+             $sformatf("bridged East channel 5 played %0d filler bytes when it came into play", tb.tm_h[1][0].filler_after_play[5]));
+  endtask
+
+  task automatic test_slip();
+    longint pass0;
+    bringup(0, 1);
+    wait_c1(0);
+    irq_clear_all(IRQ_SWAP_DONE);
+    // the West receive clock falls 24 cycles behind at once
+    wait_ns(40000.0);
+    tb.irq_may |= IRQ_SLIP_E | IRQ_SLIP_W;
+    line_stall_ns[0] = 24.0 * 12.86;
+    tb.tx_disturb(0, $realtime, 1);
+    tb.tx_disturb(1, $realtime, 1);
+    tb.irq_expect(IRQ_SLIP_E | IRQ_SLIP_W, $realtime + 3000.0);
+    wait_ns(10000.0);
+    irq_read();
+    irq_clear_all(IRQ_SWAP_DONE | IRQ_SLIP_E | IRQ_SLIP_W);
+    wait_c1(0, 3);
+    // the East receive clock runs 24 cycles ahead
+    irq_clear_all(IRQ_SWAP_DONE);
+    wait_ns(30000.0);
+    tb.irq_may |= IRQ_SLIP_E | IRQ_SLIP_W;
+    line_fast[1] = 24;
+    tb.tx_disturb(0, $realtime, 1);
+    tb.tx_disturb(1, $realtime, 1);
+    tb.irq_expect(IRQ_SLIP_E | IRQ_SLIP_W, $realtime + 3000.0);
+    wait_ns(10000.0);
+    irq_read();
+    pass0 = tb.pass_port[0];
+    wait_c1(1, 3);
+    tb.check(tb.pass_port[0] > pass0 + 4000, "pass-through did not resume after the slip");
+  endtask
+
+  task automatic test_ready();
+    int low0;
+    Req r;
+    bringup(0, 1, 2, 1);
+    wait_c1(0);
+    low0 = tb.ready_low_cycles;
+    tb.host_greedy = 1;
+    tb.host_add_first = 1;
+    bg_reads = 1;
+    fork
+      begin
+        while (bg_reads) begin
+          if (tb.outstanding() < 4) void'(tb.cfg_req(OP_READ, 16'h0004 + (bg_count++ % 4), 0));
+          @(posedge fab_in_clk);
+        end
+      end
+    join_none
+    wait_c1(0, 2);
+    bg_reads = 0;
+    tb.host_greedy = 0;
+    wait_all();
+    tb.note($sformatf("fab_in_ready was low for %0d fabric cycles, %0d cells started on the slowest allowed reaction",
+                      tb.ready_low_cycles - low0, tb.host_starts_late));
+  endtask
+
+  task automatic finish_run();
+    wait_all();
+    wait_ns(2000.0);
+    tb.drop_final_check();
+    foreach (tb.req_q[i])
+      if (tb.req_q[i].reply_expected && !tb.req_q[i].may_lose && !tb.req_q[i].may_discard && tb.req_q[i].sent)
+        tb.fail($sformatf("request tag %0d (opcode %0d) never answered", tb.req_q[i].tag, tb.req_q[i].op));
+    tb.check(tb.pass_checked > 10000 && tb.ais_checked > 1000 && tb.n_replies > 20,
+             "too little was checked in this run");
+    tb.note($sformatf("checked: %0d pass bytes, %0d add bytes, %0d AIS bytes, %0d drop cells, %0d replies, %0d transmit frames",
+                      tb.pass_checked, tb.add_checked, tb.ais_checked, tb.drop_cells_checked, tb.n_replies,
+                      tb.tm_frames[0] + tb.tm_frames[1]));
+    tb.note($sformatf("sent: %0d add cells, %0d requests, %0d other cells; egress: %0d idle, %0d drop, %0d reply cells",
+                      tb.n_add_sent, tb.n_req_sent, tb.n_raw_sent, tb.eg_types[0], tb.eg_types[1], tb.eg_types[3]));
+    if (tb.errors > 0) $display("BENCH FAIL: %0d errors in test %s", tb.errors, tb.test_name);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    real pn;
+    real phase = 0.37;
+    int  e_offset = 160;
+    if (!$value$plusargs("test=%s", tb.test_name)) tb.test_name = "workload";
+    tb.debug = $test$plusargs("debug");
+    if ($value$plusargs("period_ns=%f", pn) && pn > 8.42 && pn < 8.60) core_half = pn / 2.0;
+    tb.model_reset(0);
+    for (int p = 0; p < 2; p++) begin
+      line_run[p] = 1;
+      line_stall_ns[p] = 0.0;
+      line_fast[p] = 0;
+      tb.line_edges[p] = 0;
+      tb.line_last[p] = -1.0;
+      tb.tm_pos[p] = -1;
+      tb.tm_dist_t[p] = 1.0e18;
+      tb.tm_zero_lo[p] = 1.0e18;
+      tb.tm_zero_hi[p] = -1.0;
+      tb.db_done[p] = -1000;
+      tb.c1_count[p] = 0;
+      for (int c = 0; c < 6; c++) tb.drop_off_t[p][c] = -1.0e9;
+    end
+    for (int i = 0; i < 16; i++) tb.irq_must_t[i] = 0.0;
+    tb.irq_may = 16'h000F;
+    case (tb.test_name)
+      "workload":     begin watchdog_ns = 700000.0; phase = 0.37; end
+      "reset_core":   begin watchdog_ns = 700000.0; phase = 0.0; end
+      "reset_line":   begin watchdog_ns = 700000.0; phase = 0.81; end
+      "reset_fabric": begin watchdog_ns = 600000.0; phase = 0.55; end
+      "stream_stop":  begin watchdog_ns = 900000.0; phase = 0.12; end
+      "swap":         begin watchdog_ns = 1300000.0; phase = 0.63; end
+      "move":         begin watchdog_ns = 800000.0; phase = 0.29; e_offset = 2722; end
+      "config":       begin watchdog_ns = 900000.0; phase = 0.94; end
+      "cells":        begin watchdog_ns = 700000.0; phase = 0.5; end
+      "tsi":          begin watchdog_ns = 1000000.0; phase = 0.71; end
+      "slip":         begin watchdog_ns = 1100000.0; phase = 0.25; end
+      "ready":        begin watchdog_ns = 700000.0; phase = 0.45; end
+      default: ;
+    endcase
+    line_start_ns[0] = 3.0;
+    line_start_ns[1] = 3.0 + 12.86 * phase;
+    tb.fr_init(0, 233, 32'h1234_5678);
+    tb.fr_init(1, 233 + e_offset, 32'h8765_4321);
+    started = 1;
+    tb.interrupt(0, 0.0, 400.0, 1);
+    tb.interrupt(1, 0.0, 400.0, 1);
+    #(200.0);
+    rst_n = 1;
+    #(300.0);
+    judging = 1;
+    case (tb.test_name)
+      "workload":     test_workload();
+      "reset_core":   test_reset_core();
+      "reset_line":   test_reset_line();
+      "reset_fabric": test_reset_fabric();
+      "stream_stop":  test_stream_stop();
+      "swap":         test_swap();
+      "move":         test_move();
+      "config":       test_config();
+      "cells":        test_cells();
+      "tsi":          test_tsi();
+      "slip":         test_slip();
+      "ready":        test_ready();
+      default: tb.fail($sformatf("unknown test %s", tb.test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    wait (started);
+    #(watchdog_ns);
+    tb.fail($sformatf("watchdog: test %s still running at %0.1f us", tb.test_name, $realtime / 1000.0));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
