@@ -116,7 +116,41 @@ module add_steer #(
     wire       load = take & (header_word | payload_word);
     wire       cell_end = in_cell & (~ingress_side_rst_n | (take & (entry_start | entry_event)));
 
-    assign ingress_pop = ingress_valid & (~entry_valid | take);
+    // CLEAR SWEEP
+    // The table macros keep their contents through a reset, so every entry is written
+    // with zero before the first ingress entry is read. Holding the ingress keeps cell
+    // look-ups and configuration accesses off the macros for those 256 cycles, and the
+    // fabric is held off by the ingress FIFO level.
+    reg        clearing;
+    reg  [7:0] clear_index;
+    reg  [1:0] clear_use;          // destination in use written to the standby entries
+    reg        clear_copy;         // a fail copy is folded into the sweep
+
+    wire       clear_end = clearing & ~copy_start & (clear_index == 8'hFF);
+
+    // A fail copy during the sweep restarts it: the active entries are all zero, so the
+    // copy only has to give every standby entry its destination in use.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clearing <= 1'b1;
+            clear_index <= 8'd0;
+            clear_use <= 2'd0;
+            clear_copy <= 1'b0;
+        end else if (clearing) begin
+            if (copy_start) begin
+                clear_index <= 8'd0;
+                clear_use <= copy_east_fail ? 2'd2 : 2'd1;
+                clear_copy <= 1'b1;
+            end else begin
+                clear_index <= clear_index + 8'd1;
+            end
+            if (clear_end) begin
+                clearing <= 1'b0;
+            end
+        end
+    end
+
+    assign ingress_pop = ingress_valid & ~clearing & (~entry_valid | take);
     assign cell_valid = out_valid & w_cell_ready & e_cell_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -302,7 +336,7 @@ module add_steer #(
     reg   [2:0] copy_count;
 
     wire        lookup_issue = lookup_request;
-    wire        table_issue = table_pending & ~lookup_issue;
+    wire        table_issue = table_pending & ~lookup_issue & ~clearing;
     wire        copy_cycle = copy_active & ~lookup_issue & ~table_issue;
     wire        copy_read = copy_cycle & ~copy_read_index[8] & (copy_credit != 3'd4);
     wire        copy_write = copy_cycle & (copy_count != 3'd0);
@@ -324,12 +358,14 @@ module add_steer #(
             wire        table_here = table_issue & (table_port == PORT) & (table_bank == BANK);
             wire [13:0] copy_entry = PORT ? copy_head[13:0] : copy_head[27:14];
             wire        copy_here = active ? copy_read : copy_write;
-            wire        enable = lookup_issue | table_here | copy_here;
-            wire        write = table_here ? table_write : (copy_cycle & ~active & copy_write);
-            wire  [7:0] address = lookup_issue ? header_id
+            wire        enable = clearing | lookup_issue | table_here | copy_here;
+            wire        write = clearing | (table_here ? table_write : (copy_cycle & ~active & copy_write));
+            wire  [7:0] address = clearing ? clear_index
+                                : lookup_issue ? header_id
                                 : table_issue ? table_cid
                                 : active ? copy_read_index[7:0] : copy_write_index;
-            wire [15:0] write_data = table_issue ? table_data : {in_use, copy_entry};
+            wire [15:0] write_data = clearing ? {active ? 2'd0 : clear_use, 14'd0}
+                                   : table_issue ? table_data : {in_use, copy_entry};
 
             sram_1p_256x16 u_table (
                 .clk        (clk),
@@ -427,7 +463,11 @@ module add_steer #(
             copy_select1 <= {select_e, select_w};
             copy_select2 <= copy_select1;
 
-            if (copy_start) begin
+            if (clear_end & clear_copy) begin
+                copy_done <= 1'b1;
+            end
+
+            if (copy_start & ~clearing) begin
                 copy_active <= 1'b1;
                 copy_east <= copy_east_fail;
                 copy_read_index <= 9'd0;

@@ -157,6 +157,7 @@ module tsi #(
             reg        synced;
             reg [15:0] expected;
             reg  [3:0] cells;              // cells held, the one being played included
+            reg        head_open;          // a byte of the head cell has been played
             reg  [3:0] head;
             reg  [3:0] tail;
             reg        playing;
@@ -212,6 +213,7 @@ module tsi #(
             wire       underrun_now = play_pop[c] & playing & ~entry0_valid;
             wire       word_done = pop_byte & (byte_index == 2'd3);
             wire       advance = word_done & entry0_last;
+            wire [3:0] whole_cells = cells - {3'd0, head_open};
 
             // trimming of a channel that is not played
             // The cut ignores a cell finishing in the same cycle: dropping it as the oldest gives
@@ -276,8 +278,9 @@ module tsi #(
                         overflow_flag <= 1'b0;
                     end
 
-                    level_high <= (cells >= fill_high_level);
-                    level_low <= (cells <= fill_low_level);
+                    // justification levels on whole cells only
+                    level_high <= (whole_cells >= fill_high_level);
+                    level_low <= (whole_cells <= fill_low_level);
                 end
             end
 
@@ -291,6 +294,7 @@ module tsi #(
                     tail <= 4'd0;
                     playing <= 1'b0;
                     prefilled <= 1'b0;
+                    head_open <= 1'b0;
                     fill_flags <= 13'd0;
                 end else if (owner_write[c]) begin
                     synced <= 1'b0;
@@ -299,6 +303,7 @@ module tsi #(
                     tail <= 4'd0;
                     playing <= 1'b0;
                     prefilled <= 1'b0;
+                    head_open <= 1'b0;
                 end else begin
                     if (commit_store) begin
                         tail <= commit_tail;
@@ -320,6 +325,13 @@ module tsi #(
                     if (commit_now) begin
                         expected <= commit_sequence_bus[16*M +: 16];
                         synced <= 1'b1;
+                    end
+
+                    // A flush replays the head cell from its first byte.
+                    if (cut | flush | advance) begin
+                        head_open <= 1'b0;
+                    end else if (pop_byte) begin
+                        head_open <= 1'b1;
                     end
 
                     prefilled <= (cells >= prefill);
