@@ -25,7 +25,6 @@ module squelch_table (
     // West, mask 1 East. West tables switch with the East-to-West direction, East
     // tables with the West-to-East direction.
     integer entry;
-    integer read_index;
     integer port;
 
     reg [7:0]  entry_a [0:23];
@@ -90,26 +89,30 @@ module squelch_table (
     wire [4:0] address_entry = (offset[4] ? 5'd12 : 5'd0) + {1'b0, offset[3:0]};
     wire       address_active_b = bank_of_port[address_port];
 
+    // READ PIPELINE
+    // A read takes two cycles: the entry index is registered first, so the read-back
+    // mux is a tree driven from flops instead of a chain driven from the bus.
+    reg        read_pending;
+    reg        ack_pending;
+    reg [4:0]  read_index;
+    reg [2:0]  read_page;
+    reg        read_port;
+    reg        read_mask_address;
     reg [7:0]  read_entry;
     reg [15:0] read_mask;
 
     always @(*) begin
-        read_entry = 8'd0;
-        for (read_index = 0; read_index < 24; read_index = read_index + 1) begin
-            if (address_entry == read_index[4:0]) begin
-                case (page)
-                    3'd1: read_entry = address_active_b ? entry_a[read_index] : entry_b[read_index];
-                    3'd2: read_entry = entry_west_fail[read_index];
-                    3'd3: read_entry = entry_east_fail[read_index];
-                    default: read_entry = active_entry[read_index];
-                endcase
-            end
-        end
-        case (page)
-            3'd1: read_mask = address_active_b ? mask_a[address_port] : mask_b[address_port];
-            3'd2: read_mask = mask_west_fail[address_port];
-            3'd3: read_mask = mask_east_fail[address_port];
-            default: read_mask = active_mask[address_port];
+        case (read_page)
+            3'd1: read_entry = bank_of_port[read_port] ? entry_a[read_index] : entry_b[read_index];
+            3'd2: read_entry = entry_west_fail[read_index];
+            3'd3: read_entry = entry_east_fail[read_index];
+            default: read_entry = active_entry[read_index];
+        endcase
+        case (read_page)
+            3'd1: read_mask = bank_of_port[read_port] ? mask_a[read_port] : mask_b[read_port];
+            3'd2: read_mask = mask_west_fail[read_port];
+            3'd3: read_mask = mask_east_fail[read_port];
+            default: read_mask = active_mask[read_port];
         endcase
     end
 
@@ -186,12 +189,24 @@ module squelch_table (
             bank_ew <= 1'b0;
             cfg_ack <= 1'b0;
             cfg_read_data <= 16'd0;
+            ack_pending <= 1'b0;
+            read_pending <= 1'b0;
+            read_index <= 5'd0;
+            read_page <= 3'd0;
+            read_port <= 1'b0;
+            read_mask_address <= 1'b0;
         end else begin
             bank_we <= bank_we ^ we_flip;
             bank_ew <= bank_ew ^ ew_flip;
-            cfg_ack <= access;
-            if (access && !cfg_write) begin
-                cfg_read_data <= mask_address ? read_mask : {8'd0, read_entry};
+            ack_pending <= access;
+            read_pending <= access && !cfg_write;
+            read_index <= address_entry;
+            read_page <= page;
+            read_port <= address_port;
+            read_mask_address <= mask_address;
+            cfg_ack <= ack_pending;
+            if (read_pending) begin
+                cfg_read_data <= read_mask_address ? read_mask : {8'd0, read_entry};
             end else begin
                 cfg_read_data <= 16'd0;
             end

@@ -40,7 +40,6 @@ module ts_map #(
 
     integer slot;
     integer entry;
-    integer read_index;
 
     reg [4:0] bank_a [0:47];
     reg [4:0] bank_b [0:47];
@@ -111,20 +110,23 @@ module ts_map #(
     wire       address_group = (address_map == 2'd1) || (address_map == 2'd2);
     wire       address_active_b = address_group ? bank_ew : bank_we;
 
-    reg  [4:0] read_entry;
+    // READ PIPELINE
+    // A read takes two cycles: the entry index is registered first, so the read-back
+    // mux is a tree driven from flops instead of a chain driven from the bus.
+    reg       read_pending;
+    reg       ack_pending;
+    reg [5:0] read_index;
+    reg [2:0] read_page;
+    reg       read_group;
+    reg [4:0] read_entry;
 
     always @(*) begin
-        read_entry = 5'd0;
-        for (read_index = 0; read_index < 48; read_index = read_index + 1) begin
-            if (address_entry == read_index[5:0]) begin
-                case (page)
-                    3'd1: read_entry = address_active_b ? bank_a[read_index] : bank_b[read_index];
-                    3'd2: read_entry = west_fail[read_index];
-                    3'd3: read_entry = east_fail[read_index];
-                    default: read_entry = active_entry[read_index];
-                endcase
-            end
-        end
+        case (read_page)
+            3'd1: read_entry = (read_group ? bank_ew : bank_we) ? bank_a[read_index] : bank_b[read_index];
+            3'd2: read_entry = west_fail[read_index];
+            3'd3: read_entry = east_fail[read_index];
+            default: read_entry = active_entry[read_index];
+        endcase
     end
 
     // TABLES
@@ -182,13 +184,23 @@ module ts_map #(
             e_channel_used <= {CHANNELS{1'b0}};
             cfg_ack <= 1'b0;
             cfg_read_data <= 16'd0;
+            ack_pending <= 1'b0;
+            read_pending <= 1'b0;
+            read_index <= 6'd0;
+            read_page <= 3'd0;
+            read_group <= 1'b0;
         end else begin
             bank_we <= bank_we ^ we_flip;
             bank_ew <= bank_ew ^ ew_flip;
             w_channel_used <= west_used;
             e_channel_used <= east_used;
-            cfg_ack <= access;
-            cfg_read_data <= (access && !cfg_write) ? {11'd0, read_entry} : 16'd0;
+            ack_pending <= access;
+            read_pending <= access && !cfg_write;
+            read_index <= address_entry;
+            read_page <= page;
+            read_group <= address_group;
+            cfg_ack <= ack_pending;
+            cfg_read_data <= read_pending ? {11'd0, read_entry} : 16'd0;
         end
     end
 
