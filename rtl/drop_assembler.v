@@ -16,19 +16,19 @@ module drop_assembler #(
     output wire [31:0] buffer_data,
 
     output wire        done_write,
-    output wire [5:0]  done_slot,
+    output wire [2:0]  done_channel,
     input  wire        done_ready,
     input  wire        done_side_rst_n,
-    input  wire        free_valid,
-    input  wire [5:0]  free_slot,
-    output wire        free_pop,
+    input  wire [3*CHANNELS-1:0] sent_count,  // Gray count of cells sent per channel, synchronized
 
     output reg         overflow_event,
 
     input  wire        cfg_valid,
     input  wire        cfg_write,
     input  wire [15:0] cfg_address,
-    input  wire [15:0] cfg_write_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0] cfg_write_data,                  // bits 14:8 unused
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         cfg_ack,
     output reg  [15:0] cfg_read_data
 );
@@ -68,18 +68,13 @@ module drop_assembler #(
     // SHARED STATE SEEN BY THE CHANNELS
     reg  [1:0]            header_state;
     reg  [2:0]            header_channel;
-    reg  [5:0]            header_slot;
-    reg  [8:1]            header_address;     // header word 0 is always even
+    reg  [8:0]            header_address;     // header word 0, always even
     reg  [31:0]           header_word0;
     reg  [7:0]            header_j1;
     reg                   payload_valid;
     reg  [8:0]            payload_address;
     reg  [31:0]           payload_data;
     wire                  header_finish = (header_state == HEADER_WORD1) && !payload_valid;
-
-    // FREED SLOT DECODE
-    wire [7:0] free_high = free_valid ? (8'd1 << free_slot[5:3]) : 8'd0;
-    wire [7:0] free_low = 8'd1 << free_slot[2:0];
 
     // PER-CHANNEL STATE
     wire [CHANNELS-1:0]    channel_enable;
@@ -91,6 +86,7 @@ module drop_assembler #(
     wire [CHANNELS-1:0]    channel_overflow;
     wire [CHANNELS-1:0]    channel_word_done;
     wire [CHANNELS-1:0]    channel_pending;
+    wire [CHANNELS-1:0]    channel_pending_live;
     wire [8*CHANNELS-1:0]  channel_pending_j1;
     wire [3*CHANNELS-1:0]  channel_pending_slot;
 
@@ -105,25 +101,28 @@ module drop_assembler #(
             reg [5:0]  count;             // payload index of the next byte
             reg [23:0] partial;
             reg [7:0]  j1_offset;
-            reg        discard;           // cell started with no free slot
-            reg [2:0]  slot;              // slot of the cell being packed
             reg [8:0]  base;              // buffer address of its payload word 0
-            reg [5:0]  busy;              // slots holding cells not yet returned
             reg        pending;           // cell complete, header not yet written
             reg [7:0]  pending_j1;
             reg [2:0]  pending_slot;
+            reg [2:0]  slot;              // slot of the cell being packed
+            reg [2:0]  allocated;         // slots taken since the last reset, modulo 8
+            reg        live;              // the cell being packed holds a slot
+            reg        pending_live;      // the pending cell holds a slot
 
             wire       config_write = cfg_valid && cfg_write && cfg_in_page && (cfg_index == ch);
             wire       disabling = config_write && !cfg_write_data[15];
             wire       enabling = config_write && cfg_write_data[15] && !enable;
             wire       hit = byte_valid && (byte_channel == ch) && enable && !disabling;
             wire [2:0] next_slot = (slot == 3'd5) ? 3'd0 : slot + 3'd1;
-            wire       next_busy = busy[next_slot];
+            wire [2:0] previous_slot = (slot == 3'd0) ? 3'd5 : slot - 3'd1;
+            wire [2:0] held = allocated - gray_to_binary(sent_count[3*ch +: 3]);
+            wire       full = (held >= 3'd6);
             wire       first_byte = (count == 6'd0);
             wire       last_byte = (count == 6'd47);
             wire       header_done = header_finish && (header_channel == ch);
-            wire       allocate = hit && first_byte && !next_busy;
-            wire       partial_lost = disabling && enable && !first_byte && !discard;
+            wire       allocate = hit && first_byte && !full;
+            wire       partial_lost = disabling && enable && !first_byte && live;
             reg  [7:0] j1_now;
 
             always @* begin
@@ -144,8 +143,6 @@ module drop_assembler #(
                     count <= 6'd0;
                     partial <= 24'd0;
                     j1_offset <= 8'hFF;
-                    discard <= 1'b0;
-                    slot <= 3'd5;             // the first cell takes slot 0
                     base <= 9'd0;
                     pending <= 1'b0;
                     pending_j1 <= 8'hFF;
@@ -161,21 +158,17 @@ module drop_assembler #(
                     if (hit) begin
                         partial <= {partial[15:0], byte_data};
                         j1_offset <= j1_now;
-                        if (first_byte) begin
-                            discard <= next_busy;
-                            if (!next_busy) begin
-                                slot <= next_slot;
-                                base <= word_address(FIRST_SLOT, next_slot, 4'd2);
-                            end
+                        if (allocate) begin
+                            base <= word_address(FIRST_SLOT, next_slot, 4'd2);
                         end
                         if (last_byte) begin
                             count <= 6'd0;
-                            if (discard) begin
-                                sequence_number <= sequence_number + 16'd1;
-                            end else begin
+                            if (live) begin
                                 pending <= 1'b1;
                                 pending_j1 <= j1_now;
                                 pending_slot <= slot;
+                            end else begin
+                                sequence_number <= sequence_number + 16'd1;
                             end
                         end else begin
                             count <= count + 6'd1;
@@ -192,37 +185,40 @@ module drop_assembler #(
                     end
                     if (enabling) begin
                         count <= 6'd0;
-                        discard <= 1'b0;
                         sequence_number <= 16'd0;
                     end
                 end
             end
 
             // slot bookkeeping
-            // A fabric-side reset frees every slot, including the ones still being
-            // packed, so a cell sent after the reset marks its slot busy again. A cell
-            // completed during the reset is not sent, and its slot stays free. The done
-            // FIFO never fills, so its ready is low only in that reset.
-            reg  [5:0] free_mask;
-            integer    slot_index;
-
-            always @* begin
-                for (slot_index = 0; slot_index < 6; slot_index = slot_index + 1) begin
-                    free_mask[slot_index] = free_high[(6 * ch + slot_index) / 8] && free_low[(6 * ch + slot_index) % 8];
-                end
-            end
-
-            wire [5:0] busy_set = (allocate ? one_hot(next_slot) : 6'd0)
-                                | (header_done ? one_hot(pending_slot) : 6'd0);
-            wire [5:0] busy_clear = free_mask | (partial_lost ? one_hot(slot) : 6'd0);
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    busy <= 6'd0;
-                end else if (!done_side_rst_n) begin
-                    busy <= 6'd0;
+            // Slots are taken and returned in order, so a count of slots taken against the
+            // fabric side's count of cells sent gives the slots in use. Both counts clear on a
+            // reset of either side. A cell that started before such a reset holds no slot
+            // and is discarded, its sequence number used.
+            always @(posedge clk or negedge done_side_rst_n) begin
+                if (!done_side_rst_n) begin
+                    slot <= 3'd5;             // the first cell takes slot 0
+                    allocated <= 3'd0;
+                    live <= 1'b0;
+                    pending_live <= 1'b0;
                 end else begin
-                    busy <= (busy & ~busy_clear) | busy_set;
+                    if (hit && first_byte) begin
+                        live <= !full;
+                    end
+                    if (allocate) begin
+                        slot <= next_slot;
+                        allocated <= allocated + 3'd1;
+                    end
+                    if (partial_lost) begin
+                        slot <= previous_slot;
+                        allocated <= allocated - 3'd1;
+                    end
+                    if (header_done) begin
+                        pending_live <= 1'b0;
+                    end
+                    if (hit && last_byte) begin
+                        pending_live <= live;
+                    end
                 end
             end
 
@@ -232,9 +228,10 @@ module drop_assembler #(
             assign channel_count[6*ch +: 6] = count;
             assign channel_partial[24*ch +: 24] = partial;
             assign channel_base[9*ch +: 9] = base;
-            assign channel_overflow[ch] = hit && first_byte && next_busy;
-            assign channel_word_done[ch] = hit && !discard && (count[1:0] == 2'd3);
+            assign channel_overflow[ch] = hit && first_byte && full;
+            assign channel_word_done[ch] = hit && live && (count[1:0] == 2'd3);
             assign channel_pending[ch] = pending;
+            assign channel_pending_live[ch] = pending_live;
             assign channel_pending_j1[8*ch +: 8] = pending_j1;
             assign channel_pending_slot[3*ch +: 3] = pending_slot;
         end
@@ -276,30 +273,27 @@ module drop_assembler #(
     // HEADER WRITER
     reg        pick_valid;
     reg [2:0]  pick_channel;
-    reg [5:0]  pick_slot;
     reg [7:0]  pick_cid;
     reg [15:0] pick_sequence;
     reg [7:0]  pick_j1;
     reg [8:0]  pick_address;
+    reg [5:0]  candidate_first;
     integer    candidate;
-    integer    candidate_first;
 
     always @* begin
         pick_valid = 1'b0;
         pick_channel = 3'd0;
-        pick_slot = 6'd0;
         pick_cid = 8'd0;
         pick_sequence = 16'd0;
         pick_j1 = 8'd0;
         pick_address = 9'd0;
-        candidate_first = 0;
+        candidate_first = 6'd0;
         for (candidate = CHANNELS - 1; candidate >= 0; candidate = candidate - 1) begin
             if (channel_pending[candidate]) begin
                 pick_valid = 1'b1;
                 pick_channel = candidate[2:0];
-                candidate_first = 6 * candidate;
-                pick_slot = candidate_first[5:0] + {3'd0, channel_pending_slot[3*candidate +: 3]};
-                pick_address = word_address(candidate_first[5:0], channel_pending_slot[3*candidate +: 3], 4'd0);
+                candidate_first = candidate[5:0] * 6'd6;
+                pick_address = word_address(candidate_first, channel_pending_slot[3*candidate +: 3], 4'd0);
                 pick_cid = channel_cid[8*candidate +: 8];
                 pick_sequence = channel_sequence[16*candidate +: 16];
                 pick_j1 = channel_pending_j1[8*candidate +: 8];
@@ -311,8 +305,7 @@ module drop_assembler #(
         if (!rst_n) begin
             header_state <= HEADER_IDLE;
             header_channel <= 3'd0;
-            header_slot <= 6'd0;
-            header_address <= 8'd0;
+            header_address <= 9'd0;
             header_word0 <= 32'd0;
             header_j1 <= 8'hFF;
         end else begin
@@ -321,8 +314,7 @@ module drop_assembler #(
                     if (pick_valid) begin
                         header_state <= HEADER_WORD0;
                         header_channel <= pick_channel;
-                        header_slot <= pick_slot;
-                        header_address <= pick_address[8:1];
+                        header_address <= pick_address;
                         header_word0 <= {4'h1, PORT[0], pick_channel, pick_cid, pick_sequence};
                         header_j1 <= pick_j1;
                     end
@@ -343,18 +335,31 @@ module drop_assembler #(
 
     wire [7:0] header_hec = hec(header_word0, header_j1);
 
+    // A cell whose slot was lost in a reset still goes through the header writer, but is
+    // not handed on. The next cell of its channel writes its own header later.
+    reg     header_live;
+    integer live_index;
+
+    always @* begin
+        header_live = 1'b0;
+        for (live_index = 0; live_index < CHANNELS; live_index = live_index + 1) begin
+            if (header_channel == live_index[2:0]) begin
+                header_live = channel_pending_live[live_index];
+            end
+        end
+    end
+
     // WRITE PORT
     assign buffer_write = payload_valid || (header_state != HEADER_IDLE);
     assign buffer_address = payload_valid ? payload_address
-                          : {header_address, header_state == HEADER_WORD1};
+                          : header_address | {8'd0, header_state == HEADER_WORD1};
     assign buffer_data = payload_valid ? payload_data
                        : (header_state == HEADER_WORD1) ? {header_j1, 16'd0, header_hec}
                        : header_word0;
 
-    // DONE AND FREE SLOTS
-    assign done_write = header_finish && done_ready;
-    assign done_slot = header_slot;
-    assign free_pop = free_valid;
+    // DONE CELLS
+    assign done_write = header_finish && header_live && done_ready;
+    assign done_channel = header_channel;
 
     // OVERFLOW COUNT
     reg [15:0] overflow_count;
@@ -418,10 +423,10 @@ module drop_assembler #(
         end
     endfunction
 
-    function [5:0] one_hot;
-        input [2:0] slot_in_channel;
+    function [2:0] gray_to_binary;
+        input [2:0] gray;
         begin
-            one_hot = 6'd1 << slot_in_channel;
+            gray_to_binary = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
         end
     endfunction
 

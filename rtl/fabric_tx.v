@@ -1,27 +1,27 @@
 // Sends drop cells, configuration replies and idle cells back to back on the egress link.
-module fabric_tx (
+module fabric_tx #(
+    parameter CHANNELS = 6
+) (
     input  wire        clk,
     input  wire        rst_n,
 
     input  wire        w_done_valid,
-    input  wire [5:0]  w_done_slot,
+    input  wire [2:0]  w_done_channel,
     output wire        w_done_pop,
+    input  wire        w_done_side_rst_n,                 // both resets combined, this domain
+    output reg  [3*CHANNELS-1:0] w_sent_count,            // Gray, per channel
     output reg         w_buffer_read,
     output wire [8:0]  w_buffer_address,
     input  wire [31:0] w_buffer_data,
-    output reg         w_free_write,
-    output wire [5:0]  w_free_slot,
-    input  wire        w_free_ready,
 
     input  wire        e_done_valid,
-    input  wire [5:0]  e_done_slot,
+    input  wire [2:0]  e_done_channel,
     output wire        e_done_pop,
+    input  wire        e_done_side_rst_n,
+    output reg  [3*CHANNELS-1:0] e_sent_count,
     output reg         e_buffer_read,
     output wire [8:0]  e_buffer_address,
     input  wire [31:0] e_buffer_data,
-    output reg         e_free_write,
-    output wire [5:0]  e_free_slot,
-    input  wire        e_free_ready,
 
     input  wire        reply_valid,
     input  wire [55:0] reply_data,
@@ -39,6 +39,7 @@ module fabric_tx (
     // Cell schedule, by the index of the byte loaded into out_data at the end of the cycle.
     // Word k of a drop cell is read at 4k-2 and sits in the buffer read register from
     // 4k to 4k+3; word 0 of the next cell is read at 54 of the current one.
+    localparam [5:0] LAST_READ = 6'd50;
     localparam [5:0] DECIDE = 6'd52;
     localparam [5:0] LOAD_FIRST = 6'd53;
     localparam [5:0] LAST = 6'd55;
@@ -46,12 +47,83 @@ module fabric_tx (
     reg  [5:0]  position;
     reg  [1:0]  source;
     reg  [1:0]  next_source;
-    reg  [5:0]  cell_slot;
-    reg  [5:0]  next_slot;
+    reg  [2:0]  cell_channel;
+    reg  [2:0]  next_channel;
+    reg  [2:0]  next_index;           // slot within the channel
     reg         last_east;            // the last drop cell came from East
     reg  [55:0] reply;
     reg  [8:0]  read_address;
-    reg         free_lost;            // a free FIFO was in reset during this cell
+
+    // SLOT INDEXES AND SENT COUNTS
+    // Cleared by a reset of either side, with the done FIFO pointers. A cell is counted
+    // only if it was popped after the last such reset, so the core never gets back a slot
+    // that it has already reclaimed.
+    reg  [3*CHANNELS-1:0] west_index;
+    reg  [3*CHANNELS-1:0] east_index;
+    reg                   west_live;  // the West cell in flight was popped since the reset
+    reg                   east_live;
+    reg  [2:0]            west_next_index;
+    reg  [2:0]            east_next_index;
+    integer               lookup_channel;
+    integer               west_channel;
+    integer               east_channel;
+
+    wire count_sent = (position == LAST_READ);
+    wire west_sent = count_sent && (source == SOURCE_WEST) && west_live;
+    wire east_sent = count_sent && (source == SOURCE_EAST) && east_live;
+
+    always @* begin
+        west_next_index = 3'd0;
+        east_next_index = 3'd0;
+        for (lookup_channel = 0; lookup_channel < CHANNELS; lookup_channel = lookup_channel + 1) begin
+            if (w_done_channel == lookup_channel[2:0]) begin
+                west_next_index = west_index[3*lookup_channel +: 3];
+            end
+            if (e_done_channel == lookup_channel[2:0]) begin
+                east_next_index = east_index[3*lookup_channel +: 3];
+            end
+        end
+    end
+
+    always @(posedge clk or negedge w_done_side_rst_n) begin
+        if (!w_done_side_rst_n) begin
+            west_index <= {(3*CHANNELS){1'b0}};
+            w_sent_count <= {(3*CHANNELS){1'b0}};
+            west_live <= 1'b0;
+        end else begin
+            if (w_done_pop) begin
+                west_live <= 1'b1;
+            end
+            for (west_channel = 0; west_channel < CHANNELS; west_channel = west_channel + 1) begin
+                if (w_done_pop && (w_done_channel == west_channel[2:0])) begin
+                    west_index[3*west_channel +: 3] <= index_increment(west_index[3*west_channel +: 3]);
+                end
+                if (west_sent && (cell_channel == west_channel[2:0])) begin
+                    w_sent_count[3*west_channel +: 3] <= gray_increment(w_sent_count[3*west_channel +: 3]);
+                end
+            end
+        end
+    end
+
+    always @(posedge clk or negedge e_done_side_rst_n) begin
+        if (!e_done_side_rst_n) begin
+            east_index <= {(3*CHANNELS){1'b0}};
+            e_sent_count <= {(3*CHANNELS){1'b0}};
+            east_live <= 1'b0;
+        end else begin
+            if (e_done_pop) begin
+                east_live <= 1'b1;
+            end
+            for (east_channel = 0; east_channel < CHANNELS; east_channel = east_channel + 1) begin
+                if (e_done_pop && (e_done_channel == east_channel[2:0])) begin
+                    east_index[3*east_channel +: 3] <= index_increment(east_index[3*east_channel +: 3]);
+                end
+                if (east_sent && (cell_channel == east_channel[2:0])) begin
+                    e_sent_count[3*east_channel +: 3] <= gray_increment(e_sent_count[3*east_channel +: 3]);
+                end
+            end
+        end
+    end
 
     // NEXT CELL
     wire decide = (position == DECIDE);
@@ -66,17 +138,20 @@ module fabric_tx (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_source <= SOURCE_IDLE;
-            next_slot <= 6'd0;
+            next_channel <= 3'd0;
+            next_index <= 3'd0;
             last_east <= 1'b0;
             reply <= 56'd0;
         end else if (decide) begin
             if (take_west) begin
                 next_source <= SOURCE_WEST;
-                next_slot <= w_done_slot;
+                next_channel <= w_done_channel;
+                next_index <= west_next_index;
                 last_east <= 1'b0;
             end else if (take_east) begin
                 next_source <= SOURCE_EAST;
-                next_slot <= e_done_slot;
+                next_channel <= e_done_channel;
+                next_index <= east_next_index;
                 last_east <= 1'b1;
             end else if (take_reply) begin
                 next_source <= SOURCE_REPLY;
@@ -93,11 +168,11 @@ module fabric_tx (
         if (!rst_n) begin
             position <= 6'd50;
             source <= SOURCE_IDLE;
-            cell_slot <= 6'd0;
+            cell_channel <= 3'd0;
         end else if (position == LAST) begin
             position <= 6'd0;
             source <= next_source;
-            cell_slot <= next_slot;
+            cell_channel <= next_channel;
         end else begin
             position <= position + 6'd1;
         end
@@ -113,7 +188,7 @@ module fabric_tx (
             w_buffer_read <= 1'b0;
             e_buffer_read <= 1'b0;
         end else if (read_next) begin
-            read_address <= slot_base(next_slot);
+            read_address <= slot_base(next_channel, next_index);
             w_buffer_read <= (next_source == SOURCE_WEST);
             e_buffer_read <= (next_source == SOURCE_EAST);
         end else if (read_current) begin
@@ -128,28 +203,6 @@ module fabric_tx (
 
     assign w_buffer_address = read_address;
     assign e_buffer_address = read_address;
-
-    // FREED SLOTS
-    // A free FIFO is never full, so a low ready means a reset of the core side. The core
-    // has then freed every slot itself, and returning this one would free it twice.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            free_lost <= 1'b0;
-            w_free_write <= 1'b0;
-            e_free_write <= 1'b0;
-        end else begin
-            if (position == LAST) begin
-                free_lost <= 1'b0;
-            end else if (!w_free_ready || !e_free_ready) begin
-                free_lost <= 1'b1;
-            end
-            w_free_write <= (position == LAST - 6'd1) && (source == SOURCE_WEST) && !free_lost;
-            e_free_write <= (position == LAST - 6'd1) && (source == SOURCE_EAST) && !free_lost;
-        end
-    end
-
-    assign w_free_slot = cell_slot;
-    assign e_free_slot = cell_slot;
 
     // OUTPUT BYTE
     wire [7:0] reply_hec = crc8_byte(crc8_byte(crc8_byte(crc8_byte(crc8_byte(crc8_byte(crc8_byte(
@@ -192,10 +245,31 @@ module fabric_tx (
     end
 
     // FUNCTIONS
+    // Word 0 of slot 6 * channel_id + index_id, 14 words a slot
     function [8:0] slot_base;
-        input [5:0] slot_id;
+        input [2:0] channel_id;
+        input [2:0] index_id;
+        reg   [5:0] slot_id;
         begin
+            slot_id = {1'b0, channel_id, 2'd0} + {2'd0, channel_id, 1'b0} + {3'd0, index_id};
             slot_base = {slot_id, 3'd0} + {1'b0, slot_id, 2'd0} + {2'b00, slot_id, 1'b0};
+        end
+    endfunction
+
+    function [2:0] index_increment;
+        input [2:0] index_id;
+        begin
+            index_increment = (index_id == 3'd5) ? 3'd0 : index_id + 3'd1;
+        end
+    endfunction
+
+    // 000, 001, 011, 010, 110, 111, 101, 100
+    function [2:0] gray_increment;
+        input [2:0] gray;
+        reg   [2:0] binary;
+        begin
+            binary = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]} + 3'd1;
+            gray_increment = binary ^ {1'b0, binary[2:1]};
         end
     endfunction
 

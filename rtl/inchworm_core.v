@@ -489,34 +489,28 @@ module inchworm_core #(
     wire [8:0]  e_buffer_read_address;
     wire [31:0] e_buffer_read_data;
 
-    wire       w_done_write;
-    wire [5:0] w_done_slot;
-    wire       w_done_ready;
-    wire       w_done_side_rst_n;
-    wire       w_done_valid;
-    wire [5:0] w_done_slot_fab;
-    wire       w_done_pop;
-    wire       w_free_write;
-    wire [5:0] w_free_slot_fab;
-    wire       w_free_ready;
-    wire       w_free_valid;
-    wire [5:0] w_free_slot;
-    wire       w_free_pop;
-    wire       e_done_write;
-    wire [5:0] e_done_slot;
-    wire       e_done_ready;
-    wire       e_done_side_rst_n;
-    wire       e_done_valid;
-    wire [5:0] e_done_slot_fab;
-    wire       e_done_pop;
-    wire       e_free_write;
-    wire [5:0] e_free_slot_fab;
-    wire       e_free_ready;
-    wire       e_free_valid;
-    wire [5:0] e_free_slot;
-    wire       e_free_pop;
-    wire       w_drop_overflow_event;
-    wire       e_drop_overflow_event;
+    wire                  w_done_write;
+    wire [2:0]            w_done_channel;
+    wire                  w_done_ready;
+    wire                  w_done_side_rst_n;
+    wire                  w_done_valid;
+    wire [2:0]            w_done_channel_fab;
+    wire                  w_done_pop;
+    wire                  w_done_side_rst_fab_n;
+    wire [3*CHANNELS-1:0] w_sent_count_fab;
+    wire [3*CHANNELS-1:0] w_sent_count;
+    wire                  e_done_write;
+    wire [2:0]            e_done_channel;
+    wire                  e_done_ready;
+    wire                  e_done_side_rst_n;
+    wire                  e_done_valid;
+    wire [2:0]            e_done_channel_fab;
+    wire                  e_done_pop;
+    wire                  e_done_side_rst_fab_n;
+    wire [3*CHANNELS-1:0] e_sent_count_fab;
+    wire [3*CHANNELS-1:0] e_sent_count;
+    wire                  w_drop_overflow_event;
+    wire                  e_drop_overflow_event;
 
     drop_assembler #(.CHANNELS(CHANNELS), .PORT(0)) u_drop_assembler_w (
         .clk             (clk_core),
@@ -529,12 +523,10 @@ module inchworm_core #(
         .buffer_address  (w_buffer_write_address),
         .buffer_data     (w_buffer_write_data),
         .done_write      (w_done_write),
-        .done_slot       (w_done_slot),
+        .done_channel    (w_done_channel),
         .done_ready      (w_done_ready),
         .done_side_rst_n (w_done_side_rst_n),
-        .free_valid      (w_free_valid),
-        .free_slot       (w_free_slot),
-        .free_pop        (w_free_pop),
+        .sent_count      (w_sent_count),
         .overflow_event  (w_drop_overflow_event),
         .cfg_valid       (cfg_valid),
         .cfg_write       (cfg_write),
@@ -555,12 +547,10 @@ module inchworm_core #(
         .buffer_address  (e_buffer_write_address),
         .buffer_data     (e_buffer_write_data),
         .done_write      (e_done_write),
-        .done_slot       (e_done_slot),
+        .done_channel    (e_done_channel),
         .done_ready      (e_done_ready),
         .done_side_rst_n (e_done_side_rst_n),
-        .free_valid      (e_free_valid),
-        .free_slot       (e_free_slot),
-        .free_pop        (e_free_pop),
+        .sent_count      (e_sent_count),
         .overflow_event  (e_drop_overflow_event),
         .cfg_valid       (cfg_valid),
         .cfg_write       (cfg_write),
@@ -594,96 +584,64 @@ module inchworm_core #(
         .read_data     (e_buffer_read_data)
     );
 
-    // Completed cells cross to the fabric side by slot number, freed slots come back the same way.
+    // Completed cells cross to the fabric side by channel number. Each channel's slots are
+    // used in order on both sides, and the fabric side's Gray counts of cells sent come back
+    // to free them.
     wire [6:0] unused_w_done_level;
     wire [6:0] unused_w_done_read_level;
-    wire       unused_w_done_read_rst_n;
-    wire       unused_w_free_write_rst_n;
-    wire [6:0] unused_w_free_level;
-    wire [6:0] unused_w_free_read_level;
-    wire       unused_w_free_read_rst_n;
     wire [6:0] unused_e_done_level;
     wire [6:0] unused_e_done_read_level;
-    wire       unused_e_done_read_rst_n;
-    wire       unused_e_free_write_rst_n;
-    wire [6:0] unused_e_free_level;
-    wire [6:0] unused_e_free_read_level;
-    wire       unused_e_free_read_rst_n;
 
-    cdc_fifo #(.WIDTH(6), .ADDR_BITS(6)) u_done_fifo_w (
+    cdc_fifo #(.WIDTH(3), .ADDR_BITS(6)) u_done_fifo_w (
         .test_mode        (test_mode),
         .test_rst_n       (rst_n),
         .write_clk        (clk_core),
         .write_rst_n      (rst_core_n),
         .write_enable     (w_done_write),
-        .write_data       (w_done_slot),
+        .write_data       (w_done_channel),
         .write_ready      (w_done_ready),
         .write_side_rst_n (w_done_side_rst_n),
         .write_level      (unused_w_done_level),
         .read_clk         (clk_fab),
         .read_rst_n       (rst_fab_n),
         .read_enable      (w_done_pop),
-        .read_data        (w_done_slot_fab),
+        .read_data        (w_done_channel_fab),
         .read_valid       (w_done_valid),
         .read_level       (unused_w_done_read_level),
-        .read_side_rst_n  (unused_w_done_read_rst_n)
+        .read_side_rst_n  (w_done_side_rst_fab_n)
     );
 
-    cdc_fifo #(.WIDTH(6), .ADDR_BITS(6)) u_free_fifo_w (
-        .test_mode        (test_mode),
-        .test_rst_n       (rst_n),
-        .write_clk        (clk_fab),
-        .write_rst_n      (rst_fab_n),
-        .write_enable     (w_free_write),
-        .write_data       (w_free_slot_fab),
-        .write_ready      (w_free_ready),
-        .write_side_rst_n (unused_w_free_write_rst_n),
-        .write_level      (unused_w_free_level),
-        .read_clk         (clk_core),
-        .read_rst_n       (rst_core_n),
-        .read_enable      (w_free_pop),
-        .read_data        (w_free_slot),
-        .read_valid       (w_free_valid),
-        .read_level       (unused_w_free_read_level),
-        .read_side_rst_n  (unused_w_free_read_rst_n)
+    sync_bits #(.WIDTH(3 * CHANNELS)) u_sent_sync_w (
+        .clk      (clk_core),
+        .rst_n    (w_done_side_rst_n),
+        .async_in (w_sent_count_fab),
+        .sync_out (w_sent_count)
     );
 
-    cdc_fifo #(.WIDTH(6), .ADDR_BITS(6)) u_done_fifo_e (
+    cdc_fifo #(.WIDTH(3), .ADDR_BITS(6)) u_done_fifo_e (
         .test_mode        (test_mode),
         .test_rst_n       (rst_n),
         .write_clk        (clk_core),
         .write_rst_n      (rst_core_n),
         .write_enable     (e_done_write),
-        .write_data       (e_done_slot),
+        .write_data       (e_done_channel),
         .write_ready      (e_done_ready),
         .write_side_rst_n (e_done_side_rst_n),
         .write_level      (unused_e_done_level),
         .read_clk         (clk_fab),
         .read_rst_n       (rst_fab_n),
         .read_enable      (e_done_pop),
-        .read_data        (e_done_slot_fab),
+        .read_data        (e_done_channel_fab),
         .read_valid       (e_done_valid),
         .read_level       (unused_e_done_read_level),
-        .read_side_rst_n  (unused_e_done_read_rst_n)
+        .read_side_rst_n  (e_done_side_rst_fab_n)
     );
 
-    cdc_fifo #(.WIDTH(6), .ADDR_BITS(6)) u_free_fifo_e (
-        .test_mode        (test_mode),
-        .test_rst_n       (rst_n),
-        .write_clk        (clk_fab),
-        .write_rst_n      (rst_fab_n),
-        .write_enable     (e_free_write),
-        .write_data       (e_free_slot_fab),
-        .write_ready      (e_free_ready),
-        .write_side_rst_n (unused_e_free_write_rst_n),
-        .write_level      (unused_e_free_level),
-        .read_clk         (clk_core),
-        .read_rst_n       (rst_core_n),
-        .read_enable      (e_free_pop),
-        .read_data        (e_free_slot),
-        .read_valid       (e_free_valid),
-        .read_level       (unused_e_free_read_level),
-        .read_side_rst_n  (unused_e_free_read_rst_n)
+    sync_bits #(.WIDTH(3 * CHANNELS)) u_sent_sync_e (
+        .clk      (clk_core),
+        .rst_n    (e_done_side_rst_n),
+        .async_in (e_sent_count_fab),
+        .sync_out (e_sent_count)
     );
 
     // FABRIC INGRESS
@@ -923,32 +881,30 @@ module inchworm_core #(
     // FABRIC EGRESS
     wire [7:0] fab_out_data_functional;
 
-    fabric_tx u_fabric_tx (
-        .clk              (clk_fab),
-        .rst_n            (rst_fab_n),
-        .w_done_valid     (w_done_valid),
-        .w_done_slot      (w_done_slot_fab),
-        .w_done_pop       (w_done_pop),
-        .w_buffer_read    (w_buffer_read),
-        .w_buffer_address (w_buffer_read_address),
-        .w_buffer_data    (w_buffer_read_data),
-        .w_free_write     (w_free_write),
-        .w_free_slot      (w_free_slot_fab),
-        .w_free_ready     (w_free_ready),
-        .e_done_valid     (e_done_valid),
-        .e_done_slot      (e_done_slot_fab),
-        .e_done_pop       (e_done_pop),
-        .e_buffer_read    (e_buffer_read),
-        .e_buffer_address (e_buffer_read_address),
-        .e_buffer_data    (e_buffer_read_data),
-        .e_free_write     (e_free_write),
-        .e_free_slot      (e_free_slot_fab),
-        .e_free_ready     (e_free_ready),
-        .reply_valid      (reply_valid),
-        .reply_data       (reply_data_fab),
-        .reply_pop        (reply_pop),
-        .out_data         (fab_out_data_functional),
-        .out_soc          (fab_out_soc)
+    fabric_tx #(.CHANNELS(CHANNELS)) u_fabric_tx (
+        .clk               (clk_fab),
+        .rst_n             (rst_fab_n),
+        .w_done_valid      (w_done_valid),
+        .w_done_channel    (w_done_channel_fab),
+        .w_done_pop        (w_done_pop),
+        .w_done_side_rst_n (w_done_side_rst_fab_n),
+        .w_sent_count      (w_sent_count_fab),
+        .w_buffer_read     (w_buffer_read),
+        .w_buffer_address  (w_buffer_read_address),
+        .w_buffer_data     (w_buffer_read_data),
+        .e_done_valid      (e_done_valid),
+        .e_done_channel    (e_done_channel_fab),
+        .e_done_pop        (e_done_pop),
+        .e_done_side_rst_n (e_done_side_rst_fab_n),
+        .e_sent_count      (e_sent_count_fab),
+        .e_buffer_read     (e_buffer_read),
+        .e_buffer_address  (e_buffer_read_address),
+        .e_buffer_data     (e_buffer_read_data),
+        .reply_valid       (reply_valid),
+        .reply_data        (reply_data_fab),
+        .reply_pop         (reply_pop),
+        .out_data          (fab_out_data_functional),
+        .out_soc           (fab_out_soc)
     );
 
     // FORWARDED FABRIC CLOCK
