@@ -3,10 +3,11 @@ Inchworm-ADM design review
 
 The plan was reviewed twice against the requirements alone, by working concrete cases
 through it. The first review gave findings R1 to R13, the second S1 to S6. Every case
-held for the plan as it then stood. The table gives each failing case, its severity,
-the fix as now specified (in the interface document and the plan) or the reason for
-none, and the testbench run, flow stage or script that covers it. Model tests are those
-of the reference model under ``tests/model``.
+held for the plan as it then stood. F1 is a later fault of the interface specification
+itself, a contradiction between two of its rules. The table gives each failing case,
+its severity, the fix as now specified (in the interface document and the plan) or the
+reason for none, and the testbench run, flow stage or script that covers it. Model
+tests are those of the reference model under ``tests/model``.
 
 S6 is fixed only in part. A channel that is not played keeps its ``PREFILL`` newest
 cells, so a swap onto a bridged channel is prompt but not byte-exact.
@@ -208,3 +209,19 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
        cells are skipped or two repeated (estimate).
      - ``move`` run (bytes counted at the pads, the gap bounded, no overflow); model
        bridged swap and trimming tests
+   * - F1
+     - The West receive clock stops. The East transmit FIFO held only its start level,
+       so under the old text it ran dry within three line cycles and had to slip,
+       sending zeros, refilling and raising ``TX_SLIP``. The same text had the East
+       transmit frame run on alone at its last phase only once no byte had arrived for
+       64 core cycles, about 42 line cycles later, so the specification contradicted
+       itself.
+     - medium
+     - A paused receive stream is replaced at once. The transmit frame runs on alone
+       from the first missing byte with AIS in pass timeslots, so the transmit port
+       never runs dry. ``STREAM_LOST`` is raised after 64 core cycles, any pause ends
+       with the realignment used after a loss, and a slip is what the transmit FIFO
+       does when its own transmit clock stalls or runs fast.
+     - ``stream_stop`` run (West receive clock stopped for 10 us, the East transmit
+       frame keeps its phase and never slips), ``slip`` run (a line clock 10 % fast,
+       and a 32-cycle stall that pauses a stream without losing it)

@@ -468,8 +468,8 @@ Triggers
   mark them not valid. A ``SWAP`` after a fail swap is therefore refused until the
   host has rewritten and validated the standby banks, so it cannot put traffic back
   on the failed ring.
-* Falling edges of ``w_sf`` and ``e_sf`` do nothing. A pin that is high when the core
-  leaves reset counts as a rising edge. A second rising edge of the same pin while
+* Falling edges of ``w_sf`` and ``e_sf`` do nothing. A pin that is already high when the
+  core leaves reset is not an edge. A second rising edge of the same pin while
   its swap is still pending adds nothing.
 
 Where triggers meet:
@@ -523,7 +523,8 @@ West line   the West receive and transmit FIFOs are emptied. West transmit pins 
             timeslots. The West transmit port starts again at its fixed fill.
 East line   as West, mirrored.
 fabric      the ingress, reply and drop-cell FIFOs are emptied on both sides. Drop
-            cells waiting and replies pending are lost. Drop sequence numbers run on.
+            cells waiting or being packed and replies pending are lost. Drop sequence
+            numbers run on, so the far end sees the gap.
             ``fab_in_ready`` is low, the egress pins are low.
 =========== ===========================================================================
 

@@ -6,8 +6,9 @@ ring port, West and East, brings in a receive telecom bus and takes a transmit b
 Timeslot maps pass each received STS-1 to the opposite ring, drop it to the fabric as
 56-byte cells, or replace it with add traffic from the fabric or with path AIS. The
 host configures the chip with cells on the same fabric link. The chip is built flat in
-IHP SG13G2 with its pad ring, about 31,000 cells and ten SRAM macros, at 117.5 MHz in
-the core.
+IHP SG13G2 with its pad ring and ten SRAM macros, at 117.5 MHz in the core. The plan
+allows about 31,000 standard cells, and the present synthesis is well above that
+(section Size).
 
 What is seen at the pins is specified in the Inchworm-ADM interface document and is
 not repeated here. Figures that rest on estimates are marked as such, and those that
@@ -31,12 +32,13 @@ to West path is the mirror image of the one drawn::
                                                           |
                                                           +--> tsi W, tsi E
 
-* Each received byte is captured at the pads in its line domain, tagged with its row,
-  column and timeslot, and crosses into the core. The ring path looks it up in the
-  receive map of its port and in the transmit map and squelch table of the opposite
-  port. It passes the byte, replaces it with an add byte or with AIS, and writes the
-  result to the opposite port's transmit FIFO. SPE bytes of dropped timeslots also go
-  to the drop assembler of the receive port.
+* Each received byte is captured at the pads in its line domain and crosses into the
+  core with its ``spe`` and ``c1j1`` marks. Its row, column and timeslot are counted on
+  the core side from the C1 at the head of the receive FIFO. The ring path looks it up
+  in the receive map of its port and in the transmit map and squelch table of the
+  opposite port. It passes the byte, replaces it with an add byte or with AIS, and
+  writes the result to the opposite port's transmit FIFO. SPE bytes of dropped
+  timeslots also go to the drop assembler of the receive port.
 * The drop assembler packs each channel's bytes into cells in a two-port drop buffer.
   The fabric side reads completed cells from the other port of that buffer.
 * Add cells from the fabric are steered by connection ID through the connection
@@ -73,59 +75,79 @@ Every crossing goes through a wrapper:
 ================================ ================= ========================= ==========================
 Crossing                         From, to          Structure                 Depth
 ================================ ================= ========================= ==========================
-West and East receive FIFO       line to core      ``cdc_fifo``, Gray        16 entries of byte and tags
-West and East transmit FIFO      core to line      ``cdc_fifo``, Gray        16 entries of byte and marks
+West and East receive FIFO       line to core      ``cdc_fifo``, Gray        16 entries of 10 bits (byte,
+                                                                             ``spe``, ``c1j1``)
+West and East transmit FIFO      core to line      ``cdc_fifo``, Gray        16 entries of 10 bits (byte,
+                                                                             ``spe``, ``c1j1``)
 transmit slip                    line to core      toggle and ``sync_bits``  one bit per port
 ingress FIFO                     fabric to core    ``cdc_fifo``, Gray        128 entries of 10 bits
 reply FIFO                       core to fabric    ``cdc_fifo``, Gray        4 entries of 56 bits
-done-slot FIFO, per port         core to fabric    ``cdc_fifo``, Gray        64 entries of 6 bits
-free-slot FIFO, per port         fabric to core    ``cdc_fifo``, Gray        64 entries of 6 bits
+done FIFO, per port              core to fabric    ``cdc_fifo``, Gray        64 entries of 3 bits
+                                                                             (channel number)
+cells sent, per port             fabric to core    ``sync_bits``             3-bit Gray count per
+                                                                             channel, 18 bits
 drop buffer, per port            core to fabric    two-port SRAM             36 cells
 ``w_sf``, ``e_sf``               pins to core      ``sync_bits``             two bits
 resets                           every domain      ``reset_sync``            one per domain and FIFO side
 ================================ ================= ========================= ==========================
 
-* The drop buffer's data crosses without a synchronizer. A slot number is written to
-  the done-slot FIFO only after the last header word of its cell has been written, and
-  the fabric side reads the slot only after it sees that number, two or more fabric
-  cycles later. The free-slot FIFO returns the number after the last read.
+* The drop buffer's data crosses without a synchronizer. Both sides use a channel's six
+  slots in order, so only the channel number crosses. The drop assembler writes it to
+  the done FIFO after the last header word of the cell, and the fabric side reads the
+  cell from the slot that its own read index for that channel names, two or more fabric
+  cycles later. After the last word of a cell has been read the fabric side steps the
+  channel's count of cells sent. The core compares the synchronized count with its own
+  count of slots taken, modulo 8, so a slot is free again once its cell has been read.
 * Every crossing pair is bounded by ``set_max_delay -ignore_clock_latency 8.510`` (one
   period of the fastest clock) with ``set_false_path -hold`` on the same pairs. This
-  keeps the skew between the bits of a Gray pointer within one core cycle. We use no
-  clock groups and no blanket false paths. The installed timer rejects
+  keeps the skew between the bits of a Gray pointer or count within one core cycle. We
+  use no clock groups and no blanket false paths. The installed timer rejects
   ``-datapath_only``.
 * A FIFO is reset as a whole. A reset on either side reaches the other side through a
   ``reset_sync`` with asynchronous assertion, both pointers clear together, and the
-  write side accepts nothing until both sides are out of reset.
+  write side accepts nothing until both sides are out of reset. The read indexes, the
+  counts of cells sent and the counts of slots taken use the done FIFO's combined
+  resets, so they clear together with it.
 
 Units
 -----
 
-``line_rx`` (two, line domain)
-   Registers the bus at the pads, frames on C1, discards bytes up to the first C1 and
-   writes every later byte into its receive FIFO with its tags: byte, ``spe``,
-   ``c1j1``, frame start, row, column and timeslot. An unexpected C1 reframes at once.
-   Pad to FIFO write takes two line cycles.
+``line_rx`` (two, line domain and core)
+   Registers the bus at the pads, discards bytes up to the first C1 and writes every
+   later byte into its receive FIFO with its ``spe`` and ``c1j1`` marks. Pad to FIFO
+   write takes one line cycle. The wait for the first C1 starts again after a reset of
+   either FIFO side, so the first entry that the core reads after any reset is a C1.
+   On the core side, counters hold the row, column and timeslot that follow the last
+   byte popped. A C1 at the FIFO head sets them, so an unexpected C1 reframes at once
+   and the head needs only the C1 decode and a select in front of the ring path.
 
 ``line_tx`` (two, line domain)
    Reads its transmit FIFO into the output flops one entry every line cycle once the
-   FIFO has reached its start level. If the FIFO is empty when a read is due it sends
-   zeros, waits for the start level again and signals a slip to the core. The transmit
-   clock is the line clock forwarded.
+   FIFO has reached its start level of 3, which the section Pass-through pipeline and
+   latency derives. If the FIFO is empty when a read is due it sends zeros, waits for
+   the start level again and signals a slip to the core. The transmit clock is the line
+   clock forwarded.
 
 ``ring_path`` (two, core)
-   Pops a tagged byte, looks it up, selects pass, add or AIS, and writes the transmit
-   FIFO about five core cycles after the pop. It keeps the transmit frame counter,
-   which follows the received frame and runs on alone when the stream is lost, and it
-   realigns and re-centres after a slip. It feeds the drop stream and pops add bytes,
-   deciding the justification of each add timeslot once a frame at H3. It raises the
-   flip pulse of its direction.
+   Pops a byte, looks it up, selects pass, add or AIS, and writes the transmit FIFO
+   four core cycles after the pop (entry, map look-up, source select, FIFO write). It
+   keeps the transmit frame counter, which follows the received frame. Received bytes
+   come one or two core cycles apart, so at the second empty core cycle the path paces
+   the transmit frame itself and sends AIS in pass timeslots. It raises
+   ``STREAM_LOST`` after 64 empty core cycles, or after 8 while the receive FIFO is in
+   reset. After any pause it realigns at the C1 that ends the first whole frame
+   received, and after a slip it re-centres the transmit FIFO. It feeds the drop stream
+   and pops add bytes, deciding the justification of each add timeslot once a frame at
+   H3. It raises the flip pulse of its direction.
 
 ``ts_map`` and ``squelch_table`` (core)
    Double-banked registers for the receive and transmit maps, the squelch entries and
    the isolated-node masks, with a West-fail and an East-fail profile. The banks are
    grouped by direction: West receive map with East transmit map and East squelch,
-   and the mirror image. Each group has its own registered bank select.
+   and the mirror image. Each group has its own registered bank select. A
+   configuration read takes two cycles. The entry index is registered first and a mux
+   tree selects the data in the second cycle, so the acknowledge comes two cycles after
+   the request, well inside the configuration controller's 16-cycle time-out.
 
 ``switch_ctrl`` (core)
    Acts on synchronized rising edges of ``w_sf`` and ``e_sf`` and on ``SWAP`` and
@@ -135,13 +157,18 @@ Units
 
 ``drop_assembler`` (two, core)
    Packs the dropped SPE bytes of each enabled channel into 48-byte payloads, in six
-   cell slots per channel of its drop buffer, writes the header with sequence number,
-   J1 offset and HEC, and hands the slot number to the fabric side.
+   cell slots per channel of its drop buffer taken in order, writes the header with
+   sequence number, J1 offset and HEC, and writes the channel number into the done
+   FIFO. Per channel it keeps the slot being packed and a 3-bit count of slots taken,
+   and the slots held are that count less the fabric side's count of cells sent. A cell
+   that finds all six slots held is packed without a slot and discarded, with its
+   sequence number used.
 
 ``fabric_tx`` (fabric)
    Sends cells back to back: complete drop cells first, alternating between the ports,
-   then replies, then idle cells. It prefetches the 14 words of a drop cell from the
-   buffer's read port and returns the slot number when done.
+   then replies, then idle cells. It keeps a read slot index per channel and reads each
+   word of a drop cell from the buffer's read port two cycles ahead of its first byte.
+   After the last word it steps the channel's 3-bit Gray count of cells sent.
 
 ``fabric_rx`` (fabric)
    Registers the ingress bus, delineates cells on ``soc``, checks the HEC and type, and
@@ -152,13 +179,24 @@ Units
    Reads the ingress FIFO, counts the event codes, passes configuration requests to
    ``config_ctrl`` and looks add cells up in the four connection table macros. It sends
    each add cell as 13 words to both TSIs with the channel masks of both ports, serves
-   configuration access to the connection tables and runs the fail copy.
+   configuration access to the connection tables and runs the fail copy. The macros
+   keep their contents through a reset, so after every reset it writes zero to every
+   entry of all four (256 cycles) before it reads the first ingress entry. A fail copy
+   that starts during this sweep restarts it, and the sweep then writes the destination
+   in use for the failed ring into the standby entries, which is all the copy has to
+   do while the active entries are zero. This is the path meant for a pin that is high
+   when the core leaves reset, which the interface counts as a rising edge. The present
+   ``switch_ctrl`` does not take such a pin as an edge, so only a pin edge within the
+   sweep reaches it. That disagreement is open.
 
 ``tsi`` (two, core)
    Holds six add channels per port in two 512x32 macros, 13 cells of 13 words per
    channel. It checks ownership and sequence, stores fill cells as a flag, flags
    overflow and underrun, trims channels that are not played, and plays bytes with
-   their J1 marks through a two-word prefetch per channel.
+   their J1 marks through a two-word prefetch per channel. The fill that it compares
+   with ``FILL_HIGH`` and ``FILL_LOW`` for the justification counts whole cells and
+   leaves out a head cell that has started to play. The status register counts every
+   cell held.
 
 ``config_ctrl`` (core)
    Executes requests in order over the register bus, counts and discards requests
@@ -170,8 +208,8 @@ Wrappers (every domain)
    ``sram_*``, ``cdc_fifo``, ``sync_bits``, ``reset_sync``, ``reset_ctrl``,
    ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) and the pad cells.
 
-The number of drop and add channels per port is the parameter ``CHANNELS``, 6, or 4
-to 6 after the first synthesis.
+The number of drop and add channels per port is the parameter ``CHANNELS``. It stays
+6 for now, and its choice against the 31,000-cell plan is open (section Size).
 
 Memories
 --------
@@ -195,7 +233,9 @@ the request. The BIST ports are tied off and ``A_DLY`` and ``B_DLY`` are tied to
 Drop buffer
 ~~~~~~~~~~~
 
-Channel ``ch`` owns slots ``6*ch`` to ``6*ch+5``. Slot ``s`` occupies words ``14*s`` to
+Channel ``ch`` owns slots ``6*ch`` to ``6*ch+5`` and uses them in order, from slot
+``6*ch`` after a reset and round again after ``6*ch+5``. Both sides follow that order,
+so no slot number crosses between the domains. Slot ``s`` occupies words ``14*s`` to
 ``14*s+13``, so 36 slots use 504 of the 512 words. Within a word the earlier byte is in
 bits 31:24.
 
@@ -244,35 +284,55 @@ Bits     Contents
 
 A select register per port names the active macro. Both selects flip in the same
 cycle. Cell look-ups take priority over configuration access and over the fail copy.
+The clear sweep after a reset has the macros to itself, because the ingress FIFO is not
+read until it ends.
 
 Pass-through pipeline and latency
 ---------------------------------
 
 The limit is 13 line cycles from a receive pad edge to the transmit pad edge, 167.2 ns.
-The line cycle is 12.860 ns and the core cycle 8.510 ns. Worst cases, stage by stage:
+The line cycle is 12.860 ns and the core cycle 8.510 ns. Worst cases of the design as
+built, stage by stage:
 
-================================================== ======== ============= ========= ===========
-Stage                                              Domain   Cycles        ns        Line cycles
-================================================== ======== ============= ========= ===========
-input flop at the pad, tags, receive FIFO write    line     2             25.7      2.00
-write pointer synchronizer, pop into the ring path core     3             25.5      1.99
-map and squelch look-up, source select             core     2             17.0      1.32
-transport along the L, one register per arm        core     2             17.0      1.32
-transmit FIFO write                                core     1             8.5       0.66
-write pointer synchronizer, read into output flop  line     3             38.6      3.00
-elastic margin of the transmit FIFO (start level)  line     2             25.7      2.00
-total                                                                     158.1     12.29
-================================================== ======== ============= ========= ===========
+================================================== ======== ====== ======= ====== =====================
+Stage                                              Domain   Cycles ns      Line   Basis
+                                                                           cycles
+================================================== ======== ====== ======= ====== =====================
+input flop at the pad to receive FIFO write        line     1      12.9    1.00   RTL, exact
+write pointer synchronizer, pop into the ring path core     3      25.5    1.99   estimate, worst phase
+ring path, pop to transmit FIFO write              core     4      34.0    2.65   unit simulation
+write pointer synchronizer, read into output flop  line     3      38.6    3.00   estimate, worst phase
+elastic margin of the transmit FIFO, start level 3 line     2      25.7    2.00   estimate
+total                                                              136.7   10.63  estimate
+================================================== ======== ====== ======= ====== =====================
 
-* The margin is 9.1 ns, 0.71 line cycles. It rests on the stage counts above, which are
-  estimates until the testbench measures ``bench_passthrough_latency_cycles``.
-* The transmit FIFO must start at a level of 2. A start level of 3 adds a line cycle and
-  gives 13.29 cycles, over the limit, unless the core part loses two core cycles.
+====================================================================== =========== =====
+Measurement                                                            Line cycles Limit
+====================================================================== =========== =====
+unit simulation of the line path, worst of 152 phase pairs             11          13
+top-level testbench, workload run, ``passthrough_latency_cycles``      10          13
+====================================================================== =========== =====
+
+* The estimate leaves 2.37 line cycles (30.5 ns) to the limit and the measured worst
+  leaves 2. A count of transmit edges rounds the estimate up to 11, which the unit
+  simulation reaches.
 * The synchronizer stages count the wait for the first capturing edge as a whole cycle,
   which covers any phase between the clocks.
+* The read side sees a byte only after its two synchronizer stages, so a byte must be
+  written more than two line cycles before the edge that reads it. A start level of 3
+  gives at least 3.4 line cycles (estimate). When a stream pauses, the ring path enters
+  its first locally paced byte two core cycles after the last received one (17.0 ns),
+  where the received byte was due after one line cycle (12.9 ns). That hand-over costs
+  up to 0.32 line cycles of the slack. A start level of 2 would leave about 1.4 ns after
+  it, too little for a crossing, so we use 3 and pay one line cycle of latency.
+* While it paces the transmit frame itself, the ring path keeps the FIFO level it sees
+  plus the bytes in its own pipeline at 9. A stream that takes over at the realignment
+  then finds the same slack as after a start at level 3, so a later pause again hands
+  over without a slip, and the latency bound above still holds.
 * The transmit FIFO is mesochronous. Its read side runs every line cycle from the start
-  level. A slip re-centres it, the pass timeslots of the next frame carry AIS and
-  ``TX_SLIP`` is raised.
+  level, and it slips only when its own transmit clock stalls or runs fast against the
+  opposite receive clock. A slip re-centres it, the pass timeslots of the rest of that
+  frame and of the next whole frame carry AIS, and ``TX_SLIP`` is raised.
 
 Drop and add rates
 ------------------
@@ -312,11 +372,12 @@ Drop buffer, 36 cells
    Timeslots are byte-interleaved, so all twelve channels can complete within a few
    bytes of each other. The last of them then waits behind eleven drop cells and one
    reply already started, 13 x 0.56 us = 7.28 us including its own transmission. A
-   slot is busy from its cell's start to the return of its number: 7.66 + 7.28 us plus
-   about 0.1 us for the crossings, 15.0 us, under two cell times. At most two slots of
-   a channel are therefore busy at once, and six leave room for about 30 us of extra
-   egress delay. Six is also the most the macro holds at six channels
-   (6 x 6 x 14 = 504 words).
+   slot is busy from its cell's start until the core sees the channel's count of cells
+   sent step: 7.66 + 7.28 us plus about 0.1 us for the crossings, 15.0 us, under two
+   cell times. At most two slots of a channel are therefore busy at once, and six leave
+   room for about 30 us of extra egress delay. Six is also the most the macro holds at
+   six channels (6 x 6 x 14 = 504 words), and a 3-bit count modulo 8 tells six slots
+   held from none.
 
 TSI, 13 cells of 13 words per channel
    Three channels fill a macro (507 words). A channel starts after ``PREFILL`` cells
@@ -344,11 +405,12 @@ Reply queue, 4 entries
 
 Line FIFOs, 16 entries
    The receive FIFO holds two or three entries, since the core pops faster than the
-   line writes. The transmit FIFO runs at its start level of 2 and has room for several
-   bytes of phase wander either way before it slips.
+   line writes. The transmit FIFO runs at its start level of 3, or at 9 entries of level
+   and pipeline while the ring path paces it, and has room for several bytes of phase
+   wander either way before it slips.
 
-Done-slot and free-slot FIFOs, 64 entries
-   They hold all 36 slot numbers of a port, so they never fill.
+Done FIFOs, 64 entries
+   At most 36 cells of a port are complete and not yet sent, so they never fill.
 
 I/O budgets
 -----------
@@ -432,17 +494,43 @@ end itself. A reply for a line-only reset is written before the reset starts.
 
 * Core alone: every table, register, counter and channel returns to its reset value.
   Every FIFO to or from the core is emptied on both sides, ``fab_in_ready`` falls, the
-  transmit FIFOs run dry and the transmit pins send zeros.
+  transmit FIFOs run dry and the transmit pins send zeros. ``add_steer`` then clears
+  the connection table macros for about 256 cycles, and the ingress FIFO waits
+  meanwhile.
 * One line domain alone: its receive and transmit FIFOs are emptied and its transmit
   pins send zeros. The opposite transmit frame runs on alone with AIS in pass
   timeslots. The transmit port starts again at its start level.
-* Fabric alone: the ingress, reply, done-slot and free-slot FIFOs are emptied, waiting
-  drop cells and pending replies are lost, every drop slot is free again and drop
-  sequence numbers run on. ``fab_in_ready`` and the egress pins are low.
+* Fabric alone: the ingress, reply and done FIFOs are emptied, and the read indexes,
+  the counts of cells sent and the counts of slots taken clear. Waiting drop cells and
+  pending replies are lost, every drop slot is free again and drop sequence numbers run
+  on. ``fab_in_ready`` and the egress pins are low.
+* After a reset of either side of a receive FIFO the line side waits for a C1 again,
+  so the core always starts on a C1.
+* A drop cell that is being packed when the fabric domain is reset holds no slot
+  afterwards, so it is discarded and its sequence number is used. A core reset loses
+  it together with the sequence numbers.
 * No port takes a transfer while the logic behind it is in reset. After a core or
   fabric reset the core ignores ingress entries up to the next cell start.
 
 In test mode ``rst_n`` drives every reset tree directly, bypassing the synchronizers.
+
+Size
+----
+
+The first synthesis of the complete RTL did not fit the L at 53 % with the northeast
+region a third of the interior each way. We then moved the receive position counters
+to the core side, so the receive FIFOs carry 10 bits, crossed the drop buffer slots by
+channel number and Gray counts instead of slot FIFOs, and pipelined the map and
+squelch read-back. The floorplan now fits at 54.3 %. The cell counts before and after,
+and those of an area-oriented mapping at four and six channels, are in the table
+Figures from the build.
+
+The count is well above the planned 31,000 cells, in every mapping and at four
+channels too, because the tables, profiles, FIFOs and per-channel state are
+flip-flops, about 10,800 of them. ``CHANNELS`` stays 6 for now, and its choice against
+the 31,000-cell plan is open. Four channels save about 7,400 cells in the
+area-oriented mapping and lower the drop load to one cell every 95.8 fabric cycles, at
+the cost of two drop and two add channels per port.
 
 Floorplan
 ---------
@@ -464,28 +552,33 @@ Core
 ~~~~
 
 * The core is an L of a south arm and a west arm, sized to 53 % utilization of cells and
-  macros over the L's own area. At an estimated 0.60 mm2 of cells and 0.733 mm2 of
-  macros the L is 1.333 / 0.53 = 2.52 mm2.
-* The south arm spans the interior and is 1,040 um tall, the height of the 13 east pad
-  slots that face it. That is 2.16 mm2, which leaves 0.36 mm2 for a west arm about
-  340 um wide over the upper 1,040 um. Each 0.1 mm2 of cells more widens the west arm
-  by about 180 um. Both arms are set from the first synthesis.
-* The northeast region, at least a third of the interior (693 um) each way, has no
-  rows, cells, macros or core straps. At the estimate it is about 1,740 by 1,040 um. A
+  macros over the L's own area, as long as the northeast region keeps a third of the
+  interior each way. The plan's estimate of 0.60 mm2 of cells gave an L of 2.52 mm2.
+  The present 1.114 mm2 of cells and 0.733 mm2 of macros need
+  (1.114 + 0.733) / 0.53 = 3.48 mm2, more than that rule allows. The flow therefore
+  holds the west arm at the width that keeps the free region, and the L of 3.40 mm2 is
+  used at 54.3 %.
+* The south arm spans the core's width and reaches the top of the thirteenth east pad
+  slot, 1,005.5 um above the core's lower edge. The west arm is 1,356.0 um wide. Since
+  the L cannot grow, each further 0.1 mm2 of cells raises the utilization by about 2.9
+  points.
+* The northeast region has no rows, cells, macros or core straps. It is 693.6 by
+  1,043.0 um inside the pads, just over a third of the 2,080 um interior across. A
   routing channel stays between it and the pads for the east and north pads beside it.
 
 Macros
 ~~~~~~
 
-All ten macros are in the south arm, east of the bend: the five West macros from the
-bend eastward and the five East macros at the east end, mostly with their backs to the
-edge next to the free region and their pins facing the logic. A group of five fits
-in three rows (one 2P, two 512x32, two 256x16) of about 850 by 590 um with halos, so
-both groups fit side by side in the 1,740 um east of the west arm, with a strip of
-about 450 um along the south pads for the logic. The drop buffers are the macros of
-each group nearest the middle, so that ``fabric_tx``, under the fabric pads, reaches
-both read ports. Maps, squelch, switch controller and configuration sit at the bend,
-and the west arm holds the West line logic and its FIFOs.
+All ten macros are in the south arm. East of the bend it is only 663 um wide, less than
+a two-port macro (685.5 um), so the flow packs both groups into shelves across the
+whole arm, hanging from its top edge: the five West macros from the west end and the
+five East macros from the east end. Within a group the connection tables come first,
+then the TSI buffers, then the drop buffer nearest the middle, so that ``fabric_tx``,
+under the fabric pads, reaches both read ports. The first shelf has its back to the
+arm's top edge and its pins down, the second faces it across a logic channel with its
+pins up, and the third stands back to back with the second. Maps, squelch, switch
+controller and configuration sit at the bend, and the west arm holds the West line
+logic and its FIFOs.
 
 Macros are placed by script from this data flow, on a 0.48 x 3.78 um grid, with halos.
 A channel between macros is either closed or wide enough for its nets, with a partial
@@ -553,10 +646,13 @@ Spare cells
 Spare cells are at least 1.5 % of instances, in groups on a square grid of at most
 180 um pitch over the L, so no point is more than 127 um from a grid node. A group that
 falls on a macro or its halo moves to the nearest free rows on the pin side, where the
-DOUT registers are, so every flop stays within 150 um of a group. At 31,000 cells the
-minimum is 465 spare cells. About 78 groups of seven (two NAND2, two NOR2, an inverter,
-a MUX2 and a flop, inputs tied) give 546, 1.76 % (estimate). Decap goes in the free row
-space after placement, and density fill and the seal ring go into the GDS.
+DOUT registers are, so every flop stays within 150 um of a group. At the planned
+31,000 cells the minimum was 465 spare cells, and about 78 groups of seven (two NAND2,
+two NOR2, an inverter, a MUX2 and a flop, inputs tied) over the planned L gave 546,
+1.76 %. The present L of 3.40 mm2 takes about 105 groups, 735 cells, while 1.5 % of
+59,417 cells is 892. Groups of seven are therefore too few at the present size, and the
+group or the grid is set once ``CHANNELS`` is chosen (estimate). Decap goes in the free
+row space after placement, and density fill and the seal ring go into the GDS.
 
 Reference model
 ---------------
@@ -577,7 +673,10 @@ testbench should accept them or treat the detail as free:
 * Re-enabling a drop channel that is already enabled keeps its sequence number running.
 * A J1 offset from 48 to 254 in an add cell marks no byte.
 * The fill that the justification and the status register see counts every cell held,
-  the one being played included.
+  the one being played included. The RTL's justification counts whole cells instead
+  and leaves out a head cell that has started to play, so near a threshold the RTL can
+  justify negatively later and positively earlier than the model. Its status register
+  agrees with the model.
 * A channel that no transmit map plays is trimmed after each arrival and never
   overflows, even when a gap fills it with more than 13 cells.
 * Frames in which a timeslot is not added count toward the three frames between its
@@ -592,19 +691,31 @@ testbench should accept them or treat the detail as free:
 Figures from the build
 ----------------------
 
-======================================================= ==============================
-Figure                                                  Value
-======================================================= ==============================
-standard cells and their area                           from the first synthesis
-flops per domain (core, West line, East line, fabric)   from the first synthesis
-``CHANNELS``                                            from the first synthesis
-west arm width and south arm height                     from the first synthesis
-utilization of the L                                    from the first placed run
-scan chain lengths                                      from the first synthesis
-spare cells and groups                                  from the first placed run
-peak workload power and IR drop at it                   from the first placed run
-WNS and TNS per clock, slow and fast                    from the first placed run
-output pad delay at 10 pF, data and clock               from the first placed run
-``bench_passthrough_latency_cycles``                    from the first testbench run
-``bench_drop_cell_cycles``                              from the first testbench run
-======================================================= ==============================
+The flow synthesis report comes from the flow's own run with its delay-oriented
+mapping. The first synthesis is that run on the RTL before the area changes of section
+Size. The area-oriented mapping is yosys ``abc`` with the slow Liberty on the present
+RTL.
+
+====================================================== ============================== ==============================
+Figure                                                 Value                          Source
+====================================================== ============================== ==============================
+standard cells and their area, first synthesis         71,659 cells, 1.354 mm2        flow synthesis report
+flip-flops, first synthesis                            13,111                         flow synthesis report
+standard cells and their area                          59,417 cells, 1.114 mm2        flow synthesis report
+flip-flops, all domains                                10,805                         flow synthesis report
+flops per domain (core, West line, East line, fabric)  from the first synthesis
+standard cells, area-oriented, ``CHANNELS`` = 6        48,997 cells, 0.941 mm2        area-oriented yosys run
+standard cells, area-oriented, ``CHANNELS`` = 4        41,622 cells, 0.819 mm2        area-oriented yosys run
+``CHANNELS``                                           6, open (section Size)
+west arm width and south arm height                    1,356.0 um, 1,005.5 um         flow floorplan report
+northeast free region                                  693.6 x 1,043.0 um             flow floorplan report
+utilization of the L                                   54.3 % at the floorplan        flow floorplan report
+utilization of the L after placement                   from the first placed run
+scan chain lengths                                     from the first synthesis
+spare cells and groups                                 from the first placed run
+peak workload power and IR drop at it                  from the first placed run
+WNS and TNS per clock, slow and fast                   from the first placed run
+output pad delay at 10 pF, data and clock              from the first placed run
+``bench_passthrough_latency_cycles``                   10                             top-level testbench, workload
+``bench_drop_cell_cycles``                             from the first testbench run
+====================================================== ============================== ==============================
