@@ -184,10 +184,8 @@ Units
    entry of all four (256 cycles) before it reads the first ingress entry. A fail copy
    that starts during this sweep restarts it, and the sweep then writes the destination
    in use for the failed ring into the standby entries, which is all the copy has to
-   do while the active entries are zero. This is the path meant for a pin that is high
-   when the core leaves reset, which the interface counts as a rising edge. The present
-   ``switch_ctrl`` does not take such a pin as an edge, so only a pin edge within the
-   sweep reaches it. That disagreement is open.
+   do while the active entries are zero. A pin that is already high when the core
+   leaves reset is not an edge, so only a pin edge within the sweep takes this path.
 
 ``tsi`` (two, core)
    Holds six add channels per port in two 512x32 macros, 13 cells of 13 words per
