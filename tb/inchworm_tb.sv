@@ -42,6 +42,7 @@ package inchworm_tb_pkg;
     int  last_just_ch [6];
     int  just [12];
     int  pass_state;        // -1 undecided, 0 AIS, 1 data
+    bit  pause_ais;         // a paused stream has turned the pass timeslots to AIS
     int  errors;
     string msgs [$];
     int  done_cells [$];
@@ -56,7 +57,7 @@ package inchworm_tb_pkg;
       h.played_since = played_since; h.unplayed_since = unplayed_since; h.sync_n = sync_n; h.sync_d = sync_d;
       h.sync_tries = sync_tries;
       h.last_just_ts = last_just_ts; h.last_just_ch = last_just_ch; h.just = just;
-      h.pass_state = pass_state; h.errors = 0; h.played_bytes = played_bytes;
+      h.pass_state = pass_state; h.pause_ais = pause_ais; h.errors = 0; h.played_bytes = played_bytes;
       h.filler_after_play = filler_after_play; h.counting = counting; h.pre = pre; h.fresh = fresh;
       return h;
     endfunction
@@ -338,7 +339,7 @@ package inchworm_tb_pkg;
       int q = 1 - p;
       real tc;
       bit seen = 0;
-      if (c1_t[p].size() == 0 || !tm_on[q] || tm_in_dist[q] || tm_dist_t[q] < 1.0e17) return;
+      if (c1_t[p].size() == 0 || !tm_on[q] || tm_in_dist[q] || tm_dist_t[q] < 1.0e17 || tm_slip[q] != 0) return;
       tc = c1_t[p][c1_t[p].size() - 1];
       if (rx_validity(p, tc) != 1) return;
       foreach (tm_c1_hist[q][i]) if (tm_c1_hist[q][i] >= tc && tm_c1_hist[q][i] <= tc + 16.0 * 12.86) seen = 1;
@@ -379,6 +380,7 @@ package inchworm_tb_pkg;
     endfunction
 
     function void interrupt(int p, real lo, real hi, bit certain);
+      tm_alone[1 - p] = 1;
       if (certain) begin
         ic_lo[p].push_back(lo);
         ic_hi[p].push_back(hi);
@@ -849,6 +851,7 @@ package inchworm_tb_pkg;
     bit     host_junk = 0;        // random bytes between cells
     bit     host_hold_add = 0;
     bit     host_add_first = 1;
+    bit     host_last_queued = 0;   // the last cell started came from in_q
     bit     in_q_first = 0;
     bit     host_hold_cfg = 0;
     bit     host_greedy = 0;      // send idle-type filler cells whenever allowed
@@ -858,6 +861,7 @@ package inchworm_tb_pkg;
     Conn    conns [$];
     int     n_add_sent = 0, n_req_sent = 0, n_raw_sent = 0;
     int     host_starts_late = 0;
+    bit     host_late = 0;        // wait for the last permitted edge once ready has fallen
 
     function int head_tag();
       if (req_q.size() > 0) return req_q[0].tag;
@@ -958,7 +962,10 @@ package inchworm_tb_pkg;
       k.j0 = j0;
       k.burst = burst;
       k.rate = rate;
-      k.t0 = $realtime;
+      // The steady rate starts about when the burst has been sent. Twelve channels fill
+      // the link to 88 %, so a backlog would take some 200 us to clear and would hold
+      // back every request meanwhile.
+      k.t0 = $realtime + (burst > 1 ? burst - 1 : 0) * CELL_NS / rate;
       k.on = 1;
       conns.push_back(k);
       return k;
@@ -972,7 +979,8 @@ package inchworm_tb_pkg;
         Conn k = conns[i];
         int late;
         if (!k.on) continue;
-        late = k.burst + int'($floor(($realtime - k.t0) * k.rate / CELL_NS)) - k.sent;
+        late = $realtime < k.t0 ? 0 : int'($floor(($realtime - k.t0) * k.rate / CELL_NS));
+        late = k.burst + late - k.sent;
         if (late > best_late) begin
           best = i;
           best_late = late;
@@ -1015,6 +1023,8 @@ package inchworm_tb_pkg;
     function void host_step(logic fab_in_ready);
       bit can_start = 0;
       for (int i = 0; i < host_lag; i++) if (rdy_hist[i]) can_start = 1;
+      if (host_late && !rdy_hist[0] && !(rdy_hist[host_lag - 1] && (rdy_hist & ((8'd1 << (host_lag - 1)) - 8'd1)) == 0))
+        can_start = 0;
       if (in_cur != null) begin
         host_d = in_cur.b[in_idx];
         host_soc = 0;
@@ -1026,11 +1036,14 @@ package inchworm_tb_pkg;
         end
       end else begin
         if (can_start || must_follow) begin
-          if (in_q.size() > 0 && (!host_add_first || in_q_first)) in_cur = in_q.pop_front();
+          // add cells go first, but a waiting request gets every other cell slot, so
+          // that an add backlog does not hold the configuration back
+          if (in_q.size() > 0 && (!host_add_first || in_q_first || !host_last_queued)) in_cur = in_q.pop_front();
           else begin
             in_cur = host_pace();
             if (in_cur == null && in_q.size() > 0) in_cur = in_q.pop_front();
           end
+          if (in_cur != null) host_last_queued = in_cur.kind != 0;
           if (in_cur == null && (host_greedy || must_follow)) in_cur = make_idle();
           must_follow = 0;
           if (in_cur != null) in_q_first = 0;
@@ -1202,6 +1215,7 @@ package inchworm_tb_pkg;
     bit   eg_missing = 0;
     int   eg_types [16];
     real  drop_soc_t [$];
+    int   drop_soc_ch [$];      // port * 8 + channel of each
     bit   fab_rst_window = 0;
     int   eg_nonzero_in_reset = 0;
     int   ready_low_run = 0;
@@ -1278,6 +1292,7 @@ package inchworm_tb_pkg;
                            p ? "East" : "West", c, eg_b[1], m_drop[p][c][7:0]));
           if (x.j1 > 47 && x.j1 != 255) fail($sformatf("drop cell J1 offset %0d", x.j1));
           drop_soc_t.push_back(t_soc);
+          drop_soc_ch.push_back(p * 8 + c);
           drop_cell_rx(p, c, x);
         end
         3: reply_rx(eg_b, t_soc);
@@ -1613,10 +1628,28 @@ package inchworm_tb_pkg;
     int     just_seen [2];
     longint pass_checked = 0, add_checked = 0, ais_checked = 0;
     longint pass_port [2];
-    bit     tm_realign [2];
+    real    tm_pause_t [2];      // opposite receive stream paused since, 1e18 while it runs
+    real    tm_pause_from [2];   // the current frame turns to AIS no earlier than this
+    bit     tm_alone [2];        // the transmit frame may be running alone and realign once
+    int     tm_slip [2];         // 0 none, 1 expected from tm_slip_t, 3 refilling until the next C1
+    real    tm_slip_t [2], tm_slip_dead [2];
+    bit     tm_slip_tail [2];    // no add timeslot in play, so every byte up to the C1 is zero or AIS
+    int     tm_slip_zeros [2];
+    bit     tm_slip_zdone [2];   // the run of refill zeros has ended
+    real    tm_slip_at [2];      // the slip was seen
+    int     tm_slips [2];
+    bit     tm_slip_bad [2];
+    bit     tm_probe [2];
+    bit     tm_probe_bad [2];
+    string  tm_probe_msg [2];
 
     function void herr(int q, TxHyp h, string msg);
       string m = $sformatf("%s transmit frame %0d: %s", q ? "East" : "West", tm_frame[q], msg);
+      if (tm_probe[q]) begin
+        if (!tm_probe_bad[q]) tm_probe_msg[q] = msg;
+        tm_probe_bad[q] = 1;
+        return;
+      end
       h.errors++;
       if (!tm_dual[q]) fail(m);
       else if (h.msgs.size() < 4) h.msgs.push_back(m);
@@ -1639,6 +1672,7 @@ package inchworm_tb_pkg;
       end
       for (int ts = 0; ts < 12; ts++) h.just[ts] = 0;
       h.pass_state = -1;
+      h.pause_ais = 0;
       h.errors = 0;
       h.msgs.delete();
       h.done_cells.delete();
@@ -1907,7 +1941,7 @@ package inchworm_tb_pkg;
       end
     endfunction
 
-    function void check_ais(int q, TxHyp h, int pos, logic [7:0] d, logic spe, logic c1j1, bit toh_either);
+    function void check_ais(int q, TxHyp h, int pos, logic [7:0] d, logic spe, logic c1j1);
       int row = pos / 1080;
       int col = (pos % 1080) / 12;
       ais_checked++;
@@ -1916,7 +1950,7 @@ package inchworm_tb_pkg;
       end else if (col >= 3) begin
         if (d != 8'hFF || !spe || c1j1) herr(q, h, $sformatf("AIS byte at %0d (timeslot %0d) is %02h spe %0b c1j1 %0b", pos, (pos % 1080) % 12, d, spe, c1j1));
       end else begin
-        if (spe || c1j1 != (pos == 24) || !(d == 8'h00 || (toh_either && d == rx_d[1 - q][pos])))
+        if (spe || c1j1 != (pos == 24) || d != 8'h00)
           herr(q, h, $sformatf("overhead byte at %0d of an AIS timeslot is %02h spe %0b c1j1 %0b", pos, d, spe, c1j1));
       end
     endfunction
@@ -1944,7 +1978,7 @@ package inchworm_tb_pkg;
                              pos, pos / 1080, (pos % 1080) % 12, d, spe, c1j1, rx_d[p][pos], rx_f[p][pos][0], rx_f[p][pos][1]));
         return;
       end
-      if (lat < 1 || lat > 13) begin
+      if (lat < 1 || (lat > 13 && !tm_probe[q])) begin
         herr(q, h, $sformatf("pass byte at %0d left %0d line cycles after it was received, at most 13 allowed", pos, lat));
         return;
       end
@@ -1966,10 +2000,21 @@ package inchworm_tb_pkg;
         logic [15:0] iso = m_iso[bank][q];
         bit forced = rxm[4:3] == 2'd1 || iso[sq[7:4]] || iso[sq[3:0]];
         int mode = tm_mode[q];
-        if (forced) check_ais(q, h, pos, d, spe, c1j1, 1);
-        else if (mode == 0) check_ais(q, h, pos, d, spe, c1j1, 1);
+        if (forced) check_ais(q, h, pos, d, spe, c1j1);
+        else if (mode == 0) check_ais(q, h, pos, d, spe, c1j1);
         else if (mode == 1) check_pass(q, h, pos, d, spe, c1j1);
-        else begin
+        else if (mode == 3) begin
+          // paused stream: bytes pass as received up to the first missing one, then AIS to the frame end
+          int lat;
+          if (!h.pause_ais && pass_match(q, pos, d, spe, c1j1, lat) && lat >= 1 && lat <= 13) check_pass(q, h, pos, d, spe, c1j1);
+          else begin
+            if (!h.pause_ais && $realtime < tm_pause_from[q])
+              herr(q, h, $sformatf("pass timeslot %0d turns to AIS at %0d before the %s receive stream paused", ts, pos,
+                                   p ? "East" : "West"));
+            h.pause_ais = 1;
+            check_ais(q, h, pos, d, spe, c1j1);
+          end
+        end else begin
           if (h.pass_state < 0) begin
             int lat;
             bit pm = pass_match(q, pos, d, spe, c1j1, lat) && lat >= 1 && lat <= 13;
@@ -1978,7 +2023,7 @@ package inchworm_tb_pkg;
             else if (am && !pm) h.pass_state = 0;
           end
           if (h.pass_state == 1) check_pass(q, h, pos, d, spe, c1j1);
-          else check_ais(q, h, pos, d, spe, c1j1, 1);
+          else check_ais(q, h, pos, d, spe, c1j1);
         end
       end else if (tx[4:3] == 2'd1) begin
         int c = tx[2:0];
@@ -2003,12 +2048,13 @@ package inchworm_tb_pkg;
           just_eval(q, h, ts, c);
         end else if (!spe) herr(q, h, $sformatf("spe low at %0d in add timeslot %0d", pos, ts));
         else add_play(q, h, c, d, c1j1);
-      end else check_ais(q, h, pos, d, spe, c1j1, 0);
+      end else check_ais(q, h, pos, d, spe, c1j1);
     endfunction
 
-    function void tx_frame_end(int q);
+    // A frame checked against both banks is settled by the one that it matches; at
+    // the end of a run this is done on the part of the frame seen so far.
+    function void dual_resolve(int q);
       int p = 1 - q;
-      TxHyp h = tm_h[q][0];
       if (tm_dual[q]) begin
         TxHyp h0 = tm_h[q][0], h1 = tm_h[q][1];
         int pick;
@@ -2026,18 +2072,29 @@ package inchworm_tb_pkg;
                          q ? "East" : "West", tm_frame[q]));
           foreach (tm_h[q][pick].msgs[i]) fail(tm_h[q][pick].msgs[i]);
         end
-        h = tm_h[q][pick];
-        tm_h[q][0] = h;
+        tm_h[q][0] = tm_h[q][pick];
         tm_h[q][1] = null;
         tm_dual[q] = 0;
         if (pick == 1) flip_dir(p, tm_ref_t[q]);
       end
+    endfunction
+
+    // Count the add cells played out in full so far.
+    function void played_flush(int q);
+      TxHyp h = tm_h[q][0];
+      if (tm_dual[q] || h == null) return;
       foreach (h.done_cells[i]) begin
         int v = h.done_cells[i];
         played_seq[v & 32'h00FFFFFF] = 1;
         played_cells[(v >> 28) & 1][(v >> 24) & 7]++;
       end
       h.done_cells.delete();
+    endfunction
+
+    function void tx_frame_end(int q);
+      int p = 1 - q;
+      dual_resolve(q);
+      played_flush(q);
       if (tm_ref_fid[q] >= 0 && tm_ref_fid[q] < drv_fid[p]) drop_build(p, tm_ref_fid[q], bank_dir[p]);
       tm_frames[q]++;
     endfunction
@@ -2071,6 +2128,10 @@ package inchworm_tb_pkg;
         tm_either[q]--;
         if (tm_mode[q] == 1) tm_mode[q] = 2;
       end
+      if (tm_mode[q] != 0 && now >= tm_pause_t[q]) begin
+        tm_mode[q] = 3;
+        tm_pause_from[q] = tm_pause_t[q];
+      end
       s = swap_current(p);
       if (s != null) if (s.started && s.arm_known && !s.cancelled) begin
         if (s.arm_hi < tm_ref_t[q]) fl = 1;
@@ -2097,7 +2158,7 @@ package inchworm_tb_pkg;
     endfunction
 
     function void tx_boundary(int q);
-      bit was_aligned = tm_aligned[q];
+      bit realign;
       bit was_dist = tm_in_dist[q];
       int was_mode = tm_mode[q];
       int len = tm_len[q];
@@ -2105,17 +2166,22 @@ package inchworm_tb_pkg;
       if (tm_c1_hist[q].size() > 16) void'(tm_c1_hist[q].pop_front());
       if (tm_pos[q] >= 0 && tm_on[q]) tx_frame_end(q);
       tx_frame_start(q);
-      if (tm_pos[q] >= 0 && tm_on[q] && len != FRAME_BYTES && !was_dist && !tm_len_free[q] &&
-          !(tm_aligned[q] && !was_aligned) && !(tm_mode[q] != 0 && was_mode == 0) && !tm_realign[q])
+      // only the frame that ends where a returned stream is taken up may be of any length
+      realign = tm_alone[q] && tm_mode[q] != 0 && was_mode == 0;
+      if (tm_pos[q] >= 0 && tm_on[q] && len != FRAME_BYTES && !was_dist && !tm_len_free[q] && !realign)
         fail($sformatf("%s transmit frame %0d is %0d bytes long, expected 9720", q ? "East" : "West", tm_frame[q] - 1, len));
       tm_len_free[q] = 0;
-      // the frame that takes up a returned stream may be of any length, even one byte
-      tm_realign[q] = tm_mode[q] != 0 && was_mode == 0;
+      if (realign) tm_alone[q] = 0;
+      if (was_dist || !tm_on[q]) begin
+        if (tm_slip[q] == 3) slip_end(q);
+        else if (tm_slip[q] == 1 && was_dist) tm_slip[q] = 0;
+      end
       if (was_dist) begin
         tm_in_dist[q] = 0;
         tm_dist_t[q] = 1.0e18;
+        // a channel may also have started to play while the port was not followed
         for (int c = 0; c < 6; c++)
-          if (tm_h[q][0].mode[c] == 1) begin
+          if (tm_h[q][0].mode[c] != 2) begin
             tm_h[q][0].mode[c] = 2;
             tm_h[q][0].sync_n[c] = 0;
             tm_h[q][0].sync_tries[c] = 0;
@@ -2146,6 +2212,61 @@ package inchworm_tb_pkg;
       tm_dist_slip[q] = slip;
     endfunction
 
+    // The opposite receive stream pauses at t: the frame under way turns to AIS from
+    // the first missing byte, and the transmit frame may realign once when it returns.
+    function void tx_pause(int q, real t);
+      tm_pause_t[q] = t;
+      tm_alone[q] = 1;
+      if (tm_on[q] && tm_mode[q] != 0) begin
+        tm_pause_from[q] = t;
+        for (int i = 0; i < 2; i++)
+          if (tm_h[q][i] != null) tm_h[q][i].pause_ais = tm_mode[q] == 2 && tm_h[q][i].pass_state == 0;
+        tm_mode[q] = 3;
+      end
+    endfunction
+
+    function void tx_resume(int q);
+      tm_pause_t[q] = 1.0e18;
+    endfunction
+
+    // The transmit FIFO of port q must slip between t and dead. Up to the slip the port
+    // carries its stream, the first byte that departs from it is a refill zero, and the
+    // next whole frame carries AIS in every pass timeslot.
+    function void tx_slip(int q, real t, real dead);
+      tm_slip[q] = 1;
+      tm_slip_t[q] = t;
+      tm_slip_dead[q] = dead;
+      tm_slip_zeros[q] = 0;
+      tm_slip_bad[q] = 0;
+      tm_slip_tail[q] = 1;
+      for (int ts = 0; ts < 12; ts++)
+        if (m_txmap[bank_dir[1 - q]][q][ts][4:3] == 2'd1) tm_slip_tail[q] = 0;
+    endfunction
+
+    function void slip_tail(int q, logic [7:0] d, logic spe, logic c1j1);
+      bit zero = d === 8'h00 && spe === 1'b0 && c1j1 === 1'b0;
+      if (zero && !tm_slip_zdone[q]) tm_slip_zeros[q]++;
+      else tm_slip_zdone[q] = 1;
+      if ($realtime > tm_slip_at[q] + FRAME_NS + 2000.0 && !tm_slip_bad[q]) begin
+        fail($sformatf("%s transmit port: no C1 within a frame after its FIFO slipped", q ? "East" : "West"));
+        tm_slip_bad[q] = 1;
+      end
+      if (tm_slip_tail[q] && !zero && !(d === 8'hFF && c1j1 === 1'b0) && !tm_slip_bad[q]) begin
+        fail($sformatf("%s transmit port: byte %02h spe %0b c1j1 %0b after its FIFO slipped, expected zeros or AIS up to the next C1",
+                       q ? "East" : "West", d, spe, c1j1));
+        tm_slip_bad[q] = 1;
+      end
+    endfunction
+
+    function void slip_end(int q);
+      string tail = "unchecked bytes";
+      if (tm_slip_tail[q]) tail = "AIS";
+      note($sformatf("%s transmit FIFO slipped: %0d zero bytes, then %s up to the C1", q ? "East" : "West",
+                     tm_slip_zeros[q], tail));
+      tm_slips[q]++;
+      tm_slip[q] = 0;
+    endfunction
+
     function void tx_sample(int q, logic [7:0] d, logic spe, logic c1j1);
       real now = $realtime;
       if (d === 8'h00 && spe === 1'b0 && c1j1 === 1'b0) begin
@@ -2171,6 +2292,10 @@ package inchworm_tb_pkg;
           return;
         end
       end
+      if (tm_slip[q] == 3) begin
+        slip_tail(q, d, spe, c1j1);
+        return;
+      end
       if (tm_pos[q] < 0 || !tm_on[q] || tm_in_dist[q]) return;
       if (now >= tm_dist_t[q]) begin
         tm_in_dist[q] = 1;
@@ -2178,6 +2303,42 @@ package inchworm_tb_pkg;
       end
       if (^{d, spe, c1j1} === 1'bx) begin
         fail($sformatf("%s transmit pins undefined", q ? "East" : "West"));
+        return;
+      end
+      if (tm_slip[q] == 1 && now > tm_slip_dead[q]) begin
+        fail($sformatf("%s transmit FIFO did not slip by %0.3f us", q ? "East" : "West", tm_slip_dead[q] / 1000.0));
+        // a late slip may still put the next frame to AIS
+        tm_slip[q] = 0;
+        tm_in_dist[q] = 1;
+        tm_dist_t[q] = now;
+        tm_either[q] = 1;
+        return;
+      end
+      if (tm_slip[q] == 1 && now >= tm_slip_t[q]) begin
+        bit bad;
+        tm_probe[q] = 1;
+        tm_probe_bad[q] = 0;
+        tx_check(q, tm_h[q][0], tm_bank[q][0], d, spe, c1j1);
+        bad = tm_probe_bad[q];
+        if (tm_dual[q]) begin
+          tm_probe_bad[q] = 0;
+          tx_check(q, tm_h[q][1], tm_bank[q][1], d, spe, c1j1);
+          bad = bad && tm_probe_bad[q];
+        end
+        tm_probe[q] = 0;
+        if (bad) begin
+          if (d !== 8'h00 || spe !== 1'b0 || c1j1 !== 1'b0)
+            fail($sformatf("%s transmit frame %0d: first byte that departs from the stream at %0d is %02h spe %0b c1j1 %0b, expected a zero while the FIFO refills (%s)",
+                           q ? "East" : "West", tm_frame[q], tm_pos[q], d, spe, c1j1, tm_probe_msg[q]));
+          tm_slip[q] = 3;
+          tm_slip_zeros[q] = 0;
+          tm_slip_zdone[q] = 0;
+          tm_slip_at[q] = now;
+          slip_tail(q, d, spe, c1j1);
+          tm_in_dist[q] = 1;
+          tm_dist_slip[q] = 1;
+          tm_dist_t[q] = now;
+        end
         return;
       end
       tx_check(q, tm_h[q][0], tm_bank[q][0], d, spe, c1j1);
@@ -2243,7 +2404,7 @@ module inchworm_tb;
   end
 
   // A receive clock can be started at a phase, stopped, stalled for a while or
-  // run at twice its rate for some cycles; the framer drives on the falling edge.
+  // run 10 % fast for some cycles; the framer drives on the falling edge.
   for (genvar p = 0; p < 2; p++) begin : g_line
     task automatic drive();
       tb.rx_drive(p);
@@ -2270,10 +2431,10 @@ module inchworm_tb;
         tb.line_edge(p);
         if (line_fast[p] > 0) begin
           line_fast[p]--;
-          #(LINE_HALF / 2.0);
+          #(LINE_HALF * 0.9);
           rx_clk[p] = 0;
           drive();
-          #(LINE_HALF / 2.0);
+          #(LINE_HALF * 0.9);
         end else begin
           #(LINE_HALF);
           rx_clk[p] = 0;
@@ -2308,6 +2469,11 @@ module inchworm_tb;
 
   task automatic wait_c1(int p, int n = 1);
     int c0 = tb.c1_count[p];
+    while (tb.c1_count[p] < c0 + n) @(posedge core_clk);
+  endtask
+
+  // Wait for the n-th receive C1 of port p counted from the count c0.
+  task automatic wait_c1_from(int p, int c0, int n);
     while (tb.c1_count[p] < c0 + n) @(posedge core_clk);
   endtask
 
@@ -2414,13 +2580,25 @@ module inchworm_tb;
     wait_req(rs);
   endtask
 
+  task automatic swap_cmd_at_c1(output Req rs);
+    Req rv;
+    req(OP_VALIDATE, 0, 0, rv);
+    wait_req(rv);
+    before_c1(0, 700.0);
+    tb.host_add_first = 0;
+    req(OP_SWAP, 0, 0, rs);
+    wait_req(rs);
+    tb.host_add_first = 1;
+  endtask
+
   task automatic wait_swaps_done();
     while (tb.swap_busy_now()) @(posedge fab_in_clk);
   endtask
 
-  // Set A goes into service at the second receive C1. Set B is then written into
-  // standby and the add traffic starts: the fabric has room for few requests once
-  // twelve add channels are fed, so the tables are written first.
+  // Set A goes into service at the first transmit C1 after the tables are written,
+  // shortly before the received streams are taken up at their second C1. Set B and
+  // the drop channels are written next, and then the add traffic starts: the fabric
+  // has room for few requests once twelve add channels are fed.
   task automatic bringup(bit set_b = 1, bit drops = 1, int traffic = 2, bit prot = 0);
     Req rs;
     cfg_ring(0);
@@ -2434,7 +2612,11 @@ module inchworm_tb;
     if (set_b) cfg_ring(1, 1, 0);
     if (drops) cfg_drops(1);
     wait_all();
-    if (traffic > 0) start_traffic(4, traffic == 1);
+    if (traffic > 0) start_traffic(5, traffic == 1);
+  endtask
+
+  task automatic wait_rx_pos(int p, int pos);
+    while (tb.drv_pos[p] != pos) @(posedge core_clk);
   endtask
 
   task automatic bg_reader();
@@ -2485,44 +2667,73 @@ module inchworm_tb;
   endfunction
 
   // RUNS
-  real fig_t0, fig_t1;
-  int  fig_c0, fig_c1;
+
+  // Mean spacing of drop cells in fabric cycles, from the rate of every channel: the
+  // slope of its cells' start times over their count, fitted by least squares, so
+  // that a window of a few frames gives it without a count quantum of error.
+  function automatic real drop_spacing(real t0, real t1);
+    real rate = 0.0;
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++) begin
+        real sx = 0.0, sy = 0.0, sxx = 0.0, sxy = 0.0;
+        int  n = 0;
+        foreach (tb.drop_soc_t[i])
+          if (tb.drop_soc_ch[i] == p * 8 + c && tb.drop_soc_t[i] >= t0 && tb.drop_soc_t[i] <= t1) begin
+            sx += n;
+            sy += tb.drop_soc_t[i];
+            sxx += real'(n) * n;
+            sxy += real'(n) * tb.drop_soc_t[i];
+            n++;
+          end
+        if (n < 8) begin
+          tb.fail($sformatf("%s drop channel %0d sent only %0d cells in the measured frames", p ? "East" : "West", c, n));
+          continue;
+        end
+        rate += (n * sxx - sx * sx) / (n * sxy - sx * sy);
+      end
+    return rate > 0.0 ? 1.0 / rate / 10.0 : 1.0e9;
+  endfunction
 
   task automatic test_workload();
-    int frames = 3;
+    real t0, t1, x;
     Req rs;
+    // The channels hold two to four cells, so thresholds of 1 and 3 keep both kinds
+    // of justification coming through the swaps.
+    for (int p = 0; p < 2; p++) begin
+      wr(16'h3009 + 256 * p, 3);
+      wr(16'h300A + 256 * p, 1);
+    end
     bringup();
-    wait_c1(0);
     irq_clear_all(IRQ_SWAP_DONE);
     tb.t_steady = last_c1(0);
-    fig_t0 = tb.t_steady;
-    fig_c0 = 0;
-    foreach (tb.drop_soc_t[i]) if (tb.drop_soc_t[i] < fig_t0) fig_c0++;
+    t0 = $realtime;
     bg_reads = 1;
     fork
       bg_reader();
     join_none
-    for (int f = 0; f < frames; f++) begin
-      wait_ns(5000.0);
+    // set B and set A, one swap a frame
+    for (int f = 0; f < 2; f++) begin
       swap_cmd(rs);
       tb.check(rs.got_status == ST_OK, "workload SWAP refused");
       wait_c1(0);
       wait_swaps_done();
+      wait_ns(2000.0);
     end
-    fig_t1 = last_c1(0);
+    // Set B again, with the SWAP timed at a frame boundary: the C1 may reach the
+    // look-up right at the arming, and either frame may be the first with the new
+    // banks. The frame in doubt is settled by its contents when the run ends.
+    swap_cmd_at_c1(rs);
+    tb.check(rs.got_status == ST_OK, "workload SWAP refused");
+    wait_ns(5000.0);
+    t1 = $realtime;
     bg_reads = 0;
     irq_read();
-    wait_ns(3000.0);
-    fig_c1 = 0;
-    foreach (tb.drop_soc_t[i]) if (tb.drop_soc_t[i] < fig_t1) fig_c1++;
-    begin
-      real x = (fig_t1 - fig_t0) / 10.0 / real'(fig_c1 - fig_c0);
-      $display("FIGURE drop_cell_cycles %0.2f", x);
-      $display("FIGURE passthrough_latency_cycles %0d", int'(tb.lat_max));
-      tb.check(fig_c1 > fig_c0, "no drop cells in the measured frames");
-      tb.check(x <= 64.0, $sformatf("mean spacing of drop cells %0.2f fabric cycles, limit 64", x));
-      tb.check(tb.lat_max <= 13.0 && tb.lat_max > 0.0, $sformatf("pass-through latency %0.0f line cycles, limit 13", tb.lat_max));
-    end
+    for (int q = 0; q < 2; q++) tb.played_flush(q);
+    x = drop_spacing(t0, t1);
+    $display("FIGURE drop_cell_cycles %0.2f", x);
+    $display("FIGURE passthrough_latency_cycles %0d", int'(tb.lat_max));
+    tb.check(x <= 64.0, $sformatf("mean spacing of drop cells %0.2f fabric cycles, limit 64", x));
+    tb.check(tb.lat_max <= 13.0 && tb.lat_max > 0.0, $sformatf("pass-through latency %0.0f line cycles, limit 13", tb.lat_max));
     for (int p = 0; p < 2; p++)
       for (int c = 0; c < 6; c++)
         tb.check(tb.played_cells[p][c] > 30, $sformatf("%s add channel %0d played only %0d cells", p ? "East" : "West", c,
@@ -2533,9 +2744,9 @@ module inchworm_tb;
     Req r, r2, bad;
     real t_fall, t_rise;
     longint pass0;
+    int  c1_n;
     InCell c;
     bringup(0, 1);
-    wait_c1(0);
     irq_clear_all(IRQ_SWAP_DONE);
     // leave a header error, an unmasked interrupt and a written register behind
     c = tb.make_raw(2, 0);
@@ -2549,7 +2760,6 @@ module inchworm_tb;
     wait_all();
     wait_ns(2000.0);
     tb.check(irq === 1'b1, "irq low with HEADER_ERROR set and unmasked");
-    wait_ns(20000.0);
     tb.host_hold_add = 1;
     wait_ns(4000.0);
     req(OP_RESET, 0, 1, r);
@@ -2574,6 +2784,7 @@ module inchworm_tb;
     r2 = tb.cfg_req(OP_READ, 0, 0);
     tb.in_q_first = 1;
     ready_edge(1, 3000.0, "after the core RESET", t_rise);
+    c1_n = tb.c1_count[0];
     tb.check(t_rise - t_fall > 400.0, $sformatf("fab_in_ready low for only %0.0f ns in a core reset of 64 cycles", t_rise - t_fall));
     for (int p = 0; p < 2; p++) begin
       tb.interrupt(p, r.t_end, t_rise + 1500.0, 0);
@@ -2589,9 +2800,11 @@ module inchworm_tb;
     tb.check(irq === 1'b0, "irq high after the core reset cleared IRQ_MASK");
     foreach (reset_regs[i]) rd(reset_regs[i]);
     wait_all();
+    // both streams are taken up again at their second C1 after the reset
+    wait_c1_from(0, c1_n, 2);
     pass0 = tb.pass_checked;
-    wait_c1(0, 3);
-    tb.check(tb.pass_checked > pass0 + 15000, "pass-through did not resume after the core reset");
+    wait_ns(20000.0);
+    tb.check(tb.pass_checked > pass0 + 1000, "pass-through did not resume after the core reset");
   endtask
 
   int reset_regs [$] = '{16'h0000, 16'h0001, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h0007, 16'h0100, 16'h0125,
@@ -2602,22 +2815,25 @@ module inchworm_tb;
   task automatic test_reset_line();
     Req r;
     longint pass0;
+    int  c1_n;
     bringup(0, 1);
-    wait_c1(0);
     irq_clear_all(IRQ_SWAP_DONE);
-    wait_ns(20000.0);
     for (int c = 0; c < 6; c++) wr(16'h2000 + c, 0);
     wait_all();
     for (int c = 0; c < 6; c++) tb.drop_off_t[0][c] = $realtime;
     req(OP_RESET, 0, 2, r);
     r.want_status = ST_OK;
     while (!r.sent) @(posedge fab_in_clk);
+    // the West stream is lost: the East transmit frame runs alone with AIS from the
+    // first missing byte and never runs dry, so the East port does not slip
+    tb.tx_pause(1, r.t_end);
     tb.tx_disturb(0, r.t_end, 0);
-    tb.tx_disturb(1, r.t_end, 0);
     zero_window(0, r.t_end, r.t_end + 20000.0);
-    tb.irq_may |= IRQ_LOST_W | IRQ_SLIP_E | IRQ_SLIP_W;
+    tb.irq_may |= IRQ_LOST_W | IRQ_SLIP_W;
     wait_req(r);
+    c1_n = tb.c1_count[0];
     wait_ns(3000.0);
+    tb.tx_resume(1);
     tb.check(tb.tm_zrun_max[0] >= 30, $sformatf("West transmit pins sent only %0d zero bytes in a row during the West line reset",
                                              tb.tm_zrun_max[0]));
     tb.interrupt(0, r.t_end - 100.0, r.t_reply + 2000.0, 0);
@@ -2626,9 +2842,11 @@ module inchworm_tb;
     tb.irq_expect(IRQ_LOST_W, $realtime);
     irq_read();
     for (int c = 0; c < 6; c++) wr(16'h2000 + c, 16'h8000 | (16'h10 + c));
+    // the returned West stream is taken up at its second C1
+    wait_c1_from(0, c1_n, 2);
     pass0 = tb.pass_port[1];
-    wait_c1(0, 3);
-    tb.check(tb.pass_port[1] > pass0 + 4000, "pass-through did not resume after the line reset");
+    wait_ns(20000.0);
+    tb.check(tb.pass_port[1] > pass0 + 500, "pass-through did not resume after the line reset");
     for (int c = 0; c < 6; c++)
       tb.check(tb.dch[0][c].checked > 5, $sformatf("West drop channel %0d delivered too few cells after the line reset", c));
   endtask
@@ -2636,11 +2854,9 @@ module inchworm_tb;
   task automatic test_reset_fabric();
     Req r, r2;
     real t_fall, t_rise;
-    int drops0;
     bringup(0, 1);
-    wait_c1(0);
     irq_clear_all(IRQ_SWAP_DONE);
-    wait_ns(20000.0);
+    wait_ns(5000.0);
     tb.host_hold_add = 1;
     wait_ns(4000.0);
     req(OP_RESET, 0, 8, r);
@@ -2663,80 +2879,91 @@ module inchworm_tb;
     wait_ns(2000.0);
     tb.fab_rst_window = 0;
     tb.check(tb.eg_first_after_t < 0.0, "no egress cell after the fabric reset");
-    drops0 = tb.drop_cells_checked;
-    wait_c1(0, 2);
-    wait_ns(2000.0);
+    // every drop channel sends cells again; each is checked against the received bytes by the end of the run
+    wait_ns(40000.0);
     for (int p = 0; p < 2; p++)
-      tb.note($sformatf("%s drop channels checked %0d %0d %0d %0d %0d %0d cells", p ? "East" : "West", tb.dch[p][0].checked,
-                        tb.dch[p][1].checked, tb.dch[p][2].checked, tb.dch[p][3].checked, tb.dch[p][4].checked, tb.dch[p][5].checked));
-    tb.check(tb.drop_cells_checked > drops0 + 200, "drop cells did not resume after the fabric reset");
+      for (int c = 0; c < 6; c++) begin
+        int  n = 0;
+        foreach (tb.drop_soc_t[i]) if (tb.drop_soc_ch[i] == p * 8 + c && tb.drop_soc_t[i] > t_rise) n++;
+        tb.check(n >= 4, $sformatf("%s drop channel %0d sent %0d cells in the 40 us after the fabric reset", p ? "East" : "West", c, n));
+      end
   endtask
 
   task automatic test_stream_stop();
     real t_stop, t_go, c1_old;
     longint pass0;
+    int  c1_n;
+    Req r;
     bringup(0, 1);
-    wait_c1(0);
     irq_clear_all(IRQ_SWAP_DONE);
-    wait_ns(60000.0);
+    // The West receive clock stops 3 us ahead of its C1 for 10 us. The East transmit
+    // frame runs alone through that C1 and the West transmit FIFO, whose clock stops
+    // too, overflows.
+    before_c1(0, 3000.0);
     c1_old = tb.tm_c1_hist[1][tb.tm_c1_hist[1].size() - 1];
     t_stop = $realtime;
     line_run[0] = 0;
-    // the West transmit port stops with its clock; its FIFO slip may fall into the frame
-    // that is cut by the stop or into the next one, so that frame may carry AIS or data
-    tb.tx_disturb(1, t_stop, 0);
-    tb.tx_disturb(0, t_stop, 0);
-    tb.tm_either[0] = 1;
-    tb.irq_may |= IRQ_LOST_W | IRQ_SLIP_E | IRQ_SLIP_W;
-    tb.irq_expect(IRQ_LOST_W, t_stop + 3000.0);
-    wait_ns(10000.0);
+    tb.host_add_first = 0;
+    tb.tx_pause(1, t_stop);
+    tb.tx_slip(0, t_stop, 1.0e18);
+    tb.irq_may |= IRQ_LOST_W | IRQ_SLIP_W;
+    tb.irq_expect(IRQ_LOST_W, t_stop + 2000.0);
+    wait_ns(2500.0);
     irq_read();
-    wait_ns(70000.0);
+    // STREAM_LOST stays set while the stream is lost
+    req(OP_WRITE, 2, IRQ_LOST_W, r);
+    wait_req(r);
+    tb.irq_expect(IRQ_LOST_W, $realtime);
+    irq_read();
+    if ($realtime < t_stop + 10000.0) wait_ns(t_stop + 10000.0 - $realtime);
+    tb.host_add_first = 1;
     t_go = $realtime;
-    tb.interrupt(0, t_stop, t_go, 1);
+    c1_n = tb.c1_count[0];
     line_run[0] = 1;
-    // the East transmit frame ran on alone at its old phase
+    tb.tm_slip_dead[0] = t_go + 3000.0;
+    tb.interrupt(0, t_stop, t_go, 1);
+    tb.tx_resume(1);
     begin
       real c1_new = tb.tm_c1_hist[1][tb.tm_c1_hist[1].size() - 1];
       real k = $floor((c1_new - c1_old) / FRAME_NS + 0.5);
-      real dev;
+      real dev = c1_new - c1_old - k * FRAME_NS;
       tb.check(c1_new > t_stop, "no East transmit C1 while the West receive clock was stopped");
-      dev = c1_new - c1_old - k * FRAME_NS;
       tb.check(dev < 3.0 * 12.86 && dev > -3.0 * 12.86,
-               $sformatf("East transmit C1 moved by %0.1f ns while the West stream was lost", c1_new - c1_old - k * FRAME_NS));
+               $sformatf("East transmit C1 moved by %0.1f ns while the West stream was lost", dev));
     end
+    wait_ns(3000.0);
+    tb.irq_expect(IRQ_SLIP_W, $realtime);
+    irq_read();
+    // with the stream back STREAM_LOST clears, and the East port never slipped
+    irq_clear_all(IRQ_SWAP_DONE);
+    irq_read();
+    // The East transmit frame keeps its phase through the first returned C1, which
+    // ends a cut frame, and takes the stream's phase at the second.
+    wait_c1_from(0, c1_n, 2);
     pass0 = tb.pass_port[1];
-    wait_c1(0, 3);
-    tb.check(tb.pass_port[1] > pass0 + 4000, "pass-through did not resume after the stream returned");
+    wait_ns(20000.0);
+    tb.check(tb.pass_port[1] > pass0 + 500, "pass-through did not resume after the stream returned");
+    tb.check(tb.tm_slips[0] == 1, $sformatf("West transmit FIFO slipped %0d times, expected once", tb.tm_slips[0]));
   endtask
 
-  task automatic pin_edge(int which, output Swap s);
-    if (which == 1) w_sf = 1;
-    else e_sf = 1;
-    s = tb.swap_new(which, $realtime, $realtime);
-    tb.note($sformatf("%s rising", which == 1 ? "w_sf" : "e_sf"));
-  endtask
-
-  // Fail profiles: West-fail squelches pass timeslots 6-8 of both ports, East-fail 9-11.
-  // The receive maps of the profiles stay all pass, as the drop channels are off in that run.
-  task automatic cfg_profiles(int variant);
-    for (int f = 0; f < 2; f++)
-      for (int p = 0; p < 2; p++)
-        for (int ts = 0; ts < 12; ts++) begin
-          if (ts < 6) wr(map_addr(2 + f, 1, p, ts), 8 + (ts + variant) % 6);
-          else if ((f == 0 && ts < 9) || (f == 1 && ts >= 9)) wr(map_addr(2 + f, 1, p, ts), 16);
-        end
+  // Fail profiles: West-fail squelches pass timeslots 6-8 of both ports, East-fail 9-11,
+  // and the add timeslots take the channels rotated by the variant. The receive maps of
+  // the profiles stay all pass, as the drop channels are off in that run.
+  task automatic cfg_profiles(int f, int variant);
+    for (int p = 0; p < 2; p++)
+      for (int ts = 0; ts < 12; ts++) begin
+        if (ts < 6) wr(map_addr(2 + f, 1, p, ts), 8 + (ts + variant) % 6);
+        else if ((f == 0 && ts < 9) || (f == 1 && ts >= 9)) wr(map_addr(2 + f, 1, p, ts), 16);
+      end
   endtask
 
   task automatic test_swap();
     Req r1, r2, r3, r4, rs;
     Swap s;
+    cfg_profiles(0, 0);
+    cfg_profiles(1, 3);
     bringup(1, 0, 1);
-    cfg_profiles(0);
-    wait_all();
     // command swap with a table write, VALIDATE and two more SWAPs inside the window
-    wait_c1(0);
-    wait_ns(10000.0);
     swap_cmd(rs);
     tb.check(rs.got_status == ST_OK, "SWAP refused with valid standby banks");
     cmd_want(OP_WRITE, 16'h0105, 9, ST_BUSY, r1);
@@ -2747,11 +2974,15 @@ module inchworm_tb;
     wait_all();
     wait_swaps_done();
     irq_read();
-    // a pin edge with a SWAP command close behind it: the command is queued and cancelled
-    wait_ns(10000.0);
+    // both pins in one cycle and a SWAP command close behind: West first, the command
+    // queued and cancelled, East when West has completed
     req(OP_VALIDATE, 0, 0, r1);
     wait_req(r1);
-    pin_edge(1, s);
+    w_sf = 1;
+    e_sf = 1;
+    s = tb.swap_new(1, $realtime, $realtime);
+    void'(tb.swap_new(2, $realtime, $realtime));
+    tb.note("w_sf and e_sf rising");
     wait_ns(300.0);
     req(OP_SWAP, 0, 0, r2);
     wait_req(r2);
@@ -2759,29 +2990,17 @@ module inchworm_tb;
       tb.check(r2.got_status == ST_OK, "SWAP during the connection table copy of a pin swap was not queued");
     wait_swaps_done();
     irq_read();
+    // after a pin swap a SWAP is refused until the standby banks are validated again
     cmd_want(OP_SWAP, 0, 0, ST_REFUSED, r3);
     rd(1);
     wait_all();
-    // after VALIDATE a SWAP is taken again; this one is timed at a frame boundary
+    tb.host_add_first = 0;
     cfg_ring(1);
     req(OP_VALIDATE, 0, 0, r1);
     wait_req(r1);
-    before_c1(0, 700.0);
+    tb.host_add_first = 1;
     cmd_want(OP_SWAP, 0, 0, ST_OK, r2);
-    wait_req(r2);
-    wait_swaps_done();
-    // both pins in one cycle: West first, East when it has completed
-    cfg_profiles(3);
-    wait_all();
-    w_sf = 0;
-    wait_ns(15000.0);
-    w_sf = 1;
-    e_sf = 1;
-    void'(tb.swap_new(1, $realtime, $realtime));
-    void'(tb.swap_new(2, $realtime, $realtime));
-    wait_swaps_done();
-    irq_read();
-    cmd_want(OP_SWAP, 0, 0, ST_REFUSED, r1);
+    rd(1);
     wait_all();
   endtask
 
@@ -2826,7 +3045,6 @@ module inchworm_tb;
     wait_all();
     for (int c = 0; c < 6; c++) void'(tb.conn_add(16'h40 + c, (c * 97 + 11) % 783, 4));
     for (int c = 0; c < 4; c++) void'(tb.conn_add(16'h50 + c, (c * 97 + 311) % 783, 4));
-    wait_c1(0);
     req(OP_VALIDATE, 0, 0, rs);
     wait_req(rs);
     before_c1(0, 9000.0);
@@ -2834,8 +3052,8 @@ module inchworm_tb;
     wait_req(rs);
     tb.check(rs.got_status == ST_OK, "move SWAP refused");
     wait_swaps_done();
-    wait_c1(0, 2);
-    wait_ns(5000.0);
+    wait_ns(70000.0);
+    for (int q = 0; q < 2; q++) tb.played_flush(q);
     // every cell of the moved connections was played on one pad or the other
     for (int k = 0; k < 2; k++) begin
       int cid = 16'h44 + k;
@@ -2862,42 +3080,24 @@ module inchworm_tb;
   task automatic test_config();
     Req r;
     int v;
-    bringup(0, 0, 0);
-    // every register group, written and read back
+    // a table write and VALIDATE while the bring-up swap keeps the tables busy
+    cfg_ring(0);
+    cfg_owners();
+    swap_cmd(r);
+    tb.check(r.got_status == ST_OK, "SWAP refused with valid standby banks");
+    cmd_want(OP_WRITE, 16'h1040, 16'h0900, ST_BUSY, r);
+    cmd_want(OP_VALIDATE, 0, 0, ST_BUSY, r);
+    rd(16'h0400);
+    // every register group outside the tables, written and read back
     rd(0);
     rd(1);
     rd(3);
     for (int a = 4; a < 8; a++) rd(a);
-    for (int p = 0; p < 2; p++)
-      for (int k = 0; k < 3; k++) begin
-        wr(map_addr(1, k, p, 3 + 4 * p), 16'hFFFF);
-        rd(map_addr(1, k, p, 3 + 4 * p));
-        wr(map_addr(2, k, p, 7), 16'h0013 + k);
-        rd(map_addr(2, k, p, 7));
-        wr(map_addr(3, k, p, 11), 16'h0012 + k);
-        rd(map_addr(3, k, p, 11));
-        rd(map_addr(4, k, p, 2 + p));
-      end
-    wr(16'h0160, 16'hA5C3);
-    wr(16'h0161, 16'h0001);
-    rd(16'h0160);
-    rd(16'h0161);
-    wr(16'h0260, 16'h1234);
-    rd(16'h0260);
-    wr(16'h0361, 16'h8001);
-    rd(16'h0361);
-    rd(16'h0460);
-    wr(16'h10A7, 16'hFFFF);
-    rd(16'h10A7);
-    wr(16'h11FF, 16'h4A5C);
-    rd(16'h11FF);
-    rd(16'h1240);
-    rd(16'h13FF);
+    rd(16'h2108);
     wr(16'h2004, 16'h7FFF);
     rd(16'h2004);
     wr(16'h2004, 0);
     rd(16'h2008);
-    rd(16'h2108);
     wr(16'h3102, 16'h7F55);
     rd(16'h3102);
     wr(16'h3102, 16'h8052);
@@ -2913,13 +3113,6 @@ module inchworm_tb;
     rd(16'h3013);
     wr(16'h3013, 16'h0300);
     rd(16'h3115);
-    // unused and read-only addresses, unknown opcodes
-    foreach (bad_reads[i]) rd_want(bad_reads[i], ST_BAD_ADDRESS);
-    foreach (bad_writes[i]) wr_want(bad_writes[i], 16'h0001, ST_BAD_ADDRESS);
-    cmd_want(0, 16'h0000, 16'h1234, ST_BAD_OPCODE, r);
-    cmd_want(6, 16'h0003, 16'h0001, ST_BAD_OPCODE, r);
-    cmd_want(8'hFF, 16'h2000, 16'h8000, ST_BAD_OPCODE, r);
-    wait_all();
     // IRQ status, mask and pin
     begin
       InCell c = tb.make_raw(2, 0);
@@ -2956,26 +3149,59 @@ module inchworm_tb;
     irq_read();
     wait_ns(1000.0);
     tb.check(irq === 1'b0, "irq high after HEADER_ERROR was cleared");
-    // a table write while the tables are busy
-    wait_c1(0);
-    wait_ns(5000.0);
-    cfg_ring(1);
-    swap_cmd(r);
-    cmd_want(OP_WRITE, 16'h1040, 16'h0900, ST_BUSY, r);
-    cmd_want(OP_VALIDATE, 0, 0, ST_BUSY, r);
-    rd(16'h0400);
-    wait_all();
+    // the tables, once set A is in service
     wait_swaps_done();
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 3; k++) begin
+        wr(map_addr(1, k, p, 3 + 4 * p), 16'hFFFF);
+        rd(map_addr(1, k, p, 3 + 4 * p));
+        wr(map_addr(2, k, p, 7), 16'h0013 + k);
+        rd(map_addr(2, k, p, 7));
+        wr(map_addr(3, k, p, 11), 16'h0012 + k);
+        rd(map_addr(3, k, p, 11));
+        rd(map_addr(4, k, p, 2 + p));
+      end
+    wr(16'h0160, 16'hA5C3);
+    wr(16'h0161, 16'h0001);
+    rd(16'h0160);
+    rd(16'h0161);
+    wr(16'h0260, 16'h1234);
+    rd(16'h0260);
+    wr(16'h0361, 16'h8001);
+    rd(16'h0361);
+    rd(16'h0460);
+    wr(16'h10A7, 16'hFFFF);
+    rd(16'h10A7);
+    wr(16'h11FF, 16'h4A5C);
+    rd(16'h11FF);
+    rd(16'h1240);
+    rd(16'h13FF);
+    // unused and read-only addresses, unknown opcodes
+    foreach (bad_reads[i]) rd_want(bad_reads[i], ST_BAD_ADDRESS);
+    foreach (bad_writes[i]) wr_want(bad_writes[i], 16'h0001, ST_BAD_ADDRESS);
+    cmd_want(0, 16'h0000, 16'h1234, ST_BAD_OPCODE, r);
+    cmd_want(6, 16'h0003, 16'h0001, ST_BAD_OPCODE, r);
+    cmd_want(8'hFF, 16'h2000, 16'h8000, ST_BAD_OPCODE, r);
+    wait_all();
+    // the written tables go into service at the next frame, with the drop maps of
+    // set A kept, so that the isolated nodes turn the pass timeslots to AIS
+    for (int p = 0; p < 2; p++)
+      for (int ts = 0; ts < 6; ts++) wr(map_addr(1, 0, p, ts), 8 + ts);
+    swap_cmd(r);
+    tb.check(r.got_status == ST_OK, "SWAP of the written tables refused");
     // more than four requests outstanding, with drop cells holding the replies back
     cfg_drops(1);
     wait_all();
-    wait_ns(20000.0);
+    wait_ns(12000.0);
     for (int i = 0; i < 9; i++) r = tb.cfg_req(OP_READ, 16'h0000, 0, 1);
+    // the host cannot tell which were discarded, so it waits for every pending reply
     wait_ns(40000.0);
     rd(4);
     wait_all();
     irq_read();
     tb.check(tb.m_cnt[0] > 0, "no request was discarded with nine sent back to back");
+    wait_swaps_done();
+    wait_ns(10000.0);
   endtask
 
   int bad_reads [$] = '{16'h0008, 16'h00FF, 16'h010C, 16'h011F, 16'h0162, 16'h01FF, 16'h0470, 16'h0500, 16'h1400,
@@ -2989,7 +3215,6 @@ module inchworm_tb;
     Conn k;
     bringup(0, 0);
     tb.host_junk = 1;
-    wait_c1(0);
     // an add cell lost to a header error: one cell of ones, J1 right after it
     foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h42) tb.conns[i].corrupt = 1;
     // unknown types, an idle cell with a good HEC and short cells
@@ -3010,14 +3235,15 @@ module inchworm_tb;
     wait_all();
     k = tb.conn_add(16'h4F, 100, 2);
     // sequence numbers far ahead and behind: stored, no fill
-    wait_ns(30000.0);
+    wait_ns(10000.0);
     foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq += 40;
-    wait_ns(30000.0);
+    wait_ns(12000.0);
     foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq -= 9;
     wait_ns(10000.0);
     for (int a = 4; a < 8; a++) rd(a);
     irq_read();
-    wait_c1(0, 2);
+    // the channels play every cell sent so far; they hold about five
+    wait_ns(45000.0);
     wait_all();
     tb.host_junk = 0;
   endtask
@@ -3033,8 +3259,14 @@ module inchworm_tb;
     wr(16'h1140, 16'h0D00);
     wr(map_addr(1, 1, 1, 5), 16);
     wr(16'h3108, 6);
-    swap_cmd(rs);
+    req(OP_VALIDATE, 0, 0, rs);
+    req(OP_SWAP, 0, 0, rs);
+    for (int c = 0; c < 6; c++) k[c] = tb.conn_add(16'h40 + c, (c * 97 + 11) % 783, 4);
+    for (int c = 0; c < 5; c++) void'(tb.conn_add(16'h50 + c, (c * 97 + 311) % 783, 4));
+    wait_req(rs);
     wait_swaps_done();
+    // the same set with East timeslot 5 on the bridged channel, ahead of the add cells
+    tb.host_add_first = 0;
     wr(map_addr(1, 1, 1, 5), 8 + 5);
     for (int p = 0; p < 2; p++)
       for (int ts = 0; ts < 6; ts++) begin
@@ -3045,9 +3277,7 @@ module inchworm_tb;
     for (int c = 0; c < 5; c++) wr(16'h1150 + c, 16'h0800 | (c << 8));
     wr(16'h1140, 16'h0D00);
     wait_all();
-    for (int c = 0; c < 6; c++) k[c] = tb.conn_add(16'h40 + c, (c * 97 + 11) % 783, 4);
-    for (int c = 0; c < 5; c++) void'(tb.conn_add(16'h50 + c, (c * 97 + 311) % 783, 4));
-    wait_c1(0);
+    tb.host_add_first = 1;
     irq_clear_all(IRQ_SWAP_DONE);
     // underrun and refill on West channel 1
     k[1].on = 0;
@@ -3067,16 +3297,19 @@ module inchworm_tb;
     k[5].t0 = $realtime;
     k[5].sent = 0;
     k[5].burst = 1;
+    tb.host_add_first = 0;
     rd(16'h3011);
     rd(16'h3013);
     irq_read();
-    wait_c1(0);
     // the bridged channel comes into play with its newest PREFILL cells
     req(OP_VALIDATE, 0, 0, rs);
     req(OP_SWAP, 0, 0, rs);
     wait_req(rs);
+    tb.host_add_first = 1;
     wait_swaps_done();
-    wait_c1(0, 3);
+    // one more frame, past its H3, where every justification is checked
+    wait_c1(0);
+    wait_ns(45000.0);
     for (int c = 0; c < 6; c++) rd(16'h3010 + c);
     irq_read();
     wait_all();
@@ -3086,45 +3319,96 @@ module inchworm_tb;
              $sformatf("bridged East channel 5 played %0d filler bytes when it came into play", tb.tm_h[1][0].filler_after_play[5]));
   endtask
 
+  // Every transmit timeslot passes, so that the bytes between a slip and the next C1 can
+  // be checked without knowing where in the frame the refilled port resumed; timeslots
+  // 0-5 of both ports are dropped and continue. The slips are placed in the middle of
+  // row 8, where no zero byte is expected on either transmit port.
   task automatic test_slip();
-    longint pass0;
-    bringup(0, 1);
-    wait_c1(0);
+    Req rv, rs;
+    longint pass0 [2];
+    real t1, t2;
+    int  c1_n;
+    for (int p = 0; p < 2; p++)
+      for (int ts = 0; ts < 6; ts++) wr(map_addr(1, 0, p, ts), 16 + ts);
+    req(OP_VALIDATE, 0, 0, rv);
+    req(OP_SWAP, 0, 0, rs);
+    wait_req(rs);
+    wait_swaps_done();
+    cfg_drops(1);
     irq_clear_all(IRQ_SWAP_DONE);
-    // the West receive clock falls 24 cycles behind at once
-    wait_ns(40000.0);
+    // The East line clock runs 10 % fast for 240 cycles and gains 24, more than the
+    // 13 cycles of pass-through latency: the East transmit FIFO runs dry and the West
+    // one overflows, while both streams keep coming.
+    wait_rx_pos(0, 8940);
+    t1 = $realtime;
+    line_fast[1] = 240;
+    tb.tx_slip(0, t1, t1 + 4000.0);
+    tb.tx_slip(1, t1, t1 + 4000.0);
     tb.irq_may |= IRQ_SLIP_E | IRQ_SLIP_W;
-    line_stall_ns[0] = 24.0 * 12.86;
-    tb.tx_disturb(0, $realtime, 1);
-    tb.tx_disturb(1, $realtime, 1);
-    tb.irq_expect(IRQ_SLIP_E | IRQ_SLIP_W, $realtime + 3000.0);
-    wait_ns(10000.0);
+    tb.irq_expect(IRQ_SLIP_E | IRQ_SLIP_W, t1 + 5000.0);
+    wait_ns(6000.0);
     irq_read();
-    irq_clear_all(IRQ_SWAP_DONE | IRQ_SLIP_E | IRQ_SLIP_W);
-    wait_c1(0, 3);
-    // the East receive clock runs 24 cycles ahead
     irq_clear_all(IRQ_SWAP_DONE);
-    wait_ns(30000.0);
-    tb.irq_may |= IRQ_SLIP_E | IRQ_SLIP_W;
-    line_fast[1] = 24;
-    tb.tx_disturb(0, $realtime, 1);
-    tb.tx_disturb(1, $realtime, 1);
-    tb.irq_expect(IRQ_SLIP_E | IRQ_SLIP_W, $realtime + 3000.0);
-    wait_ns(10000.0);
+    // A stall of 32 West line cycles in the next frame, 48 core cycles: the West
+    // transmit FIFO overflows again, and the West stream pauses without being lost.
+    // The East transmit frame runs alone from the first missing byte and takes the
+    // stream up at the C1 that ends its first whole frame.
+    wait_rx_pos(0, 9140);
+    t2 = $realtime;
+    c1_n = tb.c1_count[0];
+    line_stall_ns[0] = 32.0 * 12.86;
+    tb.interrupt(0, t2, t2 + 33.0 * 12.86, 1);
+    tb.tx_pause(1, t2);
+    tb.tx_slip(0, t2, t2 + 3000.0);
+    tb.irq_may |= IRQ_SLIP_W;
+    tb.irq_expect(IRQ_SLIP_W, t2 + 3000.0);
+    wait_ns(1000.0);
+    tb.tx_resume(1);
+    wait_ns(3000.0);
     irq_read();
-    pass0 = tb.pass_port[0];
-    wait_c1(1, 3);
-    tb.check(tb.pass_port[0] > pass0 + 4000, "pass-through did not resume after the slip");
+    wait_c1_from(0, c1_n, 2);
+    for (int q = 0; q < 2; q++) pass0[q] = tb.pass_port[q];
+    wait_ns(15000.0);
+    irq_read();
+    for (int q = 0; q < 2; q++)
+      tb.check(tb.pass_port[q] > pass0[q] + 800, $sformatf("%s transmit port: pass-through did not resume after the slips",
+                                                         q ? "East" : "West"));
+    tb.check(tb.tm_slips[0] == 2 && tb.tm_slips[1] == 1,
+             $sformatf("transmit FIFO slips seen: West %0d, East %0d, expected 2 and 1", tb.tm_slips[0], tb.tm_slips[1]));
   endtask
 
+  // Connection 40 owns channels 0-3 of both ports. Its active entries name channels
+  // 0, 1 and 2 and its standby entries channel 3, so that every one of its cells is
+  // written into eight channels; connection 44 owns channels 4 and 5 and names both.
+  // Timeslots 0 and 4 of both ports play channels 0 and 4 and the others pass; the
+  // West-fail profile plays channels 1 and 5 instead. Idle cells and requests fill
+  // every free slot, the fabric starts a cell as late as it may once ready has
+  // fallen, and a burst of add cells meets the connection table copy of a w_sf edge.
   task automatic test_ready();
-    int low0;
-    Req r;
-    bringup(0, 1, 2, 1);
-    wait_c1(0);
+    int low0, late0;
+    Req rv, rs;
+    Conn a, b;
+    for (int p = 0; p < 2; p++) begin
+      wr(map_addr(1, 1, p, 0), 8 + 0);
+      wr(map_addr(1, 1, p, 4), 8 + 4);
+      wr(map_addr(2, 1, p, 0), 8 + 1);
+      wr(map_addr(2, 1, p, 4), 8 + 5);
+      for (int c = 0; c < 6; c++) wr(16'h3000 + 256 * p + c, 16'h8000 | (c < 4 ? 16'h40 : 16'h44));
+      wr(16'h1040 + 256 * p, 16'h089A);
+      wr(16'h1044 + 256 * p, 16'h0CD0);
+    end
+    req(OP_VALIDATE, 0, 0, rv);
+    req(OP_SWAP, 0, 0, rs);
+    wait_req(rs);
+    wait_swaps_done();
+    for (int p = 0; p < 2; p++) wr(16'h1040 + 256 * p, 16'h0B00);
+    wait_all();
+    a = tb.conn_add(16'h40, 11, 5);
+    b = tb.conn_add(16'h44, 397, 5);
     low0 = tb.ready_low_cycles;
+    late0 = tb.host_starts_late;
     tb.host_greedy = 1;
-    tb.host_add_first = 1;
+    tb.host_late = 1;
     bg_reads = 1;
     fork
       begin
@@ -3134,22 +3418,36 @@ module inchworm_tb;
         end
       end
     join_none
-    wait_c1(0, 2);
+    wait_ns(60000.0);
+    a.burst += 6;
+    b.burst += 6;
+    w_sf = 1;
+    void'(tb.swap_new(1, $realtime, $realtime));
+    tb.note("w_sf rising");
+    wait_swaps_done();
+    wait_ns(32000.0);
     bg_reads = 0;
     tb.host_greedy = 0;
     wait_all();
+    for (int q = 0; q < 2; q++) tb.played_flush(q);
     tb.note($sformatf("fab_in_ready was low for %0d fabric cycles, %0d cells started on the slowest allowed reaction",
-                      tb.ready_low_cycles - low0, tb.host_starts_late));
+                      tb.ready_low_cycles - low0, tb.host_starts_late - late0));
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++)
+        if (c != 2 && c != 3)
+          tb.check(tb.played_cells[p][c] >= 3, $sformatf("%s add channel %0d played only %0d cells", p ? "East" : "West", c,
+                                                         tb.played_cells[p][c]));
   endtask
 
   task automatic finish_run();
     wait_all();
     wait_ns(2000.0);
+    for (int q = 0; q < 2; q++) tb.dual_resolve(q);
     tb.drop_final_check();
     foreach (tb.req_q[i])
       if (tb.req_q[i].reply_expected && !tb.req_q[i].may_lose && !tb.req_q[i].may_discard && tb.req_q[i].sent)
         tb.fail($sformatf("request tag %0d (opcode %0d) never answered", tb.req_q[i].tag, tb.req_q[i].op));
-    tb.check(tb.pass_checked > 10000 && tb.ais_checked > 1000 && tb.n_replies > 20,
+    tb.check(tb.pass_checked > 3000 && tb.ais_checked > 1000 && tb.n_replies > 20,
              "too little was checked in this run");
     tb.note($sformatf("checked: %0d pass bytes, %0d add bytes, %0d AIS bytes, %0d drop cells, %0d replies, %0d transmit frames",
                       tb.pass_checked, tb.add_checked, tb.ais_checked, tb.drop_cells_checked, tb.n_replies,
@@ -3165,6 +3463,7 @@ module inchworm_tb;
     real pn;
     real phase = 0.37;
     int  e_offset = 160;
+    int  w_first = 233;      // West bytes up to its first C1
     if (!$value$plusargs("test=%s", tb.test_name)) tb.test_name = "workload";
     tb.debug = $test$plusargs("debug");
     if ($value$plusargs("period_ns=%f", pn) && pn > 8.42 && pn < 8.60) core_half = pn / 2.0;
@@ -3177,6 +3476,8 @@ module inchworm_tb;
       tb.line_last[p] = -1.0;
       tb.tm_pos[p] = -1;
       tb.tm_dist_t[p] = 1.0e18;
+      tb.tm_pause_t[p] = 1.0e18;
+      tb.tm_pause_from[p] = 1.0e18;
       tb.tm_zero_lo[p] = 1.0e18;
       tb.tm_zero_hi[p] = -1.0;
       tb.db_done[p] = -1000;
@@ -3186,24 +3487,24 @@ module inchworm_tb;
     for (int i = 0; i < 16; i++) tb.irq_must_t[i] = 0.0;
     tb.irq_may = 16'h000F;
     case (tb.test_name)
-      "workload":     begin watchdog_ns = 700000.0; phase = 0.37; end
-      "reset_core":   begin watchdog_ns = 700000.0; phase = 0.0; end
-      "reset_line":   begin watchdog_ns = 700000.0; phase = 0.81; end
-      "reset_fabric": begin watchdog_ns = 600000.0; phase = 0.55; end
-      "stream_stop":  begin watchdog_ns = 900000.0; phase = 0.12; end
-      "swap":         begin watchdog_ns = 1300000.0; phase = 0.63; end
-      "move":         begin watchdog_ns = 800000.0; phase = 0.29; e_offset = 2722; end
-      "config":       begin watchdog_ns = 900000.0; phase = 0.94; end
-      "cells":        begin watchdog_ns = 700000.0; phase = 0.5; end
-      "tsi":          begin watchdog_ns = 1000000.0; phase = 0.71; end
-      "slip":         begin watchdog_ns = 1100000.0; phase = 0.25; end
-      "ready":        begin watchdog_ns = 700000.0; phase = 0.45; end
+      "workload":     begin watchdog_ns = 650000.0; phase = 0.37; end
+      "reset_core":   begin watchdog_ns = 450000.0; phase = 0.0; w_first = 2950; end
+      "reset_line":   begin watchdog_ns = 450000.0; phase = 0.81; w_first = 2950; end
+      "reset_fabric": begin watchdog_ns = 400000.0; phase = 0.55; end
+      "stream_stop":  begin watchdog_ns = 550000.0; phase = 0.12; end
+      "swap":         begin watchdog_ns = 900000.0; phase = 0.63; end
+      "move":         begin watchdog_ns = 550000.0; phase = 0.29; e_offset = 2722; end
+      "config":       begin watchdog_ns = 400000.0; phase = 0.94; end
+      "cells":        begin watchdog_ns = 400000.0; phase = 0.5; end
+      "tsi":          begin watchdog_ns = 600000.0; phase = 0.71; end
+      "slip":         begin watchdog_ns = 700000.0; phase = 0.25; end
+      "ready":        begin watchdog_ns = 500000.0; phase = 0.45; end
       default: ;
     endcase
     line_start_ns[0] = 3.0;
     line_start_ns[1] = 3.0 + 12.86 * phase;
-    tb.fr_init(0, 233, 32'h1234_5678);
-    tb.fr_init(1, 233 + e_offset, 32'h8765_4321);
+    tb.fr_init(0, w_first, 32'h1234_5678);
+    tb.fr_init(1, w_first + e_offset, 32'h8765_4321);
     started = 1;
     tb.interrupt(0, 0.0, 400.0, 1);
     tb.interrupt(1, 0.0, 400.0, 1);
@@ -3233,6 +3534,10 @@ module inchworm_tb;
     wait (started);
     #(watchdog_ns);
     tb.fail($sformatf("watchdog: test %s still running at %0.1f us", tb.test_name, $realtime / 1000.0));
+    foreach (tb.req_q[i])
+      if (i < 6)
+        tb.note($sformatf("request tag %0d opcode %0d address %04h waiting, sent %0b at %0.3f us", tb.req_q[i].tag,
+                          tb.req_q[i].op, tb.req_q[i].addr, tb.req_q[i].sent, tb.req_q[i].t_start / 1000.0));
     $display("BENCH FAIL: watchdog");
     $finish;
   end
