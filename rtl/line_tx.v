@@ -32,6 +32,8 @@ module line_tx (
 
     // CROSSING FROM THE CORE
     wire       line_side_rst_n;
+    wire       fifo_ready;
+    wire       write_enable;
     wire       read_enable;
     wire [9:0] read_data;
     wire       read_valid;
@@ -42,9 +44,9 @@ module line_tx (
         .test_rst_n       (test_rst_n),
         .write_clk        (core_clk),
         .write_rst_n      (core_rst_n),
-        .write_enable     (byte_write),
+        .write_enable     (write_enable),
         .write_data       ({byte_data, byte_spe, byte_c1j1}),
-        .write_ready      (byte_ready),
+        .write_ready      (fifo_ready),
         .write_side_rst_n (core_side_rst_n),
         .write_level      (byte_level),
         .read_clk         (line_clk),
@@ -56,55 +58,96 @@ module line_tx (
         .read_side_rst_n  (line_side_rst_n)
     );
 
-    // LINE SIDE
-    // Both sides of the slip toggle are reset by the combined FIFO resets, so a reset of
-    // either domain never shows up as a slip.
-    reg  running;
-    reg  slip_toggle;
-    wire start = read_level >= START_LEVEL;
-    wire underrun = running & ~read_valid;
+    // RE-CENTRE HANDSHAKE
+    // An underrun or a refused write flips flush_request and stops the writes. The line
+    // side then discards every entry, answers on flushed once the FIFO is empty, and
+    // waits for START_LEVEL fresh entries. Writes stop a cycle before the request
+    // flips, so the line side never sees the request ahead of the last write pointer.
+    reg  flush_request;
+    reg  flushed;
+    reg  underrun_toggle;
+    wire flush_seen;
+    wire flushed_seen;
+    wire underrun_seen;
 
-    assign read_enable = running ? read_valid : start;
+    // CORE SIDE
+    reg  underrun_last;
+    wire holding = flush_request ^ flushed_seen;
+    wire overflow = byte_write & ~fifo_ready;
+    wire recentre = (slip | overflow) & ~holding;
+
+    assign slip = underrun_seen ^ underrun_last;
+    assign byte_ready = fifo_ready & ~holding;
+    assign write_enable = byte_write & ~holding & ~slip;
+
+    sync_bits #(.WIDTH(2)) u_slip_sync (
+        .clk      (core_clk),
+        .rst_n    (core_side_rst_n),
+        .async_in ({flushed, underrun_toggle}),
+        .sync_out ({flushed_seen, underrun_seen})
+    );
+
+    always @(posedge core_clk or negedge core_side_rst_n) begin
+        if (!core_side_rst_n) begin
+            underrun_last <= 1'b0;
+            flush_request <= 1'b0;
+        end else begin
+            underrun_last <= underrun_seen;
+            if (recentre) begin
+                flush_request <= ~flush_request;
+            end
+        end
+    end
+
+    // LINE SIDE
+    // After an underrun the entries are discarded until the request arrives, because
+    // the core writes on until it sees the slip. A line clock that stopped while the
+    // FIFO filled still sends two entries of the old fill before the request has
+    // passed the synchronizer. Both sides of the handshake are reset by the combined
+    // FIFO resets, so a reset of either domain never shows up as a slip.
+    reg  running;
+    reg  draining;
+
+    wire flush_pending = flush_seen ^ flushed;
+    wire start = read_level >= START_LEVEL;
+    wire deliver = ~flush_pending & (running | (~draining & start));
+    wire discard = flush_pending | draining;
+    wire underrun = running & ~flush_pending & ~read_valid;
+    wire emptied = flush_pending & ~read_valid;
+
+    assign read_enable = deliver | discard;
+
+    sync_bits u_flush_sync (
+        .clk      (line_clk),
+        .rst_n    (line_side_rst_n),
+        .async_in (flush_request),
+        .sync_out (flush_seen)
+    );
 
     always @(posedge line_clk or negedge line_side_rst_n) begin
         if (!line_side_rst_n) begin
             running <= 1'b0;
-            slip_toggle <= 1'b0;
+            draining <= 1'b0;
+            flushed <= 1'b0;
+            underrun_toggle <= 1'b0;
             tx_data <= 8'd0;
             tx_spe <= 1'b0;
             tx_c1j1 <= 1'b0;
         end else begin
-            running <= read_enable;
-            if (underrun) begin
-                slip_toggle <= ~slip_toggle;
+            running <= deliver & read_valid;
+            draining <= (discard & ~emptied) | underrun;
+            if (emptied) begin
+                flushed <= ~flushed;
             end
-            if (read_enable) begin
+            if (underrun) begin
+                underrun_toggle <= ~underrun_toggle;
+            end
+            if (deliver && read_valid) begin
                 {tx_data, tx_spe, tx_c1j1} <= read_data;
             end else begin
                 {tx_data, tx_spe, tx_c1j1} <= 10'd0;
             end
         end
     end
-
-    // SLIP TO THE CORE
-    wire slip_sync;
-    reg  slip_seen;
-
-    sync_bits u_slip_sync (
-        .clk      (core_clk),
-        .rst_n    (core_side_rst_n),
-        .async_in (slip_toggle),
-        .sync_out (slip_sync)
-    );
-
-    always @(posedge core_clk or negedge core_side_rst_n) begin
-        if (!core_side_rst_n) begin
-            slip_seen <= 1'b0;
-        end else begin
-            slip_seen <= slip_sync;
-        end
-    end
-
-    assign slip = slip_sync ^ slip_seen;
 
 endmodule

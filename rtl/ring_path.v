@@ -101,10 +101,11 @@ module ring_path #(
     // TRANSMIT PACING
     // The fill is the FIFO level of the previous cycle plus every byte in flight. The
     // stages past stage 1 are subtracted from the target a cycle early, so only a
-    // compare of two registers lies in front of the entry decision.
+    // compare of two registers lies in front of the entry decision. Local pacing pauses
+    // while the FIFO is re-centred, as its level means nothing then.
     reg        aligned;                  // transmit frame follows the received stream
     reg        frame_seen;               // a C1 since the stream came back
-    reg        recentre;                 // after an overflow, wait for the target fill
+    reg        tx_blocked;               // slipped, until the FIFO takes bytes again
     reg  [4:0] tx_level_q;
     reg  [4:0] fill_room;                // target less the bytes past stage 1
     reg  [4:0] fill_room_less;
@@ -114,14 +115,12 @@ module ring_path #(
 
     wire [2:0] later_stages = {2'd0, t1_write} + {2'd0, t2_write} + {2'd0, t3_write} + {2'd0, tx_write};
     wire       fill_low = t1_write ? (tx_level_q < fill_room_less) : (tx_level_q < fill_room);
-    wire       fill_high = ({1'b0, tx_level_q} + {5'd0, t1_write}) > {1'b0, fill_room};
 
     wire realign_now = ~aligned & rx_valid & rx_frame_start & frame_seen;
     wire from_rx = rx_valid & (aligned | realign_now);
     wire local_turn = aligned ? overdue : ~realign_now;
-    wire local_enter = local_turn & tx_side_up & fill_low;
+    wire local_enter = local_turn & tx_side_up & ~tx_blocked & fill_low;
     wire tx_enter = from_rx | local_enter;
-    wire enter_write = local_enter | (from_rx & ~(recentre & fill_high));
 
     // TRANSMIT FRAME POSITION
     reg  [3:0] position_row;
@@ -145,13 +144,17 @@ module ring_path #(
     wire enter_c1 = from_rx ? rx_at_c1 : next_at_c1;
 
     // SLIP AND BANK FLIP
-    // After a slip, pass timeslots carry AIS up to the end of the next whole frame.
+    // A slip drops every byte in flight, and the transmit FIFO takes nothing until it
+    // has been emptied on the line side. Pass timeslots carry AIS from the slip up to
+    // the first C1 written after it, and for the whole frame that this C1 opens.
     reg  slip_pending;
     reg  slip_frame;
     reg  flipped;
-    // A refused write is a slip unless the FIFO is in reset, where the level reads zero.
-    wire overflow = tx_write & ~tx_ready & tx_level[4];
+    // A refused write is a slip unless the FIFO is in reset, where the level reads zero,
+    // or is already being re-centred.
+    wire overflow = tx_write & ~tx_ready & tx_level[4] & ~tx_blocked;
     wire slip_detect = tx_slip | overflow;
+    wire c1_written = tx_write & tx_ready & tx_c1j1 & ~tx_spe;
     wire slip_hold = slip_pending | (slip_frame & ~enter_c1);
     wire flip_next = swap_armed & ~flipped & tx_enter & enter_c1;
 
@@ -159,7 +162,7 @@ module ring_path #(
         if (!rst_n) begin
             aligned <= 1'b0;
             frame_seen <= 1'b0;
-            recentre <= 1'b0;
+            tx_blocked <= 1'b0;
             position_row <= 4'd8;
             position_column <= 7'd89;
             position_timeslot <= 4'd11;
@@ -184,10 +187,10 @@ module ring_path #(
                 frame_seen <= 1'b1;
             end
 
-            if (overflow) begin
-                recentre <= 1'b1;
-            end else if (!aligned || (from_rx && enter_write)) begin
-                recentre <= 1'b0;
+            if (slip_detect) begin
+                tx_blocked <= 1'b1;
+            end else if (tx_ready) begin
+                tx_blocked <= 1'b0;
             end
 
             if (tx_enter) begin
@@ -198,11 +201,13 @@ module ring_path #(
 
             if (slip_detect) begin
                 slip_pending <= 1'b1;
-            end else if (tx_enter && enter_c1) begin
+            end else if (c1_written) begin
                 slip_pending <= 1'b0;
             end
-            if (tx_enter && enter_c1) begin
-                slip_frame <= slip_pending;
+            if (c1_written && slip_pending) begin
+                slip_frame <= 1'b1;
+            end else if (tx_enter && enter_c1) begin
+                slip_frame <= 1'b0;
             end
 
             flip <= flip_next;
@@ -243,7 +248,7 @@ module ring_path #(
             r1_timeslot <= 4'd0;
         end else begin
             t1_valid <= tx_enter;
-            t1_write <= tx_enter & enter_write;
+            t1_write <= tx_enter & ~slip_detect;
             t1_pass <= from_rx & ~slip_hold;
             t1_row <= enter_row;
             t1_column <= enter_column;
@@ -294,7 +299,7 @@ module ring_path #(
             r2_timeslot <= 4'd0;
         end else begin
             t2_valid <= t1_valid;
-            t2_write <= t1_write;
+            t2_write <= t1_write & ~slip_detect;
             t2_pass <= t1_pass;
             t2_timeslot <= t1_timeslot;
             t2_c1 <= (t1_row == 4'd0) && (t1_column == 7'd2) && (t1_timeslot == 4'd0);
@@ -422,7 +427,7 @@ module ring_path #(
             r3_c1j1 <= 1'b0;
         end else begin
             t3_valid <= t2_valid;
-            t3_write <= t2_write;
+            t3_write <= t2_write & ~slip_detect;
             t3_pass <= t2_pass & source_pass & ~pass_dropped & ~squelched;
             t3_add <= source_add;
             t3_channel <= tx_map_entry[2:0];
@@ -501,7 +506,7 @@ module ring_path #(
             tx_spe <= 1'b0;
             tx_c1j1 <= 1'b0;
         end else begin
-            tx_write <= t3_valid & t3_write;
+            tx_write <= t3_write & ~slip_detect;
             if (t3_pass) begin
                 tx_data <= r3_data;
                 tx_spe <= r3_spe;
