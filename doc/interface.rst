@@ -201,8 +201,9 @@ At six drop channels a port the drop load is 195.75 cells a frame against 223 sl
 so drop cells never wait for replies. Drop cells of one channel leave in sequence
 order. The order between channels and ports is free.
 
-While the fabric domain is in reset, ``fab_out_data`` and ``fab_out_soc`` are low.
-The first cell after it starts within 64 cycles.
+While the fabric domain is in reset, ``fab_out_data`` and ``fab_out_soc`` are low,
+so a cell that is on the pins when the reset comes is cut short and the fabric
+discards it. The first cell after the reset starts within 64 cycles.
 
 Ingress
 ~~~~~~~
