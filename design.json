@@ -19,7 +19,6 @@
     "rtl/cdc_fifo.v",
     "rtl/sync_bits.v",
     "rtl/reset_sync.v",
-    "rtl/clock_gate.v",
     "rtl/sram_1p_512x32.v",
     "rtl/sram_1p_256x16.v",
     "rtl/sram_2p_512x32.v",
@@ -29,16 +28,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106},
-    {"port": "w_rx_clk", "period_ns": 12.8601, "target_ns": 12.8601},
-    {"port": "e_rx_clk", "period_ns": 12.8601, "target_ns": 12.8601},
-    {"port": "fab_in_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "w_rx_clk",
+      "period_ns": 12.8601,
+      "target_ns": 12.8601
+    },
+    {
+      "port": "e_rx_clk",
+      "period_ns": 12.8601,
+      "target_ns": 12.8601
+    },
+    {
+      "port": "fab_in_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "inchworm_tb",
-    "files": ["tb/inchworm_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/inchworm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -64,7 +87,18 @@
     "RM_IHPSG13_1P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_drop_cell_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drop_cell_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

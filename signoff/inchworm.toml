@@ -1,0 +1,98 @@
+include = "signoff/inchworm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/inchworm/synth.v"
+odb = "build/inchworm/final.odb"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PAD VIEWS
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MEMORIES
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# PAD OUTPUTS
+
+[[timing.macro_pin]]
+name = ["*u_pad_w_tx_*/pad", "*u_pad_e_tx_*/pad", "*u_pad_fab_out_*/pad", "u_pad_fab_in_ready.*/pad", "u_pad_irq.*/pad"]
+reason = "each output pad drives the 10 pF board load, which is beyond the pad's max_capacitance but inside its delay tables"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*read_gray*", "*write_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, taken through two flops on the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*sent_count*"]
+reason = "Gray-coded counts of drop cells sent per channel, taken back from the fabric side to the drop assemblers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_slip_sync.async_in"]
+reason = "a toggle that the transmit side flips on each slip, taken to the core as a pulse"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_flush_sync.async_in"]
+reason = "a toggle that the core flips to have the transmit side empty its FIFO after a slip"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["w_sf", "e_sf"]
+reason = "signal-fail pins from the framer, asynchronous to every clock"
+
+[[crossing]]
+scheme = "other"
+from = ["*.storage*"]
+reason = "FIFO words, read at the local pointer only while the synchronized far pointer shows them written and stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "*soft_reset_n*", "*.u_rst_*.stage2"]
+modes = ["func"]
+reason = "the chip reset, the soft resets and each domain's synchronized reset assert at once and release through the far side's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "*soft_reset_n*"]
+modes = ["shift"]
+reason = "in test mode the rst_n pad drives every reset tree directly, past the synchronizers, and stays high while patterns shift"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "synthesis leaves each scan flop's SCE and SCD tied low; the floorplan joins SCE to the scan enable and SCD to the flop's own output until the chains are stitched"
