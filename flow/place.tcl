@@ -38,5 +38,6 @@ report_clocks $reports/place_clocks.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/place_worst_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold_paths.txt
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/placed.png
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/placed_small.png
 
 write_db $out/placed.odb
