@@ -122,6 +122,8 @@ module tsi #(
     wire [4*CHANNELS-1:0]  tail_bus;
     wire [16*CHANNELS-1:0] status_bus;
     wire [CHANNELS-1:0]    flush_bus;
+    wire [CHANNELS-1:0]    gone_bus;
+    wire [CHANNELS-1:0]    precut_bus;
     wire [CHANNELS-1:0]    request_bus;
     wire [CHANNELS-1:0]    urgent_bus;
     wire [CHANNELS-1:0]    read_fill_bus;
@@ -143,6 +145,8 @@ module tsi #(
     wire [7:0]             commit_tail_bus;
     wire [25:0]            commit_mask_bus;
     wire [31:0]            commit_sequence_bus;
+    wire [7:0]             precut_head_bus;
+    wire [7:0]             precut_cells_bus;
     wire [1:0]             queue_ready_bus;
 
     // CHANNELS
@@ -172,7 +176,7 @@ module tsi #(
             reg  [3:0] read_word;
             reg  [8:0] read_address;
             reg        reload;
-            reg        cut_flush;          // the prefetch of a trimmed channel is flushed a cycle later
+            reg        cut_flush;          // the prefetch of a cut channel is flushed a cycle later
             reg [31:0] entry0_data;
             reg  [3:0] entry0_j1;
             reg        entry0_last;
@@ -198,6 +202,11 @@ module tsi #(
             wire [12:0] commit_mask = commit_mask_bus[13*M +: 13];
             wire [12:0] commit_slot_bit = 13'd1 << commit_slot;
 
+            // room for a trimmed cell
+            wire        precut_now = precut_bus[c];
+            wire  [3:0] precut_head = precut_head_bus[4*M +: 4];
+            wire  [3:0] precut_cells = precut_cells_bus[4*M +: 4];
+
             // read data from the macro
             wire        returned = return_bus[c];
             wire        returned_header = returned & return_header_bus[M];
@@ -214,12 +223,23 @@ module tsi #(
             wire       word_done = pop_byte & (byte_index == 2'd3);
             wire       advance = word_done & entry0_last;
             wire [3:0] whole_cells = cells - {3'd0, head_open};
+            wire [3:0] cells_shown = (cells > 4'd13) ? 4'd13 : cells;
+
+            // Once the last word of the head cell has been read, a new cell may take its slot while
+            // the last bytes play, so cells can reach 14 for a moment.
+            wire       head_gone = (read_ahead != 4'd0);
+
+            // A channel taken out of service drops its part played cell, so that a later flip never
+            // brings it back mid-cell.
+            wire       leave = ~channel_used[c] & head_open;
+            wire       drop = advance | leave;
 
             // trimming of a channel that is not played
-            // The cut ignores a cell finishing in the same cycle: dropping it as the oldest gives
-            // the same head, and this keeps the playout pop out of the flush path.
+            // A cell planned before a flip can commit after the channel has started to play, so the
+            // cut is taken only while the channel is still out of service. Its first pop then comes
+            // well after the flush.
             wire [4:0] total = {1'b0, cells} + {1'b0, commit_fill} + 5'd1;
-            wire       cut = commit_store & commit_trim & (total > {1'b0, prefill});
+            wire       cut = commit_store & commit_trim & ~channel_used[c] & (total > {1'b0, prefill});
             wire [4:0] head_difference = {1'b0, commit_tail} - {1'b0, prefill};
             wire [3:0] head_trimmed = head_difference[4] ? head_difference[3:0] + 4'd13 : head_difference[3:0];
             wire       flush = owner_write[c] | cut_flush;
@@ -236,8 +256,9 @@ module tsi #(
             assign expected_bus[16*c +: 16] = expected;
             assign cells_bus[4*c +: 4] = cells;
             assign tail_bus[4*c +: 4] = tail;
-            assign status_bus[16*c +: 16] = {5'd0, playing, overflow_flag, underrun_flag, 4'd0, cells};
+            assign status_bus[16*c +: 16] = {5'd0, playing, overflow_flag, underrun_flag, 4'd0, cells_shown};
             assign flush_bus[c] = flush;
+            assign gone_bus[c] = head_gone;
             assign request_bus[c] = ~reload & (read_ahead < cells) & ((read_word == 4'd0) | (words_pending < 3'd2));
             assign urgent_bus[c] = playing & (words_pending < 3'd2);
             assign read_fill_bus[c] = fill_flags[read_slot];
@@ -305,19 +326,22 @@ module tsi #(
                     prefilled <= 1'b0;
                     head_open <= 1'b0;
                 end else begin
-                    if (commit_store) begin
+                    if (precut_now) begin
+                        cells <= precut_cells;
+                        head <= precut_head;
+                    end else if (commit_store) begin
                         tail <= commit_tail;
                         fill_flags <= (fill_flags | commit_mask) & ~commit_slot_bit;
                         if (cut) begin
                             cells <= prefill;
                             head <= head_trimmed;
                         end else begin
-                            cells <= total[3:0] - {3'd0, advance};
-                            if (advance) begin
+                            cells <= total[3:0] - {3'd0, drop};
+                            if (drop) begin
                                 head <= next_slot(head);
                             end
                         end
-                    end else if (advance) begin
+                    end else if (drop) begin
                         cells <= cells - 4'd1;
                         head <= next_slot(head);
                     end
@@ -328,7 +352,7 @@ module tsi #(
                     end
 
                     // A flush replays the head cell from its first byte.
-                    if (cut | flush | advance) begin
+                    if (cut | precut_now | flush | drop) begin
                         head_open <= 1'b0;
                     end else if (pop_byte) begin
                         head_open <= 1'b1;
@@ -367,14 +391,14 @@ module tsi #(
                     j1_lane <= 2'd0;
                 end else if (flush) begin
                     // Reads in flight for this channel are dropped by the macro pipeline.
-                    cut_flush <= cut;
+                    cut_flush <= cut | precut_now | leave;
                     reload <= 1'b1;
                     entry0_valid <= 1'b0;
                     entry1_valid <= 1'b0;
                     byte_index <= 2'd0;
                     inflight <= 2'd0;
                 end else begin
-                    cut_flush <= cut;
+                    cut_flush <= cut | precut_now | leave;
                     if (reload) begin
                         reload <= 1'b0;
                         read_slot <= head;
@@ -475,6 +499,7 @@ module tsi #(
             reg   [2:0] plan_store;
             reg   [2:0] plan_overflow;
             reg   [2:0] plan_trim;
+            reg   [2:0] plan_precut;
             reg  [11:0] plan_fill;
             reg  [11:0] plan_start;
             reg  [11:0] plan_slot;
@@ -662,8 +687,11 @@ module tsi #(
             wire  [3:0] place_fill = place_channel[0] ? plan_fill[3:0]
                                    : place_channel[1] ? plan_fill[7:4] : plan_fill[11:8];
             wire        place_valid = |(place_channel & plan_valid);
-            wire        trim = ~|(place_channel & channel_used[FIRST +: 3]);
-            wire  [4:0] needed = {1'b0, place_cells} + {1'b0, place_fill} + 5'd1;
+            wire  [2:0] used_here = channel_used[FIRST +: 3];
+            wire  [2:0] gone_here = gone_bus[FIRST +: 3] & used_here;
+            wire        trim = ~|(place_channel & used_here);
+            wire        place_gone = |(place_channel & gone_here);
+            wire  [4:0] needed = {1'b0, place_cells} + {1'b0, place_fill} + {4'd0, ~place_gone};
             wire        fits = (needed <= 5'd13);
             wire  [4:0] slot_sum = {1'b0, place_tail} + {1'b0, place_fill};
             wire  [3:0] slot_wrapped = (slot_sum >= 5'd13) ? slot_sum[3:0] - 4'd13 : slot_sum[3:0];
@@ -671,7 +699,15 @@ module tsi #(
             // slot address
             wire  [3:0] address_slot = address_channel[0] ? plan_slot[3:0]
                                      : address_channel[1] ? plan_slot[7:4] : plan_slot[11:8];
+            wire  [3:0] address_fill = address_channel[0] ? plan_fill[3:0]
+                                     : address_channel[1] ? plan_fill[7:4] : plan_fill[11:8];
             wire  [8:0] address_base = address_channel[0] ? 9'd0 : address_channel[1] ? 9'd169 : 9'd338;
+
+            // A trimmed cell that would overwrite held cells first drops the oldest of them, so that
+            // a flip before its commit never plays a slot being written.
+            assign precut_bus[FIRST +: 3] = address_active ? (address_channel & plan_precut) : 3'd0;
+            assign precut_head_bus[4*m +: 4] = next_slot(address_slot);
+            assign precut_cells_bus[4*m +: 4] = 4'd12 - address_fill;
 
             integer     k;
 
@@ -681,6 +717,7 @@ module tsi #(
                     plan_store <= 3'd0;
                     plan_overflow <= 3'd0;
                     plan_trim <= 3'd0;
+                    plan_precut <= 3'd0;
                     plan_fill <= 12'd0;
                     plan_start <= 12'd0;
                     plan_slot <= 12'd0;
@@ -696,6 +733,7 @@ module tsi #(
                             plan_store[k] <= place_valid & (trim | fits);
                             plan_overflow[k] <= place_valid & ~trim & ~fits;
                             plan_trim[k] <= trim;
+                            plan_precut[k] <= place_valid & trim & ~fits;
                             plan_start[4*k +: 4] <= place_tail;
                             plan_slot[4*k +: 4] <= slot_wrapped;
                         end
@@ -711,6 +749,7 @@ module tsi #(
                             plan_valid[k] <= 1'b0;
                             plan_store[k] <= 1'b0;
                             plan_overflow[k] <= 1'b0;
+                            plan_precut[k] <= 1'b0;
                         end
                     end
                 end
