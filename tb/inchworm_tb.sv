@@ -63,10 +63,25 @@ package inchworm_tb_pkg;
     endfunction
   endclass
 
+  // One enable period of a drop channel, from the enable to the next one.
+  class DropPeriod;
+    longint srch = -1;     // first stream index a first cell may start at, -1 none yet
+    real srch_t;           // enable time, bytes received after it open the search
+    bit  want_srch = 1;
+    bit  synced = 0;
+    longint off = 0;       // stream index of sequence number 0
+    int  last_seq = -1;
+    bit  seq_noted = 0;
+    bit  stale_noted = 0;
+    real off_t = 1.0e18;   // disable reply, no byte received later may be packed
+    int  checked = 0;
+  endclass
+
   class DropCellRx;
     int  seq, j1;
     logic [7:0] pl [48];
     real t;
+    DropPeriod per;        // enable period open when the cell left the chip
   endclass
 
   class DropChan;
@@ -74,17 +89,15 @@ package inchworm_tb_pkg;
     bit  j [$];
     real t [$];
     longint base;          // stream index of d[0]
-    longint srch;          // first stream index a first cell may start at, -1 none
-    real srch_t;           // enable time, bytes received after it open the search
-    bit  want_srch;
-    bit  synced;
-    longint off;           // stream index of sequence number 0
-    int  last_seq;
-    bit  gap_ok;
-    bit  seq_noted;
-    bit  stale_noted;
+    DropPeriod per [$];    // oldest first, the last one is the register's
+    real gap_t = 1.0e18;   // the first cell leaving after this may skip sequence numbers
     DropCellRx pend [$];
-    int  checked;
+    function DropPeriod open();
+      return per.size() > 0 ? per[per.size() - 1] : null;
+    endfunction
+    function void close(real t);
+      if (per.size() > 0 && per[per.size() - 1].off_t > t) per[per.size() - 1].off_t = t;
+    endfunction
   endclass
 
   typedef class Swap;
@@ -453,9 +466,7 @@ package inchworm_tb_pkg;
           chs_must[p][c] = 0;
           ach[p][c] = new;
           if (!keep_drop_streams || dch[p][c] == null) dch[p][c] = new;
-          dch[p][c].srch = -1;
-          dch[p][c].synced = 0;
-          dch[p][c].want_srch = 0;
+          else dch[p][c].close($realtime);
           drop_track[p][c] = 0;
         end
       end
@@ -812,16 +823,15 @@ package inchworm_tb_pkg;
       if (page == 16'h20 || page == 16'h21) begin
         int p = page & 1;
         bit was = m_drop[p][lo][15];
+        DropChan k = dch[p][lo];
         m_drop[p][lo] = v & 16'h80FF;
         if (v[15] && !was) begin
-          dch[p][lo].synced = 0;
-          dch[p][lo].want_srch = 1;
-          dch[p][lo].srch = -1;
-          dch[p][lo].srch_t = r.t_start;
-          dch[p][lo].last_seq = -1;
-          dch[p][lo].seq_noted = 0;
+          DropPeriod e = new;
+          e.srch_t = r.t_start;
+          k.per.push_back(e);
           drop_track[p][lo] = 1;
         end
+        if (!v[15] && was) k.close(r.t_reply);
         return;
       end
       if (page == 16'h30 || page == 16'h31) begin
@@ -1217,6 +1227,8 @@ package inchworm_tb_pkg;
     real  drop_soc_t [$];
     int   drop_soc_ch [$];      // port * 8 + channel of each
     bit   fab_rst_window = 0;
+    bit   eg_rst_seen = 0;      // fab_in_ready has fallen in this fabric reset window
+    bit   eg_cut = 0;           // the cell being collected was on the pins when the reset came
     int   eg_nonzero_in_reset = 0;
     int   ready_low_run = 0;
     real  eg_first_after_t = -1.0;
@@ -1242,12 +1254,24 @@ package inchworm_tb_pkg;
         eg_cnt = 0;
         eg_n = 0;
         eg_missing = 0;
+        eg_cut = 0;
       end
+
+      // the fabric discards the cell that the reset cuts short, and so does the monitor
+      if (!fab_rst_window) eg_rst_seen = 0;
+      else if (!eg_rst_seen && fab_in_ready !== 1'b1) begin
+        eg_rst_seen = 1;
+        if (eg_n < 56) eg_cut = 1;
+      end
+
       if (!eg_sync) return;
       if (eg_n < 56) begin
         eg_b[eg_n] = d;
         eg_n++;
-        if (eg_n == 56) eg_cell(t - 55.0 * 10.0);
+        if (eg_n == 56 && eg_cut)
+          note($sformatf("cell cut by the fabric reset and discarded, header %02h %02h %02h %02h", eg_b[0], eg_b[1], eg_b[2],
+                         eg_b[3]));
+        else if (eg_n == 56) eg_cell(t - 55.0 * 10.0);
       end
       eg_cnt++;
       if (eg_cnt > 56 && !eg_missing && !fab_rst_window) begin
@@ -1322,10 +1346,11 @@ package inchworm_tb_pkg;
         c = m[2:0];
         if (c > 5 || !drop_track[p][c]) continue;
         k = dch[p][c];
-        if (k.want_srch && rx_rt[p][slot][pos] >= k.srch_t) begin
-          k.srch = k.base + k.d.size();
-          k.want_srch = 0;
-        end
+        foreach (k.per[i])
+          if (k.per[i].want_srch && rx_rt[p][slot][pos] >= k.per[i].srch_t) begin
+            k.per[i].srch = k.base + k.d.size();
+            k.per[i].want_srch = 0;
+          end
         k.d.push_back(rx_rd[p][slot][pos]);
         k.j.push_back(rx_rf[p][slot][pos][1]);
         k.t.push_back(rx_rt[p][slot][pos]);
@@ -1340,26 +1365,34 @@ package inchworm_tb_pkg;
     function void drop_cell_rx(int p, int c, DropCellRx x);
       DropChan k = dch[p][c];
       if (!m_drop[p][c][15]) begin
-        if ($realtime - drop_off_t[p][c] > 20000.0)
+        if ($realtime - drop_off_t[p][c] > 20000.0) begin
           fail($sformatf("drop cell from disabled %s channel %0d (seq %0d)", p ? "East" : "West", c, x.seq));
-        return;
+          return;
+        end
+        // a reset left no period to check the cell against
+        if (k.per.size() == 0) return;
       end
+      x.per = k.open();
       k.pend.push_back(x);
       drop_try(p, c);
     endfunction
 
+    // Each cell is judged against the enable period that was open when it left the
+    // chip, so a cell that waits for its frame to be folded in across a disable and
+    // a new enable is still checked against the stream it was packed from.
     function void drop_try(int p, int c);
       DropChan k = dch[p][c];
       string nm = $sformatf("%s drop channel %0d", p ? "East" : "West", c);
       while (k.pend.size() > 0) begin
         DropCellRx x = k.pend[0];
+        DropPeriod e = x.per;
         longint total = k.base + k.d.size();
         longint pos;
         bit ok;
         int jexp [$];
-        if (!k.synced) begin
+        if (!e.synced) begin
           longint found = -1;
-          if (k.srch < 0) begin
+          if (e.srch < 0) begin
             if ($realtime - x.t > 3.0 * FRAME_NS) begin
               fail($sformatf("%s: cell seq %0d arrived but no enabled stream feeds it", nm, x.seq));
               void'(k.pend.pop_front());
@@ -1367,11 +1400,11 @@ package inchworm_tb_pkg;
             end
             break;
           end
-          if (x.seq != 0 && k.last_seq < 0 && !k.seq_noted) begin
+          if (x.seq != 0 && e.last_seq < 0 && !e.seq_noted) begin
             fail($sformatf("%s: first cell after enable has sequence number %0d, expected 0", nm, x.seq));
-            k.seq_noted = 1;
+            e.seq_noted = 1;
           end
-          for (longint i = (k.srch - 1600 > k.base ? k.srch - 1600 : k.base); i + 48 <= total; i++) begin
+          for (longint i = (e.srch - 1600 > k.base ? e.srch - 1600 : k.base); i + 48 <= total; i++) begin
             bit m = 1;
             for (int b = 0; b < 48; b++)
               if (k.d[i - k.base + b] != x.pl[b]) begin
@@ -1384,28 +1417,28 @@ package inchworm_tb_pkg;
             end
           end
           if (found < 0) begin
-            if (total - k.srch > 3 * 1600 || $realtime - x.t > 3.0 * FRAME_NS) begin
+            if (total - e.srch > 3 * 1600 || $realtime - x.t > 3.0 * FRAME_NS) begin
               fail($sformatf("%s: payload of cell seq %0d matches no 48 received SPE bytes of its timeslots", nm, x.seq));
-              k.last_seq = x.seq;
+              e.last_seq = x.seq;
               void'(k.pend.pop_front());
               continue;
             end
             break;
           end
           // a cell packed before the enable is reported and not taken as the start of the new stream
-          if (found < k.srch) begin
-            if (!k.stale_noted)
+          if (found < e.srch) begin
+            if (!e.stale_noted)
               fail($sformatf("%s: first cell after enable (seq %0d) carries bytes received %0d bytes before the enable",
-                             nm, x.seq, k.srch - found));
+                             nm, x.seq, e.srch - found));
             else note($sformatf("%s: cell seq %0d also carries bytes from before the enable", nm, x.seq));
-            k.stale_noted = 1;
+            e.stale_noted = 1;
             void'(k.pend.pop_front());
             continue;
           end
-          k.synced = 1;
-          k.off = found - 48 * longint'(x.seq);
+          e.synced = 1;
+          e.off = found - 48 * longint'(x.seq);
         end
-        pos = k.off + 48 * longint'(x.seq);
+        pos = e.off + 48 * longint'(x.seq);
         if (pos + 48 > total) begin
           if ($realtime - x.t > 3.0 * FRAME_NS) begin
             fail($sformatf("%s: cell seq %0d left the chip before its bytes were received", nm, x.seq));
@@ -1428,8 +1461,8 @@ package inchworm_tb_pkg;
                              x.pl[b], k.d[pos - k.base + b], k.t[pos - k.base + b] / 1000.0));
               for (int d = -64; d <= 64 && sh == 999; d++) begin
                 bit m = 1;
-                for (int e = b; e < 48 && m; e++)
-                  if (pos - k.base + e + d < 0 || pos + e + d >= total || k.d[pos - k.base + e + d] != x.pl[e]) m = 0;
+                for (int f = b; f < 48 && m; f++)
+                  if (pos - k.base + f + d < 0 || pos + f + d >= total || k.d[pos - k.base + f + d] != x.pl[f]) m = 0;
                 if (m) sh = d;
               end
               if (sh != 999) note($sformatf("%s: the rest of the cell matches the received bytes %0d bytes %s", nm,
@@ -1446,6 +1479,10 @@ package inchworm_tb_pkg;
                          nm, x.seq, nbad, x.pl[0], x.pl[1], x.pl[2], x.pl[3], k.d[pos - k.base], k.d[pos - k.base + 1],
                          k.d[pos - k.base + 2], k.d[pos - k.base + 3]));
         end
+        // a disabled channel stops at once, so its last cell holds no byte received after the disable took effect
+        if (k.t[pos - k.base + 47] > e.off_t)
+          fail($sformatf("%s: cell seq %0d carries bytes received up to %0.3f us, after the channel was disabled at %0.3f us",
+                         nm, x.seq, k.t[pos - k.base + 47] / 1000.0, e.off_t / 1000.0));
         if (jexp.size() == 0 && x.j1 != 255)
           fail($sformatf("%s: cell seq %0d J1 offset %0d, no J1 in its bytes", nm, x.seq, x.j1));
         if (jexp.size() > 0) begin
@@ -1453,10 +1490,16 @@ package inchworm_tb_pkg;
           foreach (jexp[i]) if (jexp[i] == x.j1) any = 1;
           if (!any) fail($sformatf("%s: cell seq %0d J1 offset %0d, expected %0d", nm, x.seq, x.j1, jexp[0]));
         end
-        if (k.last_seq >= 0 && x.seq != k.last_seq + 1 && !(k.gap_ok && x.seq > k.last_seq))
-          fail($sformatf("%s: sequence number %0d follows %0d", nm, x.seq, k.last_seq));
-        k.last_seq = x.seq;
-        k.checked++;
+        // cells lost in a fabric reset leave one forward gap, at the first cell after it
+        if (e.last_seq >= 0 && x.seq != ((e.last_seq + 1) & 16'hFFFF)) begin
+          int ahead = (x.seq - e.last_seq) & 16'hFFFF;
+          if (!(x.t >= k.gap_t && ahead >= 1 && ahead < 32768))
+            fail($sformatf("%s: sequence number %0d follows %0d", nm, x.seq, e.last_seq));
+          else note($sformatf("%s: sequence number %0d follows %0d across the fabric reset", nm, x.seq, e.last_seq));
+        end
+        if (x.t >= k.gap_t) k.gap_t = 1.0e18;
+        e.last_seq = x.seq;
+        e.checked++;
         drop_cells_checked++;
         void'(k.pend.pop_front());
         while (k.base < pos + 48 && k.d.size() > 0) begin
@@ -1466,7 +1509,8 @@ package inchworm_tb_pkg;
           k.base++;
         end
       end
-      if (!k.synced && k.srch < 0 && !k.want_srch) begin
+      while (k.per.size() > 1 && (k.pend.size() == 0 || k.pend[0].per != k.per[0])) void'(k.per.pop_front());
+      if (k.per.size() == 0) begin
         k.base += k.d.size();
         k.d.delete();
         k.j.delete();
@@ -1487,8 +1531,9 @@ package inchworm_tb_pkg;
             DropChan k = dch[p][c];
             fail($sformatf("%s drop channel %0d: %0d cells left unchecked (first seq %0d)", p ? "East" : "West", c,
                            k.pend.size(), k.pend[0].seq));
-            if (debug) note($sformatf("debug synced %0b off %0d base %0d total %0d srch %0d last %0d", k.synced, k.off, k.base,
-                                      k.base + k.d.size(), k.srch, k.last_seq));
+            if (debug) note($sformatf("debug synced %0b off %0d base %0d total %0d srch %0d last %0d", k.pend[0].per.synced,
+                                      k.pend[0].per.off, k.base, k.base + k.d.size(), k.pend[0].per.srch,
+                                      k.pend[0].per.last_seq));
           end
     endfunction
 
@@ -2770,7 +2815,9 @@ module inchworm_tb;
     end
     ready_edge(0, 3000.0, "after the core RESET", t_fall);
     lose_outstanding();
-    tb.model_reset(0);
+    // the drop cells sent before the reset are checked against the streams of their enable periods
+    tb.drop_final_check();
+    tb.model_reset(1);
     tb.conns.delete();
     for (int q = 0; q < 2; q++) begin
       tb.tm_pos[q] = -1;
@@ -2847,8 +2894,10 @@ module inchworm_tb;
     pass0 = tb.pass_port[1];
     wait_ns(20000.0);
     tb.check(tb.pass_port[1] > pass0 + 500, "pass-through did not resume after the line reset");
+    // cells wait for their frame to be folded in, so fold in the last whole frame before counting
+    tb.drop_timeout(0, tb.drv_fid[0] - 1);
     for (int c = 0; c < 6; c++)
-      tb.check(tb.dch[0][c].checked > 5, $sformatf("West drop channel %0d delivered too few cells after the line reset", c));
+      tb.check(tb.dch[0][c].open().checked > 5, $sformatf("West drop channel %0d delivered too few cells after the line reset", c));
   endtask
 
   task automatic test_reset_fabric();
@@ -2865,7 +2914,7 @@ module inchworm_tb;
     ready_edge(0, 3000.0, "after the fabric RESET", t_fall);
     lose_outstanding();
     for (int p = 0; p < 2; p++)
-      for (int c = 0; c < 6; c++) tb.dch[p][c].gap_ok = 1;
+      for (int c = 0; c < 6; c++) tb.dch[p][c].gap_t = t_fall;
     repeat (10) @(posedge fab_in_clk);
     r2 = tb.cfg_req(OP_READ, 0, 0);
     tb.in_q_first = 1;
