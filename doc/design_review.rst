@@ -72,8 +72,9 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
      - high
      - Ready falls while fewer than 64 of the 128 entries are free. The specification
        gives the fabric's reaction, 8 cycles.
-     - ``ready`` run (replies held back until ready falls, the fabric reacting as late
-       as allowed, every cell checked)
+     - ``ready`` run (the fabric reacting as late as allowed, every cell checked). The
+       chip drains its ingress faster than the link fills it, so ``fab_in_ready`` never
+       fell outside resets and the late reaction is not exercised; listed as open.
    * - R6
      - Squelch wrote ones into the SPE only. J1 was still marked and H1, H2 and H3 were
        not ones, so the downstream framer built a valid pointer to an all-ones payload
@@ -81,8 +82,8 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
      - medium
      - An AIS timeslot has ``0xFF`` in H1, H2, H3 and every SPE byte, ``spe`` on
        columns 3 to 89 and no J1 mark.
-     - ``swap`` run (a squelched timeslot checked byte by byte at the pads),
-       ``stream_stop`` run; model ring path tests
+     - ``config`` run (isolated nodes put in service, squelched timeslots checked byte
+       by byte at the pads), ``stream_stop`` run; model ring path tests
    * - R7
      - With both pointers at 40, a core reset cleared only the read pointer, so the
        core read 40 bytes of old cells again, a soft-reset cell among them. A fabric
@@ -127,7 +128,8 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
        nearest group.
      - low
      - A grid of 180 um pitch, with groups that fall on a macro moved to its pin side.
-     - spare-distance script on the placed database
+     - spare-distance script on the placed database, not written yet (spare cells are
+       placed at a later stage)
    * - R12
      - At four channels the drop load is one cell every 95.8 cycles, so a locked limit
        of 64 would fail a correct design.
@@ -140,7 +142,8 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
        shift.
      - low
      - In test mode ``rst_n`` drives the reset trees directly.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain, not written yet (chains are not
+       stitched before the clock tree stage)
    * - S1
      - A plays from West channel 0 and D from East channel 0. A swap moves A to East 0
        and removes D. Once A's standby entry names East 0, A's cells are written into
@@ -172,7 +175,8 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
      - Each entry holds a working, a West-fail and an East-fail destination. The copy
        sets the destination in use for the failed ring and keeps all three, so
        repeated failures work too.
-     - ``swap`` run (connections on both rings, both pins); model protection tests
+     - model protection tests. No bench run yet puts connections on both rings through
+       a pin swap; listed as open.
    * - S4
      - West timeslot 5 is dropped and East timeslot 5 plays an add channel fed at 783
        bytes a frame. The remote source of the dropped signal runs 1 ppm slow, so an
@@ -194,7 +198,9 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
      - Every valid destination of the active entry, protection ones included, gets the
        connection's cells from set-up, so a protection channel already holds its
        ``PREFILL`` newest cells when a fail swap brings it in.
-     - ``swap`` run (``w_sf`` just before a frame boundary); model protection tests
+     - ``move`` run (a command swap 9 us before a frame boundary onto a protection
+       channel fed from set-up); model protection tests. No bench run yet does this
+       from a pin; listed as open.
    * - S6
      - West channel 2 is idle. The host names it as connection A's standby destination
        and swaps 1 ms later. Bridging fills its 13 cells within 100 us, so the flip
