@@ -50,8 +50,9 @@ took the cells to 41,234 but missed timing, so it was not kept.
 ``make check-floorplan`` passes all eight checks on the placed database
 (utilization 55.2 %, within the check's three points of 53 %).
 
-The worst core path is now the configuration address decode into a clock gate's
-enable (``place_worst_core_path.txt``), +0.50 ns with ideal clocks. A gate's clock
+In this run the worst core path was the configuration address decode into a clock
+gate's enable, +0.50 ns with ideal clocks. (``place_worst_core_path.txt`` holds the
+worst path of the latest run, ``place_final`` in the table.) A gate's clock
 pin sits earlier in the tree than its registers, so this check will tighten after
 clock tree synthesis. The output ports timed against the forwarded clocks show
 -0.48 ns (``clk_fab_out``) and -0.22 ns (``clk_line_e_tx``) because, with ideal

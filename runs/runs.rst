@@ -66,5 +66,16 @@ given.
      - -0.502
      - -1.30
      - not run
+   * - place_final
+     - ba9d0bc
+     - detailed placement
+     - 46,376
+     - 1.015
+     - 53.0 / 55.2
+     - +0.218
+     - 0
+     - not run
 
-Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``.
+Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``. The
+last row is the design as it stands (``place_clocks.txt``, ``place_worst_core_path.txt``,
+``placed.png``).
