@@ -23,7 +23,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan pdn global-place place early check-floorplan model-test \
-        ci ci-place clean FORCE
+        ci clean FORCE
 
 all: place
 
@@ -90,13 +90,8 @@ model-test:
 	$(PYTHON) -m unittest discover -s tests/model -t .
 
 # CI
-# CI places without the timing-driven passes of global placement, to keep within its
-# time, and judges that placement with 'make early' and 'make check-floorplan'.
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
-
-ci-place:
-	$(MAKE) place PLACE_TIMING_DRIVEN=0
 
 clean:
 	rm -rf $(OUT)

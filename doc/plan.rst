@@ -519,7 +519,9 @@ The first synthesis of the complete RTL did not fit the L at 53 % with the north
 region a third of the interior each way. We then moved the receive position counters
 to the core side, so the receive FIFOs carry 10 bits, crossed the drop buffer slots by
 channel number and Gray counts instead of slot FIFOs, and pipelined the map and
-squelch read-back. The floorplan now fits at 54.3 %. The cell counts before and after,
+squelch read-back. That left 59,417 cells at 54.3 %. Synthesis then put an integrated
+clock gate on each group of four or more registers sharing an enable, in place of a
+hold mux per flop: 854 gates, 46,376 cells, and the L at 53.0 %. The cell counts,
 and those of an area-oriented mapping at four and six channels, are in the table
 Figures from the build.
 
@@ -552,23 +554,23 @@ Core
 * The core is an L of a south arm and a west arm, sized to 53 % utilization of cells and
   macros over the L's own area, as long as the northeast region keeps a third of the
   interior each way. The plan's estimate of 0.60 mm2 of cells gave an L of 2.52 mm2.
-  The present 1.114 mm2 of cells and 0.733 mm2 of macros need
-  (1.114 + 0.733) / 0.53 = 3.48 mm2, more than that rule allows. The flow therefore
-  holds the west arm at the width that keeps the free region, and the L of 3.40 mm2 is
-  used at 54.3 %.
+  The present 1.015 mm2 of cells and 0.733 mm2 of macros need
+  (1.015 + 0.733) / 0.53 = 3.30 mm2, just inside the 3.40 mm2 that the largest L with
+  the free region allows. Before synthesis put clock gates in, 1.114 mm2 of cells needed
+  3.48 mm2, and the flow had to hold the west arm at its limit and run at 54.3 %.
 * The south arm spans the core's width and reaches the top of the thirteenth east pad
-  slot, 1,005.5 um above the core's lower edge. The west arm is 1,356.0 um wide. Since
-  the L cannot grow, each further 0.1 mm2 of cells raises the utilization by about 2.9
-  points.
-* The northeast region has no rows, cells, macros or core straps. It is 693.6 by
-  1,043.0 um inside the pads, just over a third of the 2,080 um interior across. A
+  slot, 1,005.5 um above the core's lower edge. The west arm is 1,255.2 um wide. The L
+  can grow by only about 0.1 mm2 before the free region falls to a third, so about
+  0.05 mm2 more cells would push the utilization above 53 %.
+* The northeast region has no rows, cells, macros or core straps. It is 794.4 by
+  1,043.0 um inside the pads, more than a third of the 2,080 um interior each way. A
   routing channel stays between it and the pads for the east and north pads beside it.
 
 Macros
 ~~~~~~
 
-All ten macros are in the south arm. East of the bend it is only 663 um wide, less than
-a two-port macro (685.5 um), so the flow packs both groups into shelves across the
+All ten macros are in the south arm. East of the bend it is too narrow for the two
+groups side by side, so the flow packs both groups into shelves across the
 whole arm, hanging from its top edge: the five West macros from the west end and the
 five East macros from the east end. Within a group the connection tables come first,
 then the TSI buffers, then the drop buffer nearest the middle, so that ``fabric_tx``,
@@ -699,16 +701,19 @@ Figure                                                 Value                    
 ====================================================== ============================== ==============================
 standard cells and their area, first synthesis         71,659 cells, 1.354 mm2        flow synthesis report
 flip-flops, first synthesis                            13,111                         flow synthesis report
-standard cells and their area                          59,417 cells, 1.114 mm2        flow synthesis report
-flip-flops, all domains                                10,805                         flow synthesis report
+standard cells and their area, before clock gates      59,417 cells, 1.114 mm2        flow synthesis report
+standard cells and their area                          46,376 cells, 1.015 mm2        flow synthesis report
+clock gates                                            854                            flow floorplan log
+flip-flops, all domains                                10,831                         flow synthesis report
 flops per domain (core, West line, East line, fabric)  from the first synthesis
 standard cells, area-oriented, ``CHANNELS`` = 6        48,997 cells, 0.941 mm2        area-oriented yosys run
 standard cells, area-oriented, ``CHANNELS`` = 4        41,622 cells, 0.819 mm2        area-oriented yosys run
 ``CHANNELS``                                           6, open (section Size)
-west arm width and south arm height                    1,356.0 um, 1,005.5 um         flow floorplan report
-northeast free region                                  693.6 x 1,043.0 um             flow floorplan report
-utilization of the L                                   54.3 % at the floorplan        flow floorplan report
-utilization of the L after placement                   from the first placed run
+west arm width and south arm height                    1,255.2 um, 1,005.5 um         flow floorplan report
+northeast free region                                  794.4 x 1,043.0 um             flow floorplan report
+utilization of the L                                   53.0 % at the floorplan        flow floorplan report
+utilization of the L after placement                   55.2 %                         floorplan check, placed
+WNS and TNS of clk_core, slow, ideal clocks            +0.218 ns, 0 ns                placement report
 scan chain lengths                                     from the first synthesis
 spare cells and groups                                 from the first placed run
 peak workload power and IR drop at it                  from the first placed run
