@@ -20,6 +20,10 @@ package inchworm_tb_pkg;
     int  cid, seq, j1;
     real t_sent;
     bit  optional;     // may have been discarded by the chip (overflow or steering window)
+    bit  room_may;     // optional only for lack of room
+    int  head_ptr;     // play pointer when byte 0 reached the fabric pins
+    int  nfill;        // fill cells stored ahead of it
+    bit  skipped;      // passed over by the play pointer, so discarded
   endclass
 
   class AddChan;
@@ -51,6 +55,8 @@ package inchworm_tb_pkg;
     bit  counting [6];
     logic [7:0] pre [6][8];      // first bytes after a start, to settle an ambiguous start
     bit  fresh [6];
+    bit  settle [6];             // start not yet settled, its PREFILL checks wait for byte 8
+    int  start_n [6];            // cells sent when the start was seen
     function TxHyp copy();
       TxHyp h = new;
       h.mode = mode; h.ptr = ptr; h.idx = idx; h.played = played;
@@ -59,6 +65,7 @@ package inchworm_tb_pkg;
       h.last_just_ts = last_just_ts; h.last_just_ch = last_just_ch; h.just = just;
       h.pass_state = pass_state; h.pause_ais = pause_ais; h.errors = 0; h.played_bytes = played_bytes;
       h.filler_after_play = filler_after_play; h.counting = counting; h.pre = pre; h.fresh = fresh;
+      h.settle = settle; h.start_n = start_n;
       return h;
     endfunction
   endclass
@@ -121,6 +128,7 @@ package inchworm_tb_pkg;
     Req  req;
     int  cid, seq, j1;
     bit  count_add;        // steer into the add channel model
+    int  head_ptr [2][6];  // play pointers when byte 0 went out, -1 unknown
   endclass
 
   class Conn;
@@ -1018,7 +1026,7 @@ package inchworm_tb_pkg;
       real t = $realtime + FAB_HALF;
       if (c.kind == 0) begin
         n_add_sent++;
-        if (c.count_add) steer_add(c.cid, c.seq, c.j1, t);
+        if (c.count_add) steer_add(c.cid, c.seq, c.j1, t, c.head_ptr);
       end else if (c.kind == 1) begin
         n_req_sent++;
         c.req.sent = 1;
@@ -1060,6 +1068,12 @@ package inchworm_tb_pkg;
         end
         if (in_cur != null) begin
           if (in_cur.kind == 1) in_cur.req.t_start = $realtime;
+          if (in_cur.kind == 0)
+            for (int p = 0; p < 2; p++)
+              for (int c = 0; c < 6; c++) begin
+                in_cur.head_ptr[p][c] = tm_h[p][0] == null ? -1 : tm_h[p][0].ptr[c];
+                if (tm_h[p][1] != null && tm_h[p][1].ptr[c] < in_cur.head_ptr[p][c]) in_cur.head_ptr[p][c] = tm_h[p][1].ptr[c];
+              end
           if (!rdy_hist[0]) host_starts_late++;
           host_d = in_cur.b[0];
           host_soc = 1;
@@ -1562,7 +1576,7 @@ package inchworm_tb_pkg;
       return 0;
     endfunction
 
-    function void chan_accept(int p, int c, int cid, int seq, int j1, real t, bit maybe);
+    function void chan_accept(int p, int c, int cid, int seq, int j1, real t, bit maybe, int head_ptr);
       AddChan ch = ach[p][c];
       TxHyp h = tm_h[p][0];
       int nfill = 0;
@@ -1572,7 +1586,10 @@ package inchworm_tb_pkg;
         int k = (seq - ch.exp_seq) & 16'hFFFF;
         if (k >= 1 && k <= 12) nfill = k;
       end
-      held_hi = ch.cells.size() - h.ptr[c];
+      // The chip may decide on room as soon as the header is in, before the cell then at
+      // the transmit pins has finished, so the upper bound counts from the play pointer at byte 0.
+      if (head_ptr < 0 || head_ptr > h.ptr[c]) head_ptr = h.ptr[c];
+      held_hi = ch.cells.size() - head_ptr;
       for (int i = h.ptr[c]; i < ch.cells.size(); i++)
         if (!ch.cells[i].optional && ch.cells[i].t_sent + INGRESS_NS <= t) held_lo++;
       held_lo -= 2;
@@ -1609,6 +1626,9 @@ package inchworm_tb_pkg;
         x.j1 = j1;
         x.t_sent = t;
         x.optional = maybe || ovf_may;
+        x.room_may = ovf_may && !maybe;
+        x.head_ptr = head_ptr;
+        x.nfill = nfill;
         ch.cells.push_back(x);
       end
       ch.have_first = 1;
@@ -1616,7 +1636,7 @@ package inchworm_tb_pkg;
     endfunction
 
     // An add cell reaches every channel that its connection entries name and that it owns.
-    function void steer_add(int cid, int seq, int j1, real t);
+    function void steer_add(int cid, int seq, int j1, real t, int head_ptr [2][6]);
       bit unsure = bank_unsure(t);
       for (int p = 0; p < 2; p++) begin
         bit [5:0] sure = 0, maybe = 0;
@@ -1642,7 +1662,7 @@ package inchworm_tb_pkg;
         end
         for (int c = 0; c < 6; c++)
           if ((sure[c] || maybe[c]) && m_owner[p][c][15] && m_owner[p][c][7:0] == 8'(cid))
-            chan_accept(p, c, cid, seq, j1, t, maybe[c]);
+            chan_accept(p, c, cid, seq, j1, t, maybe[c], head_ptr[p][c]);
       end
     endfunction
 
@@ -1737,6 +1757,27 @@ package inchworm_tb_pkg;
       return 0;
     endfunction
 
+    // The play pointer jumps from its cell to cell k. A cell passed over for lack of room
+    // must have met a full buffer, and at most the cells from the play pointer at its header
+    // up to it, less those also passed over, can have been held then.
+    function void add_skip(int q, TxHyp h, int c, int k);
+      AddChan ch = ach[q][c];
+      if (tm_dual[q]) return;
+      for (int i = h.ptr[c]; i < k && i < ch.cells.size(); i++) begin
+        AddCell x = ch.cells[i];
+        int held = 0;
+        x.skipped = 1;
+        if (x.fill || !x.room_may || !h.played[c] || x.t_sent < h.played_since[c] + LOOKUP_NS + 3000.0) continue;
+        for (int j = x.head_ptr; j < i - x.nfill; j++)
+          if (!ch.cells[j].skipped) held++;
+        if (debug) note($sformatf("debug %s add channel %0d passes over cell seq %0d, at most %0d cells held at its header", q ? "East" : "West", c,
+                                  x.seq, held));
+        if (held + x.nfill + 1 <= 13)
+          herr(q, h, $sformatf("add channel %0d discarded cell seq %0d although at most %0d cells and %0d fill cells were held when it arrived",
+                               c, x.seq, held, x.nfill));
+      end
+    endfunction
+
     function int add_find(int q, TxHyp h, int c, logic [7:0] d, logic j1, bit fill_ok);
       AddChan ch = ach[q][c];
       for (int k = h.ptr[c]; k < ch.cells.size(); k++) begin
@@ -1790,12 +1831,37 @@ package inchworm_tb_pkg;
             h.idx[c] = i + 6;
             h.mode[c] = 1;
             h.sync_tries[c] = 0;
+            h.fresh[c] = 0;
+            h.settle[c] = 0;
             return;
           end
         end
       end
       h.sync_tries[c]++;
       if (h.sync_tries[c] == 300) herr(q, h, $sformatf("add channel %0d stream not found again after a disturbance", c));
+    endfunction
+
+    // A start is settled once 8 bytes match one cell, and only then is that cell checked
+    // against PREFILL. Two cells can share their first bytes, so the cell found on the
+    // first byte may be an older one that the chip has already trimmed.
+    function void add_start_check(int q, TxHyp h, int c);
+      AddChan ch = ach[q][c];
+      int k = h.ptr[c];
+      int n = h.start_n[c];
+      int kk = k + m_prefill[q];
+      h.settle[c] = 0;
+      if (debug) note($sformatf("debug %s add channel %0d settles on cell %0d seq %0d with %0d cells sent", q ? "East" : "West", c, k,
+                                ch.cells[k].seq, n - k));
+      if (n - k < m_prefill[q] && h.played_since[c] < $realtime - 2.0 * FRAME_NS)
+        herr(q, h, $sformatf("add channel %0d starts playing with %0d cells sent, PREFILL is %0d", c, n - k, m_prefill[q]));
+
+      // cells that PREFILL newer ones followed well before the channel came into play must be gone
+      if (kk < n) begin
+        AddCell y = ch.cells[kk];
+        if (y.t_sent + INGRESS_NS < h.played_since[c] - 1000.0 && y.t_sent > h.unplayed_since[c] + 1000.0 && !y.optional)
+          herr(q, h, $sformatf("add channel %0d starts with cell seq %0d although %0d newer cells (up to seq %0d) reached it while it was not played; PREFILL is %0d",
+                               c, ch.cells[k].seq, n - k - 1, ch.cells[n - 1].seq, m_prefill[q]));
+      end
     endfunction
 
     function void add_play(int q, TxHyp h, int c, logic [7:0] d, logic j1);
@@ -1823,6 +1889,7 @@ package inchworm_tb_pkg;
           if (!x.fill && d == add_payload(x.cid, x.seq, h.idx[c]) && j1 == (x.j1 == h.idx[c])) begin
             h.mode[c] = 1;
             h.idx[c]++;
+            if (h.settle[c] && h.idx[c] >= 8) add_start_check(q, h, c);
             return;
           end
         end
@@ -1838,24 +1905,15 @@ package inchworm_tb_pkg;
           h.sync_n[c] = 0;
           return;
         end
-        if (n - k < m_prefill[q] && h.played_since[c] < $realtime - 2.0 * FRAME_NS)
-          herr(q, h, $sformatf("add channel %0d starts playing with %0d cells sent, PREFILL is %0d", c, n - k, m_prefill[q]));
-        begin
-          // cells that PREFILL newer ones followed well before the channel came into play must be gone
-          int kk = k + m_prefill[q];
-          if (kk < n) begin
-            AddCell y = ch.cells[kk];
-            if (y.t_sent + INGRESS_NS < h.played_since[c] - 1000.0 && y.t_sent > h.unplayed_since[c] + 1000.0 && !y.optional)
-              herr(q, h, $sformatf("add channel %0d starts with cell seq %0d although %0d newer cells (up to seq %0d) reached it while it was not played; PREFILL is %0d",
-                                   c, ch.cells[k].seq, n - k - 1, ch.cells[n - 1].seq, m_prefill[q]));
-          end
-        end
         if (debug) note($sformatf("debug %s add channel %0d starts at cell %0d seq %0d with %0d cells sent", q ? "East" : "West", c, k, ch.cells[k].seq, n - k));
+        add_skip(q, h, c, k);
         h.ptr[c] = k;
         h.idx[c] = 1;
         h.mode[c] = 1;
         h.counting[c] = 0;
         h.fresh[c] = 1;
+        h.settle[c] = 1;
+        h.start_n[c] = n;
         h.pre[c][0] = d;
         return;
       end
@@ -1876,6 +1934,8 @@ package inchworm_tb_pkg;
           end
           if (!x.fill && d == add_payload(x.cid, x.seq, 0) && j1 == (x.j1 == 0)) begin
             h.idx[c] = 1;
+            h.fresh[c] = 1;
+            h.pre[c][0] = d;
             return;
           end
         end
@@ -1899,8 +1959,11 @@ package inchworm_tb_pkg;
         end
         k2 = add_find(q, h, c, d, j1, 0);
         if (k2 >= 0) begin
+          add_skip(q, h, c, k2);
           h.ptr[c] = k2;
           h.idx[c] = 1;
+          h.fresh[c] = 1;
+          h.pre[c][0] = d;
           return;
         end
         if (debug) begin
@@ -1924,7 +1987,7 @@ package inchworm_tb_pkg;
         AddCell x = ch.cells[h.ptr[c]];
         logic [7:0] e = x.fill ? 8'hFF : add_payload(x.cid, x.seq, h.idx[c]);
         bit ej = !x.fill && x.j1 == h.idx[c];
-        // a start taken on one matching byte may belong to a later permitted cell
+        // a cell taken on one matching byte, at a start or a cell boundary, may be a later permitted one
         if ((d != e || j1 != ej) && h.fresh[c] && h.idx[c] < 8) begin
           for (int k = h.ptr[c] + 1; k < n; k++) begin
             AddCell y = ch.cells[k];
@@ -1935,6 +1998,9 @@ package inchworm_tb_pkg;
             for (int b = 0; b < h.idx[c] && m; b++)
               if (add_payload(y.cid, y.seq, b) != h.pre[c][b] || (y.j1 == b) != (x.j1 == b)) m = 0;
             if (m) begin
+              if (debug) note($sformatf("debug %s add channel %0d byte %0d moves the cell from seq %0d to seq %0d", q ? "East" : "West", c,
+                                        h.idx[c], x.seq, y.seq));
+              add_skip(q, h, c, k);
               h.ptr[c] = k;
               x = y;
               e = d;
@@ -1955,9 +2021,11 @@ package inchworm_tb_pkg;
                                x.seq, h.idx[c], d, j1, e, ej));
           h.mode[c] = 2;
           h.sync_n[c] = 0;
+          h.settle[c] = 0;
           return;
         end
         h.idx[c]++;
+        if (h.settle[c] && h.idx[c] >= 8) add_start_check(q, h, c);
       end
     endfunction
 
