@@ -91,7 +91,7 @@ model-test:
 
 # CI
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants
 
 clean:
 	rm -rf $(OUT)
