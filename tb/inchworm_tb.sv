@@ -98,6 +98,8 @@ package inchworm_tb_pkg;
     longint base;          // stream index of d[0]
     DropPeriod per [$];    // oldest first, the last one is the register's
     real gap_t = 1.0e18;   // the first cell leaving after this may skip sequence numbers
+    real ovf_until = -1.0; // cells leaving up to this may follow discarded ones
+    int  lost = 0;         // sequence numbers skipped in the overflow window
     DropCellRx pend [$];
     function DropPeriod open();
       return per.size() > 0 ? per[per.size() - 1] : null;
@@ -191,7 +193,7 @@ package inchworm_tb_pkg;
       if (!ok) fail(msg);
     endfunction
 
-    // CELL HELPERS
+    // CELL FUNCTIONS
     function logic [7:0] crc8(input logic [7:0] hdr [56]);
       logic [7:0] c = 8'h00;
       for (int i = 0; i < 7; i++) begin
@@ -1507,7 +1509,8 @@ package inchworm_tb_pkg;
         // cells lost in a fabric reset leave one forward gap, at the first cell after it
         if (e.last_seq >= 0 && x.seq != ((e.last_seq + 1) & 16'hFFFF)) begin
           int ahead = (x.seq - e.last_seq) & 16'hFFFF;
-          if (!(x.t >= k.gap_t && ahead >= 1 && ahead < 32768))
+          if (x.t <= k.ovf_until && ahead >= 1 && ahead < 32768) k.lost += ahead - 1;
+          else if (!(x.t >= k.gap_t && ahead >= 1 && ahead < 32768))
             fail($sformatf("%s: sequence number %0d follows %0d", nm, x.seq, e.last_seq));
           else note($sformatf("%s: sequence number %0d follows %0d across the fabric reset", nm, x.seq, e.last_seq));
         end
@@ -2920,6 +2923,218 @@ module inchworm_tb;
     pass0 = tb.pass_checked;
     wait_ns(20000.0);
     tb.check(tb.pass_checked > pass0 + 1000, "pass-through did not resume after the core reset");
+    pin_reset();
+    bank_tests();
+  endtask
+
+  // CHIP RESET
+  // The rst_n pin falls in mid-traffic and resets every domain at once.
+  task automatic pin_reset();
+    Req r;
+    real t_low, t_high, t_fall, t_rise;
+    InCell c;
+    // leave an unmasked interrupt and written registers behind
+    c = tb.make_raw(2, 0);
+    c.b[7] = c.b[7] ^ 8'h04;
+    tb.in_q.push_back(c);
+    tb.m_cnt[1]++;
+    tb.irq_expect(IRQ_HEC, $realtime + 3000.0);
+    wr(3, IRQ_HEC);
+    wr(16'h3008, 7);
+    wr(16'h0125, 16);
+    wr(16'h1040, 16'h0900);
+    wr(16'h2105, 16'h8077);
+    wait_all();
+    wait_ns(2000.0);
+    tb.check(irq === 1'b1, "irq low with HEADER_ERROR set and unmasked before the pin reset");
+
+    t_low = $realtime;
+    rst_n = 0;
+    tb.note("rst_n low");
+    tb.fab_rst_window = 1;
+    for (int q = 0; q < 2; q++) begin
+      tb.tx_disturb(q, t_low, 0);
+      zero_window(q, t_low, t_low + 2000.0);
+    end
+    ready_edge(0, 100.0, "after rst_n fell", t_fall);
+    lose_outstanding();
+    tb.drop_final_check();
+    tb.model_reset(1);
+    tb.conns.delete();
+    for (int q = 0; q < 2; q++) begin
+      tb.tm_pos[q] = -1;
+      tb.tm_on[q] = 0;
+      tb.tm_h[q][0] = null;
+      tb.tm_h[q][1] = null;
+      tb.tm_dual[q] = 0;
+      tb.tm_seen_c1[q] = 0;
+      for (int ch = 0; ch < 6; ch++) tb.drop_off_t[q][ch] = $realtime;
+    end
+    wait_ns(2000.0);
+    tb.check(fab_in_ready === 1'b0 && fab_out_data === 8'h00 && fab_out_soc === 1'b0,
+             $sformatf("fabric pins not low while rst_n is low (ready %b data %02h soc %b)", fab_in_ready, fab_out_data,
+                       fab_out_soc));
+    tb.check(irq === 1'b0, "irq high while rst_n is low");
+    for (int q = 0; q < 2; q++)
+      tb.check(tb.tm_zrun_max[q] >= 100, $sformatf("%s transmit pins sent only %0d zero bytes in a row while rst_n was low",
+                                                q ? "East" : "West", tb.tm_zrun_max[q]));
+
+    // the streams are taken up as after the reset at the start of the run
+    rst_n = 1;
+    t_high = $realtime;
+    tb.note("rst_n high");
+    for (int p = 0; p < 2; p++) tb.interrupt(p, t_low, t_high + 400.0, 1);
+    tb.irq_may |= 16'h000F;
+    // the fabric domain leaves reset two fabric cycles after the pin, through its synchronizer
+    tb.eg_first_after_t = t_high + 2.0 * 10.0;
+    r = tb.cfg_req(OP_READ, 0, 0);
+    tb.in_q_first = 1;
+    ready_edge(1, 5000.0, "after rst_n rose", t_rise);
+    wait_req(r);
+    tb.check(r.got_status == ST_OK && r.got_data == 16'h0ADA, "first request after the pin reset not handled");
+    wait_ns(2000.0);
+    tb.fab_rst_window = 0;
+    tb.check(tb.eg_first_after_t < 0.0, "no egress cell after the pin reset");
+    tb.check(irq === 1'b0, "irq high after the pin reset cleared IRQ_MASK");
+    foreach (reset_regs[i]) rd(reset_regs[i]);
+    wait_all();
+  endtask
+
+  // TABLE BANKS
+  // Standby tables of one bank test: kind 0 sends AIS in every transmit timeslot, kind 1
+  // squelches every pass timeslot by its source node and kind 2 by its destination node,
+  // node 15 being the only isolated one.
+  task automatic bank_tables(int kind);
+    for (int p = 0; p < 2; p++) begin
+      for (int ts = 0; ts < 12; ts++) wr(map_addr(1, 1, p, ts), kind == 0 ? 16 + 8 * (ts & 1) : 0);
+      if (kind != 0) begin
+        for (int ts = 0; ts < 12; ts++) wr(map_addr(1, 2, p, ts), kind == 1 ? 16'hF0 | ts : 16'h0F | (ts << 4));
+        wr(16'h0160 + p, 16'h8000);
+      end
+    end
+  endtask
+
+  task automatic bank_swap(string what);
+    Req rs;
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, $sformatf("SWAP refused before the %s", what));
+    wait_swaps_done();
+    wait_ns(1000.0);
+  endtask
+
+  int over_w [3] = '{0, 1, 4};
+
+  function automatic int steer_cid(int p, int c);
+    return 16'h60 + 8 * p + c;
+  endfunction
+
+  // After the pin reset bank A is active. Banks B, A, B and A are put into service in
+  // turn, with AIS in every transmit timeslot, then squelch by source node, then by
+  // destination node, then AIS again.
+  task automatic bank_tests();
+    Req rq [2][6];
+    real t_off, period;
+    int  n;
+
+    // connection entries and owners for the steering test
+    bank_tables(0);
+    for (int p = 0; p < 2; p++) begin
+      wr(16'h3008 + 256 * p, 3);
+      for (int c = 0; c < 6; c++) wr(16'h3000 + 256 * p + c, 16'h8000 | steer_cid(p, c));
+      wr(16'h1000 + 256 * p + steer_cid(p, 1), 16'h097E);
+      wr(16'h1000 + 256 * p + steer_cid(p, 2), 16'h00A0);
+      wr(16'h1000 + 256 * p + steer_cid(p, 3), 16'h000B);
+    end
+    bank_swap("AIS test of bank B");
+
+    // No add channel is played, so each keeps its PREFILL newest cells. Channels 1 to 3
+    // are named by the working, West-fail and East-fail destinations of active entries,
+    // 4 and 5 by the destination in use of standby entries. Channel 0 is named by none:
+    // its standby entry names it as working destination while West-fail is in use.
+    for (int p = 0; p < 2; p++) begin
+      wr(16'h1000 + 256 * p + steer_cid(p, 0), 16'h4800);
+      wr(16'h1000 + 256 * p + steer_cid(p, 4), 16'h0C00);
+      wr(16'h1000 + 256 * p + steer_cid(p, 5), p ? 16'h800D : 16'h40D0);
+    end
+    wait_all();
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++)
+        for (int i = 0; i < 4; i++) tb.in_q.push_back(tb.make_add_cell(steer_cid(p, c), 1000 * c + 7 * p + i, 255));
+    bank_tables(1);
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++) req(OP_READ, 16'h3010 + 256 * p + c, 0, rq[p][c]);
+    wait_all();
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 6; c++) begin
+        int want = c == 0 ? 0 : tb.m_prefill[p];
+        tb.check(rq[p][c].got_status == ST_OK && rq[p][c].got_data[3:0] == want,
+                 $sformatf("%s add channel %0d holds %0d cells, expected %0d", p ? "East" : "West", c, rq[p][c].got_data[3:0],
+                           want));
+      end
+    bank_swap("source squelch test of bank A");
+
+    bank_tables(2);
+    bank_swap("destination squelch test of bank B");
+
+    // Every timeslot of both ports is dropped and continued: West 0-2 and 11 into channel 4,
+    // 3-6 into 0 and 7-10 into 1, so that the three complete their cells in the same round
+    // and channel 4 goes on at once with its next cell, and all East ones into channel 1.
+    // That is 391.5 cells a frame against 223 slots, so every channel loses cells.
+    bank_tables(0);
+    for (int ts = 0; ts < 12; ts++) begin
+      wr(map_addr(1, 0, 0, ts), 16 + (ts < 3 || ts == 11 ? 4 : ts < 7 ? 0 : 1));
+      wr(map_addr(1, 0, 1, ts), 16 + 1);
+    end
+    foreach (over_w[i]) wr(16'h2000 + over_w[i], 16'h8070 + over_w[i]);
+    wr(16'h2101, 16'h8079);
+    wait_all();
+    for (int p = 0; p < 2; p++) tb.drop_ovf_may[p] = 1;
+    tb.irq_may |= IRQ_DROP_OVF;
+    foreach (over_w[i]) tb.dch[0][over_w[i]].ovf_until = 1.0e18;
+    tb.dch[1][1].ovf_until = 1.0e18;
+    bank_swap("AIS test of bank A");
+    wait_ns(100000.0);
+
+    // With all but West channel 4 off the link has room again, and channel 4 must lose no
+    // more cells. The replies wait until the cells held back have left.
+    for (int i = 0; i < 3; i++) begin
+      int p = i == 0 ? 1 : 0;
+      int c = i == 0 ? 1 : i - 1;
+      tb.drop_off_t[p][c] = $realtime;
+      wr(16'h2000 + 256 * p + c, 0);
+    end
+    wait_all();
+    t_off = $realtime + 6000.0;
+    tb.note("drop channels disabled but West channel 4");
+    foreach (over_w[i]) tb.dch[0][over_w[i]].ovf_until = t_off;
+    tb.dch[1][1].ovf_until = t_off;
+    tb.irq_expect(IRQ_DROP_OVF, $realtime);
+    wait_ns(26000.0);
+    period = FRAME_NS * 48.0 / (4.0 * 783.0);
+    n = 0;
+    foreach (tb.drop_soc_t[k]) if (tb.drop_soc_ch[k] == 4 && tb.drop_soc_t[k] > t_off) n++;
+    tb.check(n >= int'(0.8 * ($realtime - t_off) / period),
+             $sformatf("West drop channel 4 sent %0d cells in the %0.1f us after the overload, expected about %0.0f", n,
+                       ($realtime - t_off) / 1000.0, ($realtime - t_off) / period));
+    tb.drop_off_t[0][4] = $realtime;
+    wr(16'h2004, 0);
+    for (int p = 0; p < 2; p++) req(OP_READ, 16'h2008 + 256 * p, 0, rq[p][0]);
+    irq_read();
+    wait_all();
+    for (int p = 0; p < 2; p++)
+      tb.check(rq[p][0].got_status == ST_OK && rq[p][0].got_data > 0,
+               $sformatf("%s drop overflow count reads %0d after the overload", p ? "East" : "West", rq[p][0].got_data));
+
+    // every cell has been received by now, so the last frames are folded in and the gaps counted
+    wait_ns(2000.0);
+    tb.drop_final_check();
+    for (int p = 0; p < 2; p++) begin
+      DropChan k = tb.dch[p][p ? 1 : 4];
+      tb.note($sformatf("%s drop channel %0d: %0d cells checked, %0d lost in the overload", p ? "East" : "West", p ? 1 : 4,
+                        k.open().checked, k.lost));
+      tb.check(k.lost > 0 && k.open().checked > 10, $sformatf("%s drop channel %0d: %0d cells checked and %0d lost in the overload",
+                                                         p ? "East" : "West", p ? 1 : 4, k.open().checked, k.lost));
+    end
   endtask
 
   int reset_regs [$] = '{16'h0000, 16'h0001, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h0007, 16'h0100, 16'h0125,
@@ -3354,6 +3569,8 @@ module inchworm_tb;
     // sequence numbers far ahead and behind: stored, no fill
     wait_ns(10000.0);
     foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq += 40;
+    // 259 ahead is far ahead, though its low byte alone is only 3 ahead
+    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h44) tb.conns[i].seq += 259;
     wait_ns(12000.0);
     foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq -= 9;
     wait_ns(10000.0);
@@ -3367,7 +3584,7 @@ module inchworm_tb;
 
   task automatic test_tsi();
     Req rs;
-    Conn k [6];
+    Conn k [6], ke [5];
     int v;
     // East channel 5 is fed as a bridge of West connection 40 but not played
     cfg_ring(0);
@@ -3379,7 +3596,7 @@ module inchworm_tb;
     req(OP_VALIDATE, 0, 0, rs);
     req(OP_SWAP, 0, 0, rs);
     for (int c = 0; c < 6; c++) k[c] = tb.conn_add(16'h40 + c, (c * 97 + 11) % 783, 4);
-    for (int c = 0; c < 5; c++) void'(tb.conn_add(16'h50 + c, (c * 97 + 311) % 783, 4));
+    for (int c = 0; c < 5; c++) ke[c] = tb.conn_add(16'h50 + c, (c * 97 + 311) % 783, 4);
     wait_req(rs);
     wait_swaps_done();
     // the same set with East timeslot 5 on the bridged channel, ahead of the add cells
@@ -3396,8 +3613,10 @@ module inchworm_tb;
     wait_all();
     tb.host_add_first = 1;
     irq_clear_all(IRQ_SWAP_DONE);
-    // underrun and refill on West channel 1
+    // underrun and refill on West channel 1 and on every played East channel, whose
+    // PREFILL of 6 takes some 46 us to run out
     k[1].on = 0;
+    for (int c = 0; c < 5; c++) ke[c].on = 0;
     // overflow on West channel 3
     k[3].burst += 16;
     // West channel 4 fills up past FILL_HIGH
@@ -3414,6 +3633,12 @@ module inchworm_tb;
     k[5].t0 = $realtime;
     k[5].sent = 0;
     k[5].burst = 1;
+    for (int c = 0; c < 5; c++) begin
+      ke[c].on = 1;
+      ke[c].t0 = $realtime;
+      ke[c].sent = 0;
+      ke[c].burst = 2;
+    end
     tb.host_add_first = 0;
     rd(16'h3011);
     rd(16'h3013);
@@ -3428,6 +3653,10 @@ module inchworm_tb;
     wait_c1(0);
     wait_ns(45000.0);
     for (int c = 0; c < 6; c++) rd(16'h3010 + c);
+    // each East channel that ran dry shows UNDERRUN until it is cleared
+    for (int c = 0; c < 5; c++)
+      tb.check(tb.chs_must[1][c][8], $sformatf("East add channel %0d was not seen to underrun", c));
+    for (int c = 0; c < 6; c++) rd(16'h3110 + c);
     irq_read();
     wait_all();
     tb.check(tb.just_seen[0] > 0 && tb.just_seen[1] > 0, $sformatf("justifications seen: %0d negative, %0d positive",
@@ -3605,7 +3834,7 @@ module inchworm_tb;
     tb.irq_may = 16'h000F;
     case (tb.test_name)
       "workload":     begin watchdog_ns = 650000.0; phase = 0.37; end
-      "reset_core":   begin watchdog_ns = 450000.0; phase = 0.0; w_first = 2950; end
+      "reset_core":   begin watchdog_ns = 1200000.0; phase = 0.0; w_first = 2950; end
       "reset_line":   begin watchdog_ns = 450000.0; phase = 0.81; w_first = 2950; end
       "reset_fabric": begin watchdog_ns = 400000.0; phase = 0.55; end
       "stream_stop":  begin watchdog_ns = 550000.0; phase = 0.12; end
