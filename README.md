@@ -11,10 +11,10 @@ in an L-shaped core inside an 88-pad ring.
 ![Placed layout](runs/placed.png)
 
 The chip is **not signed off**: it has been taken through detailed placement only, and
-no full run of the sign-off command has been made. The figures below come from commit
-`dd41854`: the testbench figures from `signoff run signoff/inchworm.toml --only
-design,bench`, the flow figures from `make place` (run `place_final` in
-`runs/runs.rst`).
+no full run of the sign-off command has been made. The flow figures below come from `make place`
+at commit `dd41854` (run `place_final` in `runs/runs.rst`; the RTL has not changed
+since), the testbench figures from `signoff run signoff/inchworm.toml --only
+design,bench` at `dd41854`, and the mutant figures from the same command at `4e13a80`.
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ Closed:
   (`doc/design_review.rst`), with every finding of both design reviews; the reference
   model and its 93 tests (`model/`, `tests/model/`).
 * The full RTL at `CHANNELS = 6`, every unit and all ten macros, and the self-checking
-  testbench: all twelve runs pass on the RTL (lock, design and bench checks of the
-  sign-off command).
+  testbench: all twelve runs pass on the RTL (lock, design, bench and mutant checks of
+  the sign-off command).
 * Constraints for the functional and shift modes, and the flow from synthesis (scan
   flops, clock gates) through the floorplan, power grid and detailed placement. The
   early sign-off passes lock, sdc, constrained and exceptions on the placed database,
@@ -52,8 +52,11 @@ Open:
   per-channel state are flip-flops. `CHANNELS` stays 6: at four channels an
   area-oriented mapping gives 41,622 cells against 48,997 at six, still far from 31,000,
   so the choice against the plan is open (`doc/plan.rst`, section Size).
-* Mutation testing is in CI from this landing; its result is listed in
-  `signoff/pending` where it misses a bar. Coverage joins at RTL freeze.
+* Coverage joins CI at RTL freeze, which has not been declared. Mutation testing is in
+  CI and passes its bars (29 of 30 caught overall, 16 of 20 in control logic); the
+  survivors (a reset synchronizer stage never reset, two fail-copy conditions, a
+  drain condition of the West transmit FIFO, the settle counter of the switch
+  controller) still want better tests.
 * `fab_in_ready` never falls in the testbench outside resets, because the chip drains
   its ingress faster than the link fills it, so the fabric's late reaction is not
   exercised.
