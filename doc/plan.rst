@@ -527,10 +527,12 @@ Figures from the build.
 
 The count is well above the planned 31,000 cells, in every mapping and at four
 channels too, because the tables, profiles, FIFOs and per-channel state are
-flip-flops, about 10,800 of them. ``CHANNELS`` stays 6 for now, and its choice against
-the 31,000-cell plan is open. Four channels save about 7,400 cells in the
-area-oriented mapping and lower the drop load to one cell every 95.8 fabric cycles, at
-the cost of two drop and two add channels per port.
+flip-flops, about 10,800 of them. We keep ``CHANNELS`` at 6, the only count that meets
+the specification's drop-rate goal of at most 64 fabric cycles between drop cells
+(section Drop and add rates: 63.9 cycles at six channels, 76.6 at five, 95.8 at four).
+Four channels come nearest 31,000 cells (41,622 in the area-oriented mapping against
+48,997 at six), but with them the workload figure would miss the goal by half. Nothing
+is cut or padded to approach the planned count.
 
 Floorplan
 ---------
@@ -708,7 +710,7 @@ flip-flops, all domains                                10,831                   
 flops per domain (core, West line, East line, fabric)  from the first synthesis
 standard cells, area-oriented, ``CHANNELS`` = 6        48,997 cells, 0.941 mm2        area-oriented yosys run
 standard cells, area-oriented, ``CHANNELS`` = 4        41,622 cells, 0.819 mm2        area-oriented yosys run
-``CHANNELS``                                           6, open (section Size)
+``CHANNELS``                                           6                              section Size
 west arm width and south arm height                    1,255.2 um, 1,005.5 um         flow floorplan report
 northeast free region                                  794.4 x 1,043.0 um             flow floorplan report
 utilization of the L                                   53.0 % at the floorplan        flow floorplan report

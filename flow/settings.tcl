@@ -24,6 +24,12 @@ set sram_libs(slow) {}
 foreach cell $sram_cells {
     lappend sram_libs(slow) $sram_dir/lib/${cell}_slow_1p08V_125C.lib
 }
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set pad_lib(fast) $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+set sram_libs(fast) {}
+foreach cell $sram_cells {
+    lappend sram_libs(fast) $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
+}
 
 # Pad cells must never be used as logic, or ABC takes input pads for buffers.
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -55,9 +61,27 @@ set row_height 3.78
 set macro_halo 12.0
 set macro_channel 160.0       ;# logic channel between facing macro rows
 
+# SPARE CELLS
+set spare_pitch 140.0         ;# grid of spare groups over the L
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8      ;# Liberty's fanout limit binds the leaves
+set clock_cluster_diameter 60.0
+set clock_buffer_distance 100.0
+
+# TIMING REPAIR
+set setup_margin 0.0
+set hold_margin 0.05
+
 # ROUTING
 set signal_min_layer Metal2
 set signal_max_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set grid_layers {TopMetal1 TopMetal2}
 
 # POWER GRID

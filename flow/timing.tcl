@@ -1,6 +1,21 @@
-# SLOW CORNER
-foreach lib [concat $cell_lib(slow) $pad_lib(slow) $sram_libs(slow)] {
-    read_liberty $lib
+# CORNERS
+# Placement times the slow corner alone. The stages from the clock tree on repair hold
+# at the fast corner as well, so they set flow_corners to both before this file.
+if {![info exists ::flow_corners]} {
+    set ::flow_corners {slow}
+}
+if {[llength $::flow_corners] == 1} {
+    set corner [lindex $::flow_corners 0]
+    foreach lib [concat $cell_lib($corner) $pad_lib($corner) $sram_libs($corner)] {
+        read_liberty $lib
+    }
+} else {
+    define_corners {*}$::flow_corners
+    foreach corner $::flow_corners {
+        foreach lib [concat $cell_lib($corner) $pad_lib($corner) $sram_libs($corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 
 # Every name that the SDC gives must match an object: one that matches nothing stops

@@ -10,8 +10,12 @@ module reset_sync (
     reg stage1;
     reg stage2;
 
-    always @(posedge clk or negedge async_rst_n) begin
-        if (!async_rst_n) begin
+    // Soft resets come from registers that shift in test mode, so there the pad alone
+    // resets the stages.
+    wire stage_rst_n = test_mode ? test_rst_n : async_rst_n;
+
+    always @(posedge clk or negedge stage_rst_n) begin
+        if (!stage_rst_n) begin
             stage1 <= 1'b0;
             stage2 <= 1'b0;
         end else begin

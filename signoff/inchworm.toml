@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/inchworm/synth.v"
 odb = "build/inchworm/final.odb"
+gds = "build/inchworm/final.gds"
 
 # MODES
 
@@ -95,4 +96,4 @@ reason = "in test mode the rst_n pad drives every reset tree directly, past the 
 [[inserted]]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "synthesis leaves each scan flop's SCE and SCD tied low; the floorplan joins SCE to the scan enable and SCD to the flop's own output until the chains are stitched"
+reason = "synthesis leaves each scan flop's SCE and SCD tied low; the floorplan joins SCE to the scan enable, and after placement the scan stage stitches SCD into eight chains from the head pads to the tail buffers"
