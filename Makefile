@@ -121,11 +121,11 @@ $(OUT)/cts.odb: $(OUT)/cts.stamp
 	$(call port_timing,$(OUT)/cts.odb)
 
 $(OUT)/global_route.odb: $(OUT)/global_route.stamp
-	$(OPENROAD_RUN) -log $(LOGS)/global_route.log flow/global_route.tcl > /dev/null
+	$(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1
 	@cat $(REPORTS)/global_route_summary.txt
 
 $(OUT)/route.odb: $(OUT)/route.stamp
-	$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOGS)/route.log flow/route.tcl > /dev/null
+	$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(LOGS)/route.log 2>&1
 
 $(OUT)/final.odb: $(OUT)/final.stamp
 	$(OPENROAD_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null
@@ -156,7 +156,7 @@ model-test:
 
 # CI
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 
 clean:
 	rm -rf $(OUT)

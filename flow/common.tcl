@@ -207,49 +207,81 @@ proc shelf_depth {shelves} {
     return $depth
 }
 
-# Odd shelves (first, third) stand upright with their pins down; even shelves are
-# mirrored, pins up, facing the shelf above across a channel.
-proc place_shelves {shelves left right top} {
-    global macro_halo macro_channel site_width row_height
-    set block [ord::get_db_block]
-    set back $top
+# The macros are spread over as many shelves as packing needed. Each port's macros go,
+# widest first, to the shelf where that port's half has the least width in use, so
+# every shelf keeps gaps wide enough to route and place logic between its macros.
+proc balance_shelves {shelves} {
+    set balanced {}
+    foreach shelf $shelves {
+        lappend balanced [dict create west {} east {} used_west 0.0 used_east 0.0 height 0.0]
+    }
+    foreach side {west east} {
+        set names {}
+        foreach shelf $shelves {
+            foreach name [dict get $shelf $side] {
+                lappend names [list [lindex [macro_size $name] 0] $name]
+            }
+        }
+        foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $names]] {
+            lassign $entry width name
+            set best 0
+            for {set index 1} {$index < [llength $balanced]} {incr index} {
+                if {[dict get [lindex $balanced $index] used_$side] < [dict get [lindex $balanced $best] used_$side]} {
+                    set best $index
+                }
+            }
+            set shelf [lindex $balanced $best]
+            dict lappend shelf $side $name
+            dict set shelf used_$side [expr {[dict get $shelf used_$side] + $width}]
+            dict set shelf height [expr {max([dict get $shelf height], [lindex [macro_size $name] 1])}]
+            lset balanced $best $shelf
+        }
+    }
+    return $balanced
+}
+
+# Shelves stack from the core's south edge upwards. Even shelves (first, third) are
+# mirrored with their pins up; the second stands upright, pins down, facing the first
+# across a logic channel, and back to back with the third. The West macros of a shelf
+# share its left half and the East ones its right half, with equal gaps between them.
+proc place_shelves {shelves left right bottom} {
+    global macro_halo macro_channel
+    set middle [expr {($left + $right) / 2.0}]
+    set base $bottom
     set index 0
     foreach shelf $shelves {
         set height [dict get $shelf height]
-        set upright [expr {$index % 2 == 0}]
-        if {$upright} {
-            set shelf_top [expr {$index == 0 ? $back : $back - 2 * $macro_halo}]
-        } else {
-            set shelf_top [expr {$back - $macro_channel}]
+        set mirrored [expr {$index % 2 == 0}]
+        if {$index > 0} {
+            set base [expr {$base + ($mirrored ? 2 * $macro_halo : $macro_channel)}]
         }
-        set x [expr {$left + $macro_halo}]
-        foreach name [dict get $shelf west] {
-            place_one $name $x $shelf_top $height $upright
-            set x [expr {$x + [lindex [macro_size $name] 0] + 2 * $macro_halo}]
+        foreach side {west east} start [list $left $middle] end [list $middle $right] {
+            set names [dict get $shelf $side]
+            set gap [expr {($end - $start - [dict get $shelf used_$side]) / ([llength $names] + 1)}]
+            set x [expr {$start + $gap}]
+            foreach name $names {
+                place_one $name $x $base $height $mirrored
+                set x [expr {$x + [lindex [macro_size $name] 0] + $gap}]
+            }
         }
-        set x [expr {$right - $macro_halo}]
-        foreach name [dict get $shelf east] {
-            set x [expr {$x - [lindex [macro_size $name] 0]}]
-            place_one $name $x $shelf_top $height $upright
-            set x [expr {$x - 2 * $macro_halo}]
-        }
-        set back [expr {$shelf_top - $height}]
+        set base [expr {$base + $height}]
         incr index
     }
+    return $base
 }
 
 # An upright macro hangs from the shelf's top edge; a mirrored one stands on its bottom.
-proc place_one {name x shelf_top shelf_height upright} {
+proc place_one {name x base shelf_height mirrored} {
     global site_width row_height
     set inst [[ord::get_db_block] findInst $name]
     lassign [macro_size $name] width height
     set x [snap_down $x $site_width]
-    if {$upright} {
-        set y [snap_down [expr {$shelf_top - $height}] $row_height]
-        $inst setOrient R0
-    } else {
-        set y [snap_up [expr {$shelf_top - $shelf_height}] $row_height]
+    if {$mirrored} {
+        set y [snap_up $base $row_height]
         $inst setOrient MX
+    } else {
+        set y [snap_down [expr {$base + $shelf_height - $height}] $row_height]
+        $inst setOrient R0
     }
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
@@ -258,7 +290,7 @@ proc place_one {name x shelf_top shelf_height upright} {
 # The channel between facing shelves keeps half its rows free for the macros' own
 # logic and the nets that leave through it. A gap between two macros of a shelf that is
 # too narrow for logic is closed.
-proc block_channels {block shelves left right top} {
+proc block_channels {block shelves left right bottom} {
     global macro_halo macro_channel
     set macros {}
     foreach inst [$block getInsts] {
@@ -266,19 +298,17 @@ proc block_channels {block shelves left right top} {
             lappend macros [$inst getBBox]
         }
     }
-    set back $top
+    set base $bottom
     set index 0
     foreach shelf $shelves {
-        set height [dict get $shelf height]
         if {$index % 2} {
-            set channel_top [expr {$back}]
-            set channel_bottom [expr {$back - $macro_channel}]
-            create_blockage -region [list [expr {$left + $macro_halo}] $channel_bottom [expr {$right - $macro_halo}] $channel_top] -max_density 50
-            set shelf_top $channel_bottom
-        } else {
-            set shelf_top [expr {$index == 0 ? $back : $back - 2 * $macro_halo}]
+            create_blockage -region [list [expr {$left + $macro_halo}] $base [expr {$right - $macro_halo}] \
+                [expr {$base + $macro_channel}]] -max_density 50
+            set base [expr {$base + $macro_channel}]
+        } elseif {$index > 0} {
+            set base [expr {$base + 2 * $macro_halo}]
         }
-        set back [expr {$shelf_top - $height}]
+        set base [expr {$base + [dict get $shelf height]}]
         incr index
     }
     foreach box $macros {

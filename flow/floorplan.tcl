@@ -127,28 +127,28 @@ remove_io_rows
 check_supply_pad_neighbours $block
 
 # MACROS
-# Each port's macros form a group: West from the bend eastwards, East from the east end
-# westwards. Within a group the connection tables come first (add_steer sits at the bend),
-# then the TSI buffers, then the drop buffer nearest the fabric logic in the middle.
-# Macros fill shelves from the free region's edge downwards. The first shelf has its
-# back to that edge and its pins down, the second faces it across a logic channel with
-# its pins up, the third stands back to back with the second, pins down again.
+# Each port's macros form a group, West on the left and East on the right. Packing
+# decides how many shelves the macros need; they are then spread evenly over those
+# shelves, from the core's south edge upwards, so that no shelf closes off the south
+# arm from the west arm and every shelf has routing gaps between its macros.
 set groups [macro_groups $block]
 set region_left $bend_x
 set shelves [pack_shelves $groups $region_left $x1]
 if {$shelves eq "" || [shelf_depth $shelves] > $bend_y - $y0 - $macro_channel} {
-    utl::warn FLW 2 "the macros do not fit east of the bend; their shelves start at the west edge of the core"
+    utl::warn FLW 2 "the macros do not fit east of the bend; their shelves span the south arm"
     set region_left $x0
     set shelves [pack_shelves $groups $region_left $x1]
     if {$shelves eq "" || [shelf_depth $shelves] > $bend_y - $y0 - $macro_channel} {
         error "the macros do not fit the south arm"
     }
 }
-place_shelves $shelves $region_left $x1 $bend_y
+set shelves [balance_shelves $shelves]
+set shelves_top [place_shelves $shelves $region_left $x1 $y0]
+utl::info FLW 5 [format "macro shelves reach %.1f um, %.1f um below the bend" $shelves_top [expr {$bend_y - $shelves_top}]]
 
 # ROWS AND CHANNELS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-block_channels $block $shelves $region_left $x1 $bend_y
+block_channels $block $shelves $region_left $x1 $y0
 
 # The global placer spreads cells over the core's bounding box, rows or not, so a
 # blockage keeps them out of the free region.

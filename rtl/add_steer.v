@@ -86,7 +86,6 @@ module add_steer #(
     // INGRESS ENTRY
     reg        entry_valid;
     reg  [9:0] entry;
-    reg        hunting;            // after an ingress reset, until the next cell start
     reg        in_cell;
     reg        cell_add;
     reg        cell_config;
@@ -175,7 +174,6 @@ module add_steer #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hunting <= 1'b1;
             in_cell <= 1'b0;
             cell_add <= 1'b0;
             cell_config <= 1'b0;
@@ -200,28 +198,27 @@ module add_steer #(
             header_error_event <= 1'b0;
 
             if (!ingress_side_rst_n) begin
-                hunting <= 1'b1;
                 in_cell <= 1'b0;
             end else if (take) begin
                 if (entry_start) begin
-                    hunting <= 1'b0;
                     in_cell <= 1'b1;
                     cell_add <= (entry_byte[7:4] == 4'h1);
                     cell_config <= (entry_byte[7:4] == 4'h2);
                     byte_count <= 6'd1;
                 end else if (entry_event) begin
+                    // Both sides of the ingress FIFO and the fabric receiver restart
+                    // together after any reset, so every event belongs to a cell whose
+                    // soc came after it, the first one included.
                     in_cell <= 1'b0;
-                    if (!hunting) begin
-                        if (entry_byte == EVENT_HEADER) begin
-                            header_errors <= saturate(header_errors);
-                            header_error_event <= 1'b1;
-                        end
-                        if (entry_byte == EVENT_UNKNOWN) begin
-                            unknown_cells <= saturate(unknown_cells);
-                        end
-                        if (entry_byte == EVENT_SHORT) begin
-                            short_cells <= saturate(short_cells);
-                        end
+                    if (entry_byte == EVENT_HEADER) begin
+                        header_errors <= saturate(header_errors);
+                        header_error_event <= 1'b1;
+                    end
+                    if (entry_byte == EVENT_UNKNOWN) begin
+                        unknown_cells <= saturate(unknown_cells);
+                    end
+                    if (entry_byte == EVENT_SHORT) begin
+                        short_cells <= saturate(short_cells);
                     end
                 end else if (in_cell) begin
                     byte_count <= byte_count + 6'd1;

@@ -1882,7 +1882,7 @@ package inchworm_tb_pkg;
           int held = 0;
           if (h.counting[c]) h.filler_after_play[c]++;
           for (int i = (h.ptr[c] > n - 20 ? h.ptr[c] : n - 20); i < n; i++)
-            if (i >= h.ptr[c] && ch.cells[i].t_sent + INGRESS_NS + 1500.0 < $realtime) held++;
+            if (i >= h.ptr[c] && !ch.cells[i].optional && ch.cells[i].t_sent + INGRESS_NS + 1500.0 < $realtime) held++;
           if (held >= m_prefill[q] && h.played_bytes[c] % 48 == 0)
             herr(q, h, $sformatf("add channel %0d plays filler although it holds %0d cells (PREFILL %0d)", c, held, m_prefill[q]));
           return;
@@ -2862,6 +2862,7 @@ module inchworm_tb;
     longint pass0;
     int  c1_n;
     InCell c;
+    // w_sf is high from before the reset to the end of the bank tests, and is no edge
     bringup(0, 1);
     irq_clear_all(IRQ_SWAP_DONE);
     // leave a header error, an unmasked interrupt and a written register behind
@@ -2925,6 +2926,80 @@ module inchworm_tb;
     tb.check(tb.pass_checked > pass0 + 1000, "pass-through did not resume after the core reset");
     pin_reset();
     bank_tests();
+    // each fail pin rises once more, while the tables are cleared after a chip reset
+    w_sf = 0;
+    fail_edge_after_reset(0);
+    fail_edge_after_reset(1);
+  endtask
+
+  int fail_cids [$] = '{16'h0000, 16'h0040, 16'h01FF};
+
+  // rst_n pulses low for 1 us, and the fail pin rises 300 ns after it
+  task automatic fail_edge_after_reset(int f);
+    real t_low, t_high, t;
+    wait_all();
+    t_low = $realtime;
+    rst_n = 0;
+    tb.note("rst_n low");
+    tb.fab_rst_window = 1;
+    for (int q = 0; q < 2; q++) tb.tx_disturb(q, t_low, 0);
+    ready_edge(0, 100.0, "after rst_n fell", t);
+    tb.drop_final_check();
+    tb.model_reset(1);
+    for (int q = 0; q < 2; q++) begin
+      tb.tm_pos[q] = -1;
+      tb.tm_on[q] = 0;
+      tb.tm_h[q][0] = null;
+      tb.tm_h[q][1] = null;
+      tb.tm_dual[q] = 0;
+      tb.tm_seen_c1[q] = 0;
+      for (int ch = 0; ch < 6; ch++) tb.drop_off_t[q][ch] = $realtime;
+    end
+    wait_ns(1000.0);
+    rst_n = 1;
+    t_high = $realtime;
+    tb.note("rst_n high");
+    for (int p = 0; p < 2; p++) tb.interrupt(p, t_low, t_high + 400.0, 1);
+    tb.irq_may |= 16'h000F;
+    fork
+      begin
+        ready_edge(1, 5000.0, "after rst_n rose", t);
+        wait_ns(2000.0);
+        tb.fab_rst_window = 0;
+      end
+    join_none
+    wait_ns(300.0);
+    fail_swap_after_reset(f);
+  endtask
+
+  // A fail pin rises while the core still clears its connection tables after the reset.
+  // The profile, all zero, and the copied entries, each with the fail destination in use,
+  // go into service at the next frames, and the standby banks are left not valid.
+  task automatic fail_swap_after_reset(int f);
+    Req rs;
+    int v;
+    logic [15:0] use_bits = f ? 16'h8000 : 16'h4000;
+    string pin = f ? "e_sf" : "w_sf";
+    if (f) e_sf = 1;
+    else w_sf = 1;
+    void'(tb.swap_new(1 + f, $realtime, $realtime));
+    tb.note($sformatf("%s rising while the connection tables are cleared", pin));
+    wait_swaps_done();
+    wait_ns(1000.0);
+    rd_wait(1, v);
+    tb.check(v[4:0] == 5'b11000, $sformatf("STATUS reads %04h after the %s swap, expected both directions on bank B and nothing pending",
+                                           v, pin));
+    foreach (fail_cids[i]) begin
+      rd_wait(16'h1200 + fail_cids[i], v);
+      tb.check(v == use_bits, $sformatf("active connection entry %04h reads %04h after the %s swap, expected %04h",
+                                        16'h1200 + fail_cids[i], v, pin, use_bits));
+      rd_wait(16'h1000 + fail_cids[i], v);
+      tb.check(v == 0, $sformatf("standby connection entry %04h reads %04h after the %s swap, expected 0",
+                                 16'h1000 + fail_cids[i], v, pin));
+    end
+    cmd_want(OP_SWAP, 0, 0, ST_REFUSED, rs);
+    irq_read();
+    wait_all();
   endtask
 
   // CHIP RESET
@@ -3060,6 +3135,9 @@ module inchworm_tb;
     for (int p = 0; p < 2; p++)
       for (int c = 0; c < 6; c++)
         for (int i = 0; i < 4; i++) tb.in_q.push_back(tb.make_add_cell(steer_cid(p, c), 1000 * c + 7 * p + i, 255));
+    // Channel 1 then gets a cell ten ahead. Its ten fill cells and the cell go in, and the
+    // oldest make way, as in any channel not played.
+    for (int p = 0; p < 2; p++) tb.in_q.push_back(tb.make_add_cell(steer_cid(p, 1), 1000 + 7 * p + 14, 255));
     bank_tables(1);
     for (int p = 0; p < 2; p++)
       for (int c = 0; c < 6; c++) req(OP_READ, 16'h3010 + 256 * p + c, 0, rq[p][c]);
@@ -3186,6 +3264,8 @@ module inchworm_tb;
   task automatic test_reset_fabric();
     Req r, r2;
     real t_fall, t_rise;
+    InCell bad;
+    int  v;
     bringup(0, 1);
     irq_clear_all(IRQ_SWAP_DONE);
     wait_ns(5000.0);
@@ -3199,15 +3279,26 @@ module inchworm_tb;
     for (int p = 0; p < 2; p++)
       for (int c = 0; c < 6; c++) tb.dch[p][c].gap_t = t_fall;
     repeat (10) @(posedge fab_in_clk);
+    // the first cell after the reset has a wrong HEC, and is counted like any other
+    bad = tb.make_raw(2, 0);
+    bad.b[7] = bad.b[7] ^ 8'h20;
+    tb.in_q.push_back(bad);
     r2 = tb.cfg_req(OP_READ, 0, 0);
     tb.in_q_first = 1;
     ready_edge(1, 3000.0, "after the fabric RESET", t_rise);
+    tb.m_cnt[1]++;
+    tb.irq_expect(IRQ_HEC, t_rise + 3000.0);
     tb.eg_first_after_t = t_rise;
     tb.check(t_rise - t_fall > 400.0, $sformatf("fab_in_ready low for only %0.0f ns in a fabric reset", t_rise - t_fall));
-    tb.host_hold_add = 0;
+    tb.note("fab_in_ready rose, a cell with a wrong HEC goes first");
     wait_req(r2);
-    tb.check(r2.t_start - t_rise < 15.0, $sformatf("first request after the reset left %0.0f ns after fab_in_ready rose", r2.t_start - t_rise));
+    tb.host_hold_add = 0;
+    tb.check(r2.t_start - t_rise < 56.0 * 10.0 + 15.0,
+             $sformatf("first request after the reset left %0.0f ns after fab_in_ready rose, behind one cell", r2.t_start - t_rise));
     tb.check(r2.got_status == ST_OK && r2.got_data == 16'h0ADA, "first request after the fabric reset not handled");
+    rd_wait(5, v);
+    tb.check(v == 1, $sformatf("HEADER_ERRORS reads %0d after the first cell behind the fabric reset had a wrong HEC, expected 1", v));
+    irq_read();
     wait_ns(2000.0);
     tb.fab_rst_window = 0;
     tb.check(tb.eg_first_after_t < 0.0, "no egress cell after the fabric reset");
@@ -3280,13 +3371,18 @@ module inchworm_tb;
 
   // Fail profiles: West-fail squelches pass timeslots 6-8 of both ports, East-fail 9-11,
   // and the add timeslots take the channels rotated by the variant. The receive maps of
-  // the profiles stay all pass, as the drop channels are off in that run.
+  // the profiles stay all pass, as the drop channels are off in that run. Each profile
+  // also isolates one node, the source of timeslot 10 in West-fail and the destination
+  // of timeslot 7 in East-fail, so that its squelch tables show which profile is loaded.
   task automatic cfg_profiles(int f, int variant);
-    for (int p = 0; p < 2; p++)
+    for (int p = 0; p < 2; p++) begin
       for (int ts = 0; ts < 12; ts++) begin
         if (ts < 6) wr(map_addr(2 + f, 1, p, ts), 8 + (ts + variant) % 6);
         else if ((f == 0 && ts < 9) || (f == 1 && ts >= 9)) wr(map_addr(2 + f, 1, p, ts), 16);
       end
+      wr(map_addr(2 + f, 2, p, f ? 7 : 10), f ? 16'h0009 : 16'h0050);
+      wr(((2 + f) << 8) | 16'h60 | p, f ? 16'h0200 : 16'h0020);
+    end
   endtask
 
   task automatic test_swap();
@@ -3332,6 +3428,28 @@ module inchworm_tb;
     wait_req(r1);
     tb.host_add_first = 1;
     cmd_want(OP_SWAP, 0, 0, ST_OK, r2);
+    rd(1);
+    wait_all();
+    wait_swaps_done();
+    // falling edges do nothing, so the tables take a write at once
+    wait_ns(1000.0);
+    w_sf = 0;
+    e_sf = 0;
+    tb.note("w_sf and e_sf falling");
+    wait_ns(200.0);
+    wr_want(map_addr(1, 2, 0, 0), 16'h0021, ST_OK);
+    rd(1);
+    wait_all();
+    // each pin again, so that each profile is loaded into the other bank than before
+    w_sf = 1;
+    void'(tb.swap_new(1, $realtime, $realtime));
+    tb.note("w_sf rising");
+    wait_swaps_done();
+    e_sf = 1;
+    void'(tb.swap_new(2, $realtime, $realtime));
+    tb.note("e_sf rising");
+    wait_swaps_done();
+    irq_read();
     rd(1);
     wait_all();
   endtask
@@ -3541,14 +3659,29 @@ module inchworm_tb;
   int bad_writes [$] = '{16'h0000, 16'h0001, 16'h0004, 16'h0007, 16'h0008, 16'h0400, 16'h0461, 16'h1200, 16'h13FF,
                          16'h2008, 16'h2108, 16'h2006, 16'h300B, 16'h4000};
 
+  function automatic Conn conn_of(int cid);
+    foreach (tb.conns[i]) if (tb.conns[i].cid == cid) return tb.conns[i];
+    return null;
+  endfunction
+
+  // An add cell of connection k cut short after len bytes: the chip discards it, and the
+  // connection's next cell is then one ahead of the expected sequence number.
+  task automatic cut_add_cell(Conn k, int len);
+    InCell c = tb.make_add_cell(k.cid, k.seq, tb.conn_j1(k, k.seq));
+    c.kind = 2;
+    c.len = len;
+    tb.in_q.push_back(c);
+    tb.m_cnt[3]++;
+    k.seq = (k.seq + 1) & 16'hFFFF;
+  endtask
+
   task automatic test_cells();
     Req r;
     InCell c;
     Conn k;
+    int  v;
     bringup(0, 0);
     tb.host_junk = 1;
-    // an add cell lost to a header error: one cell of ones, J1 right after it
-    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h42) tb.conns[i].corrupt = 1;
     // unknown types, an idle cell with a good HEC and short cells
     for (int t = 4; t < 16; t += 5) begin
       tb.in_q.push_back(tb.make_raw(t, 0));
@@ -3562,18 +3695,46 @@ module inchworm_tb;
       tb.m_cnt[3]++;
       rd(0);
     end
+    // A cell of three bytes right behind a whole one, whose last bytes are still being
+    // written when the next start cuts the short one.
+    wait_all();
+    tb.host_add_first = 0;
+    rd(0);
+    c = tb.make_raw(2, 0);
+    c.len = 3;
+    tb.in_q.push_back(c);
+    tb.m_cnt[3]++;
+    rd(1);
+    wait_all();
+    tb.host_add_first = 1;
     // a connection that names West channel 2, which another connection owns
     wr(16'h104F, 16'h0A00);
     wait_all();
     k = tb.conn_add(16'h4F, 100, 2);
+    // add cells cut short early in the payload, midway and one byte before the end
+    cut_add_cell(conn_of(16'h40), 22);
+    cut_add_cell(conn_of(16'h50), 36);
+    cut_add_cell(conn_of(16'h52), 55);
     // sequence numbers far ahead and behind: stored, no fill
     wait_ns(10000.0);
-    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq += 40;
+    conn_of(16'h43).seq += 40;
     // 259 ahead is far ahead, though its low byte alone is only 3 ahead
-    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h44) tb.conns[i].seq += 259;
+    conn_of(16'h44).seq += 259;
+    // 13 ahead is one more than a fill covers
+    conn_of(16'h41).seq += 13;
+    // an add cell lost to a header error leaves one cell of ones, J1 right after it
+    conn_of(16'h42).corrupt = 1;
+    // four cells missing: four cells of ones
+    conn_of(16'h45).seq += 4;
+    // Twelve missing on a channel that holds a few cells: the cell and its fill do not
+    // fit, and the next cell is stored as the expected one.
+    conn_of(16'h53).seq += 12;
     wait_ns(12000.0);
-    foreach (tb.conns[i]) if (tb.conns[i].cid == 16'h43) tb.conns[i].seq -= 9;
+    conn_of(16'h43).seq -= 9;
     wait_ns(10000.0);
+    // the channel holds cells, so the cell and its twelve fill cells cannot fit in thirteen
+    rd_wait(16'h3113, v);
+    tb.check(v[9] === 1'b1, $sformatf("East add channel 3 status %04h, OVERFLOW not set by a cell twelve ahead", v));
     for (int a = 4; a < 8; a++) rd(a);
     irq_read();
     // the channels play every cell sent so far; they hold about five
@@ -3834,11 +3995,11 @@ module inchworm_tb;
     tb.irq_may = 16'h000F;
     case (tb.test_name)
       "workload":     begin watchdog_ns = 650000.0; phase = 0.37; end
-      "reset_core":   begin watchdog_ns = 1200000.0; phase = 0.0; w_first = 2950; end
+      "reset_core":   begin watchdog_ns = 1500000.0; phase = 0.0; w_first = 2950; w_sf = 1; end
       "reset_line":   begin watchdog_ns = 450000.0; phase = 0.81; w_first = 2950; end
       "reset_fabric": begin watchdog_ns = 400000.0; phase = 0.55; end
       "stream_stop":  begin watchdog_ns = 550000.0; phase = 0.12; end
-      "swap":         begin watchdog_ns = 900000.0; phase = 0.63; end
+      "swap":         begin watchdog_ns = 1300000.0; phase = 0.63; end
       "move":         begin watchdog_ns = 550000.0; phase = 0.29; e_offset = 2722; end
       "config":       begin watchdog_ns = 400000.0; phase = 0.94; end
       "cells":        begin watchdog_ns = 400000.0; phase = 0.5; end
