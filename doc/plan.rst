@@ -572,15 +572,18 @@ Macros
 ~~~~~~
 
 All ten macros are in the south arm. East of the bend it is too narrow for the two
-groups side by side, so the flow packs both groups into shelves across the
-whole arm, hanging from its top edge: the five West macros from the west end and the
-five East macros from the east end. Within a group the connection tables come first,
-then the TSI buffers, then the drop buffer nearest the middle, so that ``fabric_tx``,
-under the fabric pads, reaches both read ports. The first shelf has its back to the
-arm's top edge and its pins down, the second faces it across a logic channel with its
-pins up, and the third stands back to back with the second. Maps, squelch, switch
-controller and configuration sit at the bend, and the west arm holds the West line
-logic and its FIFOs.
+groups side by side, so the macros need three shelves across the whole arm. The West
+macros share the arm's left half and the East ones its right half. Each port's macros
+are balanced over the shelves, widest first, and spread with equal gaps, so every
+shelf has vertical routing gaps of about 118 um between its macros. The shelves stack
+from the core's south edge: the two drop buffers stand on it with their pins up, the
+first TSI buffer and connection table of each port face them across a 160 um logic
+channel with their pins down, and the second TSI buffer and table stand back to back
+with those, pins up, facing a band of 219 um of rows below the bend. The west arm
+therefore opens onto the south arm along its whole width. A first floorplan hung the
+shelves from the bend instead, and its top shelf walled the arms off from each other
+(run record ``floorplan_shelves``). Maps, squelch, switch controller and configuration
+sit at the bend, and the west arm holds the West line logic and its FIFOs.
 
 Macros are placed by script from this data flow, on a 0.48 x 3.78 um grid, with halos.
 A channel between macros is either closed or wide enough for its nets, with a partial
@@ -639,22 +642,38 @@ Chain  Domain       Scan in                 Scan out
 7      East line    ``e_rx_data[0]``        ``e_tx_data[0]``
 ====== ============ ======================= =========================
 
-The five core chains share the core flops equally. A short script simulates a shift
-through every chain.
+The five core chains share the core flops equally. The scan stage stitches each
+chain by location, in horizontal stripes taken alternately left to right and right to
+left, and writes the chain list. A synchronizer's first stage always shifts into its
+own second stage, so no chain ends on a first stage. In test mode the ``rst_n`` pad
+resets every register directly, the reset synchronizers' own stages included.
+
+====== ============ ==========
+Chain  Domain       Flops
+====== ============ ==========
+0 to 3 core         1,726 each
+4      core         1,727
+5      fabric       1,742
+6      West line    229
+7      East line    229
+====== ============ ==========
+
+``make scan-shift`` simulates a shift through all eight chains of the stitched netlist
+at 40 ns on every pad clock and checks each tail against its head delayed by the
+chain's length.
 
 Spare cells
 -----------
 
-Spare cells are at least 1.5 % of instances, in groups on a square grid of at most
-180 um pitch over the L, so no point is more than 127 um from a grid node. A group that
-falls on a macro or its halo moves to the nearest free rows on the pin side, where the
-DOUT registers are, so every flop stays within 150 um of a group. At the planned
-31,000 cells the minimum was 465 spare cells, and about 78 groups of seven (two NAND2,
-two NOR2, an inverter, a MUX2 and a flop, inputs tied) over the planned L gave 546,
-1.76 %. The present L of 3.40 mm2 takes about 105 groups, 735 cells, while 1.5 % of
-59,417 cells is 892. Groups of seven are therefore too few at the present size, and the
-group or the grid is set once ``CHANNELS`` is chosen (estimate). Decap goes in the free
-row space after placement, and density fill and the seal ring go into the GDS.
+Spare cells are at least 1.5 % of instances, in groups of seven (two NAND2, two NOR2,
+an inverter, a MUX2 and a scan flop, inputs tied low through the group's own tie cell)
+on a square grid of 140 um pitch over the L, so no point of the L is more than 99 um
+from a grid node. A node on a macro or its halo moves along the axes to the nearest
+free spot in the L. The flow places 161 groups, 1,127 cells, 1.98 % of the 56,790 cells
+after scan stitching (the spare-cell stage's log), and writes the spare-cell map. The
+gates are marked not to be touched; the flops stay free, since the tree builder stops
+on a flop it may not touch. Decap goes into the free row space before detailed routing,
+plain filler cells after it, and density fill and the seal ring go into the GDS.
 
 Reference model
 ---------------

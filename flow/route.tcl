@@ -14,14 +14,53 @@ timing_setup
 repair_timing_setup
 
 # DECAP
-# Decap goes in before the wires, so the router keeps its Metal1 clear. Gaps too short
-# for the widest decap stay open for diodes from antenna repair.
-filler_placement [lindex $decap_cells 0]
+# Decap goes in before the wires, so the router keeps its Metal1 clear. Each gap in a
+# row takes as many of the widest decap cells as fit from its left end; the rest of
+# the gap stays open for diodes from antenna repair. filler_placement cannot leave
+# gaps open (DPL-0002), so the cells are placed here.
+set decap [[ord::get_db] findMaster [lindex $decap_cells 0]]
+set decap_width [$decap getWidth]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCore] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set decaps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set spans {}
+    if {[dict exists $occupied $y]} {
+        foreach span [dict get $occupied $y] {
+            lassign $span start end
+            if {$end > [$box xMin] && $start < [$box xMax]} {
+                lappend spans $span
+            }
+        }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    lappend spans [list [$box xMax] [$box xMax]]
+    set x [$box xMin]
+    foreach span $spans {
+        lassign $span start end
+        while {$x + $decap_width <= $start} {
+            set inst [odb::dbInst_create $block $decap decap_$decaps]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + $decap_width}]
+            incr decaps
+        }
+        set x [expr {max($x, $end)}]
+    }
+}
+utl::info FLW 60 "$decaps decap cells in free row space"
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-set route_arguments [list -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
+set route_arguments [list \
     -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_arguments
 

@@ -76,6 +76,52 @@ given.
      - 0
      - not run
 
-Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``. The
-last row is the design as it stands (``place_clocks.txt``, ``place_worst_core_path.txt``,
-``placed.png``).
+From the clock tree on, setup is the slow corner's worst slack of ``clk_core`` with
+propagated clocks, hold the worst of both corners, both from the flow's two-corner
+session with parasitics estimated from placement or global routes. Hold at the
+transmit pads is read from a session with the fast corner alone (``ports_*.txt``).
+Overflow is global routing's total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - Setup ``clk_core`` (ns)
+     - Hold (ns)
+     - Overflow
+     - Notes
+   * - cts_leaf
+     - 3ac32d0, floorplan of 95b8428
+     - clock tree
+     - +0.020
+     - -3.785 (fast, transmit pads)
+     - not run
+     - forwarded clocks on leaves; ``cts_forwarded.rst``
+   * - cts_root
+     - 3ac32d0, floorplan of 95b8428
+     - clock tree
+     - +0.020
+     - -0.15 (fast alone, transmit pads)
+     - not run
+     - forwarded clocks from the root; ``cts_forwarded.rst``
+   * - grt_wall
+     - 3ac32d0, floorplan of 95b8428
+     - global route, stopped
+     - not reached
+     - not reached
+     - 5,563 after 2 iterations
+     - macro shelf across the arms; ``floorplan_shelves.rst``
+   * - grt_shelves
+     - 566f312
+     - global route
+     - +0.026
+     - +0.048 (fast), +0.05 at the transmit pads
+     - 0
+     - 989 hold buffers, 33 port delay cells, 1,852 macro diodes
+
+Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
+``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``. The last row of
+the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
+``place_worst_core_path.txt``, ``placed.png``).
