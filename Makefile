@@ -9,6 +9,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON ?= python3
+KLAYOUT ?= klayout
 
 OUT := build/$(DESIGN)
 REPORTS := $(OUT)/reports
@@ -16,7 +17,7 @@ LOGS := $(OUT)/logs
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SETTINGS := flow/settings.tcl flow/common.tcl
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+CONSTRAINTS := constraints/func.sdc
 
 export FLOW_HOME PDK_ROOT THREADS PLACE_TIMING_DRIVEN OUT REPORTS RTL_FILES
 export QT_QPA_PLATFORM := offscreen
@@ -24,8 +25,9 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan pdn global-place place scan spares cts global-route route \
-        final early check-floorplan scan-shift scan-shift-selftest xcheck xcheck-selftest \
-        model-test ci clean FORCE
+        final gds views early check-floorplan check-layout check-layout-selftest \
+        check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
+        xcheck xcheck-selftest model-test ci clean FORCE
 
 all: final
 
@@ -132,6 +134,80 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 	@cat $(REPORTS)/final_summary.txt
 	$(call port_timing,$(OUT)/final.odb)
 
+# LAYOUT
+# The merged GDS holds the routed database's cells, wires and vias, the seal ring and
+# the density fill. The kit's views are read where they lie.
+gds: $(OUT)/final.gds
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+LAYOUT_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+               $(LAYOUT_SRAMS:%=$(KIT_SRAM_DIR)/lef/%.lef)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+              $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(LAYOUT_SRAMS:%=$(KIT_SRAM_DIR)/gds/%.gds)
+GDS_INPUTS := $(OUT)/final.odb $(OUT)/final.def flow/gds.py flow/fill.py
+
+$(eval $(call stamp,gds,$(GDS_INPUTS)))
+
+# The final stage writes the DEF together with the database.
+$(OUT)/final.def: $(OUT)/final.odb
+
+# The seal ring's PCell needs the kit's KLayout setup; it spans the die given in the DEF.
+$(OUT)/final.gds: $(OUT)/gds.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	side=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000.0 " " ($$8 - $$4) / 1000.0 }' $(OUT)/final.def) && \
+	set -- $$side && \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	    -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$1 -rd height=$$2 -rd output=$(OUT)/sealring.gds > $(LOGS)/sealring.log 2>&1
+	$(KLAYOUT) -zz -r flow/gds.py \
+	    -rd def_file=$(OUT)/final.def -rd top=$(DESIGN) \
+	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(LAYOUT_LEFS)" -rd gds_files="$(LAYOUT_GDS)" \
+	    -rd seal_file=$(OUT)/sealring.gds -rd out_file=$@ \
+	    -rd report_file=$(REPORTS)/gds.txt > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@cat $(REPORTS)/gds.txt
+
+# VIEWS
+# Hand-off views of the chip. Timing models and parasitics come one corner a session.
+VIEWS := $(OUT)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+              $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN)_pads.txt \
+              $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
+              $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+views: $(VIEW_FILES)
+
+VIEWS_INPUTS := $(OUT)/final.odb flow/views.tcl flow/pad_order.tcl $(SETTINGS)
+VIEWS_SDC_INPUTS := $(OUT)/final.odb flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc
+VIEWS_TIMING_INPUTS := $(OUT)/final.odb flow/views_timing.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+
+$(eval $(call stamp,views,$(VIEWS_INPUTS)))
+$(eval $(call stamp,views_sdc,$(VIEWS_SDC_INPUTS)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),$(VIEWS_TIMING_INPUTS))))
+
+$(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN)_pads.txt &: $(OUT)/views.stamp
+	@mkdir -p $(LOGS)
+	$(OPENROAD_RUN) -log $(LOGS)/views.log flow/views.tcl > /dev/null
+
+$(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) &: $(OUT)/views_sdc.stamp
+	@mkdir -p $(LOGS)
+	for mode in $(VIEW_MODES); do \
+	    MODE=$$mode $(OPENROAD_RUN) -log $(LOGS)/views_$$mode.log flow/views_sdc.tcl > /dev/null || exit 1; \
+	done
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef &: $(OUT)/views_%.stamp
+	@mkdir -p $(LOGS)
+	CORNER=$* $(OPENROAD_RUN) -log $(LOGS)/views_$*.log flow/views_timing.tcl > /dev/null
+
 # CHECKS
 early: $(OUT)/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/placed.odb
@@ -151,8 +227,35 @@ xcheck:
 xcheck-selftest:
 	$(PYTHON) tests/xcheck/xcheck_selftest.py --rtl rtl --work build/xcheck
 
+check-layout: $(OUT)/final.odb
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(OUT)/final.odb $(OPENROAD_RUN) -log $(LOGS)/check_layout.log scripts/check_layout.tcl
+
+# The layout self-test plants its faults into the latest database there is (final,
+# route, cts, scan, placed) unless CHECK_DB names one, and scratch copies go to
+# $(OUT)/selftest.
+check-layout-selftest:
+	OPENROAD=$(OPENROAD) scripts/check_selftest.sh layout
+
+check-floorplan-selftest: $(OUT)/placed.odb
+	OPENROAD=$(OPENROAD) CHECK_DB=$(OUT)/placed.odb scripts/check_selftest.sh floorplan
+
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model -t .
+
+# SIGN-OFF
+# The command judges the final database and GDS; the project's own scripts judge what it
+# does not measure. Every one of them runs, and any failure fails the target.
+scan-shift-final: $(OUT)/final.odb
+	$(PYTHON) tests/scan/scan_shift.py --netlist $(OUT)/final.v --chains $(REPORTS)/scan_chains.txt --work build/scan_shift_final
+
+signoff: $(OUT)/final.gds views
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) check-layout || status=1; \
+	$(MAKE) scan-shift-final || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 # CI
 ci:

@@ -41,24 +41,33 @@ foreach clock {clk_core clk_line_w clk_line_e clk_fab} {
 }
 
 # SCAN OUTPUTS
+# The core chains' tails leave on fab_out_data[4:0], so those pads are timed against the
+# core clock; every other output against the forwarded clock of its bus.
+set core_tails [get_ports {fab_out_data[0] fab_out_data[1] fab_out_data[2] fab_out_data[3] fab_out_data[4]}]
+set_output_delay -clock clk_core -max 10.0 $core_tails
+set_output_delay -clock clk_core -min 0.0 $core_tails
 set west_tx [get_ports {w_tx_data[*] w_tx_spe w_tx_c1j1}]
 set_output_delay -clock clk_line_w_tx -max 10.0 $west_tx
 set_output_delay -clock clk_line_w_tx -min 0.0 $west_tx
 set east_tx [get_ports {e_tx_data[*] e_tx_spe e_tx_c1j1}]
 set_output_delay -clock clk_line_e_tx -max 10.0 $east_tx
 set_output_delay -clock clk_line_e_tx -min 0.0 $east_tx
-set fabric_out [get_ports {fab_out_data[*] fab_out_soc fab_in_ready}]
+set fabric_out [get_ports {fab_out_data[5] fab_out_data[6] fab_out_data[7] fab_out_soc fab_in_ready}]
 set_output_delay -clock clk_fab_out -max 10.0 $fabric_out
 set_output_delay -clock clk_fab_out -min 0.0 $fabric_out
 
 # CLOCK DOMAIN CROSSINGS
 # Chains never cross domains, and functional crossings keep their synchronizers in test,
-# so they stay bounded by one core period as in functional mode, without hold.
+# so register-to-register crossings stay bounded by one core period as in functional
+# mode, without hold. The scan inputs are timed against every pad clock, so the bounds
+# name registers rather than clocks, and those inputs keep the whole shift period.
+set core_registers [all_registers -clock clk_core]
 foreach line_clock {clk_line_w clk_line_e clk_fab} {
-    set_max_delay -ignore_clock_latency 8.510 -from [get_clocks clk_core] -to [get_clocks $line_clock]
-    set_max_delay -ignore_clock_latency 8.510 -from [get_clocks $line_clock] -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $line_clock]
-    set_false_path -hold -from [get_clocks $line_clock] -to [get_clocks clk_core]
+    set line_registers [all_registers -clock $line_clock]
+    set_max_delay -ignore_clock_latency 8.510 -from $core_registers -to $line_registers
+    set_max_delay -ignore_clock_latency 8.510 -from $line_registers -to $core_registers
+    set_false_path -hold -from $core_registers -to $line_registers
+    set_false_path -hold -from $line_registers -to $core_registers
 }
 
 # ASYNCHRONOUS PINS

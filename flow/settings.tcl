@@ -24,6 +24,12 @@ set sram_libs(slow) {}
 foreach cell $sram_cells {
     lappend sram_libs(slow) $sram_dir/lib/${cell}_slow_1p08V_125C.lib
 }
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set pad_lib(typ) $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+set sram_libs(typ) {}
+foreach cell $sram_cells {
+    lappend sram_libs(typ) $sram_dir/lib/${cell}_typ_1p20V_25C.lib
+}
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set pad_lib(fast) $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 set sram_libs(fast) {}

@@ -120,8 +120,16 @@ Overflow is global routing's total.
      - +0.048 (fast), +0.05 at the transmit pads
      - 0
      - 989 hold buffers, 33 port delay cells, 1,852 macro diodes
+   * - route_first
+     - 566f312, flow of ee6b089
+     - detailed route, antenna repair, fill
+     - -0.127 (sign-off, extracted)
+     - -0.021 (sign-off, fast)
+     - 0
+     - 0 router violations after 11 iterations; 15 antenna nets repaired in one round; ``signoff_first.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
-``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``. The last row of
+``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
+``signoff_first.rst``. The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

@@ -36,8 +36,41 @@ proc overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
 }
 
-# L-SHAPED CORE
+# DIE
+# The fullest edge's pads abut between the corner cells, with the bond pad and the seal
+# ring outside them.
 set die [$block getDieArea]
+set side [um [$die xMax]]
+set edge_length [dict create west 0.0 east 0.0 south 0.0 north 0.0]
+set corner_size 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "sg13g2_Corner"} {
+        set corner_size [um [$master getHeight]]
+    }
+    if {![string match sg13g2_IOPad* [$master getName]]} continue
+    set box [$inst getBBox]
+    set distances [dict create west [um [$box xMin]] east [expr {$side - [um [$box xMax]]}] \
+        south [um [$box yMin]] north [expr {[um [$die yMax]] - [um [$box yMax]]}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict set edge_length $edge [expr {[dict get $edge_length $edge] + [um [$master getWidth]]}]
+}
+set needed [expr {2.0 * ($bondpad_size + $sealring_offset + $corner_size)
+                  + [tcl::mathfunc::max {*}[dict values $edge_length]] + $supply_filler_width}]
+set problems {}
+if {$corner_size == 0.0} {
+    lappend problems "no corner cells"
+}
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != [$die yMax]} {
+    lappend problems [format "the die is %.2f x %.2f um, not a square from the origin" \
+        [um [expr {[$die xMax] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
+}
+if {abs($side - $needed) > 0.005} {
+    lappend problems [format "the side is %.2f um, the pad ring needs %.2f um" $side $needed]
+}
+verdict "die" $problems [format "(%.2f um square)" $side]
+
+# L-SHAPED CORE
 set inner_low [expr {$bondpad_size + $sealring_offset + $pad_depth}]
 set inner_high [expr {[um [$die xMax]] - $inner_low}]
 set inner_size [expr {$inner_high - $inner_low}]
@@ -65,6 +98,12 @@ foreach inst [$block getInsts] {
     if {[$master isPad] || [$master isCover]} continue
     if {![$inst isPlaced]} {
         lappend unplaced [$inst getName]
+    } else {
+        set box [$inst getBBox]
+        if {[um [$box xMin]] < $x0 || [um [$box yMin]] < $y0 || [um [$box xMax]] > $x1 || [um [$box yMax]] > $y1
+            || ([um [$box xMax]] > $bend_x && [um [$box yMax]] > $bend_y)} {
+            lappend unplaced "[$inst getName] is outside the L"
+        }
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {

@@ -61,8 +61,8 @@ reason = "Gray-coded counts of drop cells sent per channel, taken back from the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.u_slip_sync.async_in"]
-reason = "a toggle that the transmit side flips on each slip, taken to the core as a pulse"
+from = ["*.u_line_tx_*.underrun_toggle", "*.u_line_tx_*.flushed"]
+reason = "a toggle that the transmit side flips on each slip, and the flag with which it answers a flush, both taken to the core through the slip synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,13 +87,13 @@ reason = "the chip reset, the soft resets and each domain's synchronized reset a
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "*soft_reset_n*"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the rst_n pad drives every reset tree directly, past the synchronizers, and stays high while patterns shift"
+reason = "in test mode the rst_n pad drives every reset tree and the reset synchronizers' own stages directly, and stays high while patterns shift"
 
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "synthesis leaves each scan flop's SCE and SCD tied low; the floorplan joins SCE to the scan enable, and after placement the scan stage stitches SCD into eight chains from the head pads to the tail buffers"
+reason = "synthesis leaves each scan flop's SCE and SCD tied low and each chain's tail buffer tied low; the floorplan joins SCE to the scan enable, and after placement the scan stage stitches SCD into eight chains from the head pads to the tail buffers, whose outputs reach the pads only in test mode"

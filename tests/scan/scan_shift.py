@@ -28,7 +28,8 @@ CHAIN_PINS = [
     ('clk_line_w', 'w_rx_data[0]', 'w_tx_data[0]'),
     ('clk_line_e', 'e_rx_data[0]', 'e_tx_data[0]'),
 ]
-SCAN_FLOP = 'sg13g2_sdfrbpq_1'
+# Repair may upsize a scan flop, so every drive strength counts.
+SCAN_FLOP = re.compile(r'^sg13g2_sdfrbpq_\d+$')
 EXTRA_CYCLES = 256           # compared bits on the longest chain
 
 INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;', re.S | re.M)
@@ -103,12 +104,12 @@ def read_netlist(path):
 
 
 def check_flops(chains, cells):
-    scan_flops = {name for name, cell in cells.items() if cell == SCAN_FLOP}
+    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell)}
     for chain in chains:
         for name in chain['flops']:
             if name not in cells:
                 raise SetupError('chain %d: flop %s is not in the netlist' % (chain['index'], name))
-            if cells[name] != SCAN_FLOP:
+            if not SCAN_FLOP.match(cells[name]):
                 raise SetupError('chain %d: %s is a %s, not a scan flop' % (chain['index'], name, cells[name]))
     listed = sum(len(chain['flops']) for chain in chains)
     return len(scan_flops), len(scan_flops) - listed
