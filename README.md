@@ -62,10 +62,15 @@ Closed:
   equivalence with synthesis, gate simulation (24 of 24 runs on both netlists),
   placement, macros, grid, antenna, power, IR drop, parasitics, corners, sdc,
   constrained, exceptions.
+* The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
+  and the hand-off views: LEF, Liberty and SPEF for each corner, netlists with and
+  without supplies, SDC for each mode and the pad order. Both were written from the
+  routed database by the commands of `make gds` and `make views`, run by hand, because
+  this commit's fix of the flow stages' inputs makes `make` rebuild the database first.
 * The project's own scripts: scan shift simulation (8 of 8 chains on the routed
-  netlist), four-state simulation after reset (34 of 34 outputs known), the layout
-  check (8 of 10 pass, the misses below), each with a self-test that shows it failing
-  on a planted fault.
+  netlist; its self-test fails it on two broken links and a wrong length), four-state
+  simulation after reset (34 of 34 outputs known; fails on a lost reset in CI), and the
+  layout check (8 of 10 pass on the routed database, the misses below).
 
 Open (each with its figure in `signoff/pending`):
 
@@ -83,11 +88,19 @@ Open (each with its figure in `signoff/pending`):
   blockage there that leaves the channel beside the pads open.
 * Utilization as built is 62.8 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 31 % to the synthesized area.
-* DRC and LVS have not been run on this GDS. The kit's deck took 93 minutes on an
-  earlier GDS of the placed design, longer than the time left, and `make signoff` has
-  not been run from a clean checkout.
-* Hand-off views: `make views` writes LEF, Liberty and SPEF per corner, netlists, SDC per
-  mode and the pad order; they have been written on a placed database only.
+* The comparison of the routed netlist with the RTL (`rtl`) first ran with test mode
+  free and failed on the chain tails; its rerun with test mode held low, as for the
+  equivalence with synthesis, had not finished when this was written.
+* DRC and LVS have no figure yet on this GDS: the kit's deck took 93 minutes on an
+  earlier GDS of the placed design. `make signoff` has not been run from a clean
+  checkout, and the main figures are not recorded (`runs/signoff.csv`).
+* The layout check's self-test is not complete: on the clock-tree database it caught
+  its planted faults for the die, free region, supply layers and scan checks, but the
+  faults for utilization, spare share, spare reach and signal layers could not be
+  planted there (a spare group that may not be touched cannot be deleted), so those
+  four checks have not yet been seen to fail. The floorplan check's self-test caught
+  all 26 of its planted faults.
+* The three SPEF files are equal, since the platform has one set of extraction rules.
 * The size is 46,087 logic cells against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: `fab_in_ready` never falls in the bench outside
