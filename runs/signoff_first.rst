@@ -33,7 +33,13 @@ own output folder, since a whole run did not fit the time. DRC and LVS were not 
      - 24 of 24 runs on the synthesized and the routed netlist
    * - placement, macros, grid, antenna, power, ir
      - pass
-     -
+     - power 140.8 mW at the peak workload (pads 83.6 mW, clock 34.4 mW); IR drop
+       0.855 % (10.3 mV), limit 1.6 %
+   * - routing
+     - miss
+     - 0 router violations, 3.96 m of signal wire; ``top_layer: 72 nets above Metal5:
+       core_clk on TopMetal2 at 976.000 2615.000 um, ...``, the ports' shapes on the
+       bond pads
    * - parasitics, corners, sdc, constrained, exceptions
      - pass
      -

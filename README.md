@@ -31,7 +31,8 @@ CI run at `566f312`.
 | Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | met in every corner; port skew 0.60 ns | sign-off slack and clocks |
 | Clock slew | at most 150 ps at typical | 167 ps on 4 of 10,830 clock pins | sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | 26 pins over at slow (worst the `test_mode` pad net), 12 capacitance misses | sign-off electrical |
-| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | passes | sign-off ir |
+| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.855 % (10.3 mV) at 140.8 mW | sign-off power and ir |
+| Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5; the 72 signal ports' shapes sit on TopMetal2 at the bond pads | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
 | Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,099 placed without fill and decap | sign-off size, `check-layout` |
@@ -61,7 +62,7 @@ Closed:
 * Sign-off groups that pass on the routed database: size, structure, crossings,
   equivalence with synthesis, gate simulation (24 of 24 runs on both netlists),
   placement, macros, grid, antenna, power, IR drop, parasitics, corners, sdc,
-  constrained, exceptions.
+  constrained, exceptions. The router's own check finds no violation.
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views: LEF, Liberty and SPEF for each corner, netlists with and
   without supplies, SDC for each mode and the pad order. Both were written from the
@@ -84,6 +85,9 @@ Open (each with its figure in `signoff/pending`):
 * Electrical: the `test_mode` pad net, whose pad net the flow may not buffer, has a
   slew of 2.16 ns at slow; twelve nets exceed 300 fF; four clock pins have 167 ps of
   slew at typical.
+* The routing check counts the 72 signal ports, whose shapes the floorplan puts on
+  TopMetal2 at the bond pads, as nets above Metal5; the ports want their pins on the
+  pad cells' Metal5 pad pins.
 * The northeast region has signal wires of 161 nets over it; the router needs a
   blockage there that leaves the channel beside the pads open.
 * Utilization as built is 62.8 %: placement repair, hold buffers, clock trees, spare
