@@ -24,10 +24,10 @@ own output folder, since a whole run did not fit the time. DRC and LVS were not 
      - first run: ``8 of 34 outputs differ from the synthesised netlist: e_tx_data[0],
        fab_out_data[0], ...``, the eight chain tails
    * - rtl
-     - miss, rerun open
+     - pass after one fix
      - first run: ``8 of 34 outputs differ from the RTL`` (the chain tails) and ``5 of
        10975 registers' next states are undecided, with differences elsewhere``, all five
-       on the fabric output path; a rerun with test mode held low was started
+       on the fabric output path; passes with test mode held low
    * - gatesim
      - pass
      - 24 of 24 runs on the synthesized and the routed netlist
@@ -73,7 +73,8 @@ Fixes made before the second runs:
   on 12,007 endpoints by up to 10.35 ns (``scan_en`` through its buffer tree). The
   bounds now name registers, and 286 endpoints miss by up to 1.23 ns, all of them
   paths from ``rst_n`` into clock-gate enables.
-* Equivalence compared the chain tails with test mode free; stitching rewires only
+* Equivalence and the comparison with the RTL compared the chain tails with test mode
+  free; stitching rewires only
   what the tails show in test mode, so ``[[inserted]]`` now holds ``test_mode`` low.
 
 Not checked: DRC and LVS, the record of the main figures (``--record``), the whole run

@@ -152,12 +152,18 @@ fi
 # PLANTED FAULTS
 # A fault is exercised when its check passes the clean input and fails the copy with
 # the fault, showing the pattern. A check that already fails the clean input cannot
-# show that it sees the fault, so the fault counts as not exercised.
+# show that it sees the fault, so the fault is not planted and counts as not exercised.
 echo "planted faults:"
 exercised_checks=""
 while IFS='|' read -r fault name pattern; do
     [ -z "$fault" ] && continue
     if [ -n "${SELFTEST_FAULTS:-}" ] && [[ " $SELFTEST_FAULTS " != *" $fault "* ]]; then
+        continue
+    fi
+    before=$(verdict "$clean" "$name")
+    if [ "$before" != PASS ]; then
+        echo "  NOT EXERCISED $fault: $name already fails on the clean input"
+        failed=$((failed + 1))
         continue
     fi
     copy=$scratch/$fault.odb
@@ -178,13 +184,9 @@ while IFS='|' read -r fault name pattern; do
     CHECK_DB=$copy $openroad_run $script < /dev/null > "$log" 2>&1
     status=$?
     rm -f "$copy"
-    before=$(verdict "$clean" "$name")
     after=$(verdict "$log" "$name")
     if [ "$pattern" = PASS ]; then
-        if [ "$before" != PASS ]; then
-            echo "  NOT EXERCISED $fault ($name passes nothing on the clean input)"
-            failed=$((failed + 1))
-        elif [ "$after" = PASS ]; then
+        if [ "$after" = PASS ]; then
             echo "  PASS $fault: $name lets it through"
             passed=$((passed + 1))
         else
@@ -194,10 +196,7 @@ while IFS='|' read -r fault name pattern; do
         fi
         continue
     fi
-    if [ "$before" != PASS ]; then
-        echo "  NOT EXERCISED $fault: $name already fails on the clean input"
-        failed=$((failed + 1))
-    elif [ "$after" = FAIL ] && [ $status -ne 0 ] && report "$log" "$name" | grep -Eq -- "$pattern"; then
+    if [ "$after" = FAIL ] && [ $status -ne 0 ] && report "$log" "$name" | grep -Eq -- "$pattern"; then
         echo "  PASS $fault: $name fails with \"$(report "$log" "$name" | grep -E -m1 -- "$pattern" | sed 's/^ *//')\""
         passed=$((passed + 1))
         exercised_checks="$exercised_checks|$name"

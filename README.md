@@ -60,7 +60,8 @@ Closed:
   route without overflow, detailed route with no violations, decap before routing and
   filler after it.
 * Sign-off groups that pass on the routed database: size, structure, crossings,
-  equivalence with synthesis, gate simulation (24 of 24 runs on both netlists),
+  equivalence with synthesis and with the RTL, gate simulation (24 of 24 runs on
+  both netlists),
   placement, macros, grid, antenna, power, IR drop, parasitics, corners, sdc,
   constrained, exceptions. The router's own check finds no violation.
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
@@ -92,18 +93,15 @@ Open (each with its figure in `signoff/pending`):
   blockage there that leaves the channel beside the pads open.
 * Utilization as built is 62.8 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 31 % to the synthesized area.
-* The comparison of the routed netlist with the RTL (`rtl`) first ran with test mode
-  free and failed on the chain tails; its rerun with test mode held low, as for the
-  equivalence with synthesis, had not finished when this was written.
 * DRC and LVS have no figure yet on this GDS: the kit's deck took 93 minutes on an
   earlier GDS of the placed design. `make signoff` has not been run from a clean
   checkout, and the main figures are not recorded (`runs/signoff.csv`).
-* The layout check's self-test is not complete: on the clock-tree database it caught
-  its planted faults for the die, free region, supply layers and scan checks, but the
-  faults for utilization, spare share, spare reach and signal layers could not be
-  planted there (a spare group that may not be touched cannot be deleted), so those
-  four checks have not yet been seen to fail. The floorplan check's self-test caught
-  all 26 of its planted faults.
+* The layout check's self-test (`make check-layout-selftest`) on the routed database
+  caught its planted faults for the die, spare, signal-layer, supply-layer and scan
+  checks. Utilization and free region already fail the clean routed database, so their
+  faults were exercised only on scratch copies of the placed database, where each was
+  caught. The floorplan check's self-test caught all 18 of its faults on the placed
+  database, with all nine checks passing the clean input.
 * The three SPEF files are equal, since the platform has one set of extraction rules.
 * The size is 46,087 logic cells against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
