@@ -179,6 +179,24 @@ def fill_tile(chip, scratch, kind, patterns, free, need, rows):
     return counts
 
 
+def drop_crowded(chip, top, layer, spacing):
+    """Drop the fill shapes closer than the spacing to another; return how many went,
+    their area and how many pairs are still too close."""
+    shapes = top.shapes(chip.layer(layer, FILLER))
+    pairs = pya.Region(shapes).space_check(spacing)
+    if pairs.is_empty():
+        return 0, 0, 0
+    markers = pairs.polygons(1)
+    separate = pya.Region(shapes)
+    separate.merged_semantics = False
+    crowded = {polygon.bbox() for polygon in separate.interacting(markers).each()}
+    doomed = [shape for shape in shapes.each() if shape.bbox() in crowded]
+    area = sum(shape.bbox().area() for shape in doomed)
+    for shape in doomed:
+        shapes.erase(shape)
+    return len(doomed), area, pya.Region(shapes).space_check(spacing).size()
+
+
 def fill_chip(chip, top, rows):
     """Fill the die inside the seal ring; rows are the first row's y and the row
     height, in database units."""
@@ -215,6 +233,7 @@ def fill_chip(chip, top, rows):
     # threads; the fill itself is placed tile by tile afterwards.
     made = []
     densities = {}
+    errors = []
     for kind in KINDS:
         kind_started = time.time()
         layer = kind["layer"]
@@ -287,8 +306,10 @@ def fill_chip(chip, top, rows):
         scratch = chip.create_cell(f"fill_{kind['name']}_placed")
         made.append(scratch.cell_index())
         totals = [0] * len(patterns)
+        # Tiles come back from the threads in any order; taken in a fixed one, the
+        # stream is the same from run to run.
         present = areas[kind["name"]].items
-        for key, area in present.items():
+        for key, area in sorted(present.items()):
             need = kind["target"] * tile_area.items.get(key, 0) - area
             region = free.items.get(key)
             if need <= 0 or region is None or region.is_empty():
@@ -299,21 +320,31 @@ def fill_chip(chip, top, rows):
 
         # Fill goes into the top cell as plain shapes, since the database has no fill cells.
         top.insert(pya.CellInstArray(scratch.cell_index(), pya.Trans())).flatten()
+
+        # Where two pieces of the free region meet at a corner, the fine pass, which
+        # finds its own origin in each piece, can put two shapes closer than the
+        # spacing (MnFil.b). Both are dropped. The other passes keep one grid.
+        dropped, dropped_area = 0, 0
+        if any(fill_pass["origin"] == "free" for fill_pass in kind["passes"]):
+            dropped, dropped_area, left = drop_crowded(chip, top, layer, spacing)
+            if left:
+                errors.append(f"{left} pairs of {kind['name']} fill shapes are still closer than the spacing")
         for report, (source, number) in measured.items():
             added = sum(total * shape_areas.get(number, 0) for total, (_, shape_areas) in zip(totals, patterns))
+            if number == layer:
+                added -= dropped_area
             before = sum(areas[report].items.values()) / die.area()
             after = before + added / die.area()
             densities[report] = after
             lines.append(f"{report:10s} fill {added * dbu * dbu / 1e6:7.3f} mm2, "
                          f"density {100.0 * before:5.1f} % before, {100.0 * after:5.1f} % after")
         lines.append(f"{kind['name']:10s} {' and '.join(str(total) for total in totals)} shapes "
-                     f"by pass in {time.time() - kind_started:.0f} s")
+                     f"by pass, {dropped} dropped for spacing, in {time.time() - kind_started:.0f} s")
 
     chip.delete_cells(made)
     lines.append(f"fill in {time.time() - started:.0f} s")
 
     # LIMITS
-    errors = []
     for name, (low, high) in LIMITS.items():
         if name not in densities:
             errors.append(f"no density was measured for {name}")

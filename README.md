@@ -42,7 +42,7 @@ CI run at `566f312`.
 | Spare cells | at least 1.5 %, every flop within 150 um | 1,127 cells, 1.73 %; worst flop 126.5 um | `check-layout` |
 | Scan | full scan, eight chains on functional pads | 8 chains, 10,830 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations | sign-off antenna |
-| DRC, LVS | clean on the merged GDS, no waivers | not run | open |
+| DRC, LVS | clean on the merged GDS, no waivers | DRC: 189 fill-spacing markers (MnFil.b), all else clean, on this pass's GDS; fix in `flow/fill.py` not yet re-run; LVS not run | open |
 
 ## What is closed and what is open
 
@@ -93,8 +93,11 @@ Open (each with its figure in `signoff/pending`):
   blockage there that leaves the channel beside the pads open.
 * Utilization as built is 62.8 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 31 % to the synthesized area.
-* DRC and LVS have no figure yet on this GDS: the kit's deck took 93 minutes on an
-  earlier GDS of the placed design. `make signoff` has not been run from a clean
+* DRC on this pass's GDS (a 104-minute run on a scratch copy of the project) found 189
+  MnFil.b spacing markers between fill shapes on Metal2 to Metal5, and nothing else
+  among the kit's 863 rules and density. `flow/fill.py` now drops every fill pair
+  closer than the rule, which an own spacing check and the kit's deck on three cropped
+  spots confirm; the whole GDS has not been checked again. LVS has no figure yet. `make signoff` has not been run from a clean
   checkout, and the main figures are not recorded (`runs/signoff.csv`).
 * The layout check's self-test (`make check-layout-selftest`) on the routed database
   caught its planted faults for the die, spare, signal-layer, supply-layer and scan
