@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE
 # The last setup, hold, slew, capacitance and clock-slew misses show only with extracted
-# wires. This stage extracts the routed database, repairs at both corners, moves only
-# the new and resized cells, and reroutes only the nets whose pins changed or moved.
+# wires. This stage extracts the routed database, replays the shift-mode hold and
+# electrical plans, repairs at both corners, moves only the new and resized cells, and
+# reroutes only the nets whose pins changed or moved. The final stage reads its database.
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/settings.tcl
@@ -74,13 +75,28 @@ global_route -start_incremental
 # CLOCK PINS
 repair_clock_pins eco
 
+# SHIFT-MODE HOLD AND ELECTRICAL PLANS
+# Two sessions of their own planned these on the same extracted wires: delay cells in
+# front of the scan pins that miss hold under the shift constraints (flow/eco_shift.tcl),
+# and the drivers and buffers that the slew and capacitance limits want at all three
+# corners (flow/eco_electrical.tcl). Their steps are replayed here.
+source $out/eco_shift_edits.tcl
+source $out/eco_electrical_edits.tcl
 
 # REPAIR
 # The test_mode tree is constant under the case analysis, which repair_design passes over.
+# Delay cells stand only for hold, and most of them on shift paths that this session
+# does not time: on the third pass repair_design made a chain head's delay cell a plain
+# buffer, and the head missed shift hold by 0.159 ns after the ECO (runs/eco_first.rst).
+# They keep their size through the repair.
+set delay_cells [get_cells -filter {ref_name =~ sg13g2_dlygate*} *]
+set_dont_touch $delay_cells
+utl::info FLW 79 "[llength $delay_cells] delay cells kept through the repair"
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+unset_dont_touch $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
 
 repair_hold_leftovers eco $eco_hold_margin
