@@ -61,9 +61,28 @@ set_output_delay -clock clk_fab_out -min 0.0 $fabric_out
 # so register-to-register crossings stay bounded by one core period as in functional
 # mode, without hold. The scan inputs are timed against every pad clock, so the bounds
 # name registers rather than clocks, and those inputs keep the whole shift period.
-set core_registers [all_registers -clock clk_core]
+# The two-port SRAMs are clocked by the core clock on one port and by a line or fabric
+# clock on the other; each port is timed against its own clock, so they stand in
+# neither set. In both sets, they put the hold of their read paths into registers of
+# the same clock under the false paths below.
+proc registers_of_clock_alone {clock others} {
+    set other_names [dict create]
+    foreach other $others {
+        foreach register [all_registers -clock $other] {
+            dict set other_names [get_full_name $register] 1
+        }
+    }
+    set registers {}
+    foreach register [all_registers -clock $clock] {
+        if {![dict exists $other_names [get_full_name $register]]} {
+            lappend registers $register
+        }
+    }
+    return $registers
+}
+set core_registers [registers_of_clock_alone clk_core {clk_line_w clk_line_e clk_fab}]
 foreach line_clock {clk_line_w clk_line_e clk_fab} {
-    set line_registers [all_registers -clock $line_clock]
+    set line_registers [registers_of_clock_alone $line_clock {clk_core}]
     set_max_delay -ignore_clock_latency 8.510 -from $core_registers -to $line_registers
     set_max_delay -ignore_clock_latency 8.510 -from $line_registers -to $core_registers
     set_false_path -hold -from $core_registers -to $line_registers
