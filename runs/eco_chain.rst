@@ -90,7 +90,7 @@ Sign-off on its database
 ------------------------
 
 ``signoff run signoff/inchworm.toml -j 8 --only slack,electrical,clocks`` at
-``ea4d819`` (before ``signoff/pending`` was rewritten for it):
+``ea4d819`` (before ``signoff/pending`` was rewritten for it; 11 minutes):
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +119,10 @@ Sign-off on its database
      - 11 / 3 / 2
      - 10 / 3 / 2
      - 1 in shift mode only (``fanout25976/X``, 303.5 fF) / 0 / 0
-   * - Clocks
-     - pass
+   * - Clock-pin slew at typical (ps)
+     - 149.5 at the worst pin, pass
      - not reported
-     - pass
+     - 159.3 at 1 of 10,830 pins (limit 150)
 
 What is left, and why:
 
@@ -136,6 +136,11 @@ What is left, and why:
   through ``eco_clock_025918``, the clock buffer that the ECO's clock-pin repair added;
   the ECO's hold repair timed its new net without extracted wires. On the ECO's
   database the buffer and its net add 0.18 ns to the capture clock at the fast corner.
+* Clock-pin slew of 159.3 ps at typical on the same register: ``eco_clock_025918`` is a
+  ``buf_8`` that drives 200 fF to five registers. The clock-pin repair buffers
+  registers over 170 ps at the slow corner by the estimate of their wires; on the
+  extracted wires this register's clock pin went from at most 149.5 ps (the third
+  pass's worst pin) to 159.3 ps behind the new buffer.
 * Slew at ``A_DIN[8]``: the pin was not among the plan's violators and is over its
   limit on the ECO's database.
 * 303.5 fF on ``fanout25976/X`` in shift mode: a scan-enable buffer that drives the

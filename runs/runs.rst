@@ -176,6 +176,20 @@ Overflow is global routing's total.
      - met in functional mode; -0.159 in shift (fast)
      - not run
      - 0 router violations after 7 iterations and one antenna round, 60 min; 7 slew and 10 capacitance misses; ``eco_first.rst``
+   * - eco_chain
+     - 566f312, database of route_third, flow of ea4d819
+     - ECO stage in the chain, final, GDS, views
+     - -0.019 on 1 endpoint (sign-off)
+     - -0.038 (fast) on 1 endpoint, functional and shift
+     - not run
+     - plans: 31 shift-mode delay cells, 13 drivers upsized, 6 buffers; 0 router violations after two antenna rounds, 102 min; 1 clock pin at 159.3 ps; ``eco_chain.rst``, ``signoff_fourth.rst``
+   * - rebuild_fourth
+     - 566f312, clean checkout of ea4d819
+     - synthesis to detailed route, and the ECO's plans
+     - as route_third
+     - as route_third
+     - 0
+     - ``route.odb`` byte for byte equal to route_third's; 3 h 13 min beside other runs; ``signoff_fourth.rst``
    * - drt_readback
      - 566f312, database of route_third
      - detailed route on the unchanged database
@@ -187,7 +201,7 @@ Overflow is global routing's total.
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
-``signoff_third.rst``.
+``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

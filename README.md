@@ -12,39 +12,42 @@ in an L-shaped core inside an 88-pad ring.
 
 The chip is **not signed off**. It has been taken three times through scan stitching,
 clock trees, detailed routing and antenna repair to a merged GDS with seal ring and
-density fill. The RTL is frozen at `566f312`. The figures below are from the third pass
-(`runs/signoff_third.rst`): the database that one run of `make final gds views` built,
-global route onwards with the files of `df01922`, judged by a whole run of the sign-off
-command (`signoff run signoff/inchworm.toml -j 8 --record`) at `e314ca5`, and by
-`--only slack,exceptions` with the constraints of `b490af6`, which put the chain heads'
-bound back. `make` would redo global placement, placement and the clock tree, whose
-inputs changed in ways that cannot alter them (`runs/signoff_third.rst`, Notes). The
-misses stand in `signoff/pending`. The picture above is this database. A clean-clone CI
-run at `a153726` with an empty HOME passed 10 of 10 steps in 11 min 43 s.
+density fill, and the third pass's routed database through the ECO stage, which now
+stands in the chain. The RTL is frozen at `566f312`. The figures below are from that
+database (`runs/eco_chain.rst`, `runs/signoff_fourth.rst`): `make -o
+build/inchworm/route.odb final gds views` at `ea4d819` redid the ECO, final, GDS and
+view stages on the third pass's routed database, and a clean-checkout `make final gds
+views` at `ea4d819` rebuilt every stage up to detailed routing byte for byte the same
+(`cts.odb`, `route.odb`). A whole run of the sign-off command (`signoff run
+signoff/inchworm.toml -j 8 --record`), started at `ea4d819` with the pending rows that
+`e10b4e6` committed, judged it; two clock rows were added after it and checked with
+`--only clocks`. The misses stand in `signoff/pending`. The picture above is this
+database. A clean-clone CI run at `e10b4e6` with an empty HOME passed 10 of 10 steps in
+16 minutes on a loaded machine.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | WNS -1.145 ns on 6 of 22,891 endpoints, worst a clock-gate enable behind a NOR3 whose routed net reaches 3.25 ns of slew; the other five within -0.25 ns | sign-off slack |
-| Hold, functional | slow and fast | -0.017 ns fast on four drop-buffer data pins, -0.002 ns typical on two; output hold met | sign-off slack |
-| Scan shift at 25 MHz | setup and hold at every corner | setup met; hold -0.087 ns fast on eight `scan_en` to `SCE` paths | sign-off slack, mode shift |
+| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | WNS -0.019 ns on 1 of 22,891 endpoints: `fab_in_data[3]` into `u_fabric_rx.byte_data[3]` through a delay cell shared with chain head 3 | sign-off slack |
+| Hold, functional | slow and fast | -0.038 ns fast, -0.002 ns typical on one scan link into a synchronizer's `SCD`, behind a clock buffer that the ECO added; output hold met | sign-off slack |
+| Scan shift at 25 MHz | setup and hold at every corner | setup met; hold -0.038 ns fast, -0.002 ns typical on the same endpoint | sign-off slack, mode shift |
 | Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | met in every corner; port skew 0.73 ns | sign-off slack and clocks |
-| Clock slew | at most 150 ps at typical | 149.5 ps at the worst of 10,830 clock pins | sign-off clocks |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | slow: 10 slew and 11 capacitance misses; typical and fast: SRAM data outputs up to 77.8 fF (limit 64) | sign-off electrical |
-| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.98 % (11.8 mV) at 141.0 mW, the peak workload | sign-off power and ir |
+| Clock slew | at most 150 ps at typical | 159.3 ps at 1 of 10,830 clock pins, the register behind the ECO's clock buffer | sign-off clocks |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | slow: 1 slew miss (an SRAM input, 0.6037 ns against 0.5952) in both modes, 1 capacitance miss in shift mode (303.5 fF on a scan-enable buffer); typical and fast: none | sign-off electrical |
+| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.98 % (11.7 mV) at 141.1 mW, the peak workload | sign-off power and ir |
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,096 placed without fill and decap | sign-off size, `check-layout` |
-| Utilization | 53 % | 53.0 % at the floorplan; 62.8 % of the L as built | floorplan report, `check-layout` |
+| Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,160 placed without fill and decap | sign-off size, `check-layout` |
+| Utilization | 53 % | 53.0 % at the floorplan; 62.9 % of the L as built | floorplan report, `check-layout` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
 | Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 797.8 x 1,043.0 um, free of cells, straps and signal wires | `check-layout` |
 | Spare cells | at least 1.5 %, every flop within 150 um | 1,127 cells, 1.73 %; worst flop 126.5 um | `check-layout` |
 | Scan | full scan, eight chains on functional pads | 8 chains, 10,830 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations | sign-off antenna |
-| LVS | clean on the merged GDS | matched (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
-| DRC | clean on the merged GDS, no waivers | 0 violations in a 105-minute run of the kit's decks; the command leaves out, as inside the kit's black boxes, 1,015 markers where bond pads meet their I/O cells (Pad.fR rules) | sign-off drc |
+| LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
+| DRC | clean on the merged GDS, no waivers | 0 violations in a 127-minute run of the kit's decks; the command leaves out, as inside the kit's black boxes, 1,015 markers where bond pads meet their I/O cells (Pad.fR rules) | sign-off drc |
 
 ## What is closed and what is open
 
@@ -65,18 +68,26 @@ Closed:
   behind clock gates and of data nets to 20 % slew and capacitance margins, signal port
   pins on the pad cells' Metal5 pins, routing obstructions over the northeast region,
   global route without overflow, detailed route with no router violation, decap before
-  routing and filler after it.
-* Sign-off groups that pass on the third pass's database: lock, design, size,
-  structure, equivalence with synthesis and with the RTL, crossings, bench (18 of 18),
-  coverage, mutants, gate simulation (24 of 24 runs on both netlists), placement,
-  macros, grid, antenna, routing, power, IR drop, parasitics, corners, sdc,
-  constrained, clocks, goals, faults, DRC and LVS. With the rows of `signoff/pending`,
-  slack, electrical and exceptions are the open groups; the main figures of the whole
-  run stand in `runs/signoff.csv` (written by `--record` at `e314ca5`, so its setup
-  slack, -2.255 ns, is from before the chain heads' bound came back).
+  routing and filler after it. A clean checkout rebuilds it: `make final` at `ea4d819`
+  gave a routed database equal byte for byte to the one judged here.
+* The ECO stage in the chain (`make eco`, read by the final stage): it extracts the
+  routed database, plans shift-mode hold cells under the shift constraints and
+  electrical steps at all three corners in sessions of their own, replays them with
+  the two-corner repair, moves only new and resized cells and reroutes only their nets,
+  with antenna rounds, to no router violation. On the third pass's database it took
+  setup from -1.145 to -0.019 ns, shift hold from -0.087 to -0.038 ns, and the
+  electrical misses from 21 at slow and 5 at typical and fast to 2 at slow.
+* Sign-off groups that pass on this database: lock, design, size, structure,
+  equivalence with synthesis and with the RTL, crossings, bench (18 of 18), coverage,
+  mutants, gate simulation (24 of 24 runs on both netlists), placement, macros, grid,
+  antenna, routing, power, IR drop, parasitics, corners, sdc, constrained, goals,
+  faults, DRC and LVS (26 groups). Slack, electrical, exceptions and clocks are open,
+  every miss under a row of `signoff/pending`; the main figures stand in
+  `runs/signoff.csv` (written by `--record` in that run).
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views from `make gds` and `make views`: LEF, Liberty and SPEF for
-  each corner, netlists with and without supplies, SDC for each mode and the pad order.
+  each corner (each timing view written in a session of its own), netlists with and
+  without supplies, SDC for each mode and the pad order.
 * The project's own scripts: scan shift simulation (8 of 8 chains on the routed
   netlist; its self-test fails it on two broken links and a wrong length), four-state
   simulation after reset (34 of 34 outputs known; fails on a lost reset in CI, and
@@ -87,32 +98,36 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Setup in functional mode misses by 1.145 ns on a clock-gate enable: a NOR3 drives
-  163 fF over a long net to the gate, which the global route's estimate put 0.04 ns
-  inside the period. Five more endpoints miss by up to 0.25 ns. Hold misses by
-  0.017 ns at the fast corner on four drop-buffer data pins, and in shift mode by
-  0.087 ns on eight `scan_en` paths, which no stage repairs after the clock tree.
-* Electrical: 10 slew misses at slow on the same NOR3's net, 11 drivers over 300 fF,
-  and SRAM data outputs over 64 fF at typical and fast.
-* The ECO stage (`make eco`, beside the chain) is not in the chain yet. On this pass's
-  database it made its repairs (23 buffers, 6 cells resized, 8 hold buffers, a clock
-  buffer) and routed them to no violation in 60 minutes. On its database
-  `--only slack,electrical,clocks` finds functional setup and hold met at every
-  corner; shift-mode hold misses by 0.159 ns on nine endpoints (the stage repairs
-  the functional mode only), with 7 slew and 10 capacitance misses left. DRC, LVS and
-  the rest of the sign-off have not been run on it. The router finds 2,571 spacing
-  violations in any routed database that it reads in a new session and clears them
-  only from its fourth iteration on, which is why earlier tries, stopped before that,
-  looked stuck (`runs/eco_first.rst`).
+* Setup in functional mode misses by 0.019 ns on one input, `fab_in_data[3]` into
+  `u_fabric_rx.byte_data[3]`: the clock-tree stage's shift-mode hold repair put chain
+  head 3's delay cell on the pad's trunk, which the functional input shares, and the
+  ECO keeps delay cells at their size. The head's delay belongs on its `SCD` branch.
+* Hold misses by 0.038 ns (fast) and 0.002 ns (typical), in both modes, on the scan
+  link into `SCD` of `u_line_rx_e.u_fifo.u_read_gray_sync.stage1[2]`; the same
+  register's clock pin has 159.3 ps of slew at typical (limit 150). Both come from a
+  `buf_8` that the ECO's clock-pin repair put in front of five registers: the repair
+  judged it by estimated wires, and the hold repair timed its new net without
+  extracted ones.
+* Electrical: one SRAM input (`A_DIN[8]` of the East TSI's second buffer) at 0.6037 ns
+  against 0.5952 ns at slow, and 303.5 fF on a scan-enable buffer in shift mode only,
+  which the functional electrical plan does not see.
 * The exceptions group reports the chain heads' bound as matching no path, while its
-  slack check applies it to the five heads. This is listed as a fault of the command
-  (`tool:` row); `make check-head-bound` stands in.
-* Utilization as built is 62.8 %: placement repair, hold buffers, clock trees, spare
+  slack check applies it to the five heads; tried again with signoff 1.6d this session,
+  with the same result. This is listed as a fault of the command (`tool:` row);
+  `make check-head-bound` stands in.
+* Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area.
-* `make signoff` has not been run from a clean checkout.
-* The layout check's self-test (`make check-layout-selftest`) on this pass's database
-  caught 24 of its 28 planted faults, every fault of the die, free-region, spare,
-  layer and scan checks. The four utilization faults were not exercised, because
+* `make signoff` has not been run in one piece from a clean checkout; a clean checkout
+  has been rebuilt through detailed routing (above) and CI runs from one.
+* A second round of the ECO stage, on its own database, has not been tried: each round
+  costs about 100 minutes here, most of it the router's first iterations on a re-read
+  database (`runs/eco_first.rst`).
+* The ECO's electrical plan reports 12 pins left where six are SRAM outputs it buffered
+  (figures from before the buffer) and six are the forwarded-clock pads' board-side
+  pins, which it passes over as clock nets without counting them as pads.
+* The layout check's self-test (`make check-layout-selftest`) on the third pass's
+  database caught 24 of its 28 planted faults, every fault of the die, free-region,
+  spare, layer and scan checks. The four utilization faults were not exercised, because
   utilization already fails the clean database; on scratch copies of the first pass's
   placed database each of them was caught. The floorplan check's self-test caught all
   18 of its faults on the placed database, with all nine checks passing the clean
@@ -141,12 +156,12 @@ the floorplan check) and scan stitching (with the early sign-off, which needs th
 stitched scan inputs), simulates a shift through all eight chains and runs the
 four-state simulation and its self-test.
 
-`make final` runs the flow to the routed database (`synth`, `floorplan`, `pdn`,
-`global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route` before it);
+`make final` runs the flow to the final database (`synth`, `floorplan`, `pdn`,
+`global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route`, `eco` before it);
 `make gds` and `make views` write the merged GDS and the hand-off views; `make signoff`
 runs the sign-off command and the project's own scripts on them (`check-layout`,
 `scan-shift-final`, `xcheck`, `check-head-bound`). `make eco` runs the ECO stage on the
-routed database, beside the chain. A stage reruns when the
+routed database; the final stage reads its database. A stage reruns when the
 content of its inputs changes. Build output goes to `build/`.
 
 Tools: the `signoff` command (the project's sign-off, installed on the build machine),
