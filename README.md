@@ -22,8 +22,8 @@ views` at `ea4d819` rebuilt every stage up to detailed routing byte for byte the
 signoff/inchworm.toml -j 8 --record`), started at `ea4d819` with the pending rows that
 `e10b4e6` committed, judged it; two clock rows were added after it and checked with
 `--only clocks`. The misses stand in `signoff/pending`. The picture above is this
-database. A clean-clone CI run at `e10b4e6` with an empty HOME passed 10 of 10 steps in
-16 minutes on a loaded machine.
+database. A clean-clone CI run at `efea7c2` with an empty HOME passed 10 of 10 steps in
+12 minutes.
 
 ## Targets and results
 
