@@ -185,11 +185,11 @@ Overflow is global routing's total.
      - plans: 31 shift-mode delay cells, 13 drivers upsized, 6 buffers; 0 router violations after two antenna rounds, 102 min; 1 clock pin at 159.3 ps; ``eco_chain.rst``, ``signoff_fourth.rst``
    * - rebuild_fourth
      - 566f312, clean checkout of ea4d819
-     - synthesis to detailed route, and the ECO's plans
+     - synthesis to detailed route; ECO stopped in its second antenna round
      - as route_third
      - as route_third
      - 0
-     - ``route.odb`` byte for byte equal to route_third's; 3 h 13 min beside other runs; ``signoff_fourth.rst``
+     - ``route.odb`` byte for byte equal to route_third's; 3 h 13 min beside other runs; the same ECO plans, and an ECO log equal to eco_chain's up to where it was stopped; ``signoff_fourth.rst``
    * - drt_readback
      - 566f312, database of route_third
      - detailed route on the unchanged database

@@ -12,7 +12,10 @@ database, whatever the third pass's stamps said (``signoff_third.rst``, Notes). 
 synthesis to detailed routing it took 3 h 13 min on a machine shared with this ECO and
 sign-off, including a stop at the clock tree and a restart when the shift constraints
 changed (the stages before the clock tree were kept, since the shift constraints are
-not among their inputs).
+not among their inputs). Its ECO session, on six threads, wrote a log equal line for
+line to this database's (times and memory aside) up to the second antenna round, where
+it was stopped before the session's end; its ECO, final and later stages did not
+finish.
 
 Sign-off
 --------
