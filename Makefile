@@ -58,8 +58,8 @@ SPARES_INPUTS := $(OUT)/scan.odb flow/spares.tcl $(SETTINGS)
 CTS_INPUTS := $(OUT)/spares.odb flow/cts.tcl flow/port_hold.tcl flow/shift_hold.tcl flow/repair.tcl flow/ports.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc
 GLOBAL_ROUTE_INPUTS := $(OUT)/cts.odb flow/global_route.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 ROUTE_INPUTS := $(OUT)/global_route.odb flow/route.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
-ECO_INPUTS := $(OUT)/route.odb flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_electrical.tcl flow/eco.tcl \
-              flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc
+ECO_INPUTS := $(OUT)/route.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_electrical.tcl \
+              flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc
 FINAL_INPUTS := $(OUT)/eco.odb flow/final.tcl flow/ports.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 
 define stamp
@@ -135,10 +135,12 @@ $(OUT)/global_route.odb: $(OUT)/global_route.stamp
 $(OUT)/route.odb: $(OUT)/route.stamp
 	$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(LOGS)/route.log 2>&1
 
-# The ECO stage extracts the routed database, plans shift-mode hold and electrical steps
+# The ECO stage extracts the routed database, plans clock-pin, shift-mode hold and electrical steps
 # in sessions of their own, and replays them with the repair; the final stage reads it.
 $(OUT)/eco.odb: $(OUT)/eco.stamp
 	$(OPENROAD_RUN) -log $(LOGS)/eco_extract.log flow/eco_extract.tcl > /dev/null
+	$(OPENROAD_RUN) -log $(LOGS)/eco_clock.log flow/eco_clock.tcl > /dev/null
+	@cat $(REPORTS)/eco_clock.txt
 	$(OPENROAD_RUN) -log $(LOGS)/eco_shift.log flow/eco_shift.tcl > /dev/null
 	@cat $(REPORTS)/eco_shift.txt
 	$(OPENROAD_RUN) -log $(LOGS)/eco_electrical.log flow/eco_electrical.tcl > /dev/null

@@ -1,14 +1,15 @@
 # ECO ON THE ROUTED DATABASE
 # The last setup, hold, slew, capacitance and clock-slew misses show only with extracted
-# wires. This stage extracts the routed database, replays the shift-mode hold and
-# electrical plans, repairs at both corners, moves only the new and resized cells, and
-# reroutes only the nets whose pins changed or moved. The final stage reads its database.
+# wires. This stage extracts the routed database, replays the clock-pin, delay-bypass,
+# shift-mode hold and electrical plans, repairs at both corners, moves only the new and
+# resized cells, and reroutes only the nets whose pins changed or moved. The final stage reads its database.
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/common.tcl
 source flow/timing.tcl
 source flow/repair.tcl
+source flow/eco_lib.tcl
 
 # Margins over sign-off's figures, for the parasitics of the wires still to be routed.
 set eco_setup_margin 0.05
@@ -31,6 +32,13 @@ set_false_path -to [get_clocks {clk_line_w_tx clk_line_e_tx clk_fab_out}]
 # EXTRACTED PARASITICS
 # flow/eco_extract.tcl wrote them in a session of its own: extraction rewrites the
 # database's wires, which the router then rejects (DRT-1010, non-orthogonal wires).
+# Placement estimates come first and the extracted wires over them: a net that a step
+# below changes is estimated again from placement, where with extracted wires alone a new
+# net had no wire at all. On the third pass the ECO's clock buffer drove 200 fF that its
+# hold repair did not see (0.038 ns hold miss at sign-off), and a fanout buffer of
+# repair_design drove 303 fF (capacitance miss in shift mode). The probe on the third
+# routed database read the same worst slacks with and without the estimates underneath.
+estimate_parasitics -placement
 foreach corner $flow_corners {
     read_spef -corner $corner $out/eco_$corner.spef
 }
@@ -72,14 +80,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 70 "$fills fill cells removed"
 global_route -start_incremental
 
-# CLOCK PINS
-repair_clock_pins eco
-
-# SHIFT-MODE HOLD AND ELECTRICAL PLANS
-# Two sessions of their own planned these on the same extracted wires: delay cells in
-# front of the scan pins that miss hold under the shift constraints (flow/eco_shift.tcl),
-# and the drivers and buffers that the slew and capacitance limits want at all three
-# corners (flow/eco_electrical.tcl). Their steps are replayed here.
+# CLOCK-PIN, DELAY-BYPASS, SHIFT-MODE HOLD AND ELECTRICAL PLANS
+# Three sessions of their own planned these on the same extracted wires, each after
+# replaying the steps before it: clock-pin buffers and delay bypasses
+# (flow/eco_clock.tcl), delay cells in front of the scan pins that miss hold under the
+# shift constraints (flow/eco_shift.tcl), and the drivers and buffers that the slew and
+# capacitance limits want at all three corners (flow/eco_electrical.tcl). Their steps
+# are replayed here in the same order.
+source $out/eco_clock_edits.tcl
 source $out/eco_shift_edits.tcl
 source $out/eco_electrical_edits.tcl
 
@@ -92,9 +100,12 @@ source $out/eco_electrical_edits.tcl
 set delay_cells [get_cells -filter {ref_name =~ sg13g2_dlygate*} *]
 set_dont_touch $delay_cells
 utl::info FLW 79 "[llength $delay_cells] delay cells kept through the repair"
-unset_case_analysis [get_ports test_mode]
+# The scan enable is constant under the functional constraints as well; its tree is
+# judged here, since the shift mode uses it (a fanout buffer on it drove 303 fF on the
+# third pass).
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 unset_dont_touch $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
@@ -192,7 +203,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets that lost a load to a new buffer are among the new cells' nets.
+# Nets that lost a load to a new buffer are among the new cells' nets; the nets of a
+# delay bypass changed loads without a new cell.
+foreach name $::eco_reroute_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $touched_nets} {
+        lappend touched_nets $net
+    }
+}
 set destroyed 0
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {

@@ -17,6 +17,7 @@ set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/common.tcl
 source flow/timing.tcl
+source flow/eco_lib.tcl
 
 set out $::env(OUT)
 set reports $::env(REPORTS)
@@ -28,17 +29,50 @@ timing_setup
 foreach corner $flow_corners {
     read_spef -corner $corner $out/eco_$corner.spef
 }
+# The steps of flow/eco_clock.tcl and flow/eco_shift.tcl come first, as in flow/eco.tcl.
+# On the third pass this plan was made without the shift-mode delay cells, which load the
+# scan-enable tree.
+source $out/eco_clock_edits.tcl
+source $out/eco_shift_edits.tcl
+# The test-mode and scan-enable trees are constant under the functional constraints and
+# their nets then go unjudged; the shift mode uses them, so the plan judges every net.
+unset_case_analysis [get_ports {test_mode scan_en}]
 
-# The violators as report_check_types lists them, over all corners. Every line of the
-# report is either a header, a rule, a blank or a violator: any other line stops the run.
+# An SRAM pin is planned for when it comes within this share of its limit: on the third
+# pass an SRAM data input under its slew limit in this plan was 1.4 % over it on the
+# ECO's database (0.6037 ns against 0.595 ns, sign-off at the slow corner). Standard-cell
+# pins are planned for when over their limit: with the margin on them too, a load buffer
+# on a net whose slew comes from its driver was followed by a chain of buffers, each
+# judged on the old net's wires.
+set eco_electrical_margin 0.05
+# The report lists this many pins per check, worst slack first; a list that may miss a
+# pin within the margin stops the run (electrical_violators).
+set eco_electrical_count 600
+
+# SRAM pins: their limits are the tight ones (0.595 ns of input slew, 64 fF on an output).
+proc macro_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        return 0
+    }
+    return [expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] eq "BLOCK"}]
+}
+
+# The pins over a limit, and the SRAM pins within the margin of one, as report_check_types lists them
+# worst slack first, over all corners. Every line of the report is either a header, a
+# rule, a blank or a pin: any other line stops the run. Where a section's last pin is
+# still within the margin, the list may be cut short, and the run stops too.
 proc electrical_violators {} {
     set file $::reports/eco_electrical_check.txt
-    report_check_types -max_slew -max_capacitance -violators > $file
+    report_check_types -max_slew -max_capacitance -max_count $::eco_electrical_count -digits 4 > $file
     set handle [open $file]
     set text [read $handle]
     close $handle
     set section ""
     set found {}
+    set listed [dict create slew 0 cap 0]
+    set last_slack [dict create slew 0.0 cap 0.0]
+    set top_limit [dict create slew 0.0 cap 0.0]
     foreach line [split $text "\n"] {
         set line [string trim $line]
         if {$line eq ""} continue
@@ -46,14 +80,32 @@ proc electrical_violators {} {
         if {$line eq "max capacitance"} { set section cap; continue }
         if {[regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} continue
         if {[regexp {^-+$} $line]} continue
-        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line - pin limit value slack]} {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line - pin limit value slack -]} {
             if {$section eq ""} {
-                error "electrical report: violator before any section: $line"
+                error "electrical report: pin before any section: $line"
             }
-            lappend found [list $section $pin $limit $value]
+            dict incr listed $section
+            dict set last_slack $section $slack
+            if {$limit > [dict get $top_limit $section]} {
+                dict set top_limit $section $limit
+            }
+            if {$value > $limit} {
+                lappend found [list $section $pin $limit $value]
+            } elseif {$value > $limit * (1.0 - $::eco_electrical_margin) && [macro_pin $pin]} {
+                lappend found [list $section $pin $limit $value]
+            }
             continue
         }
         error "electrical report: unparsed line: $line"
+    }
+    foreach section {slew cap} {
+        # A pin left off the list has at least the last pin's slack; it could still be
+        # within the margin of the largest limit listed.
+        if {[dict get $listed $section] >= $::eco_electrical_count
+            && [dict get $last_slack $section] < $::eco_electrical_margin * [dict get $top_limit $section]} {
+            error "electrical report: the $section list ends at [dict get $last_slack $section] of slack,\
+                within the margin of a [dict get $top_limit $section] limit; it may be cut short"
+        }
     }
     return $found
 }
@@ -132,18 +184,22 @@ for {set round 0} {$round < 6} {incr round} {
         set iterm [sta::sta_to_db_pin $sta_pin]
         set inst [$iterm getInst]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$net getName] in $done_nets} continue
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} continue
-        set driver_inst [$driver getInst]
-        set driver_type [[$driver_inst getMaster] getType]
+        if {$net eq "NULL"} continue
         if {[touches_pad $net]} {
             if {$pin_name ni $skipped} {
                 lappend skipped $pin_name
             }
             continue
         }
+        if {[$net getSigType] ne "SIGNAL"} continue
+        # A buffer of this plan and the net it drives have no extracted wires, and the
+        # figures that the report gives for them are not theirs.
+        if {[string match eco_electrical_* [$inst getName]] || [string match eco_electrical_net_* [$net getName]]} continue
+        if {[$net getName] in $done_nets} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        set driver_type [[$driver_inst getMaster] getType]
         lappend done_nets [$net getName]
         set driver_name [$driver_inst getName]
         set bigger ""
@@ -178,7 +234,7 @@ for {set round 0} {$round < 6} {incr round} {
             if {$count} {
                 set line "insert_buffer -buffer_cell sg13g2_buf_4\
                     -net \[get_nets -of_objects \[get_pins [list $pin_name]\]\]\
-                    -load_pins \[get_pins [list $far]\]\
+                    -load_pins [eco_pins_text $far]\
                     -location [list [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]]\
                     -buffer_name eco_electrical_$buffers -net_name eco_electrical_net_$buffers"
             } else {

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/common.tcl
 source flow/timing.tcl
+source flow/eco_lib.tcl
 
 set out $::env(OUT)
 set reports $::env(REPORTS)
@@ -27,6 +28,8 @@ set_false_path -hold -to [get_clocks {clk_line_w_tx clk_line_e_tx clk_fab_out}]
 foreach corner $flow_corners {
     read_spef -corner $corner $out/eco_$corner.spef
 }
+# The clock-pin and delay-bypass steps of flow/eco_clock.tcl come first, as in flow/eco.tcl.
+source $out/eco_clock_edits.tcl
 
 # A delay cell goes only where the pin's shift-mode setup slack can take it.
 set eco_shift_setup_floor 1.0
