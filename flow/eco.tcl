@@ -32,13 +32,6 @@ set_false_path -to [get_clocks {clk_line_w_tx clk_line_e_tx clk_fab_out}]
 # EXTRACTED PARASITICS
 # flow/eco_extract.tcl wrote them in a session of its own: extraction rewrites the
 # database's wires, which the router then rejects (DRT-1010, non-orthogonal wires).
-# Placement estimates come first and the extracted wires over them: a net that a step
-# below changes is estimated again from placement, where with extracted wires alone a new
-# net had no wire at all. On the third pass the ECO's clock buffer drove 200 fF that its
-# hold repair did not see (0.038 ns hold miss at sign-off), and a fanout buffer of
-# repair_design drove 303 fF (capacitance miss in shift mode). The probe on the third
-# routed database read the same worst slacks with and without the estimates underneath.
-estimate_parasitics -placement
 foreach corner $flow_corners {
     read_spef -corner $corner $out/eco_$corner.spef
 }
@@ -80,13 +73,28 @@ foreach inst [$block getInsts] {
 utl::info FLW 70 "$fills fill cells removed"
 global_route -start_incremental
 
-# CLOCK-PIN, DELAY-BYPASS, SHIFT-MODE HOLD AND ELECTRICAL PLANS
+# DELAY-BYPASS, CLOCK-PIN, SHIFT-MODE HOLD AND ELECTRICAL PLANS
 # Three sessions of their own planned these on the same extracted wires, each after
-# replaying the steps before it: clock-pin buffers and delay bypasses
+# replaying the steps before it: delay bypasses and clock-pin buffers
 # (flow/eco_clock.tcl), delay cells in front of the scan pins that miss hold under the
 # shift constraints (flow/eco_shift.tcl), and the drivers and buffers that the slew and
 # capacitance limits want at all three corners (flow/eco_electrical.tcl). Their steps
 # are replayed here in the same order.
+source $out/eco_bypass_edits.tcl
+
+# Placement estimates go under the extracted wires: a net that a step below changes is
+# estimated again from placement, where with extracted wires alone a new net had no wire
+# at all. On the third pass the ECO's clock buffer drove 200 fF that its hold repair did
+# not see (0.038 ns hold miss at sign-off), and a fanout buffer of repair_design drove
+# 303 fF (capacitance miss in shift mode). A probe on the third routed database read
+# the same worst slacks with and without the estimates underneath. The bypasses come
+# before: they change connections outside the repair's own commands, and with estimates
+# in place the next repair command stops on them (EST-0104, inconsistent parasitics
+# state). Their nets keep the extracted wires from before the bypass.
+estimate_parasitics -placement
+foreach corner $flow_corners {
+    read_spef -corner $corner $out/eco_$corner.spef
+}
 source $out/eco_clock_edits.tcl
 source $out/eco_shift_edits.tcl
 source $out/eco_electrical_edits.tcl

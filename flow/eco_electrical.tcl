@@ -32,6 +32,7 @@ foreach corner $flow_corners {
 # The steps of flow/eco_clock.tcl and flow/eco_shift.tcl come first, as in flow/eco.tcl.
 # On the third pass this plan was made without the shift-mode delay cells, which load the
 # scan-enable tree.
+source $out/eco_bypass_edits.tcl
 source $out/eco_clock_edits.tcl
 source $out/eco_shift_edits.tcl
 # The test-mode and scan-enable trees are constant under the functional constraints and

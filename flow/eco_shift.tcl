@@ -29,6 +29,7 @@ foreach corner $flow_corners {
     read_spef -corner $corner $out/eco_$corner.spef
 }
 # The clock-pin and delay-bypass steps of flow/eco_clock.tcl come first, as in flow/eco.tcl.
+source $out/eco_bypass_edits.tcl
 source $out/eco_clock_edits.tcl
 
 # A delay cell goes only where the pin's shift-mode setup slack can take it.
