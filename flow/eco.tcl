@@ -114,10 +114,25 @@ utl::info FLW 79 "[llength $delay_cells] delay cells kept through the repair"
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# The repair commands also leave placement estimates on some nets that end as they were,
+# and the kit's wire values put some signal nets at twice their extracted capacitance.
+# On the fifth pass the hold repair read 158 fF on a flop output in front of an SRAM data
+# input (73 fF extracted at the fast corner), took the input as met by 0.108 ns, and
+# sign-off found it 0.011 ns short. The extracted wires are read again before each
+# repair, and the leftovers are judged on them.
+proc eco_read_extracted {} {
+    foreach corner $::flow_corners {
+        read_spef -corner $corner $::out/eco_$corner.spef
+    }
+}
+eco_read_extracted
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 unset_dont_touch $delay_cells
+eco_read_extracted
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
 
+eco_read_extracted
 repair_hold_leftovers eco $eco_hold_margin
 
 # PLACEMENT
