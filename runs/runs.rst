@@ -183,6 +183,20 @@ Overflow is global routing's total.
      - -0.038 (fast) on 1 endpoint, functional and shift
      - not run
      - plans: 31 shift-mode delay cells, 13 drivers upsized, 6 buffers; 0 router violations after two antenna rounds, 102 min; 1 clock pin at 159.3 ps; ``eco_chain.rst``, ``signoff_fourth.rst``
+   * - eco_plans_stopped
+     - 566f312, database of route_third, flow of 2eb0791
+     - ECO session, stopped at its first clock buffer
+     - not reached
+     - not reached
+     - not run
+     - the delay bypasses changed connections with placement estimates in place (EST-0104); ``signoff_fifth.rst``
+   * - eco_plans
+     - 566f312, database of route_third, flow of 0c78eb5
+     - ECO stage in the chain, final, GDS, views
+     - met (sign-off)
+     - -0.011 (fast) on 1 endpoint, functional and shift
+     - not run
+     - plans: 2 delay bypasses, 2 clock buffers, 31 shift-mode delay cells, 18 drivers upsized, 10 buffers; 0 router violations after one antenna round, 86 min; ``signoff_fifth.rst``
    * - rebuild_fourth
      - 566f312, clean checkout of ea4d819
      - synthesis to detailed route; ECO stopped in its second antenna round
@@ -201,7 +215,7 @@ Overflow is global routing's total.
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
-``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``.
+``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

@@ -12,34 +12,32 @@ in an L-shaped core inside an 88-pad ring.
 
 The chip is **not signed off**. It has been taken three times through scan stitching,
 clock trees, detailed routing and antenna repair to a merged GDS with seal ring and
-density fill, and the third pass's routed database through the ECO stage, which now
-stands in the chain. The RTL is frozen at `566f312`. The figures below are from that
-database (`runs/eco_chain.rst`, `runs/signoff_fourth.rst`): `make -o
-build/inchworm/route.odb final gds views` at `ea4d819` redid the ECO, final, GDS and
-view stages on the third pass's routed database, and a clean-checkout `make final gds
-views` at `ea4d819` rebuilt every stage up to detailed routing byte for byte the same
-(`cts.odb`, `route.odb`). A whole run of the sign-off command (`signoff run
-signoff/inchworm.toml -j 8 --record`), started at `ea4d819` with the pending rows that
-`e10b4e6` committed, judged it; two clock rows were added after it and checked with
-`--only clocks`. The misses stand in `signoff/pending`. The picture above is this
-database. A clean-clone CI run at `efea7c2` with an empty HOME passed 10 of 10 steps in
-12 minutes.
+density fill, and the third pass's routed database twice through the ECO stage, which
+stands in the chain. The RTL is frozen at `566f312`. The figures below are from the
+fifth pass (`runs/signoff_fifth.rst`): `make -o build/inchworm/route.odb final gds
+views` at `0c78eb5` redid the ECO, final, GDS and view stages on the routed database
+that a clean-checkout `make` at `ea4d819` had rebuilt byte for byte
+(`runs/signoff_fourth.rst`). A whole run of the sign-off command (`signoff run
+signoff/inchworm.toml -j 8 --record`) at `0c78eb5` judged it; the one miss left, hold
+at one SRAM input by 0.011 ns at the fast corner, stands in `signoff/pending`, and
+`--only slack,electrical,clocks` checked the rewritten list. The picture above is this
+database. CI_PLACEHOLDER
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | WNS -0.019 ns on 1 of 22,891 endpoints: `fab_in_data[3]` into `u_fabric_rx.byte_data[3]` through a delay cell shared with chain head 3 | sign-off slack |
-| Hold, functional | slow and fast | -0.038 ns fast, -0.002 ns typical on one scan link into a synchronizer's `SCD`, behind a clock buffer that the ECO added; output hold met | sign-off slack |
-| Scan shift at 25 MHz | setup and hold at every corner | setup met; hold -0.038 ns fast, -0.002 ns typical on the same endpoint | sign-off slack, mode shift |
+| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met, WNS +0.178 ns | sign-off slack |
+| Hold, functional | slow and fast | -0.011 ns fast on 1 of 22,748 endpoints, `A_DIN[12]` of the West drop buffer's SRAM; typical +0.027 ns; output hold met | sign-off slack |
+| Scan shift at 25 MHz | setup and hold at every corner | setup met; hold -0.011 ns fast on the same endpoint | sign-off slack, mode shift |
 | Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | met in every corner; port skew 0.73 ns | sign-off slack and clocks |
-| Clock slew | at most 150 ps at typical | 159.3 ps at 1 of 10,830 clock pins, the register behind the ECO's clock buffer | sign-off clocks |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | slow: 1 slew miss (an SRAM input, 0.6037 ns against 0.5952) in both modes, 1 capacitance miss in shift mode (303.5 fF on a scan-enable buffer); typical and fast: none | sign-off electrical |
-| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.98 % (11.7 mV) at 141.1 mW, the peak workload | sign-off power and ir |
+| Clock slew | at most 150 ps at typical | 117.8 ps at the worst of 10,830 clock pins | sign-off clocks |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | sign-off electrical |
+| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.98 % (11.8 mV) at 141.1 mW, the peak workload | sign-off power and ir |
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,160 placed without fill and decap | sign-off size, `check-layout` |
+| Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,166 placed without fill and decap | sign-off size, `check-layout` |
 | Utilization | 53 % | 53.0 % at the floorplan; 62.9 % of the L as built | floorplan report, `check-layout` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
 | Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 797.8 x 1,043.0 um, free of cells, straps and signal wires | `check-layout` |
@@ -47,7 +45,7 @@ database. A clean-clone CI run at `efea7c2` with an empty HOME passed 10 of 10 s
 | Scan | full scan, eight chains on functional pads | 8 chains, 10,830 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations | sign-off antenna |
 | LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
-| DRC | clean on the merged GDS, no waivers | 0 violations in a 127-minute run of the kit's decks; the command leaves out, as inside the kit's black boxes, 1,015 markers where bond pads meet their I/O cells (Pad.fR rules) | sign-off drc |
+| DRC | clean on the merged GDS, no waivers | 0 violations in the kit's decks; the command leaves out, as inside the kit's black boxes, 1,015 markers where bond pads meet their I/O cells (Pad.fR rules) | sign-off drc |
 
 ## What is closed and what is open
 
@@ -71,19 +69,22 @@ Closed:
   routing and filler after it. A clean checkout rebuilds it: `make final` at `ea4d819`
   gave a routed database equal byte for byte to the one judged here.
 * The ECO stage in the chain (`make eco`, read by the final stage): it extracts the
-  routed database, plans shift-mode hold cells under the shift constraints and
-  electrical steps at all three corners in sessions of their own, replays them with
-  the two-corner repair, moves only new and resized cells and reroutes only their nets,
-  with antenna rounds, to no router violation. On the third pass's database it took
-  setup from -1.145 to -0.019 ns, shift hold from -0.087 to -0.038 ns, and the
-  electrical misses from 21 at slow and 5 at typical and fast to 2 at slow.
+  routed database and plans, in sessions of their own and each after replaying the
+  steps before it, delay bypasses and clock-pin buffers, shift-mode hold cells under
+  the shift constraints, and electrical steps at all three corners with the test and
+  scan-enable trees judged. It replays them with the two-corner repair, moves only new
+  and resized cells and reroutes only their nets, with antenna rounds, to no router
+  violation. On the third pass's database it took setup from -1.145 to +0.178 ns and
+  fast hold from -0.087 (shift) to -0.011 ns, and left no slew, capacitance or
+  clock-slew miss (`runs/signoff_fifth.rst`).
 * Sign-off groups that pass on this database: lock, design, size, structure,
   equivalence with synthesis and with the RTL, crossings, bench (18 of 18), coverage,
   mutants, gate simulation (24 of 24 runs on both netlists), placement, macros, grid,
   antenna, routing, power, IR drop, parasitics, corners, sdc, constrained, goals,
-  faults, DRC and LVS (26 groups). Slack, electrical, exceptions and clocks are open,
-  every miss under a row of `signoff/pending`; the main figures stand in
-  `runs/signoff.csv` (written by `--record` in that run).
+  faults, DRC and LVS (26 groups), and electrical and clocks once the fourth pass's
+  rows were taken out of `signoff/pending`. Slack and exceptions are open, every miss
+  under a row of `signoff/pending`; the main figures stand in `runs/signoff.csv`
+  (written by `--record` in that run).
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views from `make gds` and `make views`: LEF, Liberty and SPEF for
   each corner (each timing view written in a session of its own), netlists with and
@@ -98,33 +99,23 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Setup in functional mode misses by 0.019 ns on one input, `fab_in_data[3]` into
-  `u_fabric_rx.byte_data[3]`: the clock-tree stage's shift-mode hold repair put chain
-  head 3's delay cell on the pad's trunk, which the functional input shares, and the
-  ECO keeps delay cells at their size. The head's delay belongs on its `SCD` branch.
-* Hold misses by 0.038 ns (fast) and 0.002 ns (typical), in both modes, on the scan
-  link into `SCD` of `u_line_rx_e.u_fifo.u_read_gray_sync.stage1[2]`; the same
-  register's clock pin has 159.3 ps of slew at typical (limit 150). Both come from a
-  `buf_8` that the ECO's clock-pin repair put in front of five registers: the repair
-  judged it by estimated wires, and the hold repair timed its new net without
-  extracted ones.
-* Electrical: one SRAM input (`A_DIN[8]` of the East TSI's second buffer) at 0.6037 ns
-  against 0.5952 ns at slow, and 303.5 fF on a scan-enable buffer in shift mode only,
-  which the functional electrical plan does not see.
+* Hold misses by 0.011 ns at the fast corner, in both modes, at `A_DIN[12]` of the
+  West drop buffer's SRAM, from `u_drop_assembler_w.payload_data[12]`. The ECO's hold
+  repair judged the flop's output by a placement estimate of twice its extracted
+  capacitance, which the repair commands had left on the net, and took the pin as met.
+  Since `069630a` the ECO session reads the extracted wires again before each repair;
+  that ECO has not been through the final stages or sign-off.
 * The exceptions group reports the chain heads' bound as matching no path, while its
-  slack check applies it to the five heads; tried again with signoff 1.6d this session,
-  with the same result. This is listed as a fault of the command (`tool:` row);
+  slack check applies it to the five heads; the fifth pass's whole run, with signoff
+  1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area.
 * `make signoff` has not been run in one piece from a clean checkout; a clean checkout
   has been rebuilt through detailed routing (above) and CI runs from one.
-* A second round of the ECO stage, on its own database, has not been tried: each round
-  costs about 100 minutes here, most of it the router's first iterations on a re-read
-  database (`runs/eco_first.rst`).
-* The ECO's electrical plan reports 12 pins left where six are SRAM outputs it buffered
-  (figures from before the buffer) and six are the forwarded-clock pads' board-side
-  pins, which it passes over as clock nets without counting them as pads.
+* The ECO session's timing of the nets that it changes is an estimate: new nets carry
+  placement estimates, and the nets of a delay bypass keep the extracted wires from
+  before the bypass. Sign-off judges the result.
 * The layout check's self-test (`make check-layout-selftest`) on the third pass's
   database caught 24 of its 28 planted faults, every fault of the die, free-region,
   spare, layer and scan checks. The four utilization faults were not exercised, because
