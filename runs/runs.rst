@@ -197,6 +197,13 @@ Overflow is global routing's total.
      - -0.011 (fast) on 1 endpoint, functional and shift
      - not run
      - plans: 2 delay bypasses, 2 clock buffers, 31 shift-mode delay cells, 18 drivers upsized, 10 buffers; 0 router violations after one antenna round, 86 min; ``signoff_fifth.rst``
+   * - eco_reread
+     - 566f312, database of route_third, flow of 069630a
+     - ECO stage, in a build folder of its own
+     - not judged
+     - not judged
+     - not run
+     - extracted wires read again before each repair; 2 hold buffers and a delay cell in front of ``A_DIN[12]``; 0 router violations after one antenna round, 129 min on six threads; ``signoff_fifth.rst``
    * - rebuild_fourth
      - 566f312, clean checkout of ea4d819
      - synthesis to detailed route; ECO stopped in its second antenna round

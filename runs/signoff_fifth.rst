@@ -143,7 +143,10 @@ Since ``069630a`` the ECO session reads the extracted wires again before setup r
 before hold repair and before the hold leftovers. A run of the ECO stage at that commit
 in a build folder of its own (six router threads, beside this sign-off) found 5 hold
 endpoints where this pass's found 7, and put one delay cell in front of an endpoint
-that the hold repair had left (``FLW-0073``). ECO6_PLACEHOLDER
+that the hold repair had left (``FLW-0073``): ``eco_hold_0``, a delay cell in front of
+``A_DIN[12]``. It reached 0 router violations and 0 antenna violations after one
+antenna round, in 129 minutes. Its database has not been through the final, GDS and
+view stages or sign-off.
 
 Own scripts on this database: ``make check-layout`` 9 of 10 (utilization 62.9 %, the
 miss), ``make check-head-bound`` 5 of 5, ``make scan-shift-final`` 8 of 8 chains.

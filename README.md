@@ -21,7 +21,8 @@ that a clean-checkout `make` at `ea4d819` had rebuilt byte for byte
 signoff/inchworm.toml -j 8 --record`) at `0c78eb5` judged it; the one miss left, hold
 at one SRAM input by 0.011 ns at the fast corner, stands in `signoff/pending`, and
 `--only slack,electrical,clocks` checked the rewritten list. The picture above is this
-database. CI_PLACEHOLDER
+database. A clean-clone CI run at `e60ea9c` with an empty HOME passed 10 of 10 steps in
+15 minutes, beside an ECO run.
 
 ## Targets and results
 
@@ -104,7 +105,8 @@ Open (each with its figure in `signoff/pending`):
   repair judged the flop's output by a placement estimate of twice its extracted
   capacitance, which the repair commands had left on the net, and took the pin as met.
   Since `069630a` the ECO session reads the extracted wires again before each repair;
-  that ECO has not been through the final stages or sign-off.
+  a run of the ECO stage at that commit put a delay cell in front of this pin and
+  routed cleanly, but its database has not been through the final stages or sign-off.
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the fifth pass's whole run, with signoff
   1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
