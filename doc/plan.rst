@@ -564,10 +564,10 @@ Core
   slot, 1,005.5 um above the core's lower edge. The west arm is 1,255.2 um wide. The L
   can grow by only about 0.1 mm2 before the free region falls to a third, so about
   0.05 mm2 more cells would push the utilization above 53 %.
-* As built (the third routed pass with the ECO stage, ``runs/eco_chain.rst``), the die
+* As built (the third routed pass with the ECO stage, ``runs/signoff_sixth.rst``), the die
   is 2,720 um square, exactly the side derived above. The L covers 3,293,858 um2 (west
   arm 1,251.8 um wide, south arm 1,005.5 um tall). Cells and macros fill 53.0 % of it at
-  the floorplan and 62.9 % as routed, 1.338 mm2 of logic cells in 65,160 instances and
+  the floorplan and 62.9 % as routed, 1.338 mm2 of logic cells in 65,165 instances and
   0.733 mm2 of macros: placement repair, hold buffers, the clock trees, spare cells,
   ties and antenna diodes add 32 % to the synthesized area. Decap and filler cells
   bring the rows to 95.7 % (``make check-layout`` on that database).

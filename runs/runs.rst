@@ -199,11 +199,11 @@ Overflow is global routing's total.
      - plans: 2 delay bypasses, 2 clock buffers, 31 shift-mode delay cells, 18 drivers upsized, 10 buffers; 0 router violations after one antenna round, 86 min; ``signoff_fifth.rst``
    * - eco_reread
      - 566f312, database of route_third, flow of 069630a
-     - ECO stage, in a build folder of its own
-     - not judged
-     - not judged
+     - ECO stage, in a build folder of its own; then final, GDS, views in the main one
+     - +0.177 (sign-off)
+     - +0.034 (fast), functional and shift
      - not run
-     - extracted wires read again before each repair; 2 hold buffers and a delay cell in front of ``A_DIN[12]``; 0 router violations after one antenna round, 129 min on six threads; ``signoff_fifth.rst``
+     - extracted wires read again before each repair; 2 hold buffers and a delay cell in front of ``A_DIN[12]``; 0 router violations after one antenna round, 129 min on six threads; whole sign-off at d201062 OPEN on the exceptions ``tool:`` row alone, 29 groups passing, DRC 0, LVS 27 of 27; ``signoff_sixth.rst``
    * - rebuild_fourth
      - 566f312, clean checkout of ea4d819
      - synthesis to detailed route; ECO stopped in its second antenna round
@@ -222,7 +222,8 @@ Overflow is global routing's total.
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
-``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``.
+``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
+``signoff_sixth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

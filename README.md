@@ -10,27 +10,26 @@ in an L-shaped core inside an 88-pad ring.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**. It has been taken three times through scan stitching,
-clock trees, detailed routing and antenna repair to a merged GDS with seal ring and
-density fill, and the third pass's routed database twice through the ECO stage, which
-stands in the chain. The RTL is frozen at `566f312`. The figures below are from the
-fifth pass (`runs/signoff_fifth.rst`): `make -o build/inchworm/route.odb final gds
-views` at `0c78eb5` redid the ECO, final, GDS and view stages on the routed database
-that a clean-checkout `make` at `ea4d819` had rebuilt byte for byte
-(`runs/signoff_fourth.rst`). A whole run of the sign-off command (`signoff run
-signoff/inchworm.toml -j 8 --record`) at `0c78eb5` judged it; the one miss left, hold
-at one SRAM input by 0.011 ns at the fast corner, stands in `signoff/pending`, and
-`--only slack,electrical,clocks` checked the rewritten list. The picture above is this
-database. A clean-clone CI run at `e60ea9c` with an empty HOME passed 10 of 10 steps in
-15 minutes, beside an ECO run.
+The chip is **not signed off**: the whole sign-off run ends OPEN, not PASS. Every
+group that judges the design and the layout passes (29 groups, among them slack,
+electrical, clocks, DRC and LVS); the exceptions group stays open on one row that
+`signoff/pending` lists as a fault of the command (`tool:`), and utilization as built
+(62.9 % against 53 %) stands there too. The RTL is frozen at `566f312`. The figures
+below are from the sixth pass (`runs/signoff_sixth.rst`): the routed database that a
+clean-checkout `make` at `ea4d819` rebuilt byte for byte (`runs/signoff_fourth.rst`),
+through the ECO stage of `069630a` (run with six router threads in a build folder of
+its own) and then `make -o build/inchworm/route.odb final gds views` at `d201062`. A
+whole run of the sign-off command (`signoff run signoff/inchworm.toml -j 8 --record`)
+at `d201062` judged it, with `runs/signoff.csv` written by that run. The picture above
+is this database.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met, WNS +0.178 ns | sign-off slack |
-| Hold, functional | slow and fast | -0.011 ns fast on 1 of 22,748 endpoints, `A_DIN[12]` of the West drop buffer's SRAM; typical +0.027 ns; output hold met | sign-off slack |
-| Scan shift at 25 MHz | setup and hold at every corner | setup met; hold -0.011 ns fast on the same endpoint | sign-off slack, mode shift |
+| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met, WNS +0.177 ns | sign-off slack |
+| Hold, functional | slow and fast | met, worst +0.034 ns fast, +0.059 ns typical, +0.089 ns slow; output hold +0.108 ns fast | sign-off slack |
+| Scan shift at 25 MHz | setup and hold at every corner | met: setup +2.629 ns slow, hold +0.034 ns fast | sign-off slack, mode shift |
 | Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | met in every corner; port skew 0.73 ns | sign-off slack and clocks |
 | Clock slew | at most 150 ps at typical | 117.8 ps at the worst of 10,830 clock pins | sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | sign-off electrical |
@@ -38,7 +37,7 @@ database. A clean-clone CI run at `e60ea9c` with an empty HOME passed 10 of 10 s
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,166 placed without fill and decap | sign-off size, `check-layout` |
+| Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,165 placed without fill and decap | sign-off size, `check-layout` |
 | Utilization | 53 % | 53.0 % at the floorplan; 62.9 % of the L as built | floorplan report, `check-layout` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
 | Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 797.8 x 1,043.0 um, free of cells, straps and signal wires | `check-layout` |
@@ -73,18 +72,19 @@ Closed:
   routed database and plans, in sessions of their own and each after replaying the
   steps before it, delay bypasses and clock-pin buffers, shift-mode hold cells under
   the shift constraints, and electrical steps at all three corners with the test and
-  scan-enable trees judged. It replays them with the two-corner repair, moves only new
-  and resized cells and reroutes only their nets, with antenna rounds, to no router
-  violation. On the third pass's database it took setup from -1.145 to +0.178 ns and
-  fast hold from -0.087 (shift) to -0.011 ns, and left no slew, capacitance or
-  clock-slew miss (`runs/signoff_fifth.rst`).
-* Sign-off groups that pass on this database: lock, design, size, structure,
-  equivalence with synthesis and with the RTL, crossings, bench (18 of 18), coverage,
-  mutants, gate simulation (24 of 24 runs on both netlists), placement, macros, grid,
-  antenna, routing, power, IR drop, parasitics, corners, sdc, constrained, goals,
-  faults, DRC and LVS (26 groups), and electrical and clocks once the fourth pass's
-  rows were taken out of `signoff/pending`. Slack and exceptions are open, every miss
-  under a row of `signoff/pending`; the main figures stand in `runs/signoff.csv`
+  scan-enable trees judged. It replays them with the two-corner repair, reading the
+  extracted wires again before each repair, moves only new and resized cells and
+  reroutes only their nets, with antenna rounds, to no router violation. On the third
+  pass's database it took setup from -1.145 to +0.177 ns and fast hold from -0.087
+  (shift) to +0.034 ns, and left no slew, capacitance or clock-slew miss
+  (`runs/signoff_sixth.rst`).
+* Sign-off groups that pass on this database, in one whole run at `d201062`: lock,
+  design, size, structure, equivalence with synthesis and with the RTL, crossings,
+  bench (18 of 18), coverage, mutants, gate simulation (24 of 24 runs on both
+  netlists), placement, macros, grid, antenna, routing, power, IR drop, parasitics,
+  corners, slack (39 of 39), electrical (19 of 19), clocks (25 of 25), sdc,
+  constrained, goals, faults, DRC and LVS (29 groups). Exceptions is open, under its
+  `tool:` row of `signoff/pending`; the main figures stand in `runs/signoff.csv`
   (written by `--record` in that run).
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views from `make gds` and `make views`: LEF, Liberty and SPEF for
@@ -100,21 +100,17 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Hold misses by 0.011 ns at the fast corner, in both modes, at `A_DIN[12]` of the
-  West drop buffer's SRAM, from `u_drop_assembler_w.payload_data[12]`. The ECO's hold
-  repair judged the flop's output by a placement estimate of twice its extracted
-  capacitance, which the repair commands had left on the net, and took the pin as met.
-  Since `069630a` the ECO session reads the extracted wires again before each repair;
-  a run of the ECO stage at that commit put a delay cell in front of this pin and
-  routed cleanly, but its database has not been through the final stages or sign-off.
 * The exceptions group reports the chain heads' bound as matching no path, while its
-  slack check applies it to the five heads; the fifth pass's whole run, with signoff
-  1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
+  slack check applies it to the five heads; the whole runs of the fifth and sixth
+  passes, with signoff 1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area.
 * `make signoff` has not been run in one piece from a clean checkout; a clean checkout
-  has been rebuilt through detailed routing (above) and CI runs from one.
+  has been rebuilt through detailed routing (above) and CI runs from one. The ECO
+  stage of the database judged here ran with six router threads (`ROUTE_THREADS=6`)
+  in a folder of its own; `make` with another count may route it differently, and
+  no rebuild of the ECO stage from a clean checkout has been compared with it.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
   placement estimates, and the nets of a delay bypass keep the extracted wires from
   before the bypass. Sign-off judges the result.
