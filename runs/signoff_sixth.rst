@@ -129,6 +129,11 @@ slack check of the same run applies it. That row stays under ``tool:`` in
 ``make check-head-bound`` stands in (5 of 5 below). The utilization row of
 ``signoff/pending`` stands as before (62.9 %).
 
+After the run the row's text was brought up to date (the runs it was tried in).
+``signoff run signoff/inchworm.toml -j 4 --only exceptions`` in a folder of its own
+then gave ``OPEN exceptions 2 of 3 items passed`` with the row's new text and
+``SIGNOFF PARTIAL`` (the other groups not run), as expected of ``--only``.
+
 Own checks
 ----------
 

@@ -13,15 +13,17 @@ in an L-shaped core inside an 88-pad ring.
 The chip is **not signed off**: the whole sign-off run ends OPEN, not PASS. Every
 group that judges the design and the layout passes (29 groups, among them slack,
 electrical, clocks, DRC and LVS); the exceptions group stays open on one row that
-`signoff/pending` lists as a fault of the command (`tool:`), and utilization as built
-(62.9 % against 53 %) stands there too. The RTL is frozen at `566f312`. The figures
+`signoff/pending` lists as a fault of the command (`tool:`). Utilization as built,
+which the command does not measure, misses: the project's layout check finds 62.9 %
+of the L against 53 %, and `signoff/pending` lists it too. The RTL is frozen at `566f312`. The figures
 below are from the sixth pass (`runs/signoff_sixth.rst`): the routed database that a
 clean-checkout `make` at `ea4d819` rebuilt byte for byte (`runs/signoff_fourth.rst`),
 through the ECO stage of `069630a` (run with six router threads in a build folder of
 its own) and then `make -o build/inchworm/route.odb final gds views` at `d201062`. A
 whole run of the sign-off command (`signoff run signoff/inchworm.toml -j 8 --record`)
 at `d201062` judged it, with `runs/signoff.csv` written by that run. The picture above
-is this database.
+is this database. A clean-clone CI run at `0005615` with an empty HOME passed 10 of 10
+steps in 14 min 43 s.
 
 ## Targets and results
 
