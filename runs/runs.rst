@@ -204,6 +204,13 @@ Overflow is global routing's total.
      - +0.034 (fast), functional and shift
      - not run
      - extracted wires read again before each repair; 2 hold buffers and a delay cell in front of ``A_DIN[12]``; 0 router violations after one antenna round, 129 min on six threads; whole sign-off at d201062 OPEN on the exceptions ``tool:`` row alone, 29 groups passing, DRC 0, LVS 27 of 27; ``signoff_sixth.rst``
+   * - eco_repeat
+     - 566f312, database of route_third, flow of c7e8d67
+     - ECO stage, in a fresh build folder
+     - as eco_reread
+     - as eco_reread
+     - not run
+     - same plan files, same log apart from folder and times, ``eco.odb`` byte for byte equal to eco_reread's; six router threads, 2 h 4 min; ``signoff_sixth.rst``
    * - rebuild_fourth
      - 566f312, clean checkout of ea4d819
      - synthesis to detailed route; ECO stopped in its second antenna round

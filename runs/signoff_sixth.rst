@@ -153,7 +153,17 @@ What is left
 
 * The exceptions audit's ``tool:`` row, as above.
 * Utilization 62.9 % of the L against 53 % (53.0 % at the floorplan).
-* This database has not been rebuilt from a clean checkout: its routed database is
-  ``route_third``'s, which a clean-checkout ``make`` at ``ea4d819`` rebuilt byte for byte
-  (``signoff_fourth.rst``), and its ECO ran at ``069630a`` with six router threads.
-  ``make signoff`` has not been run in one piece.
+* This database has not been rebuilt from a clean checkout in one piece: its routed
+  database is ``route_third``'s, which a clean-checkout ``make`` at ``ea4d819`` rebuilt
+  byte for byte (``signoff_fourth.rst``), and its ECO stage was repeated from that
+  routed database (below). ``make signoff`` has not been run in one piece.
+
+The ECO stage repeated
+----------------------
+
+``make OUT=$B -o $B/route.odb eco THREADS=4 ROUTE_THREADS=6`` at ``c7e8d67``, in a
+fresh build folder with a copy of the same ``route.odb``, beside the CI run, took 2 h
+4 min. Its four plan files are equal to the first run's, its ECO log equal line for
+line apart from the build folder's name and the times, and its ``eco.odb`` equal byte
+for byte to the one judged above (``cmp``). The stage repeats at six router threads;
+no run at another count has been compared.

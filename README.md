@@ -110,9 +110,10 @@ Open (each with its figure in `signoff/pending`):
   cells, ties and antenna diodes add 32 % to the synthesized area.
 * `make signoff` has not been run in one piece from a clean checkout; a clean checkout
   has been rebuilt through detailed routing (above) and CI runs from one. The ECO
-  stage of the database judged here ran with six router threads (`ROUTE_THREADS=6`)
-  in a folder of its own; `make` with another count may route it differently, and
-  no rebuild of the ECO stage from a clean checkout has been compared with it.
+  stage of the database judged here ran with six router threads (`ROUTE_THREADS=6`);
+  a second run of it at `c7e8d67` from the same routed database gave an `eco.odb`
+  equal byte for byte (`runs/signoff_sixth.rst`). The Makefile's default router
+  thread count differs, and a run at another count has not been compared.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
   placement estimates, and the nets of a delay bypass keep the extracted wires from
   before the bypass. Sign-off judges the result.
