@@ -73,11 +73,15 @@ class AddChannel:
     def cells_held(self):
         return len(self.cells)
 
+    # JUSTIFICATION FILL
+    def whole_cells(self):
+        return len(self.cells) - (1 if self.offset else 0)
+
     def fill_high(self):
-        return self.cells_held() >= self.settings.fill_high
+        return self.whole_cells() >= self.settings.fill_high
 
     def fill_low(self):
-        return self.cells_held() <= self.settings.fill_low
+        return self.whole_cells() <= self.settings.fill_low
 
     # RECEIVE
     def receive(self, connection, sequence, j1_offset, payload, used=True):

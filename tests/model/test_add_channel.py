@@ -145,6 +145,19 @@ class PlayoutTest(Bench):
         self.assertFalse(self.channel.fill_high())
         self.assertTrue(self.channel.fill_low())
 
+    def test_part_played_head_cell_is_not_in_the_fill(self):
+        for sequence in range(7):
+            self.send(sequence)
+        self.play(1)
+        self.assertFalse(self.channel.fill_high())
+        self.assertEqual(self.channel.read_status() & 0xF, 7)
+
+        self.play(47 + 48 * 3)
+        self.assertFalse(self.channel.fill_low())
+        self.play(1)
+        self.assertTrue(self.channel.fill_low())
+        self.assertEqual(self.channel.read_status() & 0xF, 3)
+
 
 class NotPlayedTest(Bench):
 

@@ -51,7 +51,7 @@ class JustificationTest(Bench):
         self.assertEqual(self.spe_data(out), self.stream(17)[:783])
 
     def test_negative_at_or_above_fill_high(self):
-        self.port.settings.fill_high = 4
+        self.port.settings.fill_high = 3
         out = self.frame(keep=4)
         self.assertEqual(len(self.spe_data(out)), 784)
         self.assertEqual(out[3 * 90 + 2][3], 1)
@@ -66,6 +66,15 @@ class JustificationTest(Bench):
         self.assertEqual(out[3 * 90 + 2][2:4], (0x00, 0))
         self.assertEqual(self.spe_data(out), self.stream(17)[:782])
         self.assertEqual(self.framer.justifications[POSITIVE][TIMESLOT], 1)
+
+    def test_cell_in_play_is_left_out_at_h3(self):
+        # Four cells are held at H3 but the head one is part played, so three count.
+        self.port.settings.fill_high, self.port.settings.fill_low = 4, 3
+        out = self.frame(keep=4)
+        self.assertEqual(len(self.spe_data(out)), 782)
+        self.assertEqual(out[3 * 90 + 3][2:4], (0x00, 0))
+        self.assertEqual(self.framer.justifications[POSITIVE][TIMESLOT], 1)
+        self.assertEqual(self.framer.justifications[NEGATIVE][TIMESLOT], 0)
 
     def test_overhead_of_an_add_timeslot(self):
         out = self.frame(keep=4)
