@@ -706,11 +706,9 @@ testbench should accept them or treat the detail as free:
   the first.
 * Re-enabling a drop channel that is already enabled keeps its sequence number running.
 * A J1 offset from 48 to 254 in an add cell marks no byte.
-* The fill that the justification and the status register see counts every cell held,
-  the one being played included. The RTL's justification counts whole cells instead
-  and leaves out a head cell that has started to play, so near a threshold the RTL can
-  justify negatively later and positively earlier than the model. Its status register
-  agrees with the model.
+* The cell count in the channel status register includes a head cell that has started
+  to play. The fill compared with ``FILL_HIGH`` and ``FILL_LOW`` leaves that cell out,
+  as the RTL does.
 * A channel that no transmit map plays is trimmed after each arrival and never
   overflows, even when a gap fills it with more than 13 cells.
 * Frames in which a timeslot is not added count toward the three frames between its

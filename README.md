@@ -54,7 +54,7 @@ steps in 14 min 43 s.
 Closed:
 
 * Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
-  (`doc/design_review.rst`); the reference model and its 93 tests.
+  (`doc/design_review.rst`); the reference model and its 95 tests.
 * RTL frozen at `566f312`: the twelve bench runs pass, among them the pin-driven
   tests of review cases S3 (`protect_both`) and S5 (`sf_edge`) and a back-pressure
   test in which `fab_in_ready` falls outside resets (`backpressure`); coverage 99.3 %
@@ -129,9 +129,9 @@ Open (each with its figure in `signoff/pending`):
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: a bridged channel that is not played is prompt
   but not byte-exact after a swap (review case S6); the drop-slot counters cross a
-  reset domain unjudged; the model's justification counts the cell being played; the
-  clock tree's gated and free branches differ by about 1 ns, which about a thousand
-  hold buffers pay for; the reset distribution is built of single-strength buffers.
+  reset domain unjudged; the clock tree's gated and free branches differ by about 1 ns,
+  which about a thousand hold buffers pay for; the reset distribution is built of
+  single-strength buffers.
   Mutant survivors: a reset synchronizer stage stuck at 1, two fail-copy conditions of
   add steering (one of them also run against `protect_both`, where it survives too), a
   drain condition of the West transmit FIFO.
