@@ -3,7 +3,9 @@ DESIGN := inchworm
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
-ROUTE_THREADS ?= 8
+# The judged database was rebuilt through routing, and its ECO run, on six router
+# threads, so a plain make repeats that count.
+ROUTE_THREADS ?= 6
 PLACE_TIMING_DRIVEN ?= 1
 YOSYS ?= yosys
 OPENROAD ?= openroad

@@ -167,3 +167,24 @@ fresh build folder with a copy of the same ``route.odb``, beside the CI run, too
 line apart from the build folder's name and the times, and its ``eco.odb`` equal byte
 for byte to the one judged above (``cmp``). The stage repeats at six router threads;
 no run at another count has been compared.
+
+The third pass routed on twelve router threads, and its clean-checkout rebuild on six
+gave the same ``route.odb``. The ECO stage repeats on six. The Makefile's default
+``ROUTE_THREADS`` is now 6, so a plain ``make`` runs both stages at a count that
+produced this database. The ECO stage has not been run at any other count.
+
+The exceptions group tried again
+--------------------------------
+
+``signoff run signoff/inchworm.toml -j 4 --only exceptions`` at ``680e449``, in a
+folder of its own, took 12 min 13 s and gave the same result as the whole run:
+
+.. code-block:: text
+
+   OPEN  exceptions   2 of 3 items passed, 731 s
+           fail paths: 1 of 22 exceptions match no path in any mode: set_max_delay at
+           constraints/func.sdc:86 [open: tool: ...]
+   figures: exceptions=22 excepted_endpoints=20142 max_delays_ns=78.51
+
+The audit's table gives ``covers set_max_delay constraints/func.sdc:86 0`` in the
+functional mode at the slow corner, as before. The row stays under ``tool:``.

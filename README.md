@@ -104,16 +104,16 @@ Open (each with its figure in `signoff/pending`):
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth and sixth
-  passes, with signoff 1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
+  passes and the group run alone at `680e449`, with signoff 1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area.
 * `make signoff` has not been run in one piece from a clean checkout; a clean checkout
   has been rebuilt through detailed routing (above) and CI runs from one. The ECO
-  stage of the database judged here ran with six router threads (`ROUTE_THREADS=6`);
-  a second run of it at `c7e8d67` from the same routed database gave an `eco.odb`
-  equal byte for byte (`runs/signoff_sixth.rst`). The Makefile's default router
-  thread count differs, and a run at another count has not been compared.
+  stage of the database judged here ran with six router threads, and a second run of
+  it at `c7e8d67` from the same routed database gave an `eco.odb` equal byte for byte
+  (`runs/signoff_sixth.rst`). Six is the Makefile's default (`ROUTE_THREADS`); the ECO
+  stage has not been run at another count.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
   placement estimates, and the nets of a delay bypass keep the extracted wires from
   before the bypass. Sign-off judges the result.
