@@ -2930,8 +2930,9 @@ module inchworm_tb;
     tb.check(tb.pass_checked > pass0 + 1000, "pass-through did not resume after the core reset");
     pin_reset();
     bank_tests();
-    // each fail pin rises once more, while the tables are cleared after a chip reset
     w_sf = 0;
+    fail_edge_at_clear_end();
+    // each fail pin rises once more, while the tables are cleared after a chip reset
     fail_edge_after_reset(0);
     fail_edge_after_reset(1);
   endtask
@@ -2940,6 +2941,13 @@ module inchworm_tb;
 
   // rst_n pulses low for 1 us, and the fail pin rises 300 ns after it
   task automatic fail_edge_after_reset(int f);
+    rst_pulse(0);
+    wait_ns(300.0);
+    fail_swap_after_reset(f);
+  endtask
+
+  // rst_n low for 1 us, rising 1 ns after a core clock edge with on_edge
+  task automatic rst_pulse(bit on_edge);
     real t_low, t_high, t;
     wait_all();
     t_low = $realtime;
@@ -2960,6 +2968,10 @@ module inchworm_tb;
       for (int ch = 0; ch < 6; ch++) tb.drop_off_t[q][ch] = $realtime;
     end
     wait_ns(1000.0);
+    if (on_edge) begin
+      @(posedge core_clk);
+      #1.0;
+    end
     rst_n = 1;
     t_high = $realtime;
     tb.note("rst_n high");
@@ -2972,8 +2984,36 @@ module inchworm_tb;
         tb.fab_rst_window = 0;
       end
     join_none
-    wait_ns(300.0);
-    fail_swap_after_reset(f);
+  endtask
+
+  // The fail pin rises near the end of the table clearing that follows rst_n, one core
+  // cycle later on each pass, so that one pass meets the last cleared entry. A STATUS
+  // read sent after the reset waits in the ingress FIFO until the clearing ends. The
+  // swap is armed only once the connection tables are copied, so a reply that leaves
+  // within 1.5 us of the edge must not show it armed.
+  task automatic fail_edge_at_clear_end();
+    int early = 0;
+    for (int n = 252; n <= 259; n++) begin
+      Req r;
+      real t_edge;
+      rst_pulse(1);
+      req(OP_READ, 1, 0, r);
+      repeat (n) @(posedge core_clk);
+      #1.0;
+      w_sf = 1;
+      t_edge = $realtime;
+      void'(tb.swap_new(1, t_edge, t_edge));
+      wait_req(r);
+      tb.note($sformatf("w_sf rose %0d core cycles after rst_n: STATUS %04h, replied %0.0f ns after the edge", n,
+                        r.got_data, r.t_reply - t_edge));
+      if (r.t_reply < t_edge + 1500.0) begin
+        early++;
+        tb.check(r.got_data[1] == 1'b0, $sformatf("STATUS reads %04h %0.0f ns after a w_sf edge: swap armed before the connection tables were copied",
+                                               r.got_data, r.t_reply - t_edge));
+      end
+      w_sf = 0;
+    end
+    tb.check(early > 0, "no STATUS read was answered within 1.5 us of a w_sf edge at the end of the table clearing");
   endtask
 
   // A fail pin rises while the core still clears its connection tables after the reset.
