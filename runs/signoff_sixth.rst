@@ -188,3 +188,50 @@ folder of its own, took 12 min 13 s and gave the same result as the whole run:
 
 The audit's table gives ``covers set_max_delay constraints/func.sdc:86 0`` in the
 functional mode at the slow corner, as before. The row stays under ``tool:``.
+
+The bench strengthened
+----------------------
+
+Of the four survivors of the whole run, the add-steering copy whose end the mutant
+reports as soon as the table clearing ends (``rtl/add_steer.v:139``) now has a test.
+``reset_core`` pulses ``rst_n`` eight more times and raises ``w_sf`` 252 to 259 core
+cycles after each release, near the end of the clearing, with a STATUS read queued
+behind it. A reply within 1.5 us of the edge must not show the swap armed, and at least
+one reply must come that early. Under the mutant the edge at 255 cycles read ``0006``
+after 723 ns and the run failed. ``signoff run signoff/inchworm.toml --only
+design,bench,coverage,mutants,gatesim -j 8`` at ``079a2d6`` on this database took
+10 min 55 s:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 128 s
+   PASS  coverage     3 of 3 items passed, 129 s
+   PASS  gatesim      24 of 24 items passed, 505 s
+   PASS  mutants      2 of 2 items passed, 654 s
+   figures: bench_drop_cell_cycles=63.85 bench_passthrough_latency_cycles=10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run, ``d201062``
+     - Bench of ``079a2d6``
+   * - Mutants caught, all
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control
+     - 17 of 20
+     - 18 of 20
+   * - Lines, branches
+     - 99.3 %, 98.3 %
+     - 99.3 %, 98.3 %
+   * - RTL simulation
+     - 27.7 s
+     - 19.4 s
+
+The workload run is unchanged, so the activity that power and IR drop read is too.
+The three survivors left (a reset synchronizer stage, the copy's push pointer, a drain
+condition of the West transmit FIFO) are listed in the README with what each changes.
+The RTL simulation times come from machines under different loads and are not a
+measure of the change.

@@ -58,8 +58,11 @@ Closed:
 * RTL frozen at `566f312`: the twelve bench runs pass, among them the pin-driven
   tests of review cases S3 (`protect_both`) and S5 (`sf_edge`) and a back-pressure
   test in which `fab_in_ready` falls outside resets (`backpressure`); coverage 99.3 %
-  of lines and 98.3 % of branches, mutants 29 of 30 caught overall and 17 of 20 in
-  control logic. Coverage and mutants run in CI.
+  of lines and 98.3 % of branches, mutants 29 of 30 caught overall and 18 of 20 in
+  control logic. Coverage and mutants run in CI. With the bench of `079a2d6`, which
+  adds a fail-pin edge at the end of the table clearing to `reset_core`, the command
+  run alone on the sixth pass's netlists (`--only design,bench,coverage,mutants,gatesim`)
+  passed every group (bench 18 of 18, gate simulation 24 of 24).
 * The flow from synthesis to a routed, antenna-clean database and its GDS: scan
   stitching by location, spare cells on a 140 um grid with their map
   (`reports/spare_cells.txt`), clock trees with the forwarded clocks taken from their
@@ -132,9 +135,17 @@ Open (each with its figure in `signoff/pending`):
   reset domain unjudged; the clock tree's gated and free branches differ by about 1 ns,
   which about a thousand hold buffers pay for; the reset distribution is built of
   single-strength buffers.
-  Mutant survivors: a reset synchronizer stage stuck at 1, two fail-copy conditions of
-  add steering (one of them also run against `protect_both`, where it survives too), a
-  drain condition of the West transmit FIFO.
+  Mutant survivors, each without a test that catches it:
+  * A reset synchronizer stage stuck at 1 on the West receive FIFO's write side. It
+    releases that reset one line cycle earlier, which shows at the pins only when a C1
+    byte arrives in exactly that cycle; the interface document does not fix that cycle.
+  * The add-steering copy's push pointer not cleared at the start of a copy. By
+    reasoning the pointer is already 0 whenever a copy starts, since a copy ends only
+    after all 256 entries have passed; the command's proof did not finish, so it
+    stays a survivor.
+  * A drain condition of the West transmit FIFO. It lengthens the zeros sent at an
+    overflow slip by three bytes and sends zeros where the design sends AIS first
+    after the refill; the interface document does not give the length of that run.
 
 ## Building and testing
 
