@@ -235,3 +235,8 @@ The three survivors left (a reset synchronizer stage, the copy's push pointer, a
 condition of the West transmit FIFO) are listed in the README with what each changes.
 The RTL simulation times come from machines under different loads and are not a
 measure of the change.
+
+A comment in ``flow/eco.tcl`` gives 73 fF extracted at the fast corner for the flop
+output in front of ``A_DIN[12]``, where ``signoff_fifth.rst`` gives 79 fF from the
+probe. The file is an input of the ECO stage's stamp, so the comment is left as it is
+until the ECO stage runs again.
