@@ -22,8 +22,8 @@ through the ECO stage of `069630a` (run with six router threads in a build folde
 its own) and then `make -o build/inchworm/route.odb final gds views` at `d201062`. A
 whole run of the sign-off command (`signoff run signoff/inchworm.toml -j 8 --record`)
 at `d201062` judged it, with `runs/signoff.csv` written by that run. The picture above
-is this database. A clean-clone CI run at `aa6260f` with an empty HOME passed 10 of 10
-steps in 15 min 3 s.
+is this database. A clean-clone CI run at `88d39ab` with an empty HOME passed 10 of 10
+steps in 12 min 33 s.
 
 ## Targets and results
 
