@@ -6,6 +6,8 @@ THREADS ?= 4
 # The judged database was rebuilt through routing, and its ECO run, on six router
 # threads, so a plain make repeats that count.
 ROUTE_THREADS ?= 6
+# Cores that the sign-off command uses in make signoff.
+SIGNOFF_JOBS ?= 8
 PLACE_TIMING_DRIVEN ?= 1
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -278,7 +280,7 @@ scan-shift-final: $(OUT)/final.odb
 
 signoff: $(OUT)/final.gds views
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) scan-shift-final || status=1; \
 	$(MAKE) xcheck || status=1; \
