@@ -225,12 +225,26 @@ Overflow is global routing's total.
      - not run
      - not run
      - 2,571 router violations in iterations 0 to 2 with no edit at all, 17 in iteration 3, 0 after 7 (48 min); ``eco_first.rst``
+   * - cts_buffers
+     - 566f312, flow of 2c9f7b9 with smaller clock buffers (two trials)
+     - clock tree, stopped in the shift-mode hold session
+     - -1.201 and -1.197
+     - 0.049 (fast) in both
+     - not run
+     - 37,000 and 40,000 um2 less than the flow's tree, worst skew 1.55 and 1.68 ns against 1.39; a hold miss on a pin that is no scan pin stopped both; ``cts_gated_trees.rst``
+   * - cts_gated
+     - 566f312, flow of 2c9f7b9 with gated nets of up to eight sinks driven by their gates
+     - clock tree, stopped in the shift-mode hold session
+     - -1.106
+     - 0.048 (fast)
+     - not run
+     - 1,592 clock buffers removed, 63,400 um2 (1.9 points of the L); hold cells 987 against 988; functional pins 0.0495 ns against the 0.05 ns margin in shift mode; ``cts_gated_trees.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
-``signoff_sixth.rst``.
+``signoff_sixth.rst``, ``cts_gated_trees.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).
