@@ -110,7 +110,13 @@ Open (each with its figure in `signoff/pending`):
   passes and the group run alone at `680e449`, with signoff 1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
-  cells, ties and antenna diodes add 32 % to the synthesized area.
+  cells, ties and antenna diodes add 32 % to the synthesized area, two thirds of it in
+  the clock trees (`runs/cts_gated_trees.rst`). The largest L that keeps the northeast
+  region (3.40 mm2) would hold these cells at 60.9 %, and 53 % in it leaves only 5.5 %
+  over the synthesized cells for everything the flow adds. Three clock-tree trials
+  saved at most 1.9 points and were not taken into the flow. Meeting 53 % as built
+  needs fewer cells (the `CHANNELS` decision below) or a target read at the floorplan,
+  where the L is sized to 53.0 %; both are decisions for the specification's owner.
 * `make signoff` has not been run in one piece from a clean checkout; a clean checkout
   has been rebuilt through detailed routing (above) and CI runs from one. The ECO
   stage of the database judged here ran with six router threads, and a second run of
