@@ -151,7 +151,12 @@ runs dry or overflows while its stream is present (its transmit clock stalls or
 runs fast against the opposite receive clock), it is filled again to that level,
 every pass timeslot of the rest of that frame and of the next whole transmit frame
 carries AIS, and ``TX_SLIP`` is raised. While it refills the transmit port sends
-zeros.
+at most 21 zero bytes (``0x00`` with ``spe`` and ``c1j1`` low) in place of frame
+bytes. The bytes after them are consecutive bytes of the transmit frame up to its
+next C1, with AIS in pass timeslots, so their places can be counted back from that
+C1. A FIFO that slips again before that C1 refills in the same way. The bound holds at
+every phase of the clocks while both line clocks run at their rate, from the first
+zero until the FIFO has refilled.
 
 Fabric link
 -----------

@@ -11,6 +11,7 @@ package inchworm_tb_pkg;
   localparam real INGRESS_NS  = 3000.0;   // fabric pins to add channel, upper bound
   localparam real LOOKUP_NS   = 400.0;    // receive C1 pin to map look-up, upper bound
   localparam int  N_ERR_STOP  = 25;
+  localparam int  REFILL_ZEROS = 21;     // zero bytes at a transmit slip, upper bound
   localparam int  OP_WRITE = 1, OP_READ = 2, OP_SWAP = 3, OP_VALIDATE = 4, OP_RESET = 5;
   localparam int  ST_OK = 0, ST_BUSY = 1, ST_REFUSED = 2, ST_BAD_ADDRESS = 3, ST_BAD_OPCODE = 4;
 
@@ -1707,6 +1708,7 @@ package inchworm_tb_pkg;
     bit     tm_slip_tail [2];    // no add timeslot in play, so every byte up to the C1 is zero or AIS
     int     tm_slip_zeros [2];
     bit     tm_slip_zdone [2];   // the run of refill zeros has ended
+    logic [9:0] tm_slip_run [2][$];   // bytes from the slip to the next C1
     real    tm_slip_at [2];      // the slip was seen
     int     tm_slips [2];
     bit     tm_slip_bad [2];
@@ -2365,6 +2367,7 @@ package inchworm_tb_pkg;
 
     function void slip_tail(int q, logic [7:0] d, logic spe, logic c1j1);
       bit zero = d === 8'h00 && spe === 1'b0 && c1j1 === 1'b0;
+      tm_slip_run[q].push_back({d, spe, c1j1});
       if (zero && !tm_slip_zdone[q]) tm_slip_zeros[q]++;
       else tm_slip_zdone[q] = 1;
       if ($realtime > tm_slip_at[q] + FRAME_NS + 2000.0 && !tm_slip_bad[q]) begin
@@ -2378,9 +2381,42 @@ package inchworm_tb_pkg;
       end
     endfunction
 
+    function bit ais_exact(int pos, logic [9:0] b);
+      int col = (pos % 1080) / 12;
+      if (pos / 1080 == 3 && col < 3) return b === {8'hFF, 2'b00};
+      if (col >= 3) return b === {8'hFF, 2'b10};
+      return b === {8'h00, 1'b0, pos == 24};
+    endfunction
+
+    // Nothing is lost once the FIFO has refilled, so the bytes are placed by counting
+    // back from the C1 that ends the run. The refill zeros are those ahead of the AIS
+    // bytes that fit their places, and a zero in overhead counts as AIS. The FIFO can
+    // slip again within the run, and only the last refill can be placed.
+    function int refill_zeros(int q, output int earlier);
+      int n = tm_slip_run[q].size();
+      int z = n;
+      int a;
+      while (z > 0 && ais_exact((24 - (n - z + 1) + FRAME_BYTES) % FRAME_BYTES, tm_slip_run[q][z - 1])) z--;
+      a = z;
+      while (a > 0 && tm_slip_run[q][a - 1] === 10'd0) a--;
+      if (z > 0 && a == z)
+        fail($sformatf("%s transmit port: byte %0d after its FIFO slipped is %03h, neither a refill zero nor the AIS byte of its place",
+                       q ? "East" : "West", z - 1, tm_slip_run[q][z - 1]));
+      earlier = a;
+      return z - a;
+    endfunction
+
     function void slip_end(int q);
       string tail = "unchecked bytes";
-      if (tm_slip_tail[q]) tail = "AIS";
+      if (tm_slip_tail[q]) begin
+        int earlier;
+        int z = refill_zeros(q, earlier);
+        tail = earlier > 0 ? $sformatf("AIS (a later refill of %0d zeros from byte %0d)", z, earlier)
+                           : $sformatf("AIS (%0d refill zeros)", z);
+        if (z > REFILL_ZEROS)
+          fail($sformatf("%s transmit port sent %0d zero bytes while its FIFO refilled, at most %0d allowed", q ? "East" : "West",
+                         z, REFILL_ZEROS));
+      end
       note($sformatf("%s transmit FIFO slipped: %0d zero bytes, then %s up to the C1", q ? "East" : "West",
                      tm_slip_zeros[q], tail));
       tm_slips[q]++;
@@ -2453,6 +2489,7 @@ package inchworm_tb_pkg;
           tm_slip[q] = 3;
           tm_slip_zeros[q] = 0;
           tm_slip_zdone[q] = 0;
+          tm_slip_run[q].delete();
           tm_slip_at[q] = now;
           slip_tail(q, d, spe, c1j1);
           tm_in_dist[q] = 1;
@@ -3903,8 +3940,10 @@ module inchworm_tb;
     // A stall of 32 West line cycles in the next frame, 48 core cycles: the West
     // transmit FIFO overflows again, and the West stream pauses without being lost.
     // The East transmit frame runs alone from the first missing byte and takes the
-    // stream up at the C1 that ends its first whole frame.
-    wait_rx_pos(0, 9140);
+    // stream up at the C1 that ends its first whole frame. Started at this byte, the
+    // stall leaves the core clock at the phase where the West refill sends the most
+    // zeros, REFILL_ZEROS.
+    wait_rx_pos(0, 9162);
     t2 = $realtime;
     c1_n = tb.c1_count[0];
     line_stall_ns[0] = 32.0 * 12.86;
