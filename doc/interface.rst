@@ -540,6 +540,14 @@ the host counts its outstanding requests as answered once such a reset is over.
 No port takes a transfer while the logic behind it is in reset. A port's first
 transfer after its reset ends is handled normally.
 
+A receive port ignores the bytes sampled on the first three rising edges of its
+receive clock after ``rst_n`` rises, or after a ``RESET`` of its line domain ends, and
+takes every byte from the fourth edge on. A C1 on the third edge is therefore lost,
+and a C1 on the fourth edge frames the port. This holds at every phase of
+``core_clk`` and of the line clocks, with ``core_clk`` running. Edges are counted from
+the first one that follows the release by more than the recovery time of the reset
+synchronizers, so a release close to an edge may count from the next one.
+
 Test mode
 ---------
 

@@ -12,6 +12,7 @@ package inchworm_tb_pkg;
   localparam real LOOKUP_NS   = 400.0;    // receive C1 pin to map look-up, upper bound
   localparam int  N_ERR_STOP  = 25;
   localparam int  REFILL_ZEROS = 21;     // zero bytes at a transmit slip, upper bound
+  localparam int  RX_RESET_EDGES = 3;    // receive clock edges after rst_n whose bytes are ignored
   localparam int  OP_WRITE = 1, OP_READ = 2, OP_SWAP = 3, OP_VALIDATE = 4, OP_RESET = 5;
   localparam int  ST_OK = 0, ST_BUSY = 1, ST_REFUSED = 2, ST_BAD_ADDRESS = 3, ST_BAD_OPCODE = 4;
 
@@ -322,6 +323,7 @@ package inchworm_tb_pkg;
     real        rx_last_t [2];
     real        ir_lo [2][$], ir_hi [2][$];   // possible interruptions of a receive stream
     real        ic_lo [2][$], ic_hi [2][$];   // certain interruptions
+    real        rs_lo [2][$], rs_hi [2][$];   // receive port in reset: no C1 sampled up to rs_hi is taken
 
     function void rx_record(int p);
       int pos = drv_pos[p];
@@ -398,9 +400,18 @@ package inchworm_tb_pkg;
       tp = c1_t[p][i - 1];
       for (int k = 0; k < ic_lo[p].size(); k++)
         if (ic_lo[p][k] <= tc && ic_hi[p][k] >= tp - 50.0) return 0;
+      for (int k = 0; k < rs_lo[p].size(); k++)
+        if (rs_lo[p][k] <= tc && rs_hi[p][k] >= tp) return 0;
       for (int k = 0; k < ir_lo[p].size(); k++)
         if (ir_lo[p][k] <= tc && ir_hi[p][k] >= tp - 50.0) return 2;
       return 1;
+    endfunction
+
+    // Bytes of port p sampled from lo to the edge at hi are ignored, exactly.
+    function void rx_reset(int p, real lo, real hi);
+      tm_alone[1 - p] = 1;
+      rs_lo[p].push_back(lo);
+      rs_hi[p].push_back(hi);
     endfunction
 
     function void interrupt(int p, real lo, real hi, bit certain);
@@ -2615,6 +2626,16 @@ module inchworm_tb;
   always @(negedge w_tx_clk) if (judging) tb.tx_sample(0, w_tx_data, w_tx_spe, w_tx_c1j1);
   always @(negedge e_tx_clk) if (judging) tb.tx_sample(1, e_tx_data, e_tx_spe, e_tx_c1j1);
 
+  // East transmit SPE bytes, and those of them that are AIS
+  bit  etx_count = 0;
+  int  etx_spe = 0, etx_ais = 0;
+
+  always @(negedge e_tx_clk)
+    if (etx_count && e_tx_spe === 1'b1) begin
+      etx_spe++;
+      if (e_tx_data === 8'hFF) etx_ais++;
+    end
+
   // TEST HELPERS
   real watchdog_ns = 2.0e6;
   bit  bg_reads = 0;
@@ -2983,10 +3004,14 @@ module inchworm_tb;
     fail_swap_after_reset(f);
   endtask
 
-  // rst_n low for 1 us, rising 1 ns after a core clock edge with on_edge
-  task automatic rst_pulse(bit on_edge);
+  // rst_n low for 1 us, rising 1 ns after a core clock edge with on_edge. With c1_edge
+  // the rise comes after the w_rx_clk edge that samples the West byte c1_edge places
+  // ahead of C1, so that the C1 is sampled on edge c1_edge after the rise.
+  task automatic rst_pulse(bit on_edge, int c1_edge = 0);
     real t_low, t_high, t;
     wait_all();
+    if (c1_edge > 0)
+      do @(posedge w_rx_clk); while (tb.drv_pos[0] != FRAME_BYTES + 24 - c1_edge - 120);
     t_low = $realtime;
     rst_n = 0;
     tb.note("rst_n low");
@@ -3005,6 +3030,8 @@ module inchworm_tb;
       for (int ch = 0; ch < 6; ch++) tb.drop_off_t[q][ch] = $realtime;
     end
     wait_ns(1000.0);
+    if (c1_edge > 0)
+      do @(posedge w_rx_clk); while (tb.drv_pos[0] != 24 - c1_edge);
     if (on_edge) begin
       @(posedge core_clk);
       #1.0;
@@ -3012,7 +3039,8 @@ module inchworm_tb;
     rst_n = 1;
     t_high = $realtime;
     tb.note("rst_n high");
-    for (int p = 0; p < 2; p++) tb.interrupt(p, t_low, t_high + 400.0, 1);
+    if (c1_edge > 0) rx_reset_edges(t_low);
+    else for (int p = 0; p < 2; p++) tb.interrupt(p, t_low, t_high + 400.0, 1);
     tb.irq_may |= 16'h000F;
     fork
       begin
@@ -3051,6 +3079,22 @@ module inchworm_tb;
       w_sf = 0;
     end
     tb.check(early > 0, "no STATUS read was answered within 1.5 us of a w_sf edge at the end of the table clearing");
+  endtask
+
+  // Each receive port ignores the bytes of the first RX_RESET_EDGES edges of its clock
+  // after rst_n rises.
+  task automatic rx_reset_edges(real t_low);
+    fork
+      rx_reset_after(0, t_low);
+      rx_reset_after(1, t_low);
+    join_none
+  endtask
+
+  task automatic rx_reset_after(int p, real t_low);
+    repeat (RX_RESET_EDGES)
+      if (p == 0) @(posedge w_rx_clk);
+      else @(posedge e_rx_clk);
+    tb.rx_reset(p, t_low, $realtime);
   endtask
 
   // A fail pin rises while the core still clears its connection tables after the reset.
@@ -3340,6 +3384,55 @@ module inchworm_tb;
     tb.drop_timeout(0, tb.drv_fid[0] - 1);
     for (int c = 0; c < 6; c++)
       tb.check(tb.dch[0][c].open().checked > 5, $sformatf("West drop channel %0d delivered too few cells after the line reset", c));
+    // add traffic stops ahead of the chip resets
+    tb.host_hold_add = 1;
+    wait_ns(4000.0);
+    tb.conns.delete();
+    rx_first_edge(RX_RESET_EDGES);
+    rx_first_edge(RX_RESET_EDGES + 1);
+  endtask
+
+  // FIRST BYTE AFTER RST_N
+  // rst_n rises so that the West C1 is sampled on edge n of w_rx_clk. A C1 that is
+  // taken frames the port, and the East transmit frame follows the next C1 and passes
+  // the stream, as every timeslot passes after the reset. A C1 on the last edge of the
+  // reset is lost, and the frame after the next C1 carries AIS.
+  task automatic rx_first_edge(int n);
+    int  c1_n;
+    real tc;
+    bit  taken = n > RX_RESET_EDGES;
+    bit  follows;
+    rst_pulse(1, n);
+    c1_n = tb.c1_count[0];
+    repeat (n) @(posedge w_rx_clk);
+    tb.check(tb.drv_pos[0] == 24 && tb.c1_count[0] == c1_n + 1, $sformatf("bench: West C1 not sampled on edge %0d after rst_n", n));
+    wait_c1_from(0, c1_n, 2);
+    tc = last_c1(0);
+    wait_ns(16.0 * 12.86 - ($realtime - tc));
+    follows = 0;
+    foreach (tb.tm_c1_hist[1][i]) if (tb.tm_c1_hist[1][i] >= tc) follows = 1;
+    if (follows && !taken)
+      tb.fail($sformatf("East transmit frame follows the West C1 at %0.3f us, one frame after a C1 on w_rx_clk edge %0d after rst_n",
+                        tc / 1000.0, n));
+    if (!follows && taken)
+      tb.fail($sformatf("East transmit frame does not follow the West C1 at %0.3f us, one frame after a C1 on w_rx_clk edge %0d after rst_n",
+                        tc / 1000.0, n));
+    wait_ns(4.0 * 12.86);
+    etx_spe = 0;
+    etx_ais = 0;
+    etx_count = 1;
+    wait_ns(1000.0 * 12.86);
+    etx_count = 0;
+    tb.note($sformatf("West C1 on edge %0d after rst_n: %0d of %0d East transmit SPE bytes are AIS in the next frame", n,
+                      etx_ais, etx_spe));
+    if (taken)
+      tb.check(etx_spe > 500 && etx_ais == 0,
+               $sformatf("East transmit frame after the West C1 at %0.3f us carries %0d AIS bytes: a C1 on w_rx_clk edge %0d after rst_n was not taken",
+                         tc / 1000.0, etx_ais, n));
+    else
+      tb.check(etx_spe > 500 && etx_ais == etx_spe,
+               $sformatf("East transmit frame after the West C1 at %0.3f us passes %0d stream bytes: a C1 on w_rx_clk edge %0d after rst_n was taken",
+                         tc / 1000.0, etx_spe - etx_ais, n));
   endtask
 
   task automatic test_reset_fabric();
@@ -4483,7 +4576,7 @@ module inchworm_tb;
     case (tests[0])
       "workload":     begin watchdog_ns = 650000.0; phase = 0.37; end
       "reset_core":   begin watchdog_ns = 1500000.0; phase = 0.0; w_first = 2950; w_sf = 1; end
-      "reset_line":   begin watchdog_ns = 450000.0; phase = 0.81; w_first = 2950; end
+      "reset_line":   begin watchdog_ns = 850000.0; phase = 0.81; w_first = 2950; end
       "reset_fabric": begin watchdog_ns = 400000.0; phase = 0.55; end
       "stream_stop":  begin watchdog_ns = 550000.0; phase = 0.12; end
       "swap":         begin watchdog_ns = 1300000.0; phase = 0.63; end
