@@ -151,7 +151,12 @@ runs dry or overflows while its stream is present (its transmit clock stalls or
 runs fast against the opposite receive clock), it is filled again to that level,
 every pass timeslot of the rest of that frame and of the next whole transmit frame
 carries AIS, and ``TX_SLIP`` is raised. While it refills the transmit port sends
-zeros.
+at most 21 zero bytes (``0x00`` with ``spe`` and ``c1j1`` low) in place of frame
+bytes. The bytes after them are consecutive bytes of the transmit frame up to its
+next C1, with AIS in pass timeslots, so their places can be counted back from that
+C1. A FIFO that slips again before that C1 refills in the same way. The bound holds at
+every phase of the clocks while both line clocks run at their rate, from the first
+zero until the FIFO has refilled.
 
 Fabric link
 -----------
@@ -534,6 +539,14 @@ the host counts its outstanding requests as answered once such a reset is over.
 
 No port takes a transfer while the logic behind it is in reset. A port's first
 transfer after its reset ends is handled normally.
+
+A receive port ignores the bytes sampled on the first three rising edges of its
+receive clock after ``rst_n`` rises, or after a ``RESET`` of its line domain ends, and
+takes every byte from the fourth edge on. A C1 on the third edge is therefore lost,
+and a C1 on the fourth edge frames the port. This holds at every phase of
+``core_clk`` and of the line clocks, with ``core_clk`` running. Edges are counted from
+the first one that follows the release by more than the recovery time of the reset
+synchronizers, so a release close to an edge may count from the next one.
 
 Test mode
 ---------
