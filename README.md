@@ -58,10 +58,13 @@ Closed:
 * RTL frozen at `566f312`: the twelve bench runs pass, among them the pin-driven
   tests of review cases S3 (`protect_both`) and S5 (`sf_edge`) and a back-pressure
   test in which `fab_in_ready` falls outside resets (`backpressure`); coverage 99.3 %
-  of lines and 98.3 % of branches, mutants 29 of 30 caught overall and 18 of 20 in
-  control logic. Coverage and mutants run in CI. With the bench of `079a2d6`, which
-  adds a fail-pin edge at the end of the table clearing to `reset_core`, the command
-  run alone on the sixth pass's netlists (`--only design,bench,coverage,mutants,gatesim`)
+  of lines and 98.3 % of branches, mutants 30 of 30 caught overall and 19 of 20 in
+  control logic (`--only design,bench,coverage,mutants` at `48e0acf`, all passing).
+  Coverage and mutants run in CI. The bench of `48e0acf` adds two checks that follow
+  new sentences of the interface document: a receive port ignores the bytes of the
+  first three edges of its clock after a reset (`reset_line`), and a transmit slip
+  sends at most 21 refill zeros (`slip`). With the bench of `079a2d6`, the command run
+  alone on the sixth pass's netlists (`--only design,bench,coverage,mutants,gatesim`)
   passed every group (bench 18 of 18, gate simulation 24 of 24).
 * The flow from synthesis to a routed, antenna-clean database and its GDS: scan
   stitching by location, spare cells on a 140 um grid with their map
@@ -138,20 +141,20 @@ Open (each with its figure in `signoff/pending`):
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: a bridged channel that is not played is prompt
   but not byte-exact after a swap (review case S6); the drop-slot counters cross a
-  reset domain unjudged; the clock tree's gated and free branches differ by about 1 ns,
-  which about a thousand hold buffers pay for; the reset distribution is built of
-  single-strength buffers.
-  Mutant survivors, each without a test that catches it:
-  * A reset synchronizer stage stuck at 1 on the West receive FIFO's write side. It
-    releases that reset one line cycle earlier, which shows at the pins only when a C1
-    byte arrives in exactly that cycle; the interface document does not fix that cycle.
-  * The add-steering copy's push pointer not cleared at the start of a copy. By
-    reasoning the pointer is already 0 whenever a copy starts, since a copy ends only
-    after all 256 entries have passed; the command's proof did not finish, so it
-    stays a survivor.
-  * A drain condition of the West transmit FIFO. It lengthens the zeros sent at an
-    overflow slip by three bytes and sends zeros where the design sends AIS first
-    after the refill; the interface document does not give the length of that run.
+  reset domain unjudged; the clock trees' worst setup skew is 1.39 ns after the tree
+  is built, and the hold repair there adds about a thousand delay cells, whose cause is
+  not found (driving the small gated nets from their gates left the count unchanged,
+  `runs/cts_gated_trees.rst`); the reset distribution is built of single-strength
+  buffers.
+* The bench checks the receive reset rule on the West port after `rst_n` only; the
+  line-domain `RESET` case and the East port rest on the RTL's structure. The refill
+  bound catches the transmit-drain mutant at the bench's clock phase, not at every
+  phase (13 of 96 phases swept in simulation give the mutant 21 zeros too).
+  Mutant survivor, without a test that catches it:
+  * The add-steering copy's push pointer not cleared at the start of a copy
+    (`rtl/add_steer.v`, the `copy_start & ~clearing` condition). By reasoning the
+    pointer is already 0 whenever a copy starts, since a copy ends only after all 256
+    entries have passed; the command's proof did not finish, so it stays a survivor.
 
 ## Building and testing
 
