@@ -31,7 +31,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 .PHONY: all synth floorplan pdn global-place place scan spares cts global-route route eco \
         final gds views early check-floorplan check-layout check-head-bound check-layout-selftest \
         check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
-        xcheck xcheck-selftest model-test ci clean FORCE
+        xcheck xcheck-selftest model-test prove-add-steer-copy prove-add-steer-copy-selftest ci clean FORCE
 
 all: final
 
@@ -271,6 +271,19 @@ check-floorplan-selftest: $(OUT)/placed.odb
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model -t .
+
+# FORMAL
+# The copy-start mutant of add_steer must be proved equivalent to the RTL at its ports.
+# The self-test applies an edit that is not equivalent. Its induction step must then fail,
+# and a bounded run from reset must find the counterexample.
+ADD_STEER_COPY := tests/formal/add_steer_copy
+
+prove-add-steer-copy:
+	$(ADD_STEER_COPY)/run.sh $(ADD_STEER_COPY)/copy_start_mutant.patch prove PASS build/formal/add_steer_copy/copy_start_mutant
+
+prove-add-steer-copy-selftest:
+	$(ADD_STEER_COPY)/run.sh $(ADD_STEER_COPY)/push_pointer_one.patch prove UNKNOWN build/formal/add_steer_copy/push_pointer_one
+	$(ADD_STEER_COPY)/run.sh $(ADD_STEER_COPY)/push_pointer_one.patch bmc FAIL build/formal/add_steer_copy/push_pointer_one_bmc
 
 # SIGN-OFF
 # The command judges the final database and GDS; the project's own scripts judge what it
