@@ -139,10 +139,11 @@ Open (each with its figure in `signoff/pending`):
   * A reset synchronizer stage stuck at 1 on the West receive FIFO's write side. It
     releases that reset one line cycle earlier, which shows at the pins only when a C1
     byte arrives in exactly that cycle; the interface document does not fix that cycle.
-  * The add-steering copy's push pointer not cleared at the start of a copy. By
-    reasoning the pointer is already 0 whenever a copy starts, since a copy ends only
-    after all 256 entries have passed; the command's proof did not finish, so it
-    stays a survivor.
+  * The add-steering copy's push pointer not cleared at the start of a copy. No test
+    can catch it: `make prove-add-steer-copy` proves `add_steer` with this edit
+    equivalent to the RTL at its ports from reset, given that `switch_ctrl` never
+    starts a copy while one is outstanding (`runs/add_steer_copy_proof.rst`). The
+    command's own proof did not finish, so it still counts the mutant as a survivor.
   * A drain condition of the West transmit FIFO. It lengthens the zeros sent at an
     overflow slip by three bytes and sends zeros where the design sends AIS first
     after the refill; the interface document does not give the length of that run.
@@ -159,6 +160,11 @@ the floorplan check) and scan stitching (with the early sign-off, which needs th
 stitched scan inputs), simulates a shift through all eight chains and runs the
 four-state simulation and its self-test.
 
+`make prove-add-steer-copy` runs the equivalence proof of the add-steering copy
+mutant with SymbiYosys (about 5 min) and fails unless it ends PASS.
+`make prove-add-steer-copy-selftest` (about 21 min) checks that a non-equivalent edit
+fails it. Their work folders are under `build/formal/`.
+
 `make final` runs the flow to the final database (`synth`, `floorplan`, `pdn`,
 `global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route`, `eco` before it);
 `make gds` and `make views` write the merged GDS and the hand-off views; `make signoff`
@@ -168,9 +174,9 @@ routed database; the final stage reads its database. A stage reruns when the
 content of its inputs changes. Build output goes to `build/`.
 
 Tools: the `signoff` command (the project's sign-off, installed on the build machine),
-Yosys with its ABC, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3, GNU make,
-and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow scripts' platform data in
-`$FLOW_HOME`.
+Yosys with its ABC and read_slang, SymbiYosys with z3 and Yices, OpenROAD, KLayout,
+Verilator, Icarus Verilog, Python 3, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`
+with the OpenROAD flow scripts' platform data in `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -178,7 +184,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow scripts' platform d
 |---|---|
 | `rtl/` | Verilog, one module per file; `inchworm.v` is the chip with its pads |
 | `tb/` | top-level testbench, twelve runs selected by `+test=NAME` |
-| `model/`, `tests/` | reference model and its unit tests; scan shift and four-state simulations; `tests/cases/` holds test data |
+| `model/`, `tests/` | reference model and its unit tests; scan shift and four-state simulations; the copy mutant's proof in `tests/formal/`; `tests/cases/` holds test data |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their settings |
 | `scripts/` | the project's own floorplan and layout checks and their self-tests |
