@@ -149,4 +149,35 @@ Outcome
   most of that before any clock tree, repair or hold cell. The flow keeps the tree as
   it was.
 
+Where the hold cells go
+-----------------------
+
+The clock-tree stage's hold repair leaves 988 delay cells (``sg13g2_dlygate4sd3_1``,
+named ``hold*``) in ``cts_tree.odb``. For each of them we asked OpenSTA, in a session
+with the fast corner alone and placement parasitics, for the worst hold path through
+its output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint pin
+     - Delay cells
+     - Main units
+   * - SCD (scan-chain links)
+     - 676
+     - TSIs (216), drop assemblers (198), add steering (51)
+   * - D (functional)
+     - 242
+     - East drop assembler (54), fabric receive (50), line receive (76)
+   * - SRAM data and address inputs
+     - 70
+     - drop buffers (51), TSI and add-steering tables (18)
+
+Two thirds of the hold cells sit on scan-chain links, where a flop's Q feeds the next
+flop's SCD through a short wire and any clock skew between the two becomes a hold
+miss. The chains are stitched by location before the clock tree is built, so the
+links do not follow the tree's branches. The functional ones are mostly input paths
+from the pads of the fabric and line receive ports. A stitch order that follows the
+clock tree's leaves would remove most of the link cells; it has not been tried.
+
 Not run: global routing, detailed routing and sign-off of any trial.

@@ -142,10 +142,10 @@ Open (each with its figure in `signoff/pending`):
 * Weaknesses found and not yet covered: a bridged channel that is not played is prompt
   but not byte-exact after a swap (review case S6); the drop-slot counters cross a
   reset domain unjudged; the clock trees' worst setup skew is 1.39 ns after the tree
-  is built, and the hold repair there adds about a thousand delay cells, whose cause is
-  not found (driving the small gated nets from their gates left the count unchanged,
-  `runs/cts_gated_trees.rst`); the reset distribution is built of single-strength
-  buffers.
+  is built, and the hold repair there adds 988 delay cells, 676 of them on scan-chain
+  links (Q to SCD), because the chains are stitched by location before the tree is
+  built (`runs/cts_gated_trees.rst`; a stitch order that follows the tree's leaves has
+  not been tried); the reset distribution is built of single-strength buffers.
 * The bench checks the receive reset rule on the West port after `rst_n` only; the
   line-domain `RESET` case and the East port rest on the RTL's structure. The refill
   bound catches the transmit-drain mutant at the bench's clock phase, not at every
