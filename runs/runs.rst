@@ -240,11 +240,19 @@ Overflow is global routing's total.
      - not run
      - 1,592 clock buffers removed, 63,400 um2 (1.9 points of the L); hold cells 987 against 988; functional pins 0.0495 ns against the 0.05 ns margin in shift mode; ``cts_gated_trees.rst``
 
+   * - rebuild_seventh
+     - 566f312, clean checkout of 2c9f7b9, empty build folder
+     - make route, then make signoff: every stage, the sign-off command and own checks
+     - +0.177 (sign-off, slow)
+     - +0.034 (sign-off, fast)
+     - 0
+     - same stage reports, ECO log lines and sign-off figures as the sixth pass; SIGNOFF OPEN on exceptions alone; 5 h 58 min; ``signoff_seventh.rst``
+
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
-``signoff_sixth.rst``, ``cts_gated_trees.rst``.
+``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

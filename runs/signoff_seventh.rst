@@ -41,9 +41,9 @@ final, GDS and view stages, the sign-off command and the project's own checks.
    * - final, GDS, views
      - 23:32
      - 21 min
-   * - sign-off command (``-j 8``)
-     - not ended at 01:13
-     - over 1 h 40 min
+   * - sign-off command (``-j 8``) and own checks
+     - 01:19
+     - 1 h 47 min (DRC last, at 6,143 s)
 
 What came out the same
 ----------------------
@@ -108,7 +108,40 @@ survivors 14, 92 and 104; with the bench of ``48e0acf`` the group run alone catc
 30 of 30 and 19 of 20 in control (README). The exceptions audit gives the same result
 as in every run before, so its ``tool:`` row stays.
 
-At 01:13 every group but DRC had reported, as listed, and the DRC group was still
-running (``extra0.drc`` for 1 h 24 min); the project's own checks that ``make
-signoff`` runs after the command had not started. The final stage's layout picture is
-equal byte for byte to ``runs/routed.png``, the sixth pass's picture.
+The DRC group passed last, at 6,143 s, and the run ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6143 s
+   SIGNOFF OPEN inchworm (not signed off): 29 passed; open: exceptions;
+   not applicable: lock, frozen, rebuilt, levels
+
+Every figure that the sixth pass's run wrote to ``runs/signoff.csv`` came out equal
+(setup +0.176751 ns, hold +0.034227 ns, 141.059 mW, 46,171 synthesized cells,
+74,181 timed endpoints, 3,992,588 um of wire among them), as did IR drop 0.98 %
+(11.758 mV), worst clock-pin slew 117.8 ps, port skew 0.73 ns, 0 DRC and 0 router
+violations. The final stage's layout picture is equal byte for byte to
+``runs/routed.png``, the sixth pass's picture.
+
+The project's own checks, which ``make signoff`` runs after the command:
+
+.. code-block:: text
+
+   FAIL utilization (62.9 % logic and macros, 95.7 % with fill and decap; logic
+        1337708 um2 in 65165 cells, fill and decap 1082995 um2, macros 732688 um2,
+        L 3293858 um2)
+   9 passed, 1 failed                      (make check-layout)
+   8 passed, 0 failed                      (make scan-shift-final)
+   34 passed, 0 failed                     (make xcheck)
+   5 passed, 0 failed                      (make check-head-bound)
+
+``make signoff`` therefore exits with status 1, on the utilization miss that
+``signoff/pending`` lists. The whole shell command took 5 h 58 min (``real
+357m33s``).
+
+What is left
+------------
+
+* The exceptions audit's ``tool:`` row and utilization, as before.
+* The chain ran as two make commands with two router thread counts; the ECO stage
+  has been run only at six.

@@ -16,14 +16,15 @@ electrical, clocks, DRC and LVS); the exceptions group stays open on one row tha
 `signoff/pending` lists as a fault of the command (`tool:`). Utilization as built,
 which the command does not measure, misses: the project's layout check finds 62.9 %
 of the L against 53 %, and `signoff/pending` lists it too. The RTL is frozen at `566f312`. The figures
-below are from the sixth pass (`runs/signoff_sixth.rst`): the routed database that a
-clean-checkout `make` at `ea4d819` rebuilt byte for byte (`runs/signoff_fourth.rst`),
-through the ECO stage of `069630a` (run with six router threads in a build folder of
-its own) and then `make -o build/inchworm/route.odb final gds views` at `d201062`. A
-whole run of the sign-off command (`signoff run signoff/inchworm.toml -j 8 --record`)
-at `d201062` judged it, with `runs/signoff.csv` written by that run. The picture above
-is this database. A clean-clone CI run at `88d39ab` with an empty HOME passed 10 of 10
-steps in 12 min 33 s.
+below are from the seventh pass (`runs/signoff_seventh.rst`): `make route` and then
+`make signoff` from a clean checkout of `2c9f7b9` on an empty build folder, which
+rebuilt every stage, ran the sign-off command (`-j 8`) and the project's own checks
+in 5 h 58 min, with the same verdict and figures as the sixth pass
+(`runs/signoff_sixth.rst`, whose whole run at `d201062` wrote `runs/signoff.csv`).
+The picture above is this database (the final stage's picture, equal byte for byte).
+Bench, coverage and mutants were run again alone at `48e0acf`, with the bench's new
+reset and refill checks; gate simulation with that bench has not been run. A clean-clone CI run at `1a5c610` with an empty HOME passed
+10 of 10 steps in 14 min 36 s.
 
 ## Targets and results
 
@@ -86,14 +87,16 @@ Closed:
   pass's database it took setup from -1.145 to +0.177 ns and fast hold from -0.087
   (shift) to +0.034 ns, and left no slew, capacitance or clock-slew miss
   (`runs/signoff_sixth.rst`).
-* Sign-off groups that pass on this database, in one whole run at `d201062`: lock,
+* Sign-off groups that pass on this database, in the whole runs at `d201062` and in
+  `make signoff` at `2c9f7b9` (there with lock N/A, run alone instead): lock,
   design, size, structure, equivalence with synthesis and with the RTL, crossings,
   bench (18 of 18), coverage, mutants, gate simulation (24 of 24 runs on both
   netlists), placement, macros, grid, antenna, routing, power, IR drop, parasitics,
   corners, slack (39 of 39), electrical (19 of 19), clocks (25 of 25), sdc,
   constrained, goals, faults, DRC and LVS (29 groups). Exceptions is open, under its
   `tool:` row of `signoff/pending`; the main figures stand in `runs/signoff.csv`
-  (written by `--record` in that run).
+  (written by `--record` at `d201062`; the seventh pass's figures are equal,
+  `runs/signoff_seventh.rst`).
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views from `make gds` and `make views`: LEF, Liberty and SPEF for
   each corner (each timing view written in a session of its own), netlists with and
@@ -109,8 +112,9 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
-  slack check applies it to the five heads; the whole runs of the fifth and sixth
-  passes and the group run alone at `680e449`, with signoff 1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
+  slack check applies it to the five heads; the whole runs of the fifth, sixth and
+  seventh passes and the group run alone at `680e449`, with signoff 1.6d, gave the
+  same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area, two thirds of it in
@@ -120,12 +124,12 @@ Open (each with its figure in `signoff/pending`):
   saved at most 1.9 points and were not taken into the flow. Meeting 53 % as built
   needs fewer cells (the `CHANNELS` decision below) or a target read at the floorplan,
   where the L is sized to 53.0 %; both are decisions for the specification's owner.
-* `make signoff` has not been run in one piece from a clean checkout; a clean checkout
-  has been rebuilt through detailed routing (above) and CI runs from one. The ECO
-  stage of the database judged here ran with six router threads, and a second run of
-  it at `c7e8d67` from the same routed database gave an `eco.odb` equal byte for byte
-  (`runs/signoff_sixth.rst`). Six is the Makefile's default (`ROUTE_THREADS`); the ECO
-  stage has not been run at another count.
+* `make signoff` ran from a clean checkout in two commands (`make route` with twelve
+  router threads, then `make signoff` with the default six), not as one `make signoff`
+  with a single thread count; the ECO stage has still been run only at six router
+  threads. The sixth pass's files were not kept, so the seventh pass was compared with
+  it by its logs, reports and sign-off figures, not byte for byte; its MD5 sums are in
+  `runs/signoff_seventh.rst` for the next comparison.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
   placement estimates, and the nets of a delay bypass keep the extracted wires from
   before the bypass. Sign-off judges the result.
