@@ -247,6 +247,13 @@ Overflow is global routing's total.
      - +0.034 (sign-off, fast)
      - 0
      - same stage reports, ECO log lines and sign-off figures as the sixth pass; SIGNOFF OPEN on exceptions alone; 5 h 58 min; ``signoff_seventh.rst``
+   * - gatesim_seventh
+     - 566f312, bench of 48e0acf, seventh pass's netlists
+     - sign-off groups design, bench and gatesim alone
+     - not judged
+     - not judged
+     - not judged
+     - bench 18 of 18 and gate simulation 24 of 24 with the new reset and refill checks; the exceptions group alone again open on its ``tool:`` row; ``signoff_seventh.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,

@@ -145,3 +145,28 @@ What is left
 * The exceptions audit's ``tool:`` row and utilization, as before.
 * The chain ran as two make commands with two router thread counts; the ECO stage
   has been run only at six.
+
+Later runs on this database
+---------------------------
+
+Two groups were run again alone on the seventh pass's database, from ``29a2e6f``
+(same RTL and flow files as ``2c9f7b9``), each with its own output folder.
+
+* Gate simulation with the bench of ``48e0acf``, whose reset and refill checks had
+  not yet met the netlists (``--only design,bench,gatesim``, 7 min 23 s):
+
+  .. code-block:: text
+
+     PASS  design       14 of 14 items passed, 3 s
+     PASS  bench        18 of 18 items passed, 160 s
+     PASS  gatesim      24 of 24 items passed, 441 s
+     figures: bench_drop_cell_cycles=63.85 bench_passthrough_latency_cycles=10
+
+* The exceptions group (``--only exceptions``, 14 min 12 s) gave the same result as
+  in every earlier run, so its ``tool:`` row stands:
+
+  .. code-block:: text
+
+     OPEN  exceptions   2 of 3 items passed, 849 s
+             fail paths: 1 of 22 exceptions match no path in any mode: set_max_delay at constraints/func.sdc:86
+     figures: exceptions=22 excepted_endpoints=20142 max_delays_ns=78.51

@@ -23,7 +23,8 @@ in 5 h 58 min, with the same verdict and figures as the sixth pass
 (`runs/signoff_sixth.rst`, whose whole run at `d201062` wrote `runs/signoff.csv`).
 The picture above is this database (the final stage's picture, equal byte for byte).
 Bench, coverage and mutants were run again alone at `48e0acf`, with the bench's new
-reset and refill checks; gate simulation with that bench has not been run. A clean-clone CI run at `1a5c610` with an empty HOME passed
+reset and refill checks, and gate simulation with that bench passed on the seventh
+pass's netlists at `29a2e6f` (bench 18 of 18, gate simulation 24 of 24). A clean-clone CI run at `1a5c610` with an empty HOME passed
 10 of 10 steps in 14 min 36 s.
 
 ## Targets and results
@@ -66,7 +67,9 @@ Closed:
   first three edges of its clock after a reset (`reset_line`), and a transmit slip
   sends at most 21 refill zeros (`slip`). With the bench of `079a2d6`, the command run
   alone on the sixth pass's netlists (`--only design,bench,coverage,mutants,gatesim`)
-  passed every group (bench 18 of 18, gate simulation 24 of 24).
+  passed every group (bench 18 of 18, gate simulation 24 of 24), and with the bench of
+  `48e0acf` on the seventh pass's netlists (`--only design,bench,gatesim` at `29a2e6f`)
+  so did bench and gate simulation.
 * The flow from synthesis to a routed, antenna-clean database and its GDS: scan
   stitching by location, spare cells on a 140 um grid with their map
   (`reports/spare_cells.txt`), clock trees with the forwarded clocks taken from their
@@ -113,7 +116,8 @@ Open (each with its figure in `signoff/pending`):
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth, sixth and
-  seventh passes and the group run alone at `680e449`, with signoff 1.6d, gave the
+  seventh passes and the group run alone at `680e449` and on the seventh pass's
+  database at `29a2e6f`, with signoff 1.6d, gave the
   same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
