@@ -3,9 +3,10 @@ DESIGN := inchworm
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
-# The judged database was rebuilt through routing, and its ECO run, on six router
-# threads, so a plain make repeats that count.
-ROUTE_THREADS ?= 6
+# The judged database was routed on twelve router threads (six gave the same
+# database) and its ECO stage was run on six, so a plain make repeats those counts.
+ROUTE_THREADS ?= 12
+ECO_THREADS ?= 6
 # Cores that the sign-off command uses in make signoff.
 SIGNOFF_JOBS ?= 8
 PLACE_TIMING_DRIVEN ?= 1
@@ -149,7 +150,7 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	@cat $(REPORTS)/eco_shift.txt
 	$(OPENROAD_RUN) -log $(LOGS)/eco_electrical.log flow/eco_electrical.tcl > /dev/null
 	@tail -1 $(LOGS)/eco_electrical.log
-	$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	$(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl > $(LOGS)/eco.log 2>&1
 	@cat $(REPORTS)/eco_before.txt
 
 $(OUT)/final.odb: $(OUT)/final.stamp

@@ -129,9 +129,10 @@ Open (each with its figure in `signoff/pending`):
   needs fewer cells (the `CHANNELS` decision below) or a target read at the floorplan,
   where the L is sized to 53.0 %; both are decisions for the specification's owner.
 * `make signoff` ran from a clean checkout in two commands (`make route` with twelve
-  router threads, then `make signoff` with the default six), not as one `make signoff`
-  with a single thread count; the ECO stage has still been run only at six router
-  threads. The sixth pass's files were not kept, so the seventh pass was compared with
+  router threads, then `make signoff` with six), not as one `make signoff`. The
+  Makefile's defaults are now those counts (`ROUTE_THREADS` 12, `ECO_THREADS` 6), so a
+  plain `make signoff` runs the same stage commands in one invocation, but it has not
+  been run so; the ECO stage has still been run only at six router threads. The sixth pass's files were not kept, so the seventh pass was compared with
   it by its logs, reports and sign-off figures, not byte for byte; its MD5 sums are in
   `runs/signoff_seventh.rst` for the next comparison.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
