@@ -31,7 +31,8 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 .PHONY: all synth floorplan pdn global-place place scan spares cts global-route route eco \
         final gds views early check-floorplan check-layout check-head-bound check-layout-selftest \
         check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
-        xcheck xcheck-selftest model-test prove-add-steer-copy prove-add-steer-copy-selftest ci clean FORCE
+        xcheck xcheck-selftest model-test prove-add-steer-copy prove-add-steer-copy-selftest \
+        prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest ci clean FORCE
 
 all: final
 
@@ -284,6 +285,19 @@ prove-add-steer-copy:
 prove-add-steer-copy-selftest:
 	$(ADD_STEER_COPY)/run.sh $(ADD_STEER_COPY)/push_pointer_one.patch prove UNKNOWN build/formal/add_steer_copy/push_pointer_one
 	$(ADD_STEER_COPY)/run.sh $(ADD_STEER_COPY)/push_pointer_one.patch bmc FAIL build/formal/add_steer_copy/push_pointer_one_bmc
+
+# That proof assumes a copy_start is never repeated before the copy_done of the last one.
+# Here switch_ctrl and add_steer, connected as in the core, must keep that rule from reset.
+# The self-test lets a pin edge take switch_ctrl out of COPY, and a bounded run from reset
+# must find the second copy_start. The same run on the RTL must pass.
+SWITCH_CTRL_COPY := tests/formal/switch_ctrl_copy
+
+prove-switch-ctrl-copy:
+	$(SWITCH_CTRL_COPY)/run.sh - prove PASS build/formal/switch_ctrl_copy/rtl
+
+prove-switch-ctrl-copy-selftest:
+	$(SWITCH_CTRL_COPY)/run.sh - bmc PASS build/formal/switch_ctrl_copy/rtl_bmc
+	$(SWITCH_CTRL_COPY)/run.sh $(SWITCH_CTRL_COPY)/edge_leaves_copy.patch bmc FAIL build/formal/switch_ctrl_copy/edge_leaves_copy
 
 # SIGN-OFF
 # The command judges the final database and GDS; the project's own scripts judge what it
