@@ -141,7 +141,9 @@ Not covered
 
 * The sign-off command still counts mutant 92 as a survivor. This proof is the
   project's answer to it, and it covers ``add_steer`` alone.
-* That ``switch_ctrl`` keeps the ``copy_start`` assumption is argued from its state
-  machine above and not proved.
+* The ``copy_start`` assumption is not checked by this proof. ``make
+  prove-switch-ctrl-copy`` (commit ``3df4c67``) proves that ``switch_ctrl`` and
+  ``add_steer``, connected as in the core, keep it from reset (record "Copy-start rule
+  proved in the core").
 * The macro model is the kit's functional one. Its timing model (the ``specify`` branch)
   and the BIST port, tied off in the wrapper, are not part of the proof.

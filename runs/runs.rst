@@ -247,6 +247,13 @@ Overflow is global routing's total.
      - +0.034 (sign-off, fast)
      - 0
      - same stage reports, ECO log lines and sign-off figures as the sixth pass; SIGNOFF OPEN on exceptions alone; 5 h 58 min; ``signoff_seventh.rst``
+   * - prove_switch_ctrl_copy
+     - 29a2e6f, harness of 3df4c67
+     - formal proof of ``switch_ctrl`` and ``add_steer`` as connected in the core
+     - not run
+     - not run
+     - not run
+     - ``copy_start`` never repeated before the last copy's ``copy_done``, from reset; k-induction with z3, PASS in 1.5 s; self-test FAIL at step 7 as expected; record "Copy-start rule proved in the core"
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,

@@ -158,9 +158,11 @@ Open (each with its figure in `signoff/pending`):
   copy (`rtl/add_steer.v`, the `copy_start & ~clearing` condition). No test can catch
   it: `make prove-add-steer-copy` proves `add_steer` with this edit equivalent to the
   RTL at its ports from reset, given that `switch_ctrl` never starts a copy while one
-  is outstanding, which is argued from its state machine and not proved
-  (`runs/add_steer_copy_proof.rst`). The command's own proof did not finish, so it
-  still counts the mutant as a survivor.
+  is outstanding. That assumption is now proved by `make prove-switch-ctrl-copy`
+  (commit `3df4c67`) for `switch_ctrl` and `add_steer` connected as in the core, from
+  reset (records "Add-steering copy mutant proved equivalent" and "Copy-start rule
+  proved in the core"). The command's own proof did not finish, so it still counts
+  the mutant as a survivor.
 
 ## Building and testing
 
@@ -175,9 +177,12 @@ stitched scan inputs), simulates a shift through all eight chains and runs the
 four-state simulation and its self-test.
 
 `make prove-add-steer-copy` runs the equivalence proof of the add-steering copy
-mutant with SymbiYosys (about 5 min) and fails unless it ends PASS.
+mutant with SymbiYosys (about 5 min) and fails unless it ends PASS. Its assumption on
+`copy_start` is proved by `make prove-switch-ctrl-copy` (commit `3df4c67`, a few
+seconds), which fails unless it ends PASS as well.
 `make prove-add-steer-copy-selftest` (about 21 min) checks that a non-equivalent edit
-fails it. Their work folders are under `build/formal/`.
+fails the first, and `make prove-switch-ctrl-copy-selftest` that a `switch_ctrl` leaving
+a copy early fails the second. Their work folders are under `build/formal/`.
 
 `make final` runs the flow to the final database (`synth`, `floorplan`, `pdn`,
 `global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route`, `eco` before it);
