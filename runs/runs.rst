@@ -254,12 +254,20 @@ Overflow is global routing's total.
      - not judged
      - not judged
      - bench 18 of 18 and gate simulation 24 of 24 with the new reset and refill checks; the exceptions group alone again open on its ``tool:`` row; ``signoff_seventh.rst``
+   * - prove_switch_ctrl_copy
+     - 29a2e6f, harness of 3df4c67
+     - formal proof of ``switch_ctrl`` and ``add_steer`` as connected in the core
+     - not run
+     - not run
+     - not run
+     - ``copy_start`` never repeated before the last copy's ``copy_done``, from reset; k-induction with z3, PASS in 1.5 s; self-test FAIL at step 7 as expected; ``switch_ctrl_copy_proof.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
-``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``.
+``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
+``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

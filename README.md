@@ -163,9 +163,10 @@ Open (each with its figure in `signoff/pending`):
   copy (`rtl/add_steer.v`, the `copy_start & ~clearing` condition). No test can catch
   it: `make prove-add-steer-copy` proves `add_steer` with this edit equivalent to the
   RTL at its ports from reset, given that `switch_ctrl` never starts a copy while one
-  is outstanding, which is argued from its state machine and not proved
-  (`runs/add_steer_copy_proof.rst`). The command's own proof did not finish, so it
-  still counts the mutant as a survivor.
+  is outstanding. That assumption is now proved by `make prove-switch-ctrl-copy`
+  (commit `3df4c67`) for `switch_ctrl` and `add_steer` connected as in the core, from
+  reset (`runs/add_steer_copy_proof.rst`, `runs/switch_ctrl_copy_proof.rst`). The command's own proof did not finish, so it still counts
+  the mutant as a survivor.
 
 ## Building and testing
 
@@ -174,15 +175,19 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It checks the locked limits, `design.json`, the testbench, coverage and mutants with the
-sign-off command, runs the model tests, takes the flow through detailed placement (with
+sign-off command, runs the model tests and the copy-start rule's proof with its
+self-test, takes the flow through detailed placement (with
 the floorplan check) and scan stitching (with the early sign-off, which needs the
 stitched scan inputs), simulates a shift through all eight chains and runs the
 four-state simulation and its self-test.
 
 `make prove-add-steer-copy` runs the equivalence proof of the add-steering copy
-mutant with SymbiYosys (about 5 min) and fails unless it ends PASS.
+mutant with SymbiYosys (about 5 min) and fails unless it ends PASS. Its assumption on
+`copy_start` is proved by `make prove-switch-ctrl-copy` (commit `3df4c67`, a few
+seconds), which fails unless it ends PASS as well.
 `make prove-add-steer-copy-selftest` (about 21 min) checks that a non-equivalent edit
-fails it. Their work folders are under `build/formal/`.
+fails the first, and `make prove-switch-ctrl-copy-selftest` that a `switch_ctrl` leaving
+a copy early fails the second. Their work folders are under `build/formal/`.
 
 `make final` runs the flow to the final database (`synth`, `floorplan`, `pdn`,
 `global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route`, `eco` before it);
