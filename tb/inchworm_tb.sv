@@ -2626,14 +2626,20 @@ module inchworm_tb;
   always @(negedge w_tx_clk) if (judging) tb.tx_sample(0, w_tx_data, w_tx_spe, w_tx_c1j1);
   always @(negedge e_tx_clk) if (judging) tb.tx_sample(1, e_tx_data, e_tx_spe, e_tx_c1j1);
 
-  // East transmit SPE bytes, and those of them that are AIS
-  bit  etx_count = 0;
-  int  etx_spe = 0, etx_ais = 0;
+  // Transmit SPE bytes, and those of them that are AIS
+  bit  tx_count [2] = '{0, 0};
+  int  tx_spe [2] = '{0, 0}, tx_ais [2] = '{0, 0};
+
+  always @(negedge w_tx_clk)
+    if (tx_count[0] && w_tx_spe === 1'b1) begin
+      tx_spe[0]++;
+      if (w_tx_data === 8'hFF) tx_ais[0]++;
+    end
 
   always @(negedge e_tx_clk)
-    if (etx_count && e_tx_spe === 1'b1) begin
-      etx_spe++;
-      if (e_tx_data === 8'hFF) etx_ais++;
+    if (tx_count[1] && e_tx_spe === 1'b1) begin
+      tx_spe[1]++;
+      if (e_tx_data === 8'hFF) tx_ais[1]++;
     end
 
   // TEST HELPERS
@@ -3004,14 +3010,19 @@ module inchworm_tb;
     fail_swap_after_reset(f);
   endtask
 
+  task automatic rx_edge(int p);
+    if (p == 0) @(posedge w_rx_clk);
+    else @(posedge e_rx_clk);
+  endtask
+
   // rst_n low for 1 us, rising 1 ns after a core clock edge with on_edge. With c1_edge
-  // the rise comes after the w_rx_clk edge that samples the West byte c1_edge places
-  // ahead of C1, so that the C1 is sampled on edge c1_edge after the rise.
-  task automatic rst_pulse(bit on_edge, int c1_edge = 0);
+  // the rise comes after the receive clock edge that samples the byte of port p that
+  // c1_edge places ahead of C1, so that the C1 is sampled on edge c1_edge after the rise.
+  task automatic rst_pulse(bit on_edge, int c1_edge = 0, int p = 0);
     real t_low, t_high, t;
     wait_all();
     if (c1_edge > 0)
-      do @(posedge w_rx_clk); while (tb.drv_pos[0] != FRAME_BYTES + 24 - c1_edge - 120);
+      do rx_edge(p); while (tb.drv_pos[p] != FRAME_BYTES + 24 - c1_edge - 120);
     t_low = $realtime;
     rst_n = 0;
     tb.note("rst_n low");
@@ -3031,7 +3042,7 @@ module inchworm_tb;
     end
     wait_ns(1000.0);
     if (c1_edge > 0)
-      do @(posedge w_rx_clk); while (tb.drv_pos[0] != 24 - c1_edge);
+      do rx_edge(p); while (tb.drv_pos[p] != 24 - c1_edge);
     if (on_edge) begin
       @(posedge core_clk);
       #1.0;
@@ -3091,9 +3102,7 @@ module inchworm_tb;
   endtask
 
   task automatic rx_reset_after(int p, real t_low);
-    repeat (RX_RESET_EDGES)
-      if (p == 0) @(posedge w_rx_clk);
-      else @(posedge e_rx_clk);
+    repeat (RX_RESET_EDGES) rx_edge(p);
     tb.rx_reset(p, t_low, $realtime);
   endtask
 
@@ -3388,51 +3397,58 @@ module inchworm_tb;
     tb.host_hold_add = 1;
     wait_ns(4000.0);
     tb.conns.delete();
-    rx_first_edge(RX_RESET_EDGES);
-    rx_first_edge(RX_RESET_EDGES + 1);
+    for (int p = 0; p < 2; p++) begin
+      rx_first_edge(p, RX_RESET_EDGES);
+      rx_first_edge(p, RX_RESET_EDGES + 1);
+    end
   endtask
 
   // FIRST BYTE AFTER RST_N
-  // rst_n rises so that the West C1 is sampled on edge n of w_rx_clk. A C1 that is
-  // taken frames the port, and the East transmit frame follows the next C1 and passes
-  // the stream, as every timeslot passes after the reset. A C1 on the last edge of the
-  // reset is lost, and the frame after the next C1 carries AIS.
-  task automatic rx_first_edge(int n);
-    int  c1_n;
-    real tc;
-    bit  taken = n > RX_RESET_EDGES;
-    bit  follows;
-    rst_pulse(1, n);
-    c1_n = tb.c1_count[0];
-    repeat (n) @(posedge w_rx_clk);
-    tb.check(tb.drv_pos[0] == 24 && tb.c1_count[0] == c1_n + 1, $sformatf("bench: West C1 not sampled on edge %0d after rst_n", n));
-    wait_c1_from(0, c1_n, 2);
-    tc = last_c1(0);
+  // rst_n rises so that the C1 of port p is sampled on edge n of its receive clock. A
+  // C1 that is taken frames the port, and the opposite transmit frame follows the next
+  // C1 and passes the stream, as every timeslot passes after the reset. A C1 on the
+  // last edge of the reset is lost, and the frame after the next C1 carries AIS.
+  task automatic rx_first_edge(int p, int n);
+    int    q = 1 - p;
+    int    c1_n;
+    real   tc;
+    bit    taken = n > RX_RESET_EDGES;
+    bit    follows;
+    string rx = p ? "East" : "West";
+    string tx = q ? "East" : "West";
+    string clk = p ? "e_rx_clk" : "w_rx_clk";
+    rst_pulse(1, n, p);
+    c1_n = tb.c1_count[p];
+    repeat (n) rx_edge(p);
+    tb.check(tb.drv_pos[p] == 24 && tb.c1_count[p] == c1_n + 1,
+             $sformatf("bench: %s C1 not sampled on edge %0d after rst_n", rx, n));
+    wait_c1_from(p, c1_n, 2);
+    tc = last_c1(p);
     wait_ns(16.0 * 12.86 - ($realtime - tc));
     follows = 0;
-    foreach (tb.tm_c1_hist[1][i]) if (tb.tm_c1_hist[1][i] >= tc) follows = 1;
+    foreach (tb.tm_c1_hist[q][i]) if (tb.tm_c1_hist[q][i] >= tc) follows = 1;
     if (follows && !taken)
-      tb.fail($sformatf("East transmit frame follows the West C1 at %0.3f us, one frame after a C1 on w_rx_clk edge %0d after rst_n",
-                        tc / 1000.0, n));
+      tb.fail($sformatf("%s transmit frame follows the %s C1 at %0.3f us, one frame after a C1 on %s edge %0d after rst_n",
+                        tx, rx, tc / 1000.0, clk, n));
     if (!follows && taken)
-      tb.fail($sformatf("East transmit frame does not follow the West C1 at %0.3f us, one frame after a C1 on w_rx_clk edge %0d after rst_n",
-                        tc / 1000.0, n));
+      tb.fail($sformatf("%s transmit frame does not follow the %s C1 at %0.3f us, one frame after a C1 on %s edge %0d after rst_n",
+                        tx, rx, tc / 1000.0, clk, n));
     wait_ns(4.0 * 12.86);
-    etx_spe = 0;
-    etx_ais = 0;
-    etx_count = 1;
+    tx_spe[q] = 0;
+    tx_ais[q] = 0;
+    tx_count[q] = 1;
     wait_ns(1000.0 * 12.86);
-    etx_count = 0;
-    tb.note($sformatf("West C1 on edge %0d after rst_n: %0d of %0d East transmit SPE bytes are AIS in the next frame", n,
-                      etx_ais, etx_spe));
+    tx_count[q] = 0;
+    tb.note($sformatf("%s C1 on edge %0d after rst_n: %0d of %0d %s transmit SPE bytes are AIS in the next frame", rx, n,
+                      tx_ais[q], tx_spe[q], tx));
     if (taken)
-      tb.check(etx_spe > 500 && etx_ais == 0,
-               $sformatf("East transmit frame after the West C1 at %0.3f us carries %0d AIS bytes: a C1 on w_rx_clk edge %0d after rst_n was not taken",
-                         tc / 1000.0, etx_ais, n));
+      tb.check(tx_spe[q] > 500 && tx_ais[q] == 0,
+               $sformatf("%s transmit frame after the %s C1 at %0.3f us carries %0d AIS bytes: a C1 on %s edge %0d after rst_n was not taken",
+                         tx, rx, tc / 1000.0, tx_ais[q], clk, n));
     else
-      tb.check(etx_spe > 500 && etx_ais == etx_spe,
-               $sformatf("East transmit frame after the West C1 at %0.3f us passes %0d stream bytes: a C1 on w_rx_clk edge %0d after rst_n was taken",
-                         tc / 1000.0, etx_spe - etx_ais, n));
+      tb.check(tx_spe[q] > 500 && tx_ais[q] == tx_spe[q],
+               $sformatf("%s transmit frame after the %s C1 at %0.3f us passes %0d stream bytes: a C1 on %s edge %0d after rst_n was taken",
+                         tx, rx, tc / 1000.0, tx_spe[q] - tx_ais[q], clk, n));
   endtask
 
   task automatic test_reset_fabric();
@@ -4576,7 +4592,7 @@ module inchworm_tb;
     case (tests[0])
       "workload":     begin watchdog_ns = 650000.0; phase = 0.37; end
       "reset_core":   begin watchdog_ns = 1500000.0; phase = 0.0; w_first = 2950; w_sf = 1; end
-      "reset_line":   begin watchdog_ns = 850000.0; phase = 0.81; w_first = 2950; end
+      "reset_line":   begin watchdog_ns = 1400000.0; phase = 0.81; w_first = 2950; end
       "reset_fabric": begin watchdog_ns = 400000.0; phase = 0.55; end
       "stream_stop":  begin watchdog_ns = 550000.0; phase = 0.12; end
       "swap":         begin watchdog_ns = 1300000.0; phase = 0.63; end
