@@ -150,10 +150,15 @@ Open (each with its figure in `signoff/pending`):
   links (Q to SCD), because the chains are stitched by location before the tree is
   built (`runs/cts_gated_trees.rst`; a stitch order that follows the tree's leaves has
   not been tried); the reset distribution is built of single-strength buffers.
-* The bench checks the receive reset rule on the West port after `rst_n` only; the
-  line-domain `RESET` case and the East port rest on the RTL's structure. The refill
-  bound catches the transmit-drain mutant at the bench's clock phase, not at every
-  phase (13 of 96 phases swept in simulation give the mutant 21 zeros too).
+* The bench checks the receive reset rule on both ports after `rst_n` (East since
+  `c7fccd4`) and on the West port after a line `RESET` (since `d01fe16`). No pin shows
+  when a line `RESET` starts or ends, so that case is checked only at bounds: a C1 on
+  the third edge after the request plus 64 core cycles is lost, and one placed at least
+  five edges (eight in the run) after the West transmit zeros end is taken. The exact
+  third and fourth edges after a line `RESET`, and the East port's line `RESET`, are
+  not checked. The refill bound catches the transmit-drain mutant at the bench's clock
+  phase, not at every phase (13 of 96 phases swept in simulation give the mutant 21
+  zeros too).
 * Mutant survivor: the add-steering copy's push pointer not cleared at the start of a
   copy (`rtl/add_steer.v`, the `copy_start & ~clearing` condition). No test can catch
   it: `make prove-add-steer-copy` proves `add_steer` with this edit equivalent to the
