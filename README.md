@@ -61,7 +61,8 @@ Closed:
   tests of review cases S3 (`protect_both`) and S5 (`sf_edge`) and a back-pressure
   test in which `fab_in_ready` falls outside resets (`backpressure`); coverage 99.3 %
   of lines and 98.3 % of branches, mutants 30 of 30 caught overall and 19 of 20 in
-  control logic (`--only design,bench,coverage,mutants` at `48e0acf`, all passing).
+  control logic (`--only design,bench,coverage,mutants` at `48e0acf`, and again at
+  `d01fe16` with the East and line `RESET` checks of `reset_line`, all passing).
   Coverage and mutants run in CI. The bench of `48e0acf` adds two checks that follow
   new sentences of the interface document: a receive port ignores the bytes of the
   first three edges of its clock after a reset (`reset_line`), and a transmit slip
