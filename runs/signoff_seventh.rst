@@ -162,6 +162,10 @@ Two groups were run again alone on the seventh pass's database, from ``29a2e6f``
      PASS  gatesim      24 of 24 items passed, 441 s
      figures: bench_drop_cell_cycles=63.85 bench_passthrough_latency_cycles=10
 
+* The same three groups at ``9367872``, whose ``reset_line`` run also checks the East
+  port after ``rst_n`` and the West port after a line ``RESET`` (9 min 10 s): design
+  14 of 14, bench 18 of 18 (186 s), gate simulation 24 of 24 (547 s).
+
 * The exceptions group (``--only exceptions``, 14 min 12 s) gave the same result as
   in every earlier run, so its ``tool:`` row stands:
 
