@@ -2300,7 +2300,9 @@ package inchworm_tb_pkg;
       if (tm_pos[q] >= 0 && tm_on[q]) tx_frame_end(q);
       tx_frame_start(q);
       // only the frame that ends where a returned stream is taken up may be of any length
-      realign = tm_alone[q] && tm_mode[q] != 0 && was_mode == 0;
+      // A frame that starts during a pause is still alone (mode 3), even when its C1 falls
+      // just after a receive C1, so it must not use up the one realignment.
+      realign = tm_alone[q] && tm_mode[q] != 0 && tm_mode[q] != 3 && (was_mode == 0 || was_mode == 3);
       if (tm_pos[q] >= 0 && tm_on[q] && len != FRAME_BYTES && !was_dist && !tm_len_free[q] && !realign)
         fail($sformatf("%s transmit frame %0d is %0d bytes long, expected 9720", q ? "East" : "West", tm_frame[q] - 1, len));
       tm_len_free[q] = 0;
