@@ -3403,8 +3403,10 @@ module inchworm_tb;
       rx_first_edge(p, RX_RESET_EDGES);
       rx_first_edge(p, RX_RESET_EDGES + 1);
     end
-    line_reset_c1(0);
-    line_reset_c1(1);
+    for (int p = 0; p < 2; p++) begin
+      line_reset_c1(p, 0);
+      line_reset_c1(p, 1);
+    end
   endtask
 
   // FIRST BYTE AFTER RST_N
@@ -3458,93 +3460,100 @@ module inchworm_tb;
   // FIRST C1 AFTER A LINE RESET
   // Nothing at the pins shows when a line RESET starts or ends, so both checks are
   // placed from what bounds the end. The reset cannot end before the request's last
-  // byte plus 64 core cycles, so a West C1 on edge RX_RESET_EDGES of w_rx_clk after
-  // that point is lost, whenever the reset started (a C1 taken before the start is
-  // emptied with the receive FIFO). The West transmit pins send zeros
-  // while the domain is in reset, so we take the first byte after their run of zeros
-  // as a bound on the end, and a C1 on edge RX_RESET_EDGES + 2 after it must be taken
-  // (one edge more for a release close to an edge). The later C1 is placed from the
-  // zeros of the earlier reset.
-  real line_zero_end = 1000.0;   // first West transmit byte after the zeros, from the request's last byte
+  // byte plus 64 core cycles, so a C1 of port p on edge RX_RESET_EDGES of its receive
+  // clock after that point is lost, whenever the reset started (a C1 taken before the
+  // start is emptied with the receive FIFO). The transmit pins of the same port send
+  // zeros while the domain is in reset, so we take the first byte after their run of
+  // zeros as a bound on the end, and a C1 on edge RX_RESET_EDGES + 2 after it must be
+  // taken (one edge more for a release close to an edge). The later C1 is placed from
+  // the zeros of the earlier reset of the same port. Both are judged on the opposite
+  // transmit frame, as after rst_n.
+  real line_zero_end [2] = '{1000.0, 1000.0};   // first transmit byte after the zeros, from the request's last byte
 
-  task automatic line_reset_c1(bit taken);
-    Req  r;
-    real t_line, t_core, t_c1, t_end, t_free, tc;
-    int  edges, c1_n;
-    int  want = taken ? RX_RESET_EDGES + 2 : RX_RESET_EDGES;
-    string bound = taken ? "the West transmit zeros" : "the request plus 64 core cycles";
+  task automatic line_reset_c1(int p, bit taken);
+    Req    r;
+    real   t_line, t_core, t_c1, t_end, t_free, tc;
+    int    edges, c1_n;
+    int    q = 1 - p;
+    int    want = taken ? RX_RESET_EDGES + 2 : RX_RESET_EDGES;
+    string rx = p ? "East" : "West";
+    string tx = q ? "East" : "West";
+    string clk = p ? "e_rx_clk" : "w_rx_clk";
+    string bound = taken ? $sformatf("the %s transmit zeros", rx) : "the request plus 64 core cycles";
 
     // clock periods as run
-    rx_edge(0);
+    rx_edge(p);
     t_line = $realtime;
-    rx_edge(0);
+    rx_edge(p);
     t_line = $realtime - t_line;
     @(posedge core_clk);
     t_core = $realtime;
     @(posedge core_clk);
     t_core = $realtime - t_core;
 
-    // request timed against the next West C1
+    // request timed against the next C1
     wait_all();
-    do rx_edge(0); while (tb.drv_pos[0] != FRAME_BYTES + 24 - 300);
-    c1_n = tb.c1_count[0];
+    do rx_edge(p); while (tb.drv_pos[p] != FRAME_BYTES + 24 - 300);
+    c1_n = tb.c1_count[p];
     t_c1 = $realtime + 300.0 * t_line;
     // The zeros may end a line cycle or two apart from one reset to the next, so the
     // taken C1 is aimed 2.5 edges late and its edge is counted afterwards.
-    if (taken) t_end = t_c1 - (want + 2.5) * t_line - line_zero_end;
+    if (taken) t_end = t_c1 - (want + 2.5) * t_line - line_zero_end[p];
     else t_end = t_c1 - want * t_line - 64.0 * t_core;
     do @(posedge fab_in_clk); while ($realtime + 56 * 2.0 * FAB_HALF <= t_end);
-    tb.check(tb.in_q.size() == 0 && tb.in_cur == null, "bench: fabric host busy ahead of the West line RESET");
-    r = tb.cfg_req(OP_RESET, 0, 2);
+    tb.check(tb.in_q.size() == 0 && tb.in_cur == null, $sformatf("bench: fabric host busy ahead of the %s line RESET", rx));
+    r = tb.cfg_req(OP_RESET, 0, p ? 4 : 2);
     r.want_status = ST_OK;
     while (!r.sent) @(posedge fab_in_clk);
-    tb.note($sformatf("West line RESET sent, West C1 due at %0.3f us", t_c1 / 1000.0));
-    tb.tx_pause(1, r.t_end);
-    tb.tx_disturb(0, r.t_end, 0);
-    zero_window(0, r.t_end, r.t_end + 20000.0);
-    tb.irq_may |= IRQ_LOST_W | IRQ_SLIP_W;
-    tb.interrupt(0, r.t_end - 100.0, r.t_end + 20000.0, 0);
-    if (!taken) tb.rx_reset(0, r.t_end, t_c1);
+    tb.note($sformatf("%s line RESET sent, %s C1 due at %0.3f us", rx, rx, t_c1 / 1000.0));
+    tb.tx_pause(q, r.t_end);
+    tb.tx_disturb(p, r.t_end, 0);
+    zero_window(p, r.t_end, r.t_end + 20000.0);
+    tb.irq_may |= p ? IRQ_LOST_E | IRQ_SLIP_E : IRQ_LOST_W | IRQ_SLIP_W;
+    tb.interrupt(p, r.t_end - 100.0, r.t_end + 20000.0, 0);
+    if (!taken) tb.rx_reset(p, r.t_end, t_c1);
     wait_req(r);
     wait_ns(3000.0);
-    tb.tx_resume(1);
-    tb.check(tb.tm_zrun_max[0] >= 30, $sformatf("West transmit pins sent only %0d zero bytes in a row during the West line reset",
-                                             tb.tm_zrun_max[0]));
-    if (tb.tm_zrun_max[0] >= 30) tb.interrupt(0, tb.tm_zrun_a[0] + 50.0, tb.tm_zrun_b[0] - 50.0, 1);
-    tb.tm_either[0] = 1;
+    tb.tx_resume(q);
+    tb.check(tb.tm_zrun_max[p] >= 30, $sformatf("%s transmit pins sent only %0d zero bytes in a row during the %s line reset",
+                                             rx, tb.tm_zrun_max[p], rx));
+    if (tb.tm_zrun_max[p] >= 30) tb.interrupt(p, tb.tm_zrun_a[p] + 50.0, tb.tm_zrun_b[p] - 50.0, 1);
+    tb.tm_either[p] = 1;
 
     // where the C1 fell
-    t_free = taken ? tb.tm_zrun_b[0] + t_line : r.t_end + 64.0 * t_core;
-    if (!taken) line_zero_end = tb.tm_zrun_b[0] + t_line - r.t_end;
+    t_free = taken ? tb.tm_zrun_b[p] + t_line : r.t_end + 64.0 * t_core;
+    if (!taken) line_zero_end[p] = tb.tm_zrun_b[p] + t_line - r.t_end;
     edges = 0;
     for (real t = t_c1; t > t_free + 0.001; t -= t_line) edges++;
-    wait_c1_from(0, c1_n, 1);
-    tb.check(last_c1(0) > t_c1 - 1.0 && last_c1(0) < t_c1 + 1.0, "bench: West C1 not sampled where placed");
-    tb.note($sformatf("West C1 on w_rx_clk edge %0d after %s (%0.0f ns after the request)", edges, bound,
+    wait_c1_from(p, c1_n, 1);
+    tb.check(last_c1(p) > t_c1 - 1.0 && last_c1(p) < t_c1 + 1.0, $sformatf("bench: %s C1 not sampled where placed", rx));
+    tb.note($sformatf("%s C1 on %s edge %0d after %s (%0.0f ns after the request)", rx, clk, edges, bound,
                       t_free - r.t_end));
     if (taken)
-      tb.check(edges >= want, $sformatf("bench: West C1 on edge %0d after the West transmit zeros, at least %0d wanted", edges, want));
-    else tb.check(edges == want, $sformatf("bench: West C1 on edge %0d after the request plus 64 core cycles, %0d wanted", edges, want));
+      tb.check(edges >= want, $sformatf("bench: %s C1 on edge %0d after the %s transmit zeros, at least %0d wanted", rx, edges,
+                                        rx, want));
+    else tb.check(edges == want, $sformatf("bench: %s C1 on edge %0d after the request plus 64 core cycles, %0d wanted", rx,
+                                           edges, want));
 
     // the frame after the next C1 passes only if this C1 was taken
-    wait_c1_from(0, c1_n, 2);
-    tc = last_c1(0);
+    wait_c1_from(p, c1_n, 2);
+    tc = last_c1(p);
     wait_ns(20.0 * t_line - ($realtime - tc));
-    tx_spe[1] = 0;
-    tx_ais[1] = 0;
-    tx_count[1] = 1;
+    tx_spe[q] = 0;
+    tx_ais[q] = 0;
+    tx_count[q] = 1;
     wait_ns(1000.0 * t_line);
-    tx_count[1] = 0;
-    tb.note($sformatf("West C1 on edge %0d after %s: %0d of %0d East transmit SPE bytes are AIS in the next frame", edges,
-                      bound, tx_ais[1], tx_spe[1]));
+    tx_count[q] = 0;
+    tb.note($sformatf("%s C1 on edge %0d after %s: %0d of %0d %s transmit SPE bytes are AIS in the next frame", rx, edges,
+                      bound, tx_ais[q], tx_spe[q], tx));
     if (taken)
-      tb.check(tx_spe[1] > 500 && tx_ais[1] == 0,
-               $sformatf("East transmit frame after the West C1 at %0.3f us carries %0d AIS bytes: a C1 on w_rx_clk edge %0d after the West transmit zeros of a line RESET was not taken",
-                         tc / 1000.0, tx_ais[1], edges));
+      tb.check(tx_spe[q] > 500 && tx_ais[q] == 0,
+               $sformatf("%s transmit frame after the %s C1 at %0.3f us carries %0d AIS bytes: a C1 on %s edge %0d after the %s transmit zeros of a line RESET was not taken",
+                         tx, rx, tc / 1000.0, tx_ais[q], clk, edges, rx));
     else
-      tb.check(tx_spe[1] > 500 && tx_ais[1] == tx_spe[1],
-               $sformatf("East transmit frame after the West C1 at %0.3f us passes %0d stream bytes: a C1 on w_rx_clk edge %0d after a line RESET request plus 64 core cycles was taken",
-                         tc / 1000.0, tx_spe[1] - tx_ais[1], edges));
+      tb.check(tx_spe[q] > 500 && tx_ais[q] == tx_spe[q],
+               $sformatf("%s transmit frame after the %s C1 at %0.3f us passes %0d stream bytes: a C1 on %s edge %0d after a line RESET request plus 64 core cycles was taken",
+                         tx, rx, tc / 1000.0, tx_spe[q] - tx_ais[q], clk, edges));
   endtask
 
   task automatic test_reset_fabric();
@@ -4688,7 +4697,7 @@ module inchworm_tb;
     case (tests[0])
       "workload":     begin watchdog_ns = 650000.0; phase = 0.37; end
       "reset_core":   begin watchdog_ns = 1500000.0; phase = 0.0; w_first = 2950; w_sf = 1; end
-      "reset_line":   begin watchdog_ns = 2000000.0; phase = 0.81; w_first = 2950; end
+      "reset_line":   begin watchdog_ns = 2500000.0; phase = 0.81; w_first = 2950; end
       "reset_fabric": begin watchdog_ns = 400000.0; phase = 0.55; end
       "stream_stop":  begin watchdog_ns = 550000.0; phase = 0.12; end
       "swap":         begin watchdog_ns = 1300000.0; phase = 0.63; end
