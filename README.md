@@ -62,7 +62,8 @@ Closed:
   test in which `fab_in_ready` falls outside resets (`backpressure`); coverage 99.3 %
   of lines and 98.3 % of branches, mutants 30 of 30 caught overall and 19 of 20 in
   control logic (`--only design,bench,coverage,mutants` at `48e0acf`, and again at
-  `d01fe16` with the East and line `RESET` checks of `reset_line`, all passing).
+  `d01fe16` with the East and line `RESET` checks of `reset_line` and at `9c9234f`
+  with its East line `RESET` checks, all passing).
   Coverage and mutants run in CI. The bench of `48e0acf` adds two checks that follow
   new sentences of the interface document: a receive port ignores the bytes of the
   first three edges of its clock after a reset (`reset_line`), and a transmit slip
@@ -157,14 +158,14 @@ Open (each with its figure in `signoff/pending`):
   built (`runs/cts_gated_trees.rst`; a stitch order that follows the tree's leaves has
   not been tried); the reset distribution is built of single-strength buffers.
 * The bench checks the receive reset rule on both ports after `rst_n` (East since
-  `c7fccd4`) and on the West port after a line `RESET` (since `d01fe16`). No pin shows
-  when a line `RESET` starts or ends, so that case is checked only at bounds: a C1 on
-  the third edge after the request plus 64 core cycles is lost, and one placed at least
-  five edges (eight in the run) after the West transmit zeros end is taken. The exact
-  third and fourth edges after a line `RESET`, and the East port's line `RESET`, are
-  not checked. The refill bound catches the transmit-drain mutant at the bench's clock
-  phase, not at every phase (13 of 96 phases swept in simulation give the mutant 21
-  zeros too).
+  `c7fccd4`) and after a line `RESET` (West since `d01fe16`, East at the same bounds
+  since `9c9234f`). No pin shows when a line `RESET` starts or ends, so that case is
+  checked only at bounds: a C1 on the third edge after the request plus 64 core cycles
+  is lost, and one placed at least five edges (eight in the run) after the same port's
+  transmit zeros end is taken. The exact third and fourth edges after a line `RESET`
+  are not checked. The refill bound catches the transmit-drain mutant at the bench's
+  clock phase, not at every phase (13 of 96 phases swept in simulation give the mutant
+  21 zeros too).
 * Mutant survivor: the add-steering copy's push pointer not cleared at the start of a
   copy (`rtl/add_steer.v`, the `copy_start & ~clearing` condition). No test can catch
   it: `make prove-add-steer-copy` proves `add_steer` with this edit equivalent to the
