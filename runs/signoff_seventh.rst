@@ -166,6 +166,10 @@ Two groups were run again alone on the seventh pass's database, from ``29a2e6f``
   port after ``rst_n`` and the West port after a line ``RESET`` (9 min 10 s): design
   14 of 14, bench 18 of 18 (186 s), gate simulation 24 of 24 (547 s).
 
+* The same three groups at ``ac7daed``, whose ``reset_line`` run also checks the East
+  port after a line ``RESET`` (7 min 31 s): design 14 of 14, bench 18 of 18 (151 s),
+  gate simulation 24 of 24 (448 s).
+
 * The exceptions group (``--only exceptions``, 14 min 12 s) gave the same result as
   in every earlier run, so its ``tool:`` row stands:
 

@@ -76,7 +76,7 @@ Closed:
   passed every group (bench 18 of 18, gate simulation 24 of 24), and with the bench of
   `48e0acf` on the seventh pass's netlists (`--only design,bench,gatesim` at `29a2e6f`)
   so did bench and gate simulation, as they did again with the `reset_line` checks of
-  `d01fe16` (at `9367872`).
+  `d01fe16` (at `9367872`) and `9c9234f` (at `ac7daed`).
 * The flow from synthesis to a routed, antenna-clean database and its GDS: scan
   stitching by location, spare cells on a 140 um grid with their map
   (`reports/spare_cells.txt`), clock trees with the forwarded clocks taken from their
