@@ -22,10 +22,10 @@ rebuilt every stage, ran the sign-off command (`-j 8`) and the project's own che
 in 5 h 58 min, with the same verdict and figures as the sixth pass
 (`runs/signoff_sixth.rst`, whose whole run at `d201062` wrote `runs/signoff.csv`).
 The picture above is this database (the final stage's picture, equal byte for byte).
-Bench, coverage and mutants were run again alone at `48e0acf`, with the bench's new
-reset and refill checks, and gate simulation with that bench passed on the seventh
-pass's netlists at `29a2e6f` (bench 18 of 18, gate simulation 24 of 24). A clean-clone CI run at `a87bcf8` with an empty HOME passed
-12 of 12 steps in 15 min 24 s.
+Bench, coverage and mutants were run again alone with each later bench, last at
+`9c9234f`, and gate simulation with that bench passed on the seventh pass's netlists
+at `ac7daed` (bench 18 of 18, gate simulation 24 of 24). A clean-clone CI run at
+`a87bcf8` with an empty HOME passed 12 of 12 steps in 15 min 24 s.
 
 ## Targets and results
 
