@@ -261,13 +261,20 @@ Overflow is global routing's total.
      - not run
      - not run
      - ``copy_start`` never repeated before the last copy's ``copy_done``, from reset; k-induction with z3, PASS in 1.5 s; self-test FAIL at step 7 as expected; ``switch_ctrl_copy_proof.rst``
+   * - scan_restitch
+     - 566f312, flow of 55db8d6 with the chains restitched along the tree's leaves before hold repair
+     - global route
+     - +0.049 (+0.038 after the clock tree)
+     - -0.078 (fast, functional D pin after global routing); +0.051 after the clock tree
+     - 0
+     - hold cells after the tree 397 against 988, 26 on scan links against 681, 9,500 um2 less; scan links 24 % longer; scan shift 8 of 8; ``e_tx_data[7]`` -1.000 after global routing; ``scan_restitch.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
-``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``.
+``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

@@ -160,8 +160,10 @@ Open (each with its figure in `signoff/pending`):
   reset domain unjudged; the clock trees' worst setup skew is 1.39 ns after the tree
   is built, and the hold repair there adds 988 delay cells, 676 of them on scan-chain
   links (Q to SCD), because the chains are stitched by location before the tree is
-  built (`runs/cts_gated_trees.rst`; a stitch order that follows the tree's leaves has
-  not been tried); the reset distribution is built of single-strength buffers.
+  built (`runs/cts_gated_trees.rst`; restitching the chains along the tree's leaves
+  after it is built left 397 hold cells, 26 on links, but global routing then missed
+  setup at `e_tx_data[7]` and hold at the fast corner, `runs/scan_restitch.rst`); the
+  reset distribution is built of single-strength buffers.
 * The bench checks the receive reset rule on both ports after `rst_n` (East since
   `c7fccd4`) and after a line `RESET` (West since `d01fe16`, East at the same bounds
   since `9c9234f`). No pin shows when a line `RESET` starts or ends, so that case is
