@@ -268,13 +268,20 @@ Overflow is global routing's total.
      - -0.078 (fast, functional D pin after global routing); +0.051 after the clock tree
      - 0
      - hold cells after the tree 397 against 988, 26 on scan links against 681, 9,500 um2 less; scan links 24 % longer; scan shift 8 of 8; ``e_tx_data[7]`` -1.000 after global routing; ``scan_restitch.rst``
+   * - rebuild_eighth
+     - 566f312, clean checkout of 21812f6, empty build folder
+     - one make signoff: every stage, the sign-off command and own checks
+     - +0.177 (sign-off, slow)
+     - +0.034 (sign-off, fast)
+     - 0
+     - every database, netlist, GDS and view byte for byte as in the seventh pass; lock passing; SIGNOFF OPEN on exceptions alone; 5 h 55 min; ``signoff_eighth.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
-``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``.
+``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

@@ -61,7 +61,8 @@ gives the database that the seventh pass built in two commands.
 Sign-off
 --------
 
-The groups that had reported when this record was first written:
+The lock group compared the locked limits and passed, since the clone lies beside
+them. The groups as the run reported them, in part:
 
 .. code-block:: text
 
@@ -73,11 +74,38 @@ The groups that had reported when this record was first written:
    OPEN  exceptions   2 of 3 items passed, 1176 s
    PASS  ir           2 of 2 items passed, 2230 s
    PASS  lvs          27 of 27 items passed, 2585 s
-   PASS  routing      6 of 6 items passed, 3297 s
-   PASS  macros       15 of 15 items passed, 3336 s
+   PASS  gatesim      24 of 24 items passed, 3382 s
+   PASS  mutants      2 of 2 items passed, 3772 s
+   PASS  drc          3 of 3 items passed, 6202 s
+   SIGNOFF OPEN inchworm (not signed off): 30 passed; open: exceptions;
+   not applicable: frozen, rebuilt, levels
 
-The bench of this run is that of ``21812f6``, before the East and line ``RESET``
-checks of ``reset_line``; those were run on the same netlists alone
+The figures are those of the seventh pass: setup +0.176751 ns, hold +0.034227 ns
+(fast, shift mode), 141.059 mW, IR drop 0.98 % (11.758 mV), worst clock-pin slew
+117.8 ps, port skew 0.73 ns, 46,171 synthesized cells, 3,992,588 um of wire and 0 DRC
+violations. The bench of this run is that of ``21812f6``, before the East and line
+``RESET`` checks of ``reset_line``; those were run on the same netlists alone
 (``signoff_seventh.rst``). The exceptions audit gives the same result as before, so
-its ``tool:`` row stays. The DRC, mutants and gate-simulation groups and the project's
-own checks were still running.
+its ``tool:`` row stays.
+
+The project's own checks, which ``make signoff`` runs after the command:
+
+.. code-block:: text
+
+   FAIL utilization (62.9 % logic and macros, 95.7 % with fill and decap; logic
+        1337708 um2 in 65165 cells, fill and decap 1082995 um2, macros 732688 um2,
+        L 3293858 um2)
+   9 passed, 1 failed                      (make check-layout)
+   8 passed, 0 failed                      (make scan-shift-final)
+   34 passed, 0 failed                     (make xcheck)
+   5 passed, 0 failed                      (make check-head-bound)
+
+``make signoff`` therefore exits with status 1, on the utilization miss that
+``signoff/pending`` lists. The whole command took 5 h 55 min (``real 355m20s``).
+
+What is left
+------------
+
+* The exceptions audit's ``tool:`` row and utilization, as before.
+* The pass shows that the flow repeats exactly at these thread counts. Other counts
+  were tried only for detailed routing (six and twelve gave the same database).

@@ -11,16 +11,18 @@ in an L-shaped core inside an 88-pad ring.
 ![Routed layout](runs/routed.png)
 
 The chip is **not signed off**: the whole sign-off run ends OPEN, not PASS. Every
-group that judges the design and the layout passes (29 groups, among them slack,
+group that judges the design and the layout passes (30 groups with the lock, among them slack,
 electrical, clocks, DRC and LVS); the exceptions group stays open on one row that
 `signoff/pending` lists as a fault of the command (`tool:`). Utilization as built,
 which the command does not measure, misses: the project's layout check finds 62.9 %
 of the L against 53 %, and `signoff/pending` lists it too. The RTL is frozen at `566f312`. The figures
-below are from the seventh pass (`runs/signoff_seventh.rst`): `make route` and then
-`make signoff` from a clean checkout of `2c9f7b9` on an empty build folder, which
-rebuilt every stage, ran the sign-off command (`-j 8`) and the project's own checks
-in 5 h 58 min, with the same verdict and figures as the sixth pass
-(`runs/signoff_sixth.rst`, whose whole run at `d201062` wrote `runs/signoff.csv`).
+below are from the eighth pass (`runs/signoff_eighth.rst`): one `make signoff` from a
+clean checkout of `21812f6` on an empty build folder, which rebuilt every stage, ran
+the sign-off command (`-j 8`) with the locked limits compared and the project's own
+checks in 5 h 55 min. Its databases, netlists, GDS and views are byte for byte those of
+the seventh pass (`runs/signoff_seventh.rst`, `make route` and then `make signoff` at
+`2c9f7b9`), whose figures equal the sixth pass's (`runs/signoff_sixth.rst`, whose
+whole run at `d201062` wrote `runs/signoff.csv`).
 The picture above is this database (the final stage's picture, equal byte for byte).
 Bench, coverage and mutants were run again alone with each later bench, last at
 `9c9234f`, and gate simulation with that bench passed on the seventh pass's netlists
@@ -77,6 +79,10 @@ Closed:
   `48e0acf` on the seventh pass's netlists (`--only design,bench,gatesim` at `29a2e6f`)
   so did bench and gate simulation, as they did again with the `reset_line` checks of
   `d01fe16` (at `9367872`) and `9c9234f` (at `ac7daed`).
+* `make signoff` from a clean checkout, as one command with the Makefile's default
+  thread counts, rebuilt every stage and the sign-off run (eighth pass); every
+  database, netlist, the GDS and the views came out byte for byte as in the seventh
+  pass, so the flow repeats exactly at these counts.
 * The flow from synthesis to a routed, antenna-clean database and its GDS: scan
   stitching by location, spare cells on a 140 um grid with their map
   (`reports/spare_cells.txt`), clock trees with the forwarded clocks taken from their
@@ -135,13 +141,6 @@ Open (each with its figure in `signoff/pending`):
   saved at most 1.9 points and were not taken into the flow. Meeting 53 % as built
   needs fewer cells (the `CHANNELS` decision below) or a target read at the floorplan,
   where the L is sized to 53.0 %; both are decisions for the specification's owner.
-* `make signoff` ran from a clean checkout in two commands (`make route` with twelve
-  router threads, then `make signoff` with six), not as one `make signoff`. The
-  Makefile's defaults are now those counts (`ROUTE_THREADS` 12, `ECO_THREADS` 6), so a
-  plain `make signoff` runs the same stage commands in one invocation, but it has not
-  been run so; the ECO stage has still been run only at six router threads. The sixth pass's files were not kept, so the seventh pass was compared with
-  it by its logs, reports and sign-off figures, not byte for byte; its MD5 sums are in
-  `runs/signoff_seventh.rst` for the next comparison.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
   placement estimates, and the nets of a delay bypass keep the extracted wires from
   before the bypass. Sign-off judges the result.
