@@ -128,8 +128,8 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
-  slack check applies it to the five heads; the whole runs of the fifth, sixth and
-  seventh passes and the group run alone at `680e449` and on the seventh pass's
+  slack check applies it to the five heads; the whole runs of the fifth to eighth
+  passes and the group run alone at `680e449` and on the seventh pass's
   database at `29a2e6f`, with signoff 1.6d, gave the
   same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
