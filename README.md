@@ -129,9 +129,9 @@ Open (each with its figure in `signoff/pending`):
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
-  passes and the group run alone at `680e449` and on the seventh pass's
-  database at `29a2e6f`, with signoff 1.6d, gave the
-  same result. This is listed as a fault of the command (`tool:` row);
+  passes and the group run alone at `680e449`, on the seventh pass's database at
+  `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s), with signoff 1.6d, gave
+  the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area, two thirds of it in
