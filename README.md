@@ -116,7 +116,8 @@ Closed:
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views from `make gds` and `make views`: LEF, Liberty and SPEF for
   each corner (each timing view written in a session of its own), netlists with and
-  without supplies, SDC for each mode and the pad order.
+  without supplies, SDC for each mode and the pad order, described for their users in
+  `doc/handoff.rst`.
 * The project's own scripts: scan shift simulation (8 of 8 chains on the routed
   netlist; its self-test fails it on two broken links and a wrong length), four-state
   simulation after reset (34 of 34 outputs known; fails on a lost reset in CI, and
@@ -228,5 +229,5 @@ with the OpenROAD flow scripts' platform data in `$FLOW_HOME`.
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their settings |
 | `scripts/` | the project's own floorplan and layout checks and their self-tests |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `doc/` | specification, plan and review |
+| `doc/` | specification, plan, review and hand-off note |
 | `runs/` | run table, run records and the layout pictures |
