@@ -33,7 +33,8 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
         final gds views early check-floorplan check-layout check-head-bound check-layout-selftest \
         check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
         xcheck xcheck-selftest model-test prove-add-steer-copy prove-add-steer-copy-selftest \
-        prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest ci clean FORCE
+        prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest drop-slot-crossings \
+        prove-drop-slot-reset prove-drop-slot-reset-selftest drop-slot-reset-findings ci clean FORCE
 
 all: final
 
@@ -299,6 +300,47 @@ prove-switch-ctrl-copy:
 prove-switch-ctrl-copy-selftest:
 	$(SWITCH_CTRL_COPY)/run.sh - bmc PASS build/formal/switch_ctrl_copy/rtl_bmc
 	$(SWITCH_CTRL_COPY)/run.sh $(SWITCH_CTRL_COPY)/edge_leaves_copy.patch bmc FAIL build/formal/switch_ctrl_copy/edge_leaves_copy
+
+# Flops on the done FIFOs' combined resets feed rst_n flops of the same clock in
+# drop_assembler and fabric_tx. The list of these crossings must match the judged one.
+# In the checks those rst_n flops take the old or the new value bit by bit in the cycle
+# the other domain's reset asserts. The slot accounting must hold by induction, and must
+# fail when the cell being packed keeps its slot through a reset; the reach run must
+# find a reset at the end of a live cell followed by a cell handed on. The findings fail
+# on the RTL as it is: a sequence number can go unused, and the egress can load a drop
+# cell that no done entry chose.
+DROP_SLOT_RESET := tests/formal/drop_slot_reset
+DROP_SLOT_WORK := build/formal/drop_slot_reset
+CROSSING_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                      $(foreach macro,$(LAYOUT_SRAMS),$(KIT_SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+DROP_SLOT_SCOPE := c:*u_drop_assembler_* c:*u_done_fifo_* %u c:*u_sent_sync_* %u c:*u_fabric_tx.* %u
+
+drop-slot-crossings:
+	mkdir -p $(DROP_SLOT_WORK)
+	CROSSING_LIBRARIES="$(CROSSING_LIBRARIES)" CROSSING_WORK=$(DROP_SLOT_WORK)/core \
+	    CROSSING_SCOPE="$(DROP_SLOT_SCOPE)" CROSSING_TOP=inchworm_core CROSSING_FILES="$(RTL_FILES)" \
+	    $(YOSYS) -q -c $(DROP_SLOT_RESET)/crossings.tcl > $(DROP_SLOT_WORK)/crossings.txt
+	diff $(DROP_SLOT_RESET)/crossings.txt $(DROP_SLOT_WORK)/crossings.txt
+
+prove-drop-slot-reset:
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - slots PASS $(DROP_SLOT_WORK)/slots
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence_uniform PASS $(DROP_SLOT_WORK)/sequence_uniform
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice_uniform PASS $(DROP_SLOT_WORK)/choice_uniform
+
+prove-drop-slot-reset-selftest:
+	mkdir -p $(DROP_SLOT_WORK)
+	CROSSING_LIBRARIES= CROSSING_WORK=$(DROP_SLOT_WORK)/bad CROSSING_SCOPE="*" CROSSING_TOP=crossing_bad \
+	    CROSSING_FILES=$(DROP_SLOT_RESET)/crossing_bad.v \
+	    $(YOSYS) -q -c $(DROP_SLOT_RESET)/crossings.tcl > $(DROP_SLOT_WORK)/crossings_bad.txt
+	diff $(DROP_SLOT_RESET)/crossings_bad.expected $(DROP_SLOT_WORK)/crossings_bad.txt
+	$(DROP_SLOT_RESET)/run.sh drop_assembler $(DROP_SLOT_RESET)/live_kept.patch slots FAIL $(DROP_SLOT_WORK)/live_kept
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - reach FAIL $(DROP_SLOT_WORK)/reach
+
+drop-slot-reset-findings:
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence FAIL $(DROP_SLOT_WORK)/sequence
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice FAIL $(DROP_SLOT_WORK)/choice
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - duplicate PASS $(DROP_SLOT_WORK)/duplicate
 
 # SIGN-OFF
 # The command judges the final database and GDS; the project's own scripts judge what it
