@@ -155,14 +155,17 @@ Open (each with its figure in `signoff/pending`):
 * The size is 46,087 logic cells against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: a bridged channel that is not played is prompt
-  but not byte-exact after a swap (review case S6); the drop-slot counters cross a
-  reset domain unjudged; the clock trees' worst setup skew is 1.39 ns after the tree
-  is built, and the hold repair there adds 988 delay cells, 676 of them on scan-chain
-  links (Q to SCD), because the chains are stitched by location before the tree is
-  built (`runs/cts_gated_trees.rst`; restitching the chains along the tree's leaves
-  after it is built left 397 hold cells, 26 on links, but global routing then missed
-  setup at `e_tx_data[7]` and hold at the fast corner, `runs/scan_restitch.rst`); the
-  reset distribution is built of single-strength buffers.
+  but not byte-exact after a swap (review case S6); two reset crossings of the drop path
+  (run record "Drop-slot reset crossings"): a fabric reset in the cycle a drop cell ends
+  can leave its sequence number unused or change it bit by bit, and a core reset in the
+  egress's decision cycle can send a drop cell that no done entry chose, such as the
+  cell just sent (the slot accounting itself is proved); the clock trees' worst setup
+  skew is 1.39 ns after the tree is built, and the hold repair there adds 988 delay
+  cells, 676 of them on scan-chain links (Q to SCD), because the chains are stitched by
+  location before the tree is built (`runs/cts_gated_trees.rst`; restitching the chains
+  along the tree's leaves after it is built left 397 hold cells, 26 on links, but global
+  routing then missed setup at `e_tx_data[7]` and hold at the fast corner,
+  `runs/scan_restitch.rst`); the reset distribution is built of single-strength buffers.
 * The bench checks the receive reset rule on both ports after `rst_n` (East since
   `c7fccd4`) and after a line `RESET` (West since `d01fe16`, East at the same bounds
   since `9c9234f`). No pin shows when a line `RESET` starts or ends, so that case is
