@@ -34,7 +34,8 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
         check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
         xcheck xcheck-selftest model-test prove-add-steer-copy prove-add-steer-copy-selftest \
         prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest drop-slot-crossings \
-        prove-drop-slot-reset prove-drop-slot-reset-selftest drop-slot-reset-findings ci clean FORCE
+        prove-drop-slot-reset prove-drop-slot-reset-selftest prove-drop-slot-sequence \
+        prove-drop-slot-choice cover-drop-slot-duplicate ci clean FORCE
 
 all: final
 
@@ -306,9 +307,10 @@ prove-switch-ctrl-copy-selftest:
 # In the checks those rst_n flops take the old or the new value bit by bit in the cycle
 # the other domain's reset asserts. The slot accounting must hold by induction, and must
 # fail when the cell being packed keeps its slot through a reset; the reach run must
-# find a reset at the end of a live cell followed by a cell handed on. The findings fail
-# on the RTL as it is: a sequence number can go unused, and the egress can load a drop
-# cell that no done entry chose.
+# find a reset at the end of a live cell followed by a cell handed on. The sequence and
+# choice checks fail on the RTL as it is, and stay as open misses: a sequence number can
+# go unused, and the egress can load a drop cell that no done entry chose. The cover
+# reaches a drop cell sent twice.
 DROP_SLOT_RESET := tests/formal/drop_slot_reset
 DROP_SLOT_WORK := build/formal/drop_slot_reset
 CROSSING_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -337,9 +339,13 @@ prove-drop-slot-reset-selftest:
 	$(DROP_SLOT_RESET)/run.sh drop_assembler $(DROP_SLOT_RESET)/live_kept.patch slots FAIL $(DROP_SLOT_WORK)/live_kept
 	$(DROP_SLOT_RESET)/run.sh drop_assembler - reach FAIL $(DROP_SLOT_WORK)/reach
 
-drop-slot-reset-findings:
-	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence FAIL $(DROP_SLOT_WORK)/sequence
-	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice FAIL $(DROP_SLOT_WORK)/choice
+prove-drop-slot-sequence:
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence PASS $(DROP_SLOT_WORK)/sequence
+
+prove-drop-slot-choice:
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice PASS $(DROP_SLOT_WORK)/choice
+
+cover-drop-slot-duplicate:
 	$(DROP_SLOT_RESET)/run.sh fabric_tx - duplicate PASS $(DROP_SLOT_WORK)/duplicate
 
 # SIGN-OFF

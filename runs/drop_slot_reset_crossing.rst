@@ -232,7 +232,8 @@ four targets side by side (one solver thread each). Times are of the whole targe
      - bad input, ``live_kept.patch`` on ``slots``, ``reach`` (``abc bmc3``, 140 steps)
      - one row; FAIL at step 3; FAIL at step 116, as expected
      - 219 s, 294 s
-   * - ``make drop-slot-reset-findings``
+   * - ``make prove-drop-slot-sequence``, ``make prove-drop-slot-choice``,
+       ``make cover-drop-slot-duplicate``
      - ``sequence`` (60 steps), ``choice`` (12 steps), ``duplicate`` cover (64 steps)
      - FAIL at step 50; FAIL at step 4; reached at step 60
      - 138 s, 164 s
@@ -260,6 +261,13 @@ Other set-ups tried:
      - PASS (bounded) in 154 s
    * - the ``sequence_uniform`` proof with requests at any pace
      - induction counterexample; a bounded run then fails at step 52 (see Not checked)
+
+The first two targets expect the properties to hold, so they fail on the RTL and stay
+as open misses; the cover target passes when it reaches the cell sent twice. Run again
+side by side from the project's checkout after the merge, the six targets gave the same
+results: the crossing list equal (132 s), the three proofs PASS (12 s), the self-test as
+expected (286 s), ``sequence`` failing at step 50 (159 s), ``choice`` at step 4 (1 s),
+and the cover reached at step 60 (12 s).
 
 Findings
 --------

@@ -268,6 +268,13 @@ Overflow is global routing's total.
      - -0.078 (fast, functional D pin after global routing); +0.051 after the clock tree
      - 0
      - hold cells after the tree 397 against 988, 26 on scan links against 681, 9,500 um2 less; scan links 24 % longer; scan shift 8 of 8; ``e_tx_data[7]`` -1.000 after global routing; ``scan_restitch.rst``
+   * - drop_slot_reset
+     - 566f312, harness of this record
+     - formal checks of ``drop_assembler`` and ``fabric_tx`` with the reset-crossing captures free bit by bit
+     - not run
+     - not run
+     - not run
+     - 100 crossings listed and judged; slot accounting PASS by k-induction (depth 14), self-test FAIL at step 3 as expected; sequence check FAIL at step 50 and cell-choice check FAIL at step 4 (open findings); ``drop_slot_reset_crossing.rst``
    * - rebuild_eighth
      - 566f312, clean checkout of 21812f6, empty build folder
      - one make signoff: every stage, the sign-off command and own checks
@@ -281,7 +288,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_first.rst``, ``shift_hold.rst``, ``eco_first.rst``, ``signoff_second.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
-``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``.
+``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

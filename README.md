@@ -160,7 +160,11 @@ Open (each with its figure in `signoff/pending`):
   (run record "Drop-slot reset crossings"): a fabric reset in the cycle a drop cell ends
   can leave its sequence number unused or change it bit by bit, and a core reset in the
   egress's decision cycle can send a drop cell that no done entry chose, such as the
-  cell just sent (the slot accounting itself is proved); the clock trees' worst setup
+  cell just sent (the slot accounting itself is proved), and, outside any reset, a drop
+  channel disabled and enabled again in the two cycles after a cell's last byte restarts
+  its sequence numbers while that cell's header waits, so the cell carries number 0 (a
+  bounded run with configuration requests at any pace; whether requests can come that
+  close in the chip is not judged); the clock trees' worst setup
   skew is 1.39 ns after the tree is built, and the hold repair there adds 988 delay
   cells, 676 of them on scan-chain links (Q to SCD), because the chains are stitched by
   location before the tree is built (`runs/cts_gated_trees.rst`; restitching the chains
@@ -194,8 +198,8 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It checks the locked limits, `design.json`, the testbench, coverage and mutants with the
-sign-off command, runs the model tests and the copy-start rule's proof with its
-self-test, takes the flow through detailed placement (with
+sign-off command, runs the model tests, the copy-start rule's proof with its
+self-test and the drop-slot accounting proof, takes the flow through detailed placement (with
 the floorplan check) and scan stitching (with the early sign-off, which needs the
 stitched scan inputs), simulates a shift through all eight chains and runs the
 four-state simulation and its self-test.
@@ -207,6 +211,16 @@ seconds), which fails unless it ends PASS as well.
 `make prove-add-steer-copy-selftest` (about 21 min) checks that a non-equivalent edit
 fails the first, and `make prove-switch-ctrl-copy-selftest` that a `switch_ctrl` leaving
 a copy early fails the second. Their work folders are under `build/formal/`.
+
+`make prove-drop-slot-reset` (seconds, in CI) proves the drop-slot accounting with the
+flops that capture from the done FIFOs' combined resets taking old or new values bit by
+bit in the cycle such a reset asserts, and `make prove-drop-slot-reset-selftest` (about
+5 min) shows the proof failing when the cell being packed keeps its slot through a
+reset. `make drop-slot-crossings` (about 2 min) compares the list of those crossings
+with the judged one. `make prove-drop-slot-sequence` and `make prove-drop-slot-choice`
+fail on the frozen RTL and stand for the two open findings below;
+`make cover-drop-slot-duplicate` reaches a drop cell sent twice
+(`runs/drop_slot_reset_crossing.rst`).
 
 `make final` runs the flow to the final database (`synth`, `floorplan`, `pdn`,
 `global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route`, `eco` before it);
