@@ -4,9 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 # The judged database was routed on twelve router threads (six gave the same
-# database) and its ECO stage was run on six, so a plain make repeats those counts.
+# database), and its ECO stage gave the same database on six and on twelve.
 ROUTE_THREADS ?= 12
-ECO_THREADS ?= 6
+ECO_THREADS ?= 12
 # Cores that the sign-off command uses in make signoff.
 SIGNOFF_JOBS ?= 8
 PLACE_TIMING_DRIVEN ?= 1

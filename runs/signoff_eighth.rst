@@ -107,5 +107,6 @@ What is left
 ------------
 
 * The exceptions audit's ``tool:`` row and utilization, as before.
-* The pass shows that the flow repeats exactly at these thread counts. Other counts
-  were tried only for detailed routing (six and twelve gave the same database).
+* The pass shows that the flow repeats exactly at these thread counts. Detailed routing
+  gave the same database on six and twelve threads, and so did the ECO stage
+  (``eco_threads.rst``).

@@ -80,9 +80,11 @@ Closed:
   so did bench and gate simulation, as they did again with the `reset_line` checks of
   `d01fe16` (at `9367872`) and `9c9234f` (at `ac7daed`).
 * `make signoff` from a clean checkout, as one command with the Makefile's default
-  thread counts, rebuilt every stage and the sign-off run (eighth pass); every
-  database, netlist, the GDS and the views came out byte for byte as in the seventh
-  pass, so the flow repeats exactly at these counts.
+  thread counts of `21812f6`, rebuilt every stage and the sign-off run (eighth pass);
+  every database, netlist, the GDS and the views came out byte for byte as in the
+  seventh pass, so the flow repeats exactly at these counts. The ECO stage gave the
+  same database on twelve threads as on six in 65 minutes instead of 117, and twelve
+  is now the default (`runs/eco_threads.rst`).
 * The flow from synthesis to a routed, antenna-clean database and its GDS: scan
   stitching by location, spare cells on a 140 um grid with their map
   (`reports/spare_cells.txt`), clock trees with the forwarded clocks taken from their
