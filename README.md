@@ -27,7 +27,7 @@ The picture above is this database (the final stage's picture, equal byte for by
 Bench, coverage and mutants were run again alone with each later bench, last at
 `9c9234f`, and gate simulation with that bench passed on the seventh pass's netlists
 at `ac7daed` (bench 18 of 18, gate simulation 24 of 24). A clean-clone CI run at
-`a87bcf8` with an empty HOME passed 12 of 12 steps in 15 min 24 s.
+`aa0161d` with an empty HOME passed 13 of 13 steps in 13 min 6 s.
 
 ## Targets and results
 
