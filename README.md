@@ -15,7 +15,11 @@ group that judges the design and the layout passes (30 groups with the lock, amo
 electrical, clocks, DRC and LVS); the exceptions group stays open on one row that
 `signoff/pending` lists as a fault of the command (`tool:`). Utilization as built,
 which the command does not measure, misses: the project's layout check finds 62.9 %
-of the L against 53 %, and `signoff/pending` lists it too. The RTL is frozen at `566f312`. The figures
+of the L against 53 %, and `signoff/pending` lists it too. The RTL is frozen at `566f312`.
+Formal checks of the drop path's reset crossings, run after the freeze, found two faults
+in it that a soft reset of one domain can trigger in a single cycle (a drop sequence
+number lost or mixed, a drop cell sent twice); they are open, with failing targets, in
+`runs/drop_slot_reset_crossing.rst`. The figures
 below are from the eighth pass (`runs/signoff_eighth.rst`): one `make signoff` from a
 clean checkout of `21812f6` on an empty build folder, which rebuilt every stage, ran
 the sign-off command (`-j 8`) with the locked limits compared and the project's own
