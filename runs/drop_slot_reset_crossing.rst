@@ -296,6 +296,36 @@ resets of these flops assert synchronously as well (through the two stages that 
 release them), so that the capturing flops never see them change inside a cycle. That
 has not been tried.
 
+Whole core
+----------
+
+The same lister with the scope widened to every flop of ``inchworm_core``
+(``CROSSING_SCOPE="*"``, the other settings as in ``make drop-slot-crossings``) lists
+399 crossings in 4 min 11 s, the 100 above among them. Grouped by the FIFO whose reset
+the source flop or net belongs to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Crossings
+   * - ingress FIFO (``ingress_read_rst_n``, ``ingress_write_rst_n`` and its stages)
+     - 83
+   * - West and East receive FIFOs (``w_rx_side_rst_n``, ``e_rx_side_rst_n`` and their stages)
+     - 102
+   * - West and East transmit FIFOs (``w_tx_side_rst_n``, ``e_tx_side_rst_n`` and their stages)
+     - 66
+   * - done FIFOs (judged above)
+     - 74
+   * - reply FIFO
+     - 22
+   * - the domain resets themselves (``rst_core_n``, ``rst_fab_n``, ``rst_line_w_n``, ``rst_line_e_n``)
+     - 52
+
+Every Gray-pointer FIFO has the same structure as the done FIFOs, so a reset of one side
+asserts the other side's combined reset inside a cycle of its clock there too. Apart from
+the drop path, none of these rows has been judged.
+
 Not checked
 -----------
 

@@ -170,7 +170,10 @@ Open (each with its figure in `signoff/pending`):
   channel disabled and enabled again in the two cycles after a cell's last byte restarts
   its sequence numbers while that cell's header waits, so the cell carries number 0 (a
   bounded run with configuration requests at any pace; whether requests can come that
-  close in the chip is not judged); the clock trees' worst setup
+  close in the chip is not judged); the same crossing lister run over the whole core
+  finds 399 such reset crossings, 299 of them outside the drop path (ingress, line
+  receive and transmit and reply FIFOs, whose combined resets are built the same way)
+  and not judged; the clock trees' worst setup
   skew is 1.39 ns after the tree is built, and the hold repair there adds 988 delay
   cells, 676 of them on scan-chain links (Q to SCD), because the chains are stitched by
   location before the tree is built (`runs/cts_gated_trees.rst`; restitching the chains
