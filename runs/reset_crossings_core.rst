@@ -36,12 +36,12 @@ low) and reads free table data, the same for both units.
    * - ``add_steer`` ``cells``
      - a cell stored by the add channels (last word) had words 0 to 12 in order, with
        no abort since its header
-     - FAIL at step 58 (34 s)
-     - PASS, bounded to 80 steps (50 s at 40)
+     - FAIL at step 58 (35 s)
+     - not rerun after the alias fix (see Not checked)
    * - ``add_steer`` ``counts``
      - ``HEADER_ERRORS``, ``UNKNOWN_CELLS``, ``SHORT_CELLS`` step by one at most
      - FAIL at step 4 (1 s)
-     - PASS, bounded to 40 steps (27 s)
+     - PASS, bounded to 40 steps (30 s)
    * - ``ring_path`` ``frame``
      - the transmit frame position is a frame position
      - FAIL at step 3 (1 s)
@@ -283,8 +283,8 @@ Commands
      - 399 rows, stored in the crossing list
      - 4 min 19 s
    * - ``prove-reset-crossings`` tasks, run one by one
-     - seven PASS (four k-induction, three bounded)
-     - 50 s, 27 s, 1 s, 1 s, 2 s, 44 s, under 1 min
+     - six PASS (four k-induction, two bounded), ``cells_uniform`` not valid
+     - 30 s, 1 s, 1 s, 2 s, 44 s, under 1 min
    * - ``prove-reset-crossings-selftest`` tasks
      - FAIL and FAIL, as expected
      - under 1 min
@@ -297,9 +297,10 @@ Not checked
 
 * The make targets themselves were written after the runs and were not run as targets.
   ``make reset-crossings`` was not run either, although its command was run by hand. The
-  ``cells_uniform`` run at depth 80 was not repeated after the depth was raised from 40,
-  and ``cells_uniform`` and ``counts_uniform`` ran before the alias wires were hidden, so
-  their recorded passes are not valid. Only ``counts`` was run again after that fix.
+  ``cells_uniform`` passed only before the alias wires were hidden, at 40 steps, and that
+  pass is not valid. It has not been run since, so ``prove-reset-crossings`` is not known
+  to pass. ``cells``, ``counts`` and ``counts_uniform`` were run again after the fix, with
+  the results in the table.
 * The transmit FIFO rows, the ``fabric_rx`` rows and the domain-reset rows were judged by
   reasoning only. The consequences of ``flipped`` in ``switch_ctrl``, and of a mixed cell
   in ``tsi``, are reasoned from the RTL and were not checked.
