@@ -323,8 +323,8 @@ the source flop or net belongs to:
      - 52
 
 Every Gray-pointer FIFO has the same structure as the done FIFOs, so a reset of one side
-asserts the other side's combined reset inside a cycle of its clock there too. Apart from
-the drop path, none of these rows has been judged.
+asserts the other side's combined reset inside a cycle of its clock there too. The other
+299 rows are judged in the record Reset crossings of the core.
 
 Not checked
 -----------

@@ -37,7 +37,7 @@ low) and reads free table data, the same for both units.
      - a cell stored by the add channels (last word) had words 0 to 12 in order, with
        no abort since its header
      - FAIL at step 58 (35 s)
-     - not rerun after the alias fix (see Not checked)
+     - PASS, bounded to 80 steps (after the alias fix, see Not checked)
    * - ``add_steer`` ``counts``
      - ``HEADER_ERRORS``, ``UNKNOWN_CELLS``, ``SHORT_CELLS`` step by one at most
      - FAIL at step 4 (1 s)
@@ -295,12 +295,13 @@ Commands
 Not checked
 -----------
 
-* The make targets themselves were written after the runs and were not run as targets.
-  ``make reset-crossings`` was not run either, although its command was run by hand. The
-  ``cells_uniform`` passed only before the alias wires were hidden, at 40 steps, and that
-  pass is not valid. It has not been run since, so ``prove-reset-crossings`` is not known
-  to pass. ``cells``, ``counts`` and ``counts_uniform`` were run again after the fix, with
-  the results in the table.
+* The four make targets were then run from the project's checkout, side by side:
+  ``make reset-crossings`` gave the committed 399 rows (264 s);
+  ``make prove-reset-crossings`` passed all seven tasks (392 s), ``cells_uniform`` among
+  them as a bounded run of 80 steps after the alias fix, so it is no proof;
+  ``make prove-reset-crossings-selftest`` failed both patches as it must (3 s); and
+  ``make prove-reset-crossings-open`` failed all eight bit-by-bit tasks (40 s), which
+  stay as the open faults above.
 * The transmit FIFO rows, the ``fabric_rx`` rows and the domain-reset rows were judged by
   reasoning only. The consequences of ``flipped`` in ``switch_ctrl``, and of a mixed cell
   in ``tsi``, are reasoned from the RTL and were not checked.

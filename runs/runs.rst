@@ -268,6 +268,13 @@ Overflow is global routing's total.
      - -0.078 (fast, functional D pin after global routing); +0.051 after the clock tree
      - 0
      - hold cells after the tree 397 against 988, 26 on scan links against 681, 9,500 um2 less; scan links 24 % longer; scan shift 8 of 8; ``e_tx_data[7]`` -1.000 after global routing; ``scan_restitch.rst``
+   * - reset_crossings_core
+     - 566f312, harnesses of this record
+     - formal checks of ``add_steer``, ``ring_path``, ``config_ctrl`` and the reply path with reset-crossing captures free bit by bit
+     - not run
+     - not run
+     - not run
+     - 399 crossings listed, 299 judged here; uniform captures PASS (four by k-induction, three bounded); eight bit-by-bit checks FAIL, seven open faults; ``reset_crossings_core.rst``
    * - eco_threads
      - 566f312, flow of 0ce5b6a, from the eighth pass's ``route.odb``
      - ECO stage on twelve threads
@@ -296,7 +303,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
-``eco_threads.rst``.
+``eco_threads.rst``, ``reset_crossings_core.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

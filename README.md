@@ -16,10 +16,21 @@ electrical, clocks, DRC and LVS); the exceptions group stays open on one row tha
 `signoff/pending` lists as a fault of the command (`tool:`). Utilization as built,
 which the command does not measure, misses: the project's layout check finds 62.9 %
 of the L against 53 %, and `signoff/pending` lists it too. The RTL is frozen at `566f312`.
-Formal checks of the drop path's reset crossings, run after the freeze, found two faults
-in it that a soft reset of one domain can trigger in a single cycle (a drop sequence
-number lost or mixed, a drop cell sent twice); they are open, with failing targets, in
-`runs/drop_slot_reset_crossing.rst`. The figures
+Formal checks of the core's reset crossings, run after the freeze, found nine faults that
+a reset of one domain alone can trigger when it asserts inside a cycle of another
+domain's clock and a register there takes a mix of old and new values: two in the drop
+path (a drop sequence number lost or mixed, a drop cell sent twice,
+`runs/drop_slot_reset_crossing.rst`) and seven elsewhere (a mixed add cell, ingress
+counters, the opposite transmit frame, a swap left armed, a dropped byte never
+received, a queued request never sent, a reply with mixed tag and data,
+`runs/reset_crossings_core.rst`). They are open, each with a failing target
+(`make prove-drop-slot-sequence`, `make prove-drop-slot-choice`,
+`make prove-reset-crossings-open`). A change that asserts the done and reply FIFOs'
+combined resets on the receiving clock's edge, which removes the two drop-path faults
+and the reply fault's cause, is prepared on the branch `rdc-fix`
+(`runs/reset_crossing_fix.rst` there: bench 18 of 18, mutants 29 of 30 with a
+`reset_sync` mutant surviving); it is not on this branch and has not been laid out.
+The figures
 below are from the eighth pass (`runs/signoff_eighth.rst`): one `make signoff` from a
 clean checkout of `21812f6` on an empty build folder, which rebuilt every stage, ran
 the sign-off command (`-j 8`) with the locked limits compared and the project's own
@@ -172,8 +183,9 @@ Open (each with its figure in `signoff/pending`):
   bounded run with configuration requests at any pace; whether requests can come that
   close in the chip is not judged); the same crossing lister run over the whole core
   finds 399 such reset crossings, 299 of them outside the drop path (ingress, line
-  receive and transmit and reply FIFOs, whose combined resets are built the same way)
-  and not judged; the clock trees' worst setup
+  receive and transmit and reply FIFOs, whose combined resets are built the same way),
+  judged in `runs/reset_crossings_core.rst` with the seven faults named above, the
+  transmit, fabric receive and domain-reset rows by reasoning only; the clock trees' worst setup
   skew is 1.39 ns after the tree is built, and the hold repair there adds 988 delay
   cells, 676 of them on scan-chain links (Q to SCD), because the chains are stitched by
   location before the tree is built (`runs/cts_gated_trees.rst`; restitching the chains
@@ -227,7 +239,10 @@ bit in the cycle such a reset asserts, and `make prove-drop-slot-reset-selftest`
 5 min) shows the proof failing when the cell being packed keeps its slot through a
 reset. `make drop-slot-crossings` (about 2 min) compares the list of those crossings
 with the judged one. `make prove-drop-slot-sequence` and `make prove-drop-slot-choice`
-fail on the frozen RTL and stand for the two open findings below;
+fail on the frozen RTL and stand for the two open findings below, as
+`make prove-reset-crossings-open` does for the seven outside the drop path (its
+passing counterparts are `make prove-reset-crossings`, about 7 min, and its self-test;
+`make reset-crossings` compares the 399-row list, about 4 min);
 `make cover-drop-slot-duplicate` reaches a drop cell sent twice
 (`runs/drop_slot_reset_crossing.rst`).
 
