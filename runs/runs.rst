@@ -296,6 +296,20 @@ Overflow is global routing's total.
      - +0.034 (sign-off, fast)
      - 0
      - every database, netlist, GDS and view byte for byte as in the seventh pass; lock passing; SIGNOFF OPEN on exceptions alone; 5 h 55 min; ``signoff_eighth.rst``
+   * - exceptions_retry_12
+     - 566f312, eighth pass's database, configuration of 55c314b
+     - ``signoff run --only exceptions`` (-j 8)
+     - not run
+     - not run
+     - not run
+     - OPEN, the same audit row on the chain heads' bound (698 s); the ``tool:`` row stays
+   * - ninth_pass
+     - 6768f10 (branch ``rdc-fix``), flow of ebd37fb, fresh clone and empty build folder
+     - make signoff: every stage, the sign-off command
+     - met (sign-off, slack 39 of 39)
+     - met (sign-off)
+     - 0 router violations
+     - crossings FAIL (three merged reset-synchronizer first stages, mended on the branch at aa86bf4), electrical FAIL (four table-macro output pins up to 97.03 fF against 64), clocks FAIL (one pin at 158.55 ps); the first command stopped in the shift-hold session, mended at ebd37fb; ``signoff_ninth.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
@@ -303,7 +317,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
-``eco_threads.rst``, ``reset_crossings_core.rst``.
+``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

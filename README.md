@@ -25,11 +25,18 @@ counters, the opposite transmit frame, a swap left armed, a dropped byte never
 received, a queued request never sent, a reply with mixed tag and data,
 `runs/reset_crossings_core.rst`). They are open, each with a failing target
 (`make prove-drop-slot-sequence`, `make prove-drop-slot-choice`,
-`make prove-reset-crossings-open`). A change that asserts the done and reply FIFOs'
-combined resets on the receiving clock's edge, which removes the two drop-path faults
-and the reply fault's cause, is prepared on the branch `rdc-fix`
-(`runs/reset_crossing_fix.rst` there: bench 18 of 18, mutants 29 of 30 with a
-`reset_sync` mutant surviving); it is not on this branch and has not been laid out.
+`make prove-reset-crossings-open`). The fix is on the branch `rdc-fix` and not yet on
+this branch: the done and reply FIFOs take the other side's reset on their own clock's
+edge, and the core side of the ingress and receive FIFOs takes the fabric or line reset
+on a core edge. There all ten checks that stand for the nine faults pass (eight by
+k-induction, two bounded) and fail on the frozen RTL's timing in their self-tests,
+bench 18 of 18, mutants 30 of 30, and a clean-clone CI run at `ebd37fb` passed 13 of 13
+(`runs/reset_crossing_fix.rst` there). Its layout, the ninth pass
+(`runs/signoff_ninth.rst`), passed slack at every corner in both modes but failed
+crossings (three merged first stages of reset synchronizers, mended on the branch at
+`aa86bf4` and not yet laid out), electrical (four table-macro output pins over 64 fF)
+and clocks (one clock pin at 158.55 ps at typical), so the fix stays off this branch
+until a layout of it passes those groups.
 The figures
 below are from the eighth pass (`runs/signoff_eighth.rst`): one `make signoff` from a
 clean checkout of `21812f6` on an empty build folder, which rebuilt every stage, ran
@@ -148,7 +155,8 @@ Open (each with its figure in `signoff/pending`):
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
   passes and the group run alone at `680e449`, on the seventh pass's database at
-  `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s), with signoff 1.6d, gave
+  `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
+  the ninth pass's whole run, with signoff 1.6d, gave
   the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
