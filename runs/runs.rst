@@ -306,10 +306,10 @@ Overflow is global routing's total.
    * - ninth_pass
      - 6768f10 (branch ``rdc-fix``), flow of ebd37fb, fresh clone and empty build folder
      - make signoff: every stage, the sign-off command
-     - met (sign-off, slack 39 of 39)
-     - met (sign-off)
-     - 0 router violations
-     - crossings FAIL (three merged reset-synchronizer first stages, mended on the branch at aa86bf4), electrical FAIL (four table-macro output pins up to 97.03 fF against 64), clocks FAIL (one pin at 158.55 ps); the first command stopped in the shift-hold session, mended at ebd37fb; ``signoff_ninth.rst``
+     - +0.015 (sign-off, slack 39 of 39)
+     - +0.024 (sign-off)
+     - 0 (sign-off DRC)
+     - SIGNOFF FAIL, 26 groups passed; crossings FAIL (three merged reset-synchronizer first stages, mended on the branch at aa86bf4), electrical FAIL (four table-macro output pins up to 97.03 fF against 64), clocks FAIL (one pin at 158.55 ps), record FAIL (excepted endpoints 20,170 against 20,142); the first command stopped in the shift-hold session, mended at ebd37fb; ``signoff_ninth.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,

@@ -112,8 +112,22 @@ The other groups passed: lock, design, size, structure, equivalence, antenna,
 placement, bench (18 of 18), parasitics, corners, slack (39 of 39), constrained, sdc,
 coverage, grid, power, macros, LVS (27 of 27), routing, gate simulation (24 of 24),
 IR drop, rtl and mutants (30 of 30, 19 of 20 in control, the same survivor as before).
-DRC had not ended when this record was written (the eighth pass's took 103 minutes),
-and the project's own checks that ``make signoff`` runs after the command had not run.
+DRC passed as well (3 of 3, 0 violations, 5,619 s), faults and goals passed, and
+record failed on one figure: ``excepted_endpoints`` 20,170 against the 20,142 that
+``runs/signoff.csv`` holds from the sixth pass (the fix adds synchronizer flops). The
+run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL inchworm (not signed off): 26 passed; failed: crossings, clocks,
+   electrical, record; open: exceptions; not applicable: frozen, rebuilt, levels
+   figures: ... power_mw=141.42 setup_slack_ns=0.014845 hold_slack_ns=0.024199 ...
+
+Setup slack is +0.015 ns (eighth pass +0.177), hold +0.024 ns, IR drop 1.04 %, 46,152
+logic cells with 10,837 flip-flops. The project's own checks after the command:
+``check-layout`` 9 of 10 (utilization 62.8 % of the L, the listed miss),
+``scan-shift-final`` 8 of 8, ``xcheck`` 34 of 34, ``check-head-bound`` 5 of 5.
+
 
 Findings
 --------
@@ -137,6 +151,7 @@ Findings
   Liberty limit of 64 fF. The ECO stage's electrical session ended with "14 pins still
   over a limit apart from pad pins", and these are among them: its repair did not
   buffer macro output pins in this placement. Not yet mended.
+* **The record group** needs a new ``--record`` once a layout of the fix passes.
 * **One clock pin at 158.55 ps (clocks).** ``u_tsi_e.g_channel[2].playing`` at typical,
   against 150 ps. Not yet mended.
 * Slack passes at every corner in both modes (39 of 39), although the ECO session's own
