@@ -159,3 +159,5 @@ Findings
 
 The fix therefore stays on ``rdc-fix``. The next pass lays out ``aa86bf4`` or later, and
 needs the ECO stage to mend macro output pins and the clock pin above.
+
+The final stage's picture of this database is ``routed_ninth.png``.

@@ -34,7 +34,7 @@ bench 18 of 18, mutants 30 of 30, and a clean-clone CI run at `ebd37fb` passed 1
 (`runs/reset_crossing_fix.rst` there). Its layout, the ninth pass
 (`runs/signoff_ninth.rst`), passed slack at every corner in both modes but failed
 crossings (three merged first stages of reset synchronizers, mended on the branch at
-`aa86bf4` and not yet laid out), electrical (four table-macro output pins over 64 fF)
+`aa86bf4` and not yet laid out), electrical (four table-macro output pins over 64 fF),
 clocks (one clock pin at 158.55 ps at typical) and record (its excepted-endpoint count
 changed), with DRC and LVS clean and setup +0.015 ns, so the fix stays off this branch
 until a layout of it passes those groups.
