@@ -50,11 +50,28 @@ proc hold_misses {margin} {
 shift_hold_report $reports/shift_hold_before.txt
 set misses [hold_misses $hold_margin]
 utl::info FLW 60 "[llength $misses] shift-mode hold endpoints below the margin before repair"
+# The session times setup at the shift clock alone, so a delay cell on a functional
+# endpoint could break its functional setup unseen. A functional endpoint below the
+# margin that still meets hold is listed and left to the functional repair (as the ECO
+# stage's shift session does), and kept out of this repair by a hold false path that
+# lives only in this session. One that misses hold stops the flow.
+set functional [open $reports/shift_hold_functional.txt w]
+puts $functional "# Functional endpoints below the $hold_margin ns shift-mode hold margin after the clock tree,    left out of the scan-pin repair (flow/shift_hold.tcl)."
+set functional_misses 0
 foreach end $misses {
     if {![regexp {/(SCD|SCE)$} $end]} {
-        error "shift-mode hold miss at $end, which is no scan pin"
+        set slack [get_property [get_pins $end] slack_min]
+        puts $functional [format "%-72s %8.3f ns" $end $slack]
+        if {$slack < 0} {
+            close $functional
+            error "shift-mode hold miss at $end ([format %.3f $slack] ns), which is no scan pin"
+        }
+        set_false_path -hold -to [get_pins $end]
+        incr functional_misses
     }
 }
+close $functional
+utl::info FLW 62 "$functional_misses functional endpoints below the margin listed and left out of the repair"
 
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

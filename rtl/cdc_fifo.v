@@ -1,7 +1,11 @@
 // Asynchronous FIFO with Gray-coded pointers, reset as a whole from either side.
 module cdc_fifo #(
     parameter WIDTH = 8,
-    parameter ADDR_BITS = 4
+    parameter ADDR_BITS = 4,
+    // A side AT_EDGE takes the other side's reset on an edge of its own clock (see
+    // reset_sync); otherwise the other side's reset clears it at once.
+    parameter READ_SIDE_AT_EDGE = 0,
+    parameter WRITE_SIDE_AT_EDGE = 0
 ) (
     input  wire                 test_mode,
     input  wire                 test_rst_n,
@@ -26,22 +30,29 @@ module cdc_fifo #(
     localparam DEPTH = 1 << ADDR_BITS;
 
     // RESETS
-    // Each side's reset reaches the other side with asynchronous assertion, so both
-    // pointers clear together whichever side is reset.
+    // Each side's reset reaches the other side, so both pointers clear whichever side is
+    // reset. A side that is not AT_EDGE clears at once. A side AT_EDGE clears on the
+    // first edge of its clock after the other side's reset asserts, or on the second if
+    // the first stage is late; its registers and those that sample its outputs then
+    // never see a reset in the middle of a cycle. The other side's Gray pointer takes
+    // two edges through sync_bits, so the cleared pointer is never seen before this
+    // side is in reset.
     wire write_rst_at_read_n;
     wire read_rst_at_write_n;
 
-    reset_sync u_read_rst_at_write (
+    reset_sync #(.AT_EDGE(WRITE_SIDE_AT_EDGE)) u_read_rst_at_write (
         .clk         (write_clk),
         .async_rst_n (read_rst_n & write_rst_n),
+        .own_rst_n   (write_rst_n),
         .test_mode   (test_mode),
         .test_rst_n  (test_rst_n),
         .rst_n       (read_rst_at_write_n)
     );
 
-    reset_sync u_write_rst_at_read (
+    reset_sync #(.AT_EDGE(READ_SIDE_AT_EDGE)) u_write_rst_at_read (
         .clk         (read_clk),
         .async_rst_n (write_rst_n & read_rst_n),
+        .own_rst_n   (read_rst_n),
         .test_mode   (test_mode),
         .test_rst_n  (test_rst_n),
         .rst_n       (write_rst_at_read_n)

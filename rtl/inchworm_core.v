@@ -55,6 +55,7 @@ module inchworm_core #(
     reset_sync u_rst_control (
         .clk         (clk_core),
         .async_rst_n (rst_n),
+        .own_rst_n   (1'b1),
         .test_mode   (test_mode),
         .test_rst_n  (rst_n),
         .rst_n       (rst_control_n)
@@ -63,6 +64,7 @@ module inchworm_core #(
     reset_sync u_rst_core (
         .clk         (clk_core),
         .async_rst_n (rst_n & soft_reset_n[0]),
+        .own_rst_n   (1'b1),
         .test_mode   (test_mode),
         .test_rst_n  (rst_n),
         .rst_n       (rst_core_n)
@@ -71,6 +73,7 @@ module inchworm_core #(
     reset_sync u_rst_line_w (
         .clk         (clk_line_w),
         .async_rst_n (rst_n & soft_reset_n[1]),
+        .own_rst_n   (1'b1),
         .test_mode   (test_mode),
         .test_rst_n  (rst_n),
         .rst_n       (rst_line_w_n)
@@ -79,6 +82,7 @@ module inchworm_core #(
     reset_sync u_rst_line_e (
         .clk         (clk_line_e),
         .async_rst_n (rst_n & soft_reset_n[2]),
+        .own_rst_n   (1'b1),
         .test_mode   (test_mode),
         .test_rst_n  (rst_n),
         .rst_n       (rst_line_e_n)
@@ -87,6 +91,7 @@ module inchworm_core #(
     reset_sync u_rst_fab (
         .clk         (clk_fab),
         .async_rst_n (rst_n & soft_reset_n[3]),
+        .own_rst_n   (1'b1),
         .test_mode   (test_mode),
         .test_rst_n  (rst_n),
         .rst_n       (rst_fab_n)
@@ -592,7 +597,7 @@ module inchworm_core #(
     wire [6:0] unused_e_done_level;
     wire [6:0] unused_e_done_read_level;
 
-    cdc_fifo #(.WIDTH(3), .ADDR_BITS(6)) u_done_fifo_w (
+    cdc_fifo #(.WIDTH(3), .ADDR_BITS(6), .READ_SIDE_AT_EDGE(1), .WRITE_SIDE_AT_EDGE(1)) u_done_fifo_w (
         .test_mode        (test_mode),
         .test_rst_n       (rst_n),
         .write_clk        (clk_core),
@@ -618,7 +623,7 @@ module inchworm_core #(
         .sync_out (w_sent_count)
     );
 
-    cdc_fifo #(.WIDTH(3), .ADDR_BITS(6)) u_done_fifo_e (
+    cdc_fifo #(.WIDTH(3), .ADDR_BITS(6), .READ_SIDE_AT_EDGE(1), .WRITE_SIDE_AT_EDGE(1)) u_done_fifo_e (
         .test_mode        (test_mode),
         .test_rst_n       (rst_n),
         .write_clk        (clk_core),
@@ -669,7 +674,7 @@ module inchworm_core #(
         .ingress_side_rst_n (ingress_write_rst_n)
     );
 
-    cdc_fifo #(.WIDTH(10), .ADDR_BITS(7)) u_ingress_fifo (
+    cdc_fifo #(.WIDTH(10), .ADDR_BITS(7), .READ_SIDE_AT_EDGE(1)) u_ingress_fifo (
         .test_mode        (test_mode),
         .test_rst_n       (rst_n),
         .write_clk        (clk_fab),
@@ -859,7 +864,7 @@ module inchworm_core #(
         .irq               (irq)
     );
 
-    cdc_fifo #(.WIDTH(56), .ADDR_BITS(2)) u_reply_fifo (
+    cdc_fifo #(.WIDTH(56), .ADDR_BITS(2), .READ_SIDE_AT_EDGE(1), .WRITE_SIDE_AT_EDGE(1)) u_reply_fifo (
         .test_mode        (test_mode),
         .test_rst_n       (rst_n),
         .write_clk        (clk_core),

@@ -62,7 +62,7 @@ module line_rx (
     wire [4:0] unused_write_level;
     wire [4:0] unused_read_level;
 
-    cdc_fifo #(.WIDTH(10), .ADDR_BITS(4)) u_fifo (
+    cdc_fifo #(.WIDTH(10), .ADDR_BITS(4), .READ_SIDE_AT_EDGE(1)) u_fifo (
         .test_mode        (test_mode),
         .test_rst_n       (test_rst_n),
         .write_clk        (line_clk),
