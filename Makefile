@@ -29,7 +29,7 @@ export QT_QPA_PLATFORM := offscreen
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn global-place place scan spares cts global-route route eco \
+.PHONY: all synth floorplan pdn global-place place scan spares cts global-route route eco eco2 \
         final gds views early check-floorplan check-layout check-head-bound check-layout-selftest \
         check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
         xcheck xcheck-selftest model-test prove-add-steer-copy prove-add-steer-copy-selftest \
@@ -55,6 +55,7 @@ cts: $(OUT)/cts.odb
 global-route: $(OUT)/global_route.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
+eco2: $(OUT)/eco2.odb
 final: $(OUT)/final.odb
 
 SYNTH_INPUTS := flow/synth.tcl flow/scan_map.v flow/settings.tcl $(RTL_FILES)
@@ -69,7 +70,9 @@ GLOBAL_ROUTE_INPUTS := $(OUT)/cts.odb flow/global_route.tcl flow/repair.tcl flow
 ROUTE_INPUTS := $(OUT)/global_route.odb flow/route.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 ECO_INPUTS := $(OUT)/route.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_electrical.tcl \
               flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc
-FINAL_INPUTS := $(OUT)/eco.odb flow/final.tcl flow/ports.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+ECO2_INPUTS := $(OUT)/eco.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_electrical.tcl \
+               flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+FINAL_INPUTS := $(OUT)/eco2.odb flow/final.tcl flow/ports.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 
 define stamp
 $(OUT)/$(1).stamp: FORCE $(filter $(OUT)/%,$(2))
@@ -90,6 +93,7 @@ $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
+$(eval $(call stamp,eco2,$(ECO2_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 FORCE:
@@ -156,6 +160,18 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	@tail -1 $(LOGS)/eco_electrical.log
 	$(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl > $(LOGS)/eco.log 2>&1
 	@cat $(REPORTS)/eco_before.txt
+
+# The second round judges the first round's database on its own extracted wires and
+# mends the clock pins and the slew and capacitance limits it still misses, without a
+# timing repair.
+$(OUT)/eco2.odb: $(OUT)/eco2.stamp
+	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_extract.log flow/eco_extract.tcl > /dev/null
+	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_clock.log flow/eco_clock.tcl > /dev/null
+	@cat $(REPORTS)/eco2_clock.txt
+	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_electrical.log flow/eco_electrical.tcl > /dev/null
+	@tail -1 $(LOGS)/eco2_electrical.log
+	ECO_ROUND=2 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl > $(LOGS)/eco2.log 2>&1
+	@cat $(REPORTS)/eco2_before.txt
 
 $(OUT)/final.odb: $(OUT)/final.stamp
 	$(OPENROAD_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null

@@ -18,7 +18,7 @@ set eco_hold_margin 0.03
 set out $::env(OUT)
 set reports $::env(REPORTS)
 
-read_db $out/route.odb
+read_db $out/$eco_input.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 timing_setup
@@ -33,7 +33,7 @@ set_false_path -to [get_clocks {clk_line_w_tx clk_line_e_tx clk_fab_out}]
 # flow/eco_extract.tcl wrote them in a session of its own: extraction rewrites the
 # database's wires, which the router then rejects (DRT-1010, non-orthogonal wires).
 foreach corner $flow_corners {
-    read_spef -corner $corner $out/eco_$corner.spef
+    read_spef -corner $corner $out/${eco_name}_$corner.spef
 }
 
 proc eco_summary {file} {
@@ -47,9 +47,9 @@ proc eco_summary {file} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     close $handle
 }
-eco_summary $reports/eco_before.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_paths.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
+eco_summary $reports/${eco_name}_before.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${eco_name}_before_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_name}_before_electrical.txt
 
 # The cells as they stand, to find afterwards what moved, changed or is new.
 set before [dict create]
@@ -79,8 +79,11 @@ global_route -start_incremental
 # (flow/eco_clock.tcl), delay cells in front of the scan pins that miss hold under the
 # shift constraints (flow/eco_shift.tcl), and the drivers and buffers that the slew and
 # capacitance limits want at all three corners (flow/eco_electrical.tcl). Their steps
-# are replayed here in the same order.
-source $out/eco_bypass_edits.tcl
+# are replayed here in the same order. The second round replays its own clock-pin and
+# electrical steps only.
+if {$eco_round == 1} {
+    source $out/eco_bypass_edits.tcl
+}
 
 # Placement estimates go under the extracted wires: a net that a step below changes is
 # estimated again from placement, where with extracted wires alone a new net had no wire
@@ -93,47 +96,57 @@ source $out/eco_bypass_edits.tcl
 # state). Their nets keep the extracted wires from before the bypass.
 estimate_parasitics -placement
 foreach corner $flow_corners {
-    read_spef -corner $corner $out/eco_$corner.spef
+    read_spef -corner $corner $out/${eco_name}_$corner.spef
 }
-source $out/eco_clock_edits.tcl
-source $out/eco_shift_edits.tcl
-source $out/eco_electrical_edits.tcl
+if {$eco_round == 1} {
+    source $out/eco_clock_edits.tcl
+    source $out/eco_shift_edits.tcl
+    source $out/eco_electrical_edits.tcl
+} else {
+    source $out/eco2_clock_edits.tcl
+    source $out/eco2_electrical_edits.tcl
+}
 
 # REPAIR
-# The test_mode tree is constant under the case analysis, which repair_design passes over.
-# Delay cells stand only for hold, and most of them on shift paths that this session
-# does not time: on the third pass repair_design made a chain head's delay cell a plain
-# buffer, and the head missed shift hold by 0.159 ns after the ECO (runs/eco_first.rst).
-# They keep their size through the repair.
-set delay_cells [get_cells -filter {ref_name =~ sg13g2_dlygate*} *]
-set_dont_touch $delay_cells
-utl::info FLW 79 "[llength $delay_cells] delay cells kept through the repair"
-# The scan enable is constant under the functional constraints as well; its tree is
-# judged here, since the shift mode uses it (a fanout buffer on it drove 303 fF on the
-# third pass).
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# The second round leaves timing as the first round's repair left it. The flow's
+# estimates read slack well below sign-off's (-0.718 ns of setup against +0.015 ns on
+# the ninth pass), and a repair on them would resize cells across the chip.
+if {$eco_round == 1} {
+    # The test_mode tree is constant under the case analysis, which repair_design passes over.
+    # Delay cells stand only for hold, and most of them on shift paths that this session
+    # does not time: on the third pass repair_design made a chain head's delay cell a plain
+    # buffer, and the head missed shift hold by 0.159 ns after the ECO (runs/eco_first.rst).
+    # They keep their size through the repair.
+    set delay_cells [get_cells -filter {ref_name =~ sg13g2_dlygate*} *]
+    set_dont_touch $delay_cells
+    utl::info FLW 79 "[llength $delay_cells] delay cells kept through the repair"
+    # The scan enable is constant under the functional constraints as well; its tree is
+    # judged here, since the shift mode uses it (a fanout buffer on it drove 303 fF on the
+    # third pass).
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# The repair commands also leave placement estimates on some nets that end as they were,
-# and the kit's wire values put some signal nets at twice their extracted capacitance.
-# On the fifth pass the hold repair read 158 fF on a flop output in front of an SRAM data
-# input (73 fF extracted at the fast corner), took the input as met by 0.108 ns, and
-# sign-off found it 0.011 ns short. The extracted wires are read again before each
-# repair, and the leftovers are judged on them.
-proc eco_read_extracted {} {
-    foreach corner $::flow_corners {
-        read_spef -corner $corner $::out/eco_$corner.spef
+    # The repair commands also leave placement estimates on some nets that end as they were,
+    # and the kit's wire values put some signal nets at twice their extracted capacitance.
+    # On the fifth pass the hold repair read 158 fF on a flop output in front of an SRAM data
+    # input (73 fF extracted at the fast corner), took the input as met by 0.108 ns, and
+    # sign-off found it 0.011 ns short. The extracted wires are read again before each
+    # repair, and the leftovers are judged on them.
+    proc eco_read_extracted {} {
+        foreach corner $::flow_corners {
+            read_spef -corner $corner $::out/${::eco_name}_$corner.spef
+        }
     }
-}
-eco_read_extracted
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
-unset_dont_touch $delay_cells
-eco_read_extracted
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
+    eco_read_extracted
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+    unset_dont_touch $delay_cells
+    eco_read_extracted
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
 
-eco_read_extracted
-repair_hold_leftovers eco $eco_hold_margin
+    eco_read_extracted
+    repair_hold_leftovers eco $eco_hold_margin
+}
 
 # PLACEMENT
 # Decap cells within 10 um of a new or resized cell make room for it.
@@ -242,21 +255,21 @@ foreach net $touched_nets {
     }
 }
 utl::info FLW 74 "$decap_removed decap cells made room; wires of $destroyed nets removed for rerouting"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_${eco_name}.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
     repair_antennas
-    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
     incr rounds
 }
-check_antennas -report_file $reports/eco_antennas.txt
+check_antennas -report_file $reports/${eco_name}_antennas.txt
 
 # FILL
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supply_pins $block
-write_db $out/eco.odb
+write_db $out/$eco_name.odb

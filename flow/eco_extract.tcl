@@ -7,13 +7,14 @@
 # limits bind there.
 source flow/settings.tcl
 source flow/common.tcl
+source flow/eco_lib.tcl
 
 set out $::env(OUT)
 
-read_db $out/route.odb
+read_db $out/$eco_input.odb
 define_process_corner -ext_model_index 0 X
 foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $out/eco_$corner.spef
+    write_spef $out/${eco_name}_$corner.spef
 }

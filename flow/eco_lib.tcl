@@ -3,6 +3,17 @@
 # flow/eco.tcl only; the stages before the ECO keep flow/repair.tcl as it was when they
 # made their databases.
 
+# ROUNDS
+# The first round starts from the routed database. The second starts from the first
+# round's database and mends only what its extracted wires still show over the clock
+# slew, slew and capacitance limits; its files and new cells are named eco2.
+set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$::eco_round ni {1 2}} {
+    error "ECO_ROUND must be 1 or 2, not $::eco_round"
+}
+set ::eco_input [lindex {{} route eco} $::eco_round]
+set ::eco_name [lindex {{} eco eco2} $::eco_round]
+
 # Nets whose loads changed without a new or moved cell; flow/eco.tcl reroutes them.
 set ::eco_reroute_nets {}
 

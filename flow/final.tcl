@@ -7,7 +7,7 @@ source flow/timing.tcl
 set out $::env(OUT)
 set reports $::env(REPORTS)
 
-read_db $out/eco.odb
+read_db $out/eco2.odb
 set block [ord::get_db_block]
 timing_setup
 
