@@ -104,10 +104,19 @@ resets                           every domain      ``reset_sync``            one
   use no clock groups and no blanket false paths. The installed timer rejects
   ``-datapath_only``.
 * A FIFO is reset as a whole. A reset on either side reaches the other side through a
-  ``reset_sync`` with asynchronous assertion, both pointers clear together, and the
-  write side accepts nothing until both sides are out of reset. The read indexes, the
-  counts of cells sent and the counts of slots taken use the done FIFO's combined
-  resets, so they clear together with it.
+  ``reset_sync``, both pointers clear, and the write side accepts nothing until both
+  sides are out of reset. The read indexes, the counts of cells sent and the counts of
+  slots taken use the done FIFO's combined resets, so they clear together with it.
+* Where the registers of a side sample its FIFO's outputs, that side takes the other
+  domain's reset on an edge of its own clock (``AT_EDGE``), one or two edges after the
+  reset asserts. An asynchronous assertion there could land inside a cycle, and a
+  register would then take a mix of old and new values. Both sides of the done and
+  reply FIFOs and the core side of the ingress and receive FIFOs are ``AT_EDGE``. The
+  fabric side of the ingress FIFO, the line side of each receive FIFO and both sides
+  of the transmit FIFOs clear at once, so ``fab_in_ready`` falls at once and a receive
+  FIFO's line side empties with its clock stopped. The other side's Gray pointer
+  takes two edges through its synchronizer, so an ``AT_EDGE`` side never sees the
+  cleared pointer before it is in reset itself.
 
 Units
 -----
@@ -485,7 +494,9 @@ fabric          ``rst_n`` and soft fabric    ``reset_sync`` on ``clk_fab``
 soft reset      ``rst_n`` alone              ``reset_sync`` on ``clk_core``
 =============== ============================ =================================================
 
-Each synchronizer asserts at once and releases on the second edge of its clock. A
+Each domain synchronizer asserts at once and releases on the second edge of its clock.
+Both stages of every synchronizer are kept through synthesis, so no first stage feeds
+two second stages. A
 ``RESET`` request pulses ``reset_ctrl``, which holds the chosen domains in reset for 64
 core cycles. The stretcher itself is reset by ``rst_n`` alone, so a core soft reset can
 end itself. A reply for a line-only reset is written before the reset starts.

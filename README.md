@@ -10,34 +10,30 @@ in an L-shaped core inside an 88-pad ring.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**: the whole sign-off run ends OPEN, not PASS. Every
-group that judges the design and the layout passes (30 groups with the lock, among them slack,
-electrical, clocks, DRC and LVS); the exceptions group stays open on one row that
-`signoff/pending` lists as a fault of the command (`tool:`). Utilization as built,
-which the command does not measure, misses: the project's layout check finds 62.9 %
-of the L against 53 %, and `signoff/pending` lists it too. The RTL is frozen at `566f312`.
-Formal checks of the core's reset crossings, run after the freeze, found nine faults that
-a reset of one domain alone can trigger when it asserts inside a cycle of another
-domain's clock and a register there takes a mix of old and new values: two in the drop
-path (a drop sequence number lost or mixed, a drop cell sent twice,
-`runs/drop_slot_reset_crossing.rst`) and seven elsewhere (a mixed add cell, ingress
-counters, the opposite transmit frame, a swap left armed, a dropped byte never
-received, a queued request never sent, a reply with mixed tag and data,
-`runs/reset_crossings_core.rst`). They are open, each with a failing target
-(`make prove-drop-slot-sequence`, `make prove-drop-slot-choice`,
-`make prove-reset-crossings-open`). The fix is on the branch `rdc-fix` and not yet on
-this branch: the done and reply FIFOs take the other side's reset on their own clock's
-edge, and the core side of the ingress and receive FIFOs takes the fabric or line reset
-on a core edge. There all ten checks that stand for the nine faults pass (eight by
-k-induction, two bounded) and fail on the frozen RTL's timing in their self-tests,
-bench 18 of 18, mutants 30 of 30, and a clean-clone CI run at `ebd37fb` passed 13 of 13
-(`runs/reset_crossing_fix.rst` there). Its layout, the ninth pass
-(`runs/signoff_ninth.rst`), passed slack at every corner in both modes but failed
-crossings (three merged first stages of reset synchronizers, mended on the branch at
-`aa86bf4` and not yet laid out), electrical (four table-macro output pins over 64 fF),
-clocks (one clock pin at 158.55 ps at typical) and record (its excepted-endpoint count
-changed), with DRC and LVS clean and setup +0.015 ns, so the fix stays off this branch
-until a layout of it passes those groups.
+The chip is **not signed off**. The signed-off figures below are those of the eighth
+pass, whose whole sign-off run ended OPEN, not PASS: every group that judges the design
+and the layout passed (30 groups with the lock, among them slack, electrical, clocks,
+DRC and LVS), the exceptions group stayed open on one row that `signoff/pending` lists
+as a fault of the command (`tool:`), and utilization as built, which the command does
+not measure, misses (62.9 % of the L against 53 %). That pass laid out the RTL frozen
+at `566f312`.
+
+The RTL at this commit is no longer that RTL. Formal checks of the core's reset
+crossings found nine faults that a reset of one domain alone can trigger when it
+asserts inside a cycle of another domain's clock and a register there takes a mix of
+old and new values: two in the drop path (`runs/drop_slot_reset_crossing.rst`) and
+seven elsewhere (`runs/reset_crossings_core.rst`). Commit `da8e031` fixes them: a FIFO
+side whose registers sample the FIFO's outputs takes the other domain's reset on an
+edge of its own clock (review rows F2 and F3, plan section Resets), and `reset_sync`
+keeps both stages through synthesis. On `da8e031` the bench passes 18 of 18, coverage
+99.3 % of lines and 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the
+known survivor). The ninth pass (`runs/signoff_ninth.rst`), a layout of an earlier
+form of this fix, passed slack everywhere but failed crossings (merged synchronizer
+first stages, now kept apart), electrical (four table-macro output pins over 64 fF)
+and clocks (one clock pin at 158.55 ps at typical). A second ECO round
+(`make eco2`, commit `0ce4f81`) now judges the first round's own extracted wires for
+those limits. The tenth pass lays out this RTL and flow, and until it is recorded
+here the layout of the current RTL is not signed off in any group.
 The figures
 below are from the eighth pass (`runs/signoff_eighth.rst`): one `make signoff` from a
 clean checkout of `21812f6` on an empty build folder, which rebuilt every stage, ran
