@@ -1,6 +1,12 @@
 Ninth pass: the layout of the reset-crossing fix
 ================================================
 
+Note that the branch ``rdc-fix`` and the commits of it named here (``6768f10``,
+``ebd37fb``, ``aa86bf4``) are not in this repository. The fix was written again on the
+main line (``da8e031``) following the design that this record describes: ``AT_EDGE``
+FIFO sides, both synchronizer stages kept, and the shift-hold session's list of
+functional endpoints. Its layout is the tenth pass.
+
 The ninth pass lays out the RTL of ``6768f10`` on the branch ``rdc-fix`` (run record Reset
 crossing fix there) with one
 ``make signoff`` in a fresh clone beside the project's checkout, on an empty build
