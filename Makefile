@@ -305,13 +305,15 @@ prove-switch-ctrl-copy-selftest:
 
 # Flops on the done FIFOs' combined resets feed rst_n flops of the same clock in
 # drop_assembler and fabric_tx. The list of these crossings must match the judged one.
-# In the checks those rst_n flops take the old or the new value bit by bit in the cycle
-# the other domain's reset asserts. The slot accounting must hold by induction, and must
-# fail when the cell being packed keeps its slot through a reset; the reach run must
-# find a reset at the end of a live cell followed by a cell handed on. The sequence and
-# choice checks fail on the RTL as it is, and stay as open misses: a sequence number can
-# go unused, and the egress can load a drop cell that no done entry chose. The cover
-# reaches a drop cell sent twice.
+# The done FIFOs' sides are AT_EDGE, so the checks take the other domain's reset at a
+# clock edge, and the rst_n flops take the old values in that cycle. Slot accounting,
+# sequence numbers and the egress cell choice must hold by induction, and the cover of a
+# drop cell sent twice must go unreached. The self-test runs the same checks with the
+# reset asserting inside the cycle and each bit taking the old or the new value
+# (ASYNC_ASSERT), as before AT_EDGE: sequence and choice must fail there and the cover
+# must be reached. Slot accounting must fail when the cell being packed keeps its slot
+# through a reset, and the reach run must find a reset at the end of a live cell followed
+# by a cell handed on.
 DROP_SLOT_RESET := tests/formal/drop_slot_reset
 DROP_SLOT_WORK := build/formal/drop_slot_reset
 CROSSING_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -326,10 +328,14 @@ drop-slot-crossings:
 	    $(YOSYS) -q -c $(DROP_SLOT_RESET)/crossings.tcl > $(DROP_SLOT_WORK)/crossings.txt
 	diff $(DROP_SLOT_RESET)/crossings.txt $(DROP_SLOT_WORK)/crossings.txt
 
-prove-drop-slot-reset:
+prove-drop-slot-reset: prove-drop-slot-sequence prove-drop-slot-choice
 	$(DROP_SLOT_RESET)/run.sh drop_assembler - slots PASS $(DROP_SLOT_WORK)/slots
-	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence_uniform PASS $(DROP_SLOT_WORK)/sequence_uniform
-	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice_uniform PASS $(DROP_SLOT_WORK)/choice_uniform
+
+prove-drop-slot-sequence:
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence PASS $(DROP_SLOT_WORK)/sequence
+
+prove-drop-slot-choice:
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice PASS $(DROP_SLOT_WORK)/choice
 
 prove-drop-slot-reset-selftest:
 	mkdir -p $(DROP_SLOT_WORK)
@@ -339,15 +345,13 @@ prove-drop-slot-reset-selftest:
 	diff $(DROP_SLOT_RESET)/crossings_bad.expected $(DROP_SLOT_WORK)/crossings_bad.txt
 	$(DROP_SLOT_RESET)/run.sh drop_assembler $(DROP_SLOT_RESET)/live_kept.patch slots FAIL $(DROP_SLOT_WORK)/live_kept
 	$(DROP_SLOT_RESET)/run.sh drop_assembler - reach FAIL $(DROP_SLOT_WORK)/reach
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence_async FAIL $(DROP_SLOT_WORK)/sequence_async
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice_async FAIL $(DROP_SLOT_WORK)/choice_async
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - duplicate_async PASS $(DROP_SLOT_WORK)/duplicate_async
 
-prove-drop-slot-sequence:
-	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence PASS $(DROP_SLOT_WORK)/sequence
-
-prove-drop-slot-choice:
-	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice PASS $(DROP_SLOT_WORK)/choice
-
+# sby gives FAIL for a cover left unreached.
 cover-drop-slot-duplicate:
-	$(DROP_SLOT_RESET)/run.sh fabric_tx - duplicate PASS $(DROP_SLOT_WORK)/duplicate
+	$(DROP_SLOT_RESET)/run.sh fabric_tx - duplicate FAIL $(DROP_SLOT_WORK)/duplicate
 
 # Reset crossings of the whole core. The list must match the judged one. The uniform and
 # legal-host checks must hold and must fail on their patches. The open target expects the

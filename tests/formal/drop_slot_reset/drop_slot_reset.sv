@@ -1,4 +1,4 @@
-// Drop assembler whose rst_n flops capture old or new values in the cycle a fabric reset asserts.
+// Drop assembler under fabric resets that reach its done-side flops at a clock edge.
 module drop_slot_reset #(
     parameter RESET_CYCLES = 16,
     parameter CONFIG_GAP = 16,
@@ -16,7 +16,7 @@ module drop_slot_reset #(
     input  wire [15:0]         cfg_address,
     input  wire [15:0]         cfg_write_data,
 
-    input  wire                fabric_reset,  // the done-side reset asserts during this cycle
+    input  wire                fabric_reset,  // the done-side reset asserts at the end of this cycle
     input  wire                fabric_release,
     input  wire [1:0]          cell_sent      // the fabric side frees the channel's oldest slot
 );
@@ -25,6 +25,9 @@ module drop_slot_reset #(
     // rst_n is low in the first cycle only. The done-side reset is low in the first cycle and
     // then for at least RESET_CYCLES cycles after each fabric reset. The chip holds it for 66
     // or more, and any longer reset is a trace of this model.
+    // The core sees a fabric reset one or two edges after it asserts. Nothing else in this
+    // model sees the fabric reset, and fabric_reset is free, so that latency is not modelled
+    // apart.
     reg       started = 1'b0;
     reg       side_rst_n = 1'b0;
     reg [6:0] side_hold = 7'd0;
@@ -50,27 +53,28 @@ module drop_slot_reset #(
     // CAPTURING FLOPS
     // Held here for both units. u_old sees the done-side flops before the reset and u_new
     // sees them at their reset values, so their D outputs are the old and new next values.
+    // The done-side reset falls at an edge, so the flops take the old values in the cycle
+    // before it. ASYNC_ASSERT lets it fall inside that cycle instead, as it did before the
+    // done FIFO's synchronizers were AT_EDGE, and each bit then takes either value.
     localparam CAPTURE_BITS = 76;          // 37 a channel, then payload_valid and overflow_event
 
     wire [CAPTURE_BITS-1:0] old_next;
     wire [CAPTURE_BITS-1:0] new_next;
     wire [CAPTURE_BITS-1:0] reset_value;
     reg  [CAPTURE_BITS-1:0] captured;
-    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 
-`ifdef UNIFORM_CAPTURE
-    wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{pick[0]}};
+`ifdef ASYNC_ASSERT
+    wire [CAPTURE_BITS-1:0] pick = $anyseq;
+    wire [CAPTURE_BITS-1:0] choice = asserting ? pick : {CAPTURE_BITS{1'b0}};
 `else
-    wire [CAPTURE_BITS-1:0] choice = pick;
+    wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{1'b0}};
 `endif
 
     always @(posedge clk) begin
         if (!rst_n) begin
             captured <= reset_value;
-        end else if (asserting) begin
-            captured <= (old_next & ~choice) | (new_next & choice);
         end else begin
-            captured <= old_next;
+            captured <= (old_next & ~choice) | (new_next & choice);
         end
     end
 

@@ -1,4 +1,4 @@
-// Fabric transmitter whose rst_n flops capture old or new values in the cycle a core reset asserts.
+// Fabric transmitter under core resets that reach its FIFO read sides at a clock edge.
 module fabric_tx_reset #(
     parameter RESET_CYCLES = 54
 ) (
@@ -16,7 +16,8 @@ module fabric_tx_reset #(
     input  wire [2:0]  w_stale_channel,  // done FIFO entries at read pointer 0
     input  wire [2:0]  e_stale_channel,
     input  wire [55:0] stale_reply,
-    input  wire        core_reset        // the done-side and reply resets assert during this cycle
+    input  wire        core_reset,       // a core reset asserts during this cycle
+    input  wire [2:0]  late              // West, East and reply sides take the second edge
 );
 
     localparam [1:0] SOURCE_REPLY = 2'd1;
@@ -24,50 +25,67 @@ module fabric_tx_reset #(
     localparam [1:0] SOURCE_EAST = 2'd3;
 
     // RESETS
+    // Each FIFO's read side has its own synchronizer, so the West, East and reply sides
+    // each assert at the first or the second edge after the core reset, independently.
+    // With ASYNC_ASSERT all three assert inside the cycle of core_reset. They release
+    // together, RESET_CYCLES cycles after it.
     reg       started = 1'b0;
-    reg       side_rst_n = 1'b0;
+    reg [2:0] side_rst_n = 3'b000;      // West, East, reply
+    reg [2:0] waiting = 3'b000;         // sides that assert at the next edge
     reg [6:0] side_hold = 7'd0;
 
+`ifdef ASYNC_ASSERT
+    wire [2:0] delayed = 3'b000;
+`else
+    wire [2:0] delayed = late;
+`endif
+
     wire rst_n = started;
-    wire asserting = started && side_rst_n && core_reset;
+    wire request = started && (side_rst_n == 3'b111) && (waiting == 3'b000) && core_reset;
+    wire [2:0] asserting = ({3{request}} & ~delayed) | waiting;
 
     always @(posedge clk) begin
         started <= 1'b1;
-        if (asserting) begin
-            side_rst_n <= 1'b0;
+        waiting <= {3{request}} & delayed;
+        if (request) begin
             side_hold <= RESET_CYCLES - 1;
-        end else if (!side_rst_n) begin
-            if (side_hold == 7'd0) begin
-                side_rst_n <= 1'b1;
-            end else begin
-                side_hold <= side_hold - 7'd1;
-            end
+        end else if (side_hold != 7'd0) begin
+            side_hold <= side_hold - 7'd1;
+        end
+        if ((side_hold == 7'd0) && !request) begin
+            side_rst_n <= 3'b111;
+        end else begin
+            side_rst_n <= side_rst_n & ~asserting;
         end
     end
 
+    wire w_side_rst_n = side_rst_n[0];
+    wire e_side_rst_n = side_rst_n[1];
+    wire reply_side_rst_n = side_rst_n[2];
+
     // CAPTURING FLOPS
-    // next_source, next_channel, next_index, last_east and reply, in that order
+    // next_source, next_channel, next_index, last_east and reply, in that order. They take
+    // the old values at every edge. With ASYNC_ASSERT each bit takes the old or the new value
+    // in the cycle the sides assert, u_new seeing every side in reset.
     localparam CAPTURE_BITS = 65;
 
     wire [CAPTURE_BITS-1:0] old_next;
     wire [CAPTURE_BITS-1:0] new_next;
     wire [CAPTURE_BITS-1:0] reset_value;
     reg  [CAPTURE_BITS-1:0] captured;
-    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 
-`ifdef UNIFORM_CAPTURE
-    wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{pick[0]}};
+`ifdef ASYNC_ASSERT
+    wire [CAPTURE_BITS-1:0] pick = $anyseq;
+    wire [CAPTURE_BITS-1:0] choice = request ? pick : {CAPTURE_BITS{1'b0}};
 `else
-    wire [CAPTURE_BITS-1:0] choice = pick;
+    wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{1'b0}};
 `endif
 
     always @(posedge clk) begin
         if (!rst_n) begin
             captured <= reset_value;
-        end else if (asserting) begin
-            captured <= (old_next & ~choice) | (new_next & choice);
         end else begin
-            captured <= old_next;
+            captured <= (old_next & ~choice) | (new_next & choice);
         end
     end
 
@@ -89,24 +107,24 @@ module fabric_tx_reset #(
     fabric_tx u_old (
         .clk               (clk),
         .rst_n             (rst_n),
-        .w_done_valid      (w_done_valid && side_rst_n),
-        .w_done_channel    (side_rst_n ? w_done_channel : w_stale_channel),
+        .w_done_valid      (w_done_valid && w_side_rst_n),
+        .w_done_channel    (w_side_rst_n ? w_done_channel : w_stale_channel),
         .w_done_pop        (),
-        .w_done_side_rst_n (side_rst_n),
+        .w_done_side_rst_n (w_side_rst_n),
         .w_sent_count      (),
         .w_buffer_read     (),
         .w_buffer_address  (),
         .w_buffer_data     (w_buffer_data),
-        .e_done_valid      (e_done_valid && side_rst_n),
-        .e_done_channel    (side_rst_n ? e_done_channel : e_stale_channel),
+        .e_done_valid      (e_done_valid && e_side_rst_n),
+        .e_done_channel    (e_side_rst_n ? e_done_channel : e_stale_channel),
         .e_done_pop        (),
-        .e_done_side_rst_n (side_rst_n),
+        .e_done_side_rst_n (e_side_rst_n),
         .e_sent_count      (),
         .e_buffer_read     (),
         .e_buffer_address  (),
         .e_buffer_data     (e_buffer_data),
-        .reply_valid       (reply_valid && side_rst_n),
-        .reply_data        (side_rst_n ? reply_data : stale_reply),
+        .reply_valid       (reply_valid && reply_side_rst_n),
+        .reply_data        (reply_side_rst_n ? reply_data : stale_reply),
         .reply_pop         (),
         .out_data          (),
         .out_soc           (),
