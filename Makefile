@@ -308,12 +308,12 @@ prove-switch-ctrl-copy-selftest:
 # The done FIFOs' sides are AT_EDGE, so the checks take the other domain's reset at a
 # clock edge, and the rst_n flops take the old values in that cycle. Slot accounting,
 # sequence numbers and the egress cell choice must hold by induction, and the cover of a
-# drop cell sent twice must go unreached. The self-test runs the same checks with the
-# reset asserting inside the cycle and each bit taking the old or the new value
-# (ASYNC_ASSERT), as before AT_EDGE: sequence and choice must fail there and the cover
-# must be reached. Slot accounting must fail when the cell being packed keeps its slot
-# through a reset, and the reach run must find a reset at the end of a live cell followed
-# by a cell handed on.
+# drop cell sent twice must go unreached. The self-test repeats them with the reset
+# asserting inside the cycle and each bit taking the old or the new value (ASYNC_ASSERT),
+# as before AT_EDGE: slot accounting still holds there, sequence and choice must fail and
+# the cover must be reached. Slot accounting must fail when the cell being packed keeps
+# its slot through a reset, and the reach run must find a reset at the end of a live cell
+# followed by a cell handed on.
 DROP_SLOT_RESET := tests/formal/drop_slot_reset
 DROP_SLOT_WORK := build/formal/drop_slot_reset
 CROSSING_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -345,6 +345,7 @@ prove-drop-slot-reset-selftest:
 	diff $(DROP_SLOT_RESET)/crossings_bad.expected $(DROP_SLOT_WORK)/crossings_bad.txt
 	$(DROP_SLOT_RESET)/run.sh drop_assembler $(DROP_SLOT_RESET)/live_kept.patch slots FAIL $(DROP_SLOT_WORK)/live_kept
 	$(DROP_SLOT_RESET)/run.sh drop_assembler - reach FAIL $(DROP_SLOT_WORK)/reach
+	$(DROP_SLOT_RESET)/run.sh drop_assembler - slots_async PASS $(DROP_SLOT_WORK)/slots_async
 	$(DROP_SLOT_RESET)/run.sh drop_assembler - sequence_async FAIL $(DROP_SLOT_WORK)/sequence_async
 	$(DROP_SLOT_RESET)/run.sh fabric_tx - choice_async FAIL $(DROP_SLOT_WORK)/choice_async
 	$(DROP_SLOT_RESET)/run.sh fabric_tx - duplicate_async PASS $(DROP_SLOT_WORK)/duplicate_async
