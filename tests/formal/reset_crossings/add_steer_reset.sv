@@ -1,4 +1,4 @@
-// Ingress parser whose rst_n flops capture old or new values in the cycle a fabric reset asserts.
+// Ingress parser behind the ingress FIFO read side, which a fabric reset clears.
 module add_steer_reset #(
     parameter RESET_CYCLES = 8
 ) (
@@ -21,16 +21,28 @@ module add_steer_reset #(
 );
 
     // RESETS
+    // The side reset falls on the first edge after fabric_reset, or on the second when its
+    // first stage settles late. ASYNC_ASSERT models the earlier synchronizer, which let it
+    // fall inside the cycle.
     reg       started = 1'b0;
     reg       side_rst_n = 1'b0;
     reg [6:0] side_hold = 7'd0;
+    reg       pending = 1'b0;
+
+`ifdef ASYNC_ASSERT
+    wire late = 1'b0;
+`else
+    wire late = $anyseq;
+`endif
 
     wire rst_n = started;
-    wire asserting = started && side_rst_n && fabric_reset;
+    wire asserting = started && side_rst_n && !pending && fabric_reset;
+    wire side_falls = (asserting && !late) || pending;
 
     always @(posedge clk) begin
         started <= 1'b1;
-        if (asserting) begin
+        pending <= asserting && late;
+        if (side_falls) begin
             side_rst_n <= 1'b0;
             side_hold <= RESET_CYCLES - 1;
         end else if (!side_rst_n) begin
@@ -49,12 +61,18 @@ module add_steer_reset #(
     wire [CAPTURE_BITS-1:0] new_next;
     wire [CAPTURE_BITS-1:0] reset_value;
     reg  [CAPTURE_BITS-1:0] captured;
-    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 
+    // A reset inside the cycle lets each held bit take the old or the new next value. At
+    // an edge every bit takes the old one.
+`ifdef ASYNC_ASSERT
+    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 `ifdef UNIFORM_CAPTURE
     wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{pick[0]}};
 `else
     wire [CAPTURE_BITS-1:0] choice = pick;
+`endif
+`else
+    wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{1'b0}};
 `endif
 
     always @(posedge clk) begin
@@ -312,6 +330,42 @@ module add_steer_reset #(
             assert (in_order && !broken_now);
         end
     end
+
+`ifndef ASYNC_ASSERT
+    // Induction must be told how the word on offer and the byte count follow the cell,
+    // since the add channels can stall for any number of cycles. A reset inside the cycle
+    // breaks these relations, so they are left out there.
+    wire       in_cell = capture_q[216];
+    wire       cell_add = capture_q[215];
+    wire [5:0] byte_count = capture_q[213:208];
+    wire       out_valid = capture_q[52];
+    wire       sending = capture_q[1];
+    wire       sent = capture_q[0];
+
+    always @* begin
+        if (rst_n) begin
+            assert (cell_word_index <= 4'd12);
+            assert (cell_last == (cell_word_index == 4'd12));
+            assert (!broken_now);
+            assert (!cell_abort || !out_valid);
+            assert (!sent || (sending && open_now));
+            if (sending) begin
+                assert (in_cell && cell_add && !cell_last && (byte_count[5:2] == cell_word_index + 4'd2));
+            end
+            if (out_valid) begin
+                assert (cell_last || sending);
+                assert (open_now ? (cell_word_index == last_index + 4'd1) : (cell_word_index == 4'd0));
+            end
+            if (sending && !out_valid) begin
+                assert (open_now && (cell_word_index == last_index));
+            end
+            if (open_now) begin
+                assert (last_index <= 4'd11);
+                assert (sending ? sent : (out_valid && cell_last));
+            end
+        end
+    end
+`endif
 `endif
 
     // COUNTERS

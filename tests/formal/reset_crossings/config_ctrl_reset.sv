@@ -1,4 +1,4 @@
-// Configuration controller whose rst_n flops capture old or new values in the cycle a fabric reset asserts.
+// Configuration controller behind the reply FIFO write side, which a fabric reset clears.
 module config_ctrl_reset #(
     parameter RESET_CYCLES = 8
 ) (
@@ -18,16 +18,28 @@ module config_ctrl_reset #(
 );
 
     // RESETS
+    // The side reset falls on the first edge after fabric_reset, or on the second when its
+    // first stage settles late. ASYNC_ASSERT models the earlier synchronizer, which let it
+    // fall inside the cycle.
     reg       started = 1'b0;
     reg       side_rst_n = 1'b0;
     reg [6:0] side_hold = 7'd0;
+    reg       pending = 1'b0;
+
+`ifdef ASYNC_ASSERT
+    wire late = 1'b0;
+`else
+    wire late = $anyseq;
+`endif
 
     wire rst_n = started;
-    wire asserting = started && side_rst_n && fabric_reset;
+    wire asserting = started && side_rst_n && !pending && fabric_reset;
+    wire side_falls = (asserting && !late) || pending;
 
     always @(posedge clk) begin
         started <= 1'b1;
-        if (asserting) begin
+        pending <= asserting && late;
+        if (side_falls) begin
             side_rst_n <= 1'b0;
             side_hold <= RESET_CYCLES - 1;
         end else if (!side_rst_n) begin
@@ -46,12 +58,18 @@ module config_ctrl_reset #(
     wire [CAPTURE_BITS-1:0] new_next;
     wire [CAPTURE_BITS-1:0] reset_value;
     reg  [CAPTURE_BITS-1:0] captured;
-    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 
+    // A reset inside the cycle lets each held bit take the old or the new next value. At
+    // an edge every bit takes the old one.
+`ifdef ASYNC_ASSERT
+    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 `ifdef UNIFORM_CAPTURE
     wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{pick[0]}};
 `else
     wire [CAPTURE_BITS-1:0] choice = pick;
+`endif
+`else
+    wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{1'b0}};
 `endif
 
     always @(posedge clk) begin
@@ -79,7 +97,7 @@ module config_ctrl_reset #(
     wire       reply_pop = reply_read && (level != 3'd0);
 
     always @(posedge clk) begin
-        if (!side_rst_n || asserting) begin
+        if (!side_rst_n || side_falls) begin
             level <= 3'd0;
         end else begin
             level <= level + {2'd0, reply_write && reply_ready} - {2'd0, reply_pop};
@@ -230,6 +248,21 @@ module config_ctrl_reset #(
             end
         end
     end
+
+`ifndef ASYNC_ASSERT
+    // Induction must be told that the reply level stays within the FIFO and that only an
+    // idle controller has an empty queue. Under a reset inside the cycle a mix can break
+    // both, so they are left out there.
+    wire [2:0] state = capture_q[33:31];
+
+    always @* begin
+        if (rst_n) begin
+            assert (level <= 3'd4);
+            assert (state <= 3'd5);
+            assert ((state == 3'd0) || (count != 2'd0));
+        end
+    end
+`endif
 `endif
 
 `ifdef DISCARD_CHECK

@@ -1,4 +1,4 @@
-// Ring path whose rst_n flops capture old or new values in the cycle a line reset asserts.
+// Ring path behind the receive FIFO core side, which a line reset clears.
 module ring_path_reset #(
     parameter RESET_CYCLES = 8
 ) (
@@ -28,16 +28,28 @@ module ring_path_reset #(
 );
 
     // RESETS
+    // The side reset falls on the first edge after line_reset, or on the second when its
+    // first stage settles late. ASYNC_ASSERT models the earlier synchronizer, which let it
+    // fall inside the cycle.
     reg       started = 1'b0;
     reg       side_rst_n = 1'b0;
     reg [6:0] side_hold = 7'd0;
+    reg       pending = 1'b0;
+
+`ifdef ASYNC_ASSERT
+    wire late = 1'b0;
+`else
+    wire late = $anyseq;
+`endif
 
     wire rst_n = started;
-    wire asserting = started && side_rst_n && line_reset;
+    wire asserting = started && side_rst_n && !pending && line_reset;
+    wire side_falls = (asserting && !late) || pending;
 
     always @(posedge clk) begin
         started <= 1'b1;
-        if (asserting) begin
+        pending <= asserting && late;
+        if (side_falls) begin
             side_rst_n <= 1'b0;
             side_hold <= RESET_CYCLES - 1;
         end else if (!side_rst_n) begin
@@ -71,12 +83,18 @@ module ring_path_reset #(
     wire [CAPTURE_BITS-1:0] new_next;
     wire [CAPTURE_BITS-1:0] reset_value;
     reg  [CAPTURE_BITS-1:0] captured;
-    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 
+    // A reset inside the cycle lets each held bit take the old or the new next value. At
+    // an edge every bit takes the old one.
+`ifdef ASYNC_ASSERT
+    wire [CAPTURE_BITS-1:0] pick = $anyseq;
 `ifdef UNIFORM_CAPTURE
     wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{pick[0]}};
 `else
     wire [CAPTURE_BITS-1:0] choice = pick;
+`endif
+`else
+    wire [CAPTURE_BITS-1:0] choice = {CAPTURE_BITS{1'b0}};
 `endif
 
     always @(posedge clk) begin
