@@ -36,7 +36,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
         prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest drop-slot-crossings \
         prove-drop-slot-reset prove-drop-slot-reset-selftest prove-drop-slot-sequence \
         prove-drop-slot-choice cover-drop-slot-duplicate reset-crossings prove-reset-crossings \
-        prove-reset-crossings-selftest prove-reset-crossings-open ci clean FORCE
+        prove-reset-crossings-selftest ci clean FORCE
 
 all: final
 
@@ -349,11 +349,15 @@ prove-drop-slot-choice:
 cover-drop-slot-duplicate:
 	$(DROP_SLOT_RESET)/run.sh fabric_tx - duplicate PASS $(DROP_SLOT_WORK)/duplicate
 
-# Reset crossings of the whole core. The list must match the judged one. The uniform and
-# legal-host checks must hold and must fail on their patches. The open target expects the
-# bit-by-bit checks to hold, so it fails on the RTL as it is: each one is a fault found.
+# Reset crossings of the whole core. The list must match the judged one. A FIFO side
+# AT_EDGE takes the other domain's reset on the first or second edge of its own clock,
+# and under that timing the eight checks must hold. The self-test must fail the patches
+# and the same eight checks with the reset asserting inside the cycle (ASYNC_ASSERT),
+# as on the RTL before the synchronizers were split.
 RESET_CROSSINGS := tests/formal/reset_crossings
 RESET_CROSSINGS_WORK := build/formal/reset_crossings
+RESET_CROSSING_CHECKS := "add_steer cells" "add_steer counts" "ring_path frame" "ring_path flip" "ring_path bytes" \
+                         "config_ctrl queue" "config_ctrl discards" "fabric_tx reply"
 
 reset-crossings:
 	mkdir -p $(RESET_CROSSINGS_WORK)
@@ -363,24 +367,20 @@ reset-crossings:
 	diff $(RESET_CROSSINGS)/crossings.txt $(RESET_CROSSINGS_WORK)/crossings.txt
 
 prove-reset-crossings:
-	$(RESET_CROSSINGS)/run.sh add_steer - cells_uniform PASS $(RESET_CROSSINGS_WORK)/cells_uniform
-	$(RESET_CROSSINGS)/run.sh add_steer - counts_uniform PASS $(RESET_CROSSINGS_WORK)/counts_uniform
-	$(RESET_CROSSINGS)/run.sh ring_path - frame_uniform PASS $(RESET_CROSSINGS_WORK)/frame_uniform
-	$(RESET_CROSSINGS)/run.sh ring_path - flip_uniform PASS $(RESET_CROSSINGS_WORK)/flip_uniform
-	$(RESET_CROSSINGS)/run.sh ring_path - bytes_uniform PASS $(RESET_CROSSINGS_WORK)/bytes_uniform
-	$(RESET_CROSSINGS)/run.sh config_ctrl - queue_legal PASS $(RESET_CROSSINGS_WORK)/queue_legal
-	$(RESET_CROSSINGS)/run.sh fabric_tx - reply_uniform PASS $(RESET_CROSSINGS_WORK)/reply_uniform
-
-prove-reset-crossings-selftest:
-	$(RESET_CROSSINGS)/run.sh ring_path $(RESET_CROSSINGS)/flip_without_slip.patch flip_uniform FAIL $(RESET_CROSSINGS_WORK)/flip_without_slip
-	$(RESET_CROSSINGS)/run.sh add_steer $(RESET_CROSSINGS)/count_by_two.patch counts_uniform FAIL $(RESET_CROSSINGS_WORK)/count_by_two
-
-prove-reset-crossings-open:
 	status=0; \
-	for check in "add_steer cells" "add_steer counts" "ring_path frame" "ring_path flip" "ring_path bytes" \
-	             "config_ctrl queue" "config_ctrl discards" "fabric_tx reply"; do \
+	for check in $(RESET_CROSSING_CHECKS); do \
 	    set -- $$check; \
 	    $(RESET_CROSSINGS)/run.sh $$1 - $$2 PASS $(RESET_CROSSINGS_WORK)/$$2 || status=1; \
+	done; \
+	exit $$status
+
+prove-reset-crossings-selftest:
+	status=0; \
+	$(RESET_CROSSINGS)/run.sh ring_path $(RESET_CROSSINGS)/flip_without_slip.patch flip FAIL $(RESET_CROSSINGS_WORK)/flip_without_slip || status=1; \
+	$(RESET_CROSSINGS)/run.sh add_steer $(RESET_CROSSINGS)/count_by_two.patch counts FAIL $(RESET_CROSSINGS_WORK)/count_by_two || status=1; \
+	for check in $(RESET_CROSSING_CHECKS); do \
+	    set -- $$check; \
+	    $(RESET_CROSSINGS)/run.sh $$1 - $$2_async FAIL $(RESET_CROSSINGS_WORK)/$$2_async || status=1; \
 	done; \
 	exit $$status
 
