@@ -4,7 +4,8 @@ Inchworm-ADM design review
 The plan was reviewed twice against the requirements alone, by working concrete cases
 through it. The first review gave findings R1 to R13, the second S1 to S6. Every case
 held for the plan as it then stood. F1 is a later fault of the interface specification
-itself, a contradiction between two of its rules. The table gives each failing case,
+itself, a contradiction between two of its rules. F2 and F3 are faults of the plan's
+FIFO resets, found by formal checks of the reset crossings after the RTL freeze. The table gives each failing case,
 its severity, the fix as now specified (in the interface document and the plan) or the
 reason for none, and the testbench run, flow stage or script that covers it. Model
 tests are those of the reference model under ``tests/model``.
@@ -238,3 +239,33 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
      - ``stream_stop`` run (West receive clock stopped for 10 us, the East transmit
        frame keeps its phase and never slips), ``slip`` run (a line clock 10 % fast,
        and a 32-cycle stall that pauses a stream without losing it)
+   * - F2
+     - The fabric domain alone is reset. The done FIFO's combined reset clears the
+       slot bookkeeping in the middle of a core cycle while the drop assembler's
+       ``rst_core_n`` registers run on, and one of them takes a mix of old and new
+       values. A drop sequence number is lost or mixed. The same happens on the fabric
+       side after a core reset, and the egress can load a drop cell that no done
+       entry chose, or send one cell twice.
+     - high
+     - Fixed. Both sides of the done FIFOs take the other domain's reset on an edge
+       of their own clock (``AT_EDGE``), so no register samples the clearing flops
+       inside a cycle.
+     - ``make prove-drop-slot-reset`` (slot accounting, sequence and choice on the
+       edge timing) and ``make prove-drop-slot-reset-selftest`` (the same checks fail
+       on asynchronous assertion)
+   * - F3
+     - One domain alone is reset and another domain's registers sample a FIFO side
+       that clears inside their cycle: an add cell stored with a mixed last word and
+       ingress counters stepping by more than one (ingress FIFO), the opposite
+       transmit frame jumping, a swap left armed and a dropped byte never received
+       (receive FIFOs), a queued request never sent and a reply with mixed tag and
+       data (reply FIFO).
+     - high
+     - Fixed. The core side of the ingress and receive FIFOs and both sides of the
+       reply FIFO are ``AT_EDGE``. Synthesis had then merged the first stages of
+       synchronizers with equal inputs, so one first stage fed two second stages
+       (sign-off crossings on the ninth pass). Both stages of ``reset_sync`` are now
+       kept.
+     - ``make prove-reset-crossings`` (eight checks on the edge timing),
+       ``make prove-reset-crossings-selftest`` (patches and asynchronous assertion
+       fail), ``make reset-crossings`` (crossing list), sign-off crossings

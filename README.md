@@ -225,7 +225,8 @@ The test command, which CI runs, is:
 
 It checks the locked limits, `design.json`, the testbench, coverage and mutants with the
 sign-off command, runs the model tests, the copy-start rule's proof with its
-self-test and the drop-slot accounting proof, takes the flow through detailed placement (with
+self-test, the drop-slot proof and the core's reset-crossing proofs with their
+self-test, takes the flow through detailed placement (with
 the floorplan check) and scan stitching (with the early sign-off, which needs the
 stitched scan inputs), simulates a shift through all eight chains and runs the
 four-state simulation and its self-test.
@@ -238,25 +239,30 @@ seconds), which fails unless it ends PASS as well.
 fails the first, and `make prove-switch-ctrl-copy-selftest` that a `switch_ctrl` leaving
 a copy early fails the second. Their work folders are under `build/formal/`.
 
-`make prove-drop-slot-reset` (seconds, in CI) proves the drop-slot accounting with the
-flops that capture from the done FIFOs' combined resets taking old or new values bit by
-bit in the cycle such a reset asserts, and `make prove-drop-slot-reset-selftest` (about
-5 min) shows the proof failing when the cell being packed keeps its slot through a
-reset. `make drop-slot-crossings` (about 2 min) compares the list of those crossings
-with the judged one. `make prove-drop-slot-sequence` and `make prove-drop-slot-choice`
-fail on the frozen RTL and stand for the two open findings below, as
-`make prove-reset-crossings-open` does for the seven outside the drop path (its
-passing counterparts are `make prove-reset-crossings`, about 7 min, and its self-test;
-`make reset-crossings` compares the 399-row list, about 4 min);
-`make cover-drop-slot-duplicate` reaches a drop cell sent twice
-(`runs/drop_slot_reset_crossing.rst`).
+Reset crossings: every FIFO side that takes another domain's reset on an edge of its
+own clock (`AT_EDGE`) is judged by checks in which the registers sampling it take the
+old next value in the cycle the reset asserts, and the side clears one or two edges
+later. `make prove-drop-slot-reset` (about 6 s, in CI) proves the drop path's slot
+accounting, sequence numbers and egress choice by k-induction, and
+`make prove-reset-crossings` (about 9 s) proves the eight checks of the rest of the core
+(add cells, ingress counters, transmit frame, flip, dropped bytes, request queue,
+request discards, replies). Their self-tests, `make prove-drop-slot-reset-selftest`
+(about 6 min) and `make prove-reset-crossings-selftest` (about 1 min), run the same
+checks on the old mid-cycle assertion (`ASYNC_ASSERT`) and on planted patches and
+expect every one to fail. `make drop-slot-crossings` (about 2 min) and
+`make reset-crossings` (about 5 min) compare the lists of such crossings (104 and 420
+rows) with the judged ones (`runs/drop_slot_reset_crossing.rst`,
+`runs/reset_crossings_core.rst`). `make cover-drop-slot-duplicate` expects a drop cell
+sent twice to be unreachable in 64 steps.
 
 `make final` runs the flow to the final database (`synth`, `floorplan`, `pdn`,
-`global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route`, `eco` before it);
+`global-place`, `place`, `scan`, `spares`, `cts`, `global-route`, `route`, `eco`, `eco2`
+before it);
 `make gds` and `make views` write the merged GDS and the hand-off views; `make signoff`
 runs the sign-off command and the project's own scripts on them (`check-layout`,
 `scan-shift-final`, `xcheck`, `check-head-bound`). `make eco` runs the ECO stage on the
-routed database; the final stage reads its database. A stage reruns when the
+routed database, and `make eco2` its second round on the first round's database; the
+final stage reads the second round's database. A stage reruns when the
 content of its inputs changes. Build output goes to `build/`.
 
 Tools: the `signoff` command (the project's sign-off, installed on the build machine),
