@@ -178,19 +178,16 @@ Open (each with its figure in `signoff/pending`):
 * The size is 46,087 logic cells against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: a bridged channel that is not played is prompt
-  but not byte-exact after a swap (review case S6); two reset crossings of the drop path
-  (run record "Drop-slot reset crossings"): a fabric reset in the cycle a drop cell ends
-  can leave its sequence number unused or change it bit by bit, and a core reset in the
-  egress's decision cycle can send a drop cell that no done entry chose, such as the
-  cell just sent (the slot accounting itself is proved), and, outside any reset, a drop
+  but not byte-exact after a swap (review case S6); outside any reset, a drop
   channel disabled and enabled again in the two cycles after a cell's last byte restarts
   its sequence numbers while that cell's header waits, so the cell carries number 0 (a
   bounded run with configuration requests at any pace; whether requests can come that
-  close in the chip is not judged); the same crossing lister run over the whole core
-  finds 399 such reset crossings, 299 of them outside the drop path (ingress, line
-  receive and transmit and reply FIFOs, whose combined resets are built the same way),
-  judged in `runs/reset_crossings_core.rst` with the seven faults named above, the
-  transmit, fabric receive and domain-reset rows by reasoning only; the clock trees' worst setup
+  close in the chip is not judged); the reset-crossing proofs take the `AT_EDGE`
+  timing from the RTL of `reset_sync` and `cdc_fifo` as read, not from a check of
+  those units under free clocks, and on an `AT_EDGE` side the assertion passes through
+  one flip-flop of resolution time (the second stage samples a first stage cleared at
+  any time), whose metastability is not analysed; the transmit FIFO and `fabric_rx`
+  crossing rows are judged by reasoning only; the clock trees' worst setup
   skew is 1.39 ns after the tree is built, and the hold repair there adds 988 delay
   cells, 676 of them on scan-chain links (Q to SCD), because the chains are stitched by
   location before the tree is built (`runs/cts_gated_trees.rst`; restitching the chains
