@@ -36,7 +36,8 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
         prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest drop-slot-crossings \
         prove-drop-slot-reset prove-drop-slot-reset-selftest prove-drop-slot-sequence \
         prove-drop-slot-choice cover-drop-slot-duplicate reset-crossings prove-reset-crossings \
-        prove-reset-crossings-selftest ci clean FORCE
+        prove-reset-crossings-selftest prove-fifo-reset-edge prove-fifo-reset-edge-selftest \
+        prove-fifo-reset-edge-open ci clean FORCE
 
 all: final
 
@@ -402,6 +403,51 @@ prove-reset-crossings-selftest:
 	for check in $(RESET_CROSSING_CHECKS); do \
 	    set -- $$check; \
 	    $(RESET_CROSSINGS)/run.sh $$1 - $$2_async FAIL $(RESET_CROSSINGS_WORK)/$$2_async || status=1; \
+	done; \
+	exit $$status
+
+# FIFO RESET EDGE
+# cdc_fifo alone on two free clocks. An AT_EDGE side must clear only at an edge of its own
+# clock, by its second edge after the other domain's reset, and must never show an entry
+# that its epoch did not write. The entry checks hold the domain resets over two edges of
+# the other clock, as the chip does. The self-test must fail the old timing (AT_EDGE = 0)
+# and the patches, the latter in bounded runs without the induction invariants so that the
+# checks themselves fail. The open target drops the hold, so it fails on the RTL as it is.
+FIFO_RESET_EDGE := tests/formal/fifo_reset_edge
+FIFO_RESET_EDGE_WORK := build/formal/fifo_reset_edge
+FIFO_RESET_EDGE_CHECKS := read_edge read_window read_pointers read_entries read_reach \
+                          write_edge write_window write_pointers write_entries write_reach \
+                          both_edge both_window both_pointers both_entries both_reach
+
+prove-fifo-reset-edge:
+	status=0; \
+	for check in $(FIFO_RESET_EDGE_CHECKS); do \
+	    $(FIFO_RESET_EDGE)/run.sh - $$check PASS $(FIFO_RESET_EDGE_WORK)/$$check || status=1; \
+	done; \
+	exit $$status
+
+prove-fifo-reset-edge-selftest:
+	status=0; \
+	$(FIFO_RESET_EDGE)/run.sh - old_read_edge FAIL $(FIFO_RESET_EDGE_WORK)/old_read_edge || status=1; \
+	$(FIFO_RESET_EDGE)/run.sh - old_write_edge FAIL $(FIFO_RESET_EDGE_WORK)/old_write_edge || status=1; \
+	for check in read_edge write_edge; do \
+	    $(FIFO_RESET_EDGE)/run.sh $(FIFO_RESET_EDGE)/second_stage_dropped.patch $$check FAIL \
+	        $(FIFO_RESET_EDGE_WORK)/second_stage_dropped_$$check || status=1; \
+	done; \
+	for check in read_window_bmc read_pointers_bmc read_entries_bmc; do \
+	    $(FIFO_RESET_EDGE)/run.sh $(FIFO_RESET_EDGE)/cross_reset_dropped.patch $$check FAIL \
+	        $(FIFO_RESET_EDGE_WORK)/cross_reset_dropped_$$check || status=1; \
+	done; \
+	for check in read_entries_bmc write_entries_bmc; do \
+	    $(FIFO_RESET_EDGE)/run.sh $(FIFO_RESET_EDGE)/full_ignored.patch $$check FAIL \
+	        $(FIFO_RESET_EDGE_WORK)/full_ignored_$$check || status=1; \
+	done; \
+	exit $$status
+
+prove-fifo-reset-edge-open:
+	status=0; \
+	for check in read_entries_free write_entries_free both_entries_free; do \
+	    $(FIFO_RESET_EDGE)/run.sh - $$check PASS $(FIFO_RESET_EDGE_WORK)/$$check || status=1; \
 	done; \
 	exit $$status
 
