@@ -435,8 +435,12 @@ prove-fifo-reset-edge-selftest:
 	        $(FIFO_RESET_EDGE_WORK)/second_stage_dropped_$$check || status=1; \
 	done; \
 	for check in read_window_bmc read_pointers_bmc read_entries_bmc; do \
-	    $(FIFO_RESET_EDGE)/run.sh $(FIFO_RESET_EDGE)/cross_reset_dropped.patch $$check FAIL \
-	        $(FIFO_RESET_EDGE_WORK)/cross_reset_dropped_$$check || status=1; \
+	    $(FIFO_RESET_EDGE)/run.sh $(FIFO_RESET_EDGE)/read_cross_reset_dropped.patch $$check FAIL \
+	        $(FIFO_RESET_EDGE_WORK)/read_cross_reset_dropped_$$check || status=1; \
+	done; \
+	for check in write_window_bmc write_pointers_bmc write_entries_bmc; do \
+	    $(FIFO_RESET_EDGE)/run.sh $(FIFO_RESET_EDGE)/write_cross_reset_dropped.patch $$check FAIL \
+	        $(FIFO_RESET_EDGE_WORK)/write_cross_reset_dropped_$$check || status=1; \
 	done; \
 	for check in read_entries_bmc write_entries_bmc; do \
 	    $(FIFO_RESET_EDGE)/run.sh $(FIFO_RESET_EDGE)/full_ignored.patch $$check FAIL \
