@@ -182,9 +182,13 @@ Open (each with its figure in `signoff/pending`):
   channel disabled and enabled again in the two cycles after a cell's last byte restarts
   its sequence numbers while that cell's header waits, so the cell carries number 0 (a
   bounded run with configuration requests at any pace; whether requests can come that
-  close in the chip is not judged); the reset-crossing proofs take the `AT_EDGE`
-  timing from the RTL of `reset_sync` and `cdc_fifo` as read, not from a check of
-  those units under free clocks, and on an `AT_EDGE` side the assertion passes through
+  close in the chip is not judged); the `AT_EDGE` timing that the reset-crossing proofs
+  assume is proved for `cdc_fifo` itself under free clocks (`make prove-fifo-reset-edge`,
+  `runs/fifo_reset_edge.rst`) with 2-bit entries and pointers only, and its entry check
+  holds only while each domain reset stays low over two edges of the other clock:
+  with shorter resets it fails (`make prove-fifo-reset-edge-open`, a listed miss; the
+  chip's soft resets last 64 core cycles and `rst_n` resets every domain, so we judge
+  it no chip fault, by reasoning); on an `AT_EDGE` side the assertion passes through
   one flip-flop of resolution time (the second stage samples a first stage cleared at
   any time), whose metastability is not analysed; the transmit FIFO and `fabric_rx`
   crossing rows are judged by reasoning only; the clock trees' worst setup
@@ -222,8 +226,8 @@ The test command, which CI runs, is:
 
 It checks the locked limits, `design.json`, the testbench, coverage and mutants with the
 sign-off command, runs the model tests, the copy-start rule's proof with its
-self-test, the drop-slot proof and the core's reset-crossing proofs with their
-self-test, takes the flow through detailed placement (with
+self-test, the drop-slot proof, the core's reset-crossing proofs and the FIFO
+reset-edge proofs with their self-tests, takes the flow through detailed placement (with
 the floorplan check) and scan stitching (with the early sign-off, which needs the
 stitched scan inputs), simulates a shift through all eight chains and runs the
 four-state simulation and its self-test.
