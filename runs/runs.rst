@@ -310,6 +310,20 @@ Overflow is global routing's total.
      - +0.024 (sign-off)
      - 0 (sign-off DRC)
      - SIGNOFF FAIL, 26 groups passed; crossings FAIL (three merged reset-synchronizer first stages, mended on the branch at aa86bf4), electrical FAIL (four table-macro output pins up to 97.03 fF against 64), clocks FAIL (one pin at 158.55 ps), record FAIL (excepted endpoints 20,170 against 20,142); the first command stopped in the shift-hold session, mended at ebd37fb; ``signoff_ninth.rst``
+   * - reset_crossing_fix
+     - da8e031 (``AT_EDGE`` FIFO sides, kept synchronizer stages), harnesses of 205c239
+     - formal checks of the drop path and the rest of the core on the edge timing, with the mid-cycle timing as self-test
+     - not run
+     - not run
+     - not run
+     - drop path: slots, sequence, choice PASS by k-induction (6 s), duplicate cover unreached in 64 steps, 104 crossings; core: eight checks PASS by k-induction (9 s), 420 crossings; every mid-cycle task and patch FAIL as expected; bench 18 of 18, coverage 99.3 % lines and 98.2 % branches, mutants 30 of 30 and 19 of 20; ``drop_slot_reset_crossing.rst``, ``reset_crossings_core.rst``
+   * - fifo_reset_edge
+     - da8e031, harness of 4b6c4e3
+     - multiclock formal check of ``cdc_fifo`` with free clocks and resets (2-bit entries and pointers)
+     - not run
+     - not run
+     - not run
+     - edge, window, pointer and held-reset entry checks PASS by k-induction for read, write and both sides ``AT_EDGE`` (17 s); self-test 12 of 12 FAIL as expected; entries with resets shorter than two edges of the other clock FAIL (listed miss); ``fifo_reset_edge.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
@@ -317,7 +331,8 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_third.rst``, ``eco_chain.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
-``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``.
+``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
+``fifo_reset_edge.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).
