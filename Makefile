@@ -72,7 +72,7 @@ ROUTE_INPUTS := $(OUT)/global_route.odb flow/route.tcl flow/repair.tcl flow/timi
 ECO_INPUTS := $(OUT)/route.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_electrical.tcl \
               flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc
 ECO2_INPUTS := $(OUT)/eco.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_electrical.tcl \
-               flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+               flow/eco_timing.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 FINAL_INPUTS := $(OUT)/eco2.odb flow/final.tcl flow/ports.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 
 define stamp
@@ -163,14 +163,18 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	@cat $(REPORTS)/eco_before.txt
 
 # The second round judges the first round's database on its own extracted wires and
-# mends the clock pins and the slew and capacitance limits it still misses, without a
-# timing repair.
+# mends the clock pins, slew and capacitance limits, setup (cells sized up in place) and
+# transmit pad hold that it still misses.
 $(OUT)/eco2.odb: $(OUT)/eco2.stamp
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_extract.log flow/eco_extract.tcl > /dev/null
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_clock.log flow/eco_clock.tcl > /dev/null
 	@cat $(REPORTS)/eco2_clock.txt
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_electrical.log flow/eco_electrical.tcl > /dev/null
 	@tail -1 $(LOGS)/eco2_electrical.log
+	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_timing.log flow/eco_timing.tcl > /dev/null
+	@cat $(REPORTS)/eco2_timing.txt
+	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_ports.log flow/eco_ports.tcl > /dev/null
+	@tail -1 $(LOGS)/eco2_ports.log
 	ECO_ROUND=2 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl > $(LOGS)/eco2.log 2>&1
 	@cat $(REPORTS)/eco2_before.txt
 

@@ -79,8 +79,8 @@ global_route -start_incremental
 # (flow/eco_clock.tcl), delay cells in front of the scan pins that miss hold under the
 # shift constraints (flow/eco_shift.tcl), and the drivers and buffers that the slew and
 # capacitance limits want at all three corners (flow/eco_electrical.tcl). Their steps
-# are replayed here in the same order. The second round replays its own clock-pin and
-# electrical steps only.
+# are replayed here in the same order. The second round replays its own clock-pin,
+# electrical, setup sizing and transmit pad hold steps.
 if {$eco_round == 1} {
     source $out/eco_bypass_edits.tcl
 }
@@ -105,12 +105,14 @@ if {$eco_round == 1} {
 } else {
     source $out/eco2_clock_edits.tcl
     source $out/eco2_electrical_edits.tcl
+    source $out/eco2_timing_edits.tcl
+    source $out/eco2_ports_edits.tcl
 }
 
 # REPAIR
-# The second round leaves timing as the first round's repair left it. The flow's
-# estimates read slack well below sign-off's (-0.718 ns of setup against +0.015 ns on
-# the ninth pass), and a repair on them would resize cells across the chip.
+# The second round repairs nothing here: its setup sizes and transmit pad delay cells
+# were planned on the first round's extracted wires (flow/eco_timing.tcl,
+# flow/eco_ports.tcl) and replayed above.
 if {$eco_round == 1} {
     # The test_mode tree is constant under the case analysis, which repair_design passes over.
     # Delay cells stand only for hold, and most of them on shift paths that this session
