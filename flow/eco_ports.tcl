@@ -27,7 +27,6 @@ proc eco_ports_parasitics {} {
     estimate_parasitics -placement
     read_spef $::out/${::eco_name}_fast.spef
 }
-eco_ports_parasitics
 source $out/${eco_name}_clock_edits.tcl
 source $out/${eco_name}_electrical_edits.tcl
 source $out/${eco_name}_timing_edits.tcl

@@ -22,14 +22,16 @@ timing_setup
 repair_timing_setup
 set_false_path -to [get_clocks {clk_line_w_tx clk_line_e_tx clk_fab_out}]
 
-# The resizer's callbacks need the global routes loaded.
+# The resizer's callbacks need the global routes loaded. The earlier plans' steps come
+# before the parasitics, since the repair stops on a netlist changed after them
+# (EST-0104, inconsistent parasitics state).
 global_route -start_incremental
+source $out/${eco_name}_clock_edits.tcl
+source $out/${eco_name}_electrical_edits.tcl
 estimate_parasitics -placement
 foreach corner $flow_corners {
     read_spef -corner $corner $out/${eco_name}_$corner.spef
 }
-source $out/${eco_name}_clock_edits.tcl
-source $out/${eco_name}_electrical_edits.tcl
 
 set masters [dict create]
 foreach inst [$block getInsts] {
