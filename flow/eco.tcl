@@ -80,9 +80,16 @@ global_route -start_incremental
 # shift constraints (flow/eco_shift.tcl), and the drivers and buffers that the slew and
 # capacitance limits want at all three corners (flow/eco_electrical.tcl). Their steps
 # are replayed here in the same order. The second round replays its own clock-pin,
-# electrical, setup sizing and transmit pad hold steps.
+# electrical, setup sizing and transmit pad hold steps here, ahead of the parasitics:
+# it repairs nothing afterwards, and its delay cells stopped on estimates laid under
+# the resized cells (EST-0104, inconsistent parasitics state).
 if {$eco_round == 1} {
     source $out/eco_bypass_edits.tcl
+} else {
+    source $out/eco2_clock_edits.tcl
+    source $out/eco2_electrical_edits.tcl
+    source $out/eco2_timing_edits.tcl
+    source $out/eco2_ports_edits.tcl
 }
 
 # Placement estimates go under the extracted wires: a net that a step below changes is
@@ -102,11 +109,6 @@ if {$eco_round == 1} {
     source $out/eco_clock_edits.tcl
     source $out/eco_shift_edits.tcl
     source $out/eco_electrical_edits.tcl
-} else {
-    source $out/eco2_clock_edits.tcl
-    source $out/eco2_electrical_edits.tcl
-    source $out/eco2_timing_edits.tcl
-    source $out/eco2_ports_edits.tcl
 }
 
 # REPAIR
