@@ -324,6 +324,13 @@ Overflow is global routing's total.
      - not run
      - not run
      - edge, window, pointer and held-reset entry checks PASS by k-induction for read, write and both sides ``AT_EDGE`` (17 s); self-test 12 of 12 FAIL as expected; entries with resets shorter than two edges of the other clock FAIL (listed miss); ``fifo_reset_edge.rst``
+   * - tenth_pass
+     - da8e031, flow of caea90d (second ECO round), fresh clone and empty build folder
+     - make route, then make signoff: every stage, the sign-off command
+     - -0.450 (sign-off, at a clock gate's enable)
+     - -0.448 (sign-off, output hold at the fast corner); functional hold inside the core met
+     - 0 (sign-off DRC)
+     - SIGNOFF FAIL, 28 groups passed; crossings, electrical and clocks (130.89 ps) PASS; slack FAIL (setup at a clock gate's enable; output hold at the transmit pads, whose delay cells the global-route repair had removed, 37 of 49); record FAIL; ``signoff_tenth.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
@@ -332,7 +339,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
 ``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
-``fifo_reset_edge.rst``.
+``fifo_reset_edge.rst``, ``signoff_tenth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).
