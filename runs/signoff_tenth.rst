@@ -125,3 +125,30 @@ Findings
   now plans the delay cells again with the fast corner alone on the extracted wires
   (``flow/eco_ports.tcl``). The global-route repair itself is unchanged, so a later
   layout still depends on the second round here.
+
+The second round, mended
+------------------------
+
+``flow/eco_timing.tcl`` and ``flow/eco_ports.tcl`` joined the second round
+(``367aeb7``), and the round was run again on the tenth pass's ``eco.odb`` in a copy of
+its build folder, with ``make -o build/inchworm/eco.odb signoff`` at ``64183af``. The
+first round was kept (``-o``): its code path in ``flow/eco.tcl`` is unchanged since
+``caea90d``, and only the second round's branches and the new sessions differ. The
+first two tries stopped on ``EST-0104`` (inconsistent parasitics state), once in the
+setup session and once in the replay, where steps were sourced after the parasitics
+were laid. Both now replay the earlier steps first (``f7a8a0a`` and ``64183af``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - setup sizing on the extracted wires (6 cells, ``nor2_1`` to ``nor2_2`` and the like)
+     - slow setup -0.451 to +0.053 ns, fast hold +0.032 ns unchanged
+   * - transmit pad delay cells, fast corner alone
+     - 21 cells, every transmit port over the 0.05 ns margin
+   * - replay, legalization, reroute
+     - locked legalization failed (DPL-0036) and ran with every cell free, 532 decap
+       cells made room, 131 nets rerouted, 2 antenna violations mended in one round
+   * - flow's port report after the final stage, fast corner
+     - ``w_tx_data[0]`` at -0.01 ns, every other port met (sign-off: see below)
