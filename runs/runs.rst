@@ -331,6 +331,13 @@ Overflow is global routing's total.
      - -0.448 (sign-off, output hold at the fast corner); functional hold inside the core met
      - 0 (sign-off DRC)
      - SIGNOFF FAIL, 28 groups passed; crossings, electrical and clocks (130.89 ps) PASS; slack FAIL (setup at a clock gate's enable; output hold at the transmit pads, whose delay cells the global-route repair had removed, 37 of 49); record FAIL; ``signoff_tenth.rst``
+   * - tenth_pass_second_round
+     - da8e031, flow of 64183af, the tenth pass's ``eco.odb`` (first round kept with ``make -o``)
+     - second ECO round with setup sizing and transmit pad hold, final, GDS, views, the sign-off command
+     - +0.038 (sign-off, slack 39 of 39)
+     - +0.032 (sign-off); output hold +0.114
+     - 0 (sign-off DRC)
+     - SIGNOFF OPEN, 30 groups passed, exceptions open on its ``tool:`` row; record renewed by ``--record`` on this database; own checks run directly: layout 9 of 10 (utilization 62.8 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_tenth.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,

@@ -152,3 +152,63 @@ were laid. Both now replay the earlier steps first (``f7a8a0a`` and ``64183af``)
        cells made room, 131 nets rerouted, 2 antenna violations mended in one round
    * - flow's port report after the final stage, fast corner
      - ``w_tx_data[0]`` at -0.01 ns, every other port met (sign-off: see below)
+
+The sign-off command then ran in full, with the locked limits compared:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 663 s
+   PASS  electrical   19 of 19 items passed, 662 s
+   PASS  clocks       25 of 25 items passed, 2385 s
+   PASS  drc          3 of 3 items passed, 3726 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN inchworm (not signed off): 30 passed; open: exceptions;
+   not applicable: frozen, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tenth pass, first run
+     - After the mended second round
+   * - setup, slow (worst)
+     - -0.450 ns
+     - +0.038 ns (the same clock gate's enable)
+   * - hold, fast (core / transmit ports)
+     - +0.032 / -0.448 ns
+     - +0.032 / +0.114 ns
+   * - clock slew at typical
+     - 130.89 ps
+     - 134.51 ps
+   * - IR drop (VSS), power
+     - 1.23 %, 141.35 mW
+     - 1.22 %, 141.36 mW
+   * - DRC, LVS
+     - 0, 27 of 27
+     - 0, 27 of 27
+
+``runs/signoff.csv`` was renewed before the whole run ended, by
+``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record`` on the same database (setup +0.038 ns, hold +0.032 ns, 141.36 mW, 20,228
+excepted endpoints), and the whole run's record group passed against it.
+
+The recursive ``make check-layout`` inside ``make signoff`` does not inherit ``-o``
+and started to rebuild the first ECO round. It was stopped before it wrote a database
+(``eco.odb``, ``eco2.odb`` and ``final.odb`` kept their times), and the project's own
+checks were run directly on ``final.odb``: ``check-layout`` 9 of 10 (utilization
+62.8 %, the listed miss), ``scan-shift-final`` 8 of 8, ``xcheck`` 34 of 34,
+``check-head-bound`` 5 of 5.
+
+Not run or not mended:
+
+* A whole ``make signoff`` from a clean checkout of ``64183af`` or later. The first
+  round's code path has not changed since ``caea90d``, but the rebuild has not been
+  seen.
+* The global-route setup repair still removes the transmit pads' delay cells. The
+  second round puts them back, but the flow's own port report reads ``w_tx_data[0]``
+  at -0.01 ns at the fast corner after the final stage, where sign-off reads every
+  transmit port met (worst +0.114 ns).
+* The second round's legalization with unchanged cells locked failed (DPL-0036) and
+  ran with every cell free.
+
+The final stage's picture of this database is ``routed.png``.

@@ -10,64 +10,69 @@ in an L-shaped core inside an 88-pad ring.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**. The signed-off figures below are those of the eighth
-pass, whose whole sign-off run ended OPEN, not PASS: every group that judges the design
-and the layout passed (30 groups with the lock, among them slack, electrical, clocks,
-DRC and LVS), the exceptions group stayed open on one row that `signoff/pending` lists
-as a fault of the command (`tool:`), and utilization as built, which the command does
-not measure, misses (62.9 % of the L against 53 %). That pass laid out the RTL frozen
-at `566f312`.
+The chip is **not signed off**: the whole sign-off run of the current layout ends
+OPEN, not PASS. Every group that judges the design and the layout passes, among them
+slack, electrical, clocks, crossings, DRC and LVS; the exceptions group stays open on
+one row that `signoff/pending` lists as a fault of the command (`tool:`), and
+utilization as built, which the command does not measure, misses (62.8 % of the L
+against 53 %, also in `signoff/pending`). The run ended `SIGNOFF OPEN inchworm (not signed off): 30
+passed; open: exceptions`.
 
-The RTL at this commit is no longer that RTL. Formal checks of the core's reset
-crossings found nine faults that a reset of one domain alone can trigger when it
-asserts inside a cycle of another domain's clock and a register there takes a mix of
-old and new values: two in the drop path (`runs/drop_slot_reset_crossing.rst`) and
-seven elsewhere (`runs/reset_crossings_core.rst`). Commit `da8e031` fixes them: a FIFO
-side whose registers sample the FIFO's outputs takes the other domain's reset on an
-edge of its own clock (review rows F2 and F3, plan section Resets), and `reset_sync`
-keeps both stages through synthesis. On `da8e031` the bench passes 18 of 18, coverage
-99.3 % of lines and 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the
-known survivor). The ninth pass (`runs/signoff_ninth.rst`), a layout of an earlier
-form of this fix, passed slack everywhere but failed crossings (merged synchronizer
-first stages, now kept apart), electrical (four table-macro output pins over 64 fF)
-and clocks (one clock pin at 158.55 ps at typical). A second ECO round
-(`make eco2`, commit `0ce4f81`) now judges the first round's own extracted wires for
-those limits. The tenth pass lays out this RTL and flow, and until it is recorded
-here the layout of the current RTL is not signed off in any group.
-The figures
-below are from the eighth pass (`runs/signoff_eighth.rst`): one `make signoff` from a
-clean checkout of `21812f6` on an empty build folder, which rebuilt every stage, ran
-the sign-off command (`-j 8`) with the locked limits compared and the project's own
-checks in 5 h 55 min. Its databases, netlists, GDS and views are byte for byte those of
-the seventh pass (`runs/signoff_seventh.rst`, `make route` and then `make signoff` at
-`2c9f7b9`), whose figures equal the sixth pass's (`runs/signoff_sixth.rst`, whose
-whole run at `d201062` wrote `runs/signoff.csv`).
-The picture above is this database (the final stage's picture, equal byte for byte).
-Bench, coverage and mutants were run again alone with each later bench, last at
-`9c9234f`, and gate simulation with that bench passed on the seventh pass's netlists
-at `ac7daed` (bench 18 of 18, gate simulation 24 of 24). A clean-clone CI run at
-`aa0161d` with an empty HOME passed 13 of 13 steps in 13 min 6 s.
+The RTL is frozen at `da8e031`. Formal checks of the core's reset crossings had found
+nine faults in the RTL frozen before it (`566f312`) that a reset of one domain alone
+can trigger when it asserts inside a cycle of another domain's clock and a register
+there takes a mix of old and new values: two in the drop path
+(`runs/drop_slot_reset_crossing.rst`) and seven elsewhere
+(`runs/reset_crossings_core.rst`). `da8e031` fixes them: a FIFO side whose registers
+sample the FIFO's outputs takes the other domain's reset on an edge of its own clock
+(review rows F2 and F3, plan section Resets), and `reset_sync` keeps both stages
+through synthesis. On `da8e031` the bench passes 18 of 18, coverage 99.3 % of lines and
+98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the known survivor), and
+every reset-crossing check passes by k-induction while failing on the old timing.
+
+The figures below are from the tenth pass (`runs/signoff_tenth.rst`). A fresh clone
+beside the project's checkout built every stage on an empty build folder
+(`make route` at `da8e031`, then `make signoff` at `caea90d`). That run ended SIGNOFF
+FAIL on slack: a clock gate's enable missed setup by 0.450 ns, and the global-route
+repair had removed 37 of the 49 delay cells in front of the transmit pads, so output
+hold missed by 0.448 ns at the fast corner; crossings, electrical, clocks, DRC and LVS
+passed. The second ECO round then gained a setup sizing session and a transmit-pad
+hold session on the first round's extracted wires (`flow/eco_timing.tcl`,
+`flow/eco_ports.tcl`), and was run again on that pass's `eco.odb` in a copy of its
+build folder with `make -o build/inchworm/eco.odb signoff` at `64183af`, which rebuilt
+the second round, the final stage, GDS and views and ran the whole sign-off command
+with the locked limits compared and the project's own checks. The first round was
+kept because its code path is unchanged since `caea90d`; a `make signoff` from a clean
+checkout of this commit rebuilds the same stages, but that whole rebuild has not been
+run. `runs/signoff.csv` was renewed by `--record` on this database. The picture above
+is its final stage's picture. The project's own checks ran on that database
+directly, not through `make`, since the recursive `make check-layout` of
+`make signoff` started to rebuild the kept first round and was stopped before it
+wrote anything: `check-layout` 9 of 10 (utilization the miss), `scan-shift-final` 8 of
+8, `xcheck` 34 of 34, `check-head-bound` 5 of 5. A clean-clone CI run of `d392d5b`
+with an empty HOME passed 17 of 17 steps in 9 min 55 s; the commits after it change
+records and this file only.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met, WNS +0.177 ns | sign-off slack |
-| Hold, functional | slow and fast | met, worst +0.034 ns fast, +0.059 ns typical, +0.089 ns slow; output hold +0.108 ns fast | sign-off slack |
-| Scan shift at 25 MHz | setup and hold at every corner | met: setup +2.629 ns slow, hold +0.034 ns fast | sign-off slack, mode shift |
-| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | met in every corner; port skew 0.73 ns | sign-off slack and clocks |
-| Clock slew | at most 150 ps at typical | 117.8 ps at the worst of 10,830 clock pins | sign-off clocks |
+| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met, WNS +0.038 ns (a clock gate's enable) | sign-off slack |
+| Hold, functional | slow and fast | met, worst +0.032 ns fast, +0.072 ns typical, +0.096 ns slow; output hold +0.114 ns fast | sign-off slack |
+| Scan shift at 25 MHz | setup and hold at every corner | met: setup +2.724 ns slow, hold +0.032 ns fast | sign-off slack, mode shift |
+| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | met in every corner; port skew at most 0.19 ns (functional, slow) | sign-off slack and clocks |
+| Clock slew | at most 150 ps at typical | 134.5 ps at the worst of 10,854 clock pins | sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | sign-off electrical |
-| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.98 % (11.8 mV) at 141.1 mW, the peak workload | sign-off power and ir |
+| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 1.22 % (14.7 mV, VSS) at 141.4 mW, the peak workload | sign-off power and ir |
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 46,087 logic cells in synthesis (10,830 flip-flops); 65,165 placed without fill and decap | sign-off size, `check-layout` |
-| Utilization | 53 % | 53.0 % at the floorplan; 62.9 % of the L as built | floorplan report, `check-layout` |
+| Size | about 31,000 cells | 46,421 logic cells in synthesis (10,854 flip-flops); 65,462 placed without fill and decap | sign-off size, `check-layout` |
+| Utilization | 53 % | 53.0 % at the floorplan; 62.8 % of the L as built | floorplan report, `check-layout` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
-| Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 797.8 x 1,043.0 um, free of cells, straps and signal wires | `check-layout` |
-| Spare cells | at least 1.5 %, every flop within 150 um | 1,127 cells, 1.73 %; worst flop 126.5 um | `check-layout` |
-| Scan | full scan, eight chains on functional pads | 8 chains, 10,830 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
+| Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 791.5 x 1,043.0 um, free of cells, straps and signal wires | `check-layout` |
+| Spare cells | at least 1.5 %, every flop within 150 um | 1,127 cells, 1.72 %; worst flop 124.6 um | `check-layout` |
+| Scan | full scan, eight chains on functional pads | 8 chains, 10,854 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations | sign-off antenna |
 | LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
 | DRC | clean on the merged GDS, no waivers | 0 violations in the kit's decks; the command leaves out, as inside the kit's black boxes, 1,015 markers where bond pads meet their I/O cells (Pad.fR rules) | sign-off drc |
@@ -78,7 +83,10 @@ Closed:
 
 * Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
   (`doc/design_review.rst`); the reference model and its 95 tests.
-* RTL frozen at `566f312`: the twelve bench runs pass, among them the pin-driven
+* RTL frozen at `da8e031`, which adds only the reset-crossing fix to `566f312`: bench
+  18 of 18, coverage 99.3 % of lines and 98.2 % of branches, mutants 30 of 30 and 19 of
+  20 in control, in CI and in the tenth pass's sign-off. Before it, at `566f312`, the
+  twelve bench runs pass, among them the pin-driven
   tests of review cases S3 (`protect_both`) and S5 (`sf_edge`) and a back-pressure
   test in which `fab_in_ready` falls outside resets (`backpressure`); coverage 99.3 %
   of lines and 98.3 % of branches, mutants 30 of 30 caught overall and 19 of 20 in
@@ -124,16 +132,18 @@ Closed:
   pass's database it took setup from -1.145 to +0.177 ns and fast hold from -0.087
   (shift) to +0.034 ns, and left no slew, capacitance or clock-slew miss
   (`runs/signoff_sixth.rst`).
-* Sign-off groups that pass on this database, in the whole runs at `d201062` and in
-  `make signoff` at `2c9f7b9` (there with lock N/A, run alone instead): lock,
-  design, size, structure, equivalence with synthesis and with the RTL, crossings,
-  bench (18 of 18), coverage, mutants, gate simulation (24 of 24 runs on both
-  netlists), placement, macros, grid, antenna, routing, power, IR drop, parasitics,
-  corners, slack (39 of 39), electrical (19 of 19), clocks (25 of 25), sdc,
-  constrained, goals, faults, DRC and LVS (29 groups). Exceptions is open, under its
-  `tool:` row of `signoff/pending`; the main figures stand in `runs/signoff.csv`
-  (written by `--record` at `d201062`; the seventh pass's figures are equal,
-  `runs/signoff_seventh.rst`).
+* The ECO's second round (`make eco2`): it extracts the first round's database and
+  plans clock pins against the typical corner's limit, slew and capacitance steps,
+  setup sizing in place and transmit-pad hold delay cells (fast corner alone) on those
+  wires, and replays them with a small reroute (`runs/signoff_tenth.rst`).
+* Sign-off groups that pass on the tenth pass's second-round database, in the whole
+  run of `make -o build/inchworm/eco.odb signoff` at `64183af`: lock, design, size, structure, equivalence, crossings, bench (18 of 18),
+  placement, coverage, antenna, parasitics, electrical (19 of 19), slack (39 of 39),
+  corners, power, IR drop, LVS (27 of 27), grid, routing, macros, gate simulation (24 of
+  24), clocks (25 of 25), constrained, sdc, rtl, mutants, DRC, goals, faults and record
+  (30 groups).
+  Exceptions is open, under its `tool:` row of `signoff/pending`; the main figures
+  stand in `runs/signoff.csv` (written by `--record` on the same database).
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views from `make gds` and `make views`: LEF, Liberty and SPEF for
   each corner (each timing view written in a session of its own), netlists with and
@@ -153,10 +163,10 @@ Open (each with its figure in `signoff/pending`):
   slack check applies it to the five heads; the whole runs of the fifth to eighth
   passes and the group run alone at `680e449`, on the seventh pass's database at
   `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
-  the ninth pass's whole run, with signoff 1.6d, gave
+  the ninth and tenth passes' whole runs, with signoff 1.6d, gave
   the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
-* Utilization as built is 62.9 %: placement repair, hold buffers, clock trees, spare
+* Utilization as built is 62.8 % (tenth pass; 62.9 % on the eighth): placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area, two thirds of it in
   the clock trees (`runs/cts_gated_trees.rst`). The largest L that keeps the northeast
   region (3.40 mm2) would hold these cells at 60.9 %, and 53 % in it leaves only 5.5 %
@@ -166,7 +176,21 @@ Open (each with its figure in `signoff/pending`):
   where the L is sized to 53.0 %; both are decisions for the specification's owner.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
   placement estimates, and the nets of a delay bypass keep the extracted wires from
-  before the bypass. Sign-off judges the result.
+  before the bypass. Sign-off judges the result. On the tenth pass the first round's
+  repair read +0.134 ns of setup on its estimates and its routed database -0.451 ns;
+  the second round's sizing on extracted wires mended it.
+* The setup repair at global route removes the transmit pads' delay cells (37 of 49 on
+  the tenth pass), because with both corners loaded the forwarded clocks' latencies
+  mix and those ports look late. The second ECO round puts delay cells back, and sign-off
+  passes output hold (worst +0.114 ns at the fast corner), but the removal itself is
+  not mended, since a change at global route needs a new layout. The flow's own port
+  report after the final stage reads `w_tx_data[0]` at -0.01 ns at the fast corner,
+  where sign-off reads it met.
+* The tenth pass's figures come from its first ECO round built at `caea90d` and its
+  second round and later stages rebuilt at `64183af` (`make -o`). The first round's
+  code is unchanged between the two, but a whole `make signoff` from a clean checkout
+  of the current commit has not been run. The second round's legalization with
+  unchanged cells locked failed (DPL-0036) and ran with every cell free.
 * The layout check's self-test (`make check-layout-selftest`) on the third pass's
   database caught 24 of its 28 planted faults, every fault of the die, free-region,
   spare, layer and scan checks. The four utilization faults were not exercised, because
