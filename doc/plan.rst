@@ -581,7 +581,9 @@ Core
   the floorplan and 62.9 % as routed, 1.338 mm2 of logic cells in 65,165 instances and
   0.733 mm2 of macros: placement repair, hold buffers, the clock trees, spare cells,
   ties and antenna diodes add 32 % to the synthesized area. Decap and filler cells
-  bring the rows to 95.7 % (``make check-layout`` on that database).
+  bring the rows to 95.7 % (``make check-layout`` on that database). On the tenth pass
+  (``runs/signoff_tenth.rst``) the check measures the L at 3,300,156 um2 and cells and
+  macros at 62.8 % of it, 1.340 mm2 of logic cells in 65,462 instances.
 * The northeast region has no rows, cells, macros or core straps. It is 794.4 by
   1,043.0 um inside the pads, more than a third of the 2,080 um interior each way. A
   routing channel stays between it and the pads for the east and north pads beside it.
