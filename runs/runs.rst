@@ -338,6 +338,20 @@ Overflow is global routing's total.
      - +0.032 (sign-off); output hold +0.114
      - 0 (sign-off DRC)
      - SIGNOFF OPEN, 30 groups passed, exceptions open on its ``tool:`` row; record renewed by ``--record`` on this database; own checks run directly: layout 9 of 10 (utilization 62.8 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_tenth.rst``
+   * - trial_grt_delay_cells
+     - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
+     - global route, from the eleventh pass's ``cts.odb``
+     - -0.020 (flow, two corners; -4.193 on ``clk_fab_out`` from the corners' mixing)
+     - +0.010 (flow, fast); ``fab_out_*`` output hold -0.07 fast one corner a session, against -0.94 stock
+     - not judged
+     - 49 of 49 transmit pad delay cells kept, against 12; ``port_delay_cells.rst``
+   * - trial_eco2_driver_location
+     - da8e031, flow of c4dcc59 with the second round's transmit pad delay cells placed at their drivers (not in the flow)
+     - second ECO round and final stage, from the tenth pass's ``eco.odb``, four threads
+     - +0.053 (flow's sizing session)
+     - transmit ports as on the tenth pass in the flow's port report
+     - 0 router violations, 0 antenna violations
+     - locked legalization passed (26 cells moved, 30 nets rerouted, against DPL-0036 and 131); ``port_delay_cells.rst``
 
 Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``scan_reset.rst``, ``cts_forwarded.rst``, ``floorplan_shelves.rst``,
@@ -346,7 +360,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
 ``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
-``fifo_reset_edge.rst``, ``signoff_tenth.rst``.
+``fifo_reset_edge.rst``, ``signoff_tenth.rst``, ``port_delay_cells.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

@@ -151,7 +151,11 @@ were laid. Both now replay the earlier steps first (``f7a8a0a`` and ``64183af``)
      - locked legalization failed (DPL-0036) and ran with every cell free, 532 decap
        cells made room, 131 nets rerouted, 2 antenna violations mended in one round
    * - flow's port report after the final stage, fast corner
-     - ``w_tx_data[0]`` at -0.01 ns, every other port met (sign-off: see below)
+     - ``e_tx_data[3]``, ``[5]`` and ``[6]`` at -0.05 ns, ``e_tx_data[4]`` and
+       ``w_tx_data[0]`` at -0.01 ns, every other port met (sign-off: see below; this
+       row first read ``w_tx_data[0]`` alone, a misreading of the report's West group
+       for the whole report, corrected on reading ``reports/ports_final_fast.txt``
+       again)
 
 The sign-off command then ran in full, with the locked limits compared:
 
@@ -205,9 +209,10 @@ Not run or not mended:
   round's code path has not changed since ``caea90d``, but the rebuild has not been
   seen.
 * The global-route setup repair still removes the transmit pads' delay cells. The
-  second round puts them back, but the flow's own port report reads ``w_tx_data[0]``
-  at -0.01 ns at the fast corner after the final stage, where sign-off reads every
-  transmit port met (worst +0.114 ns).
+  second round puts them back, but the flow's own port report reads
+  ``e_tx_data[3]``, ``[5]`` and ``[6]`` at -0.05 ns and ``e_tx_data[4]`` and
+  ``w_tx_data[0]`` at -0.01 ns at the fast corner after the final stage, where
+  sign-off reads every transmit port met (worst +0.114 ns).
 * The second round's legalization with unchanged cells locked failed (DPL-0036) and
   ran with every cell free.
 

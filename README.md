@@ -184,8 +184,10 @@ Open (each with its figure in `signoff/pending`):
   mix and those ports look late. The second ECO round puts delay cells back, and sign-off
   passes output hold (worst +0.114 ns at the fast corner), but the removal itself is
   not mended, since a change at global route needs a new layout. The flow's own port
-  report after the final stage reads `w_tx_data[0]` at -0.01 ns at the fast corner,
-  where sign-off reads it met.
+  report after the final stage reads `e_tx_data[3]`, `[5]` and `[6]` at -0.05 ns and
+  `e_tx_data[4]` and `w_tx_data[0]` at -0.01 ns at the fast corner (this item first
+  named `w_tx_data[0]` alone, a misreading), where sign-off reads every transmit port
+  met.
 * The tenth pass's figures come from its first ECO round built at `caea90d` and its
   second round and later stages rebuilt at `64183af` (`make -o`). The first round's
   code is unchanged between the two, but a whole `make signoff` from a clean checkout
