@@ -582,7 +582,8 @@ Core
   0.733 mm2 of macros: placement repair, hold buffers, the clock trees, spare cells,
   ties and antenna diodes add 32 % to the synthesized area. Decap and filler cells
   bring the rows to 95.7 % (``make check-layout`` on that database). On the tenth pass
-  (``runs/signoff_tenth.rst``) the check measures the L at 3,300,156 um2 and cells and
+  (``runs/signoff_tenth.rst``), and on the eleventh, its clean-checkout rebuild
+  (``runs/signoff_eleventh.rst``), the check measures the L at 3,300,156 um2 and cells and
   macros at 62.8 % of it, 1.340 mm2 of logic cells in 65,462 instances.
 * The northeast region has no rows, cells, macros or core straps. It is 794.4 by
   1,043.0 um inside the pads, more than a third of the 2,080 um interior each way. A

@@ -30,28 +30,21 @@ through synthesis. On `da8e031` the bench passes 18 of 18, coverage 99.3 % of li
 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the known survivor), and
 every reset-crossing check passes by k-induction while failing on the old timing.
 
-The figures below are from the tenth pass (`runs/signoff_tenth.rst`). A fresh clone
-beside the project's checkout built every stage on an empty build folder
-(`make route` at `da8e031`, then `make signoff` at `caea90d`). That run ended SIGNOFF
-FAIL on slack: a clock gate's enable missed setup by 0.450 ns, and the global-route
-repair had removed 37 of the 49 delay cells in front of the transmit pads, so output
-hold missed by 0.448 ns at the fast corner; crossings, electrical, clocks, DRC and LVS
-passed. The second ECO round then gained a setup sizing session and a transmit-pad
-hold session on the first round's extracted wires (`flow/eco_timing.tcl`,
-`flow/eco_ports.tcl`), and was run again on that pass's `eco.odb` in a copy of its
-build folder with `make -o build/inchworm/eco.odb signoff` at `64183af`, which rebuilt
-the second round, the final stage, GDS and views and ran the whole sign-off command
-with the locked limits compared and the project's own checks. The first round was
-kept because its code path is unchanged since `caea90d`; a `make signoff` from a clean
-checkout of this commit rebuilds the same stages, but that whole rebuild has not been
-run. `runs/signoff.csv` was renewed by `--record` on this database. The picture above
-is its final stage's picture. The project's own checks ran on that database
-directly, not through `make`, since the recursive `make check-layout` of
-`make signoff` started to rebuild the kept first round and was stopped before it
-wrote anything: `check-layout` 9 of 10 (utilization the miss), `scan-shift-final` 8 of
-8, `xcheck` 34 of 34, `check-head-bound` 5 of 5. A clean-clone CI run of `d392d5b`
-with an empty HOME passed 17 of 17 steps in 9 min 55 s; the commits after it change
-records and this file only.
+The figures below are from the eleventh pass (`runs/signoff_eleventh.rst`): one
+command, `make signoff`, in a fresh clone of `c4dcc59` beside the project's checkout
+on an empty build folder, with the Makefile's default thread counts. It rebuilt every
+stage from synthesis to the GDS and the hand-off views in 3 h 26 min, ran the whole
+sign-off command with the locked limits compared (1 h 07 min) and then the project's
+own checks through `make`: `check-layout` 9 of 10 (utilization the miss, so
+`make signoff` exits 1 on it), `scan-shift-final` 8 of 8, `xcheck` 34 of 34,
+`check-head-bound` 5 of 5. Every database, the netlists and the GDS came out byte for
+byte as in the tenth pass (`runs/signoff_tenth.rst`), whose first ECO round was built
+at `caea90d` and its second round and later stages at `64183af`, so the flow repeats
+exactly at these thread counts and the picture above is this layout's. The commits
+after `c4dcc59` change records, this file and the pending texts only. Two trials on
+the transmit pad delay cells ran beside it and are not in the flow
+(`runs/port_delay_cells.rst`). A clean-clone CI run of `d392d5b` with an empty HOME
+passed 17 of 17 steps in 9 min 55 s.
 
 ## Targets and results
 
@@ -85,7 +78,7 @@ Closed:
   (`doc/design_review.rst`); the reference model and its 95 tests.
 * RTL frozen at `da8e031`, which adds only the reset-crossing fix to `566f312`: bench
   18 of 18, coverage 99.3 % of lines and 98.2 % of branches, mutants 30 of 30 and 19 of
-  20 in control, in CI and in the tenth pass's sign-off. Before it, at `566f312`, the
+  20 in control, in CI and in the tenth and eleventh passes' sign-off. Before it, at `566f312`, the
   twelve bench runs pass, among them the pin-driven
   tests of review cases S3 (`protect_both`) and S5 (`sf_edge`) and a back-pressure
   test in which `fab_in_ready` falls outside resets (`backpressure`); coverage 99.3 %
@@ -136,14 +129,18 @@ Closed:
   plans clock pins against the typical corner's limit, slew and capacitance steps,
   setup sizing in place and transmit-pad hold delay cells (fast corner alone) on those
   wires, and replays them with a small reroute (`runs/signoff_tenth.rst`).
-* Sign-off groups that pass on the tenth pass's second-round database, in the whole
-  run of `make -o build/inchworm/eco.odb signoff` at `64183af`: lock, design, size, structure, equivalence, crossings, bench (18 of 18),
+* Sign-off groups that pass in the eleventh pass's `make signoff` from a clean
+  checkout of `c4dcc59` (the same database as the tenth pass's second round): lock, design, size, structure, equivalence, crossings, bench (18 of 18),
   placement, coverage, antenna, parasitics, electrical (19 of 19), slack (39 of 39),
   corners, power, IR drop, LVS (27 of 27), grid, routing, macros, gate simulation (24 of
   24), clocks (25 of 25), constrained, sdc, rtl, mutants, DRC, goals, faults and record
   (30 groups).
   Exceptions is open, under its `tool:` row of `signoff/pending`; the main figures
-  stand in `runs/signoff.csv` (written by `--record` on the same database).
+  stand in `runs/signoff.csv` (written by `--record` on the tenth pass's
+  second-round database, byte for byte this one; the record group passed against
+  it).
+* `make signoff` from a clean checkout rebuilds every stage and the sign-off run
+  (eleventh pass, `c4dcc59`), with every result byte for byte as before.
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
   and the hand-off views from `make gds` and `make views`: LEF, Liberty and SPEF for
   each corner (each timing view written in a session of its own), netlists with and
@@ -163,10 +160,10 @@ Open (each with its figure in `signoff/pending`):
   slack check applies it to the five heads; the whole runs of the fifth to eighth
   passes and the group run alone at `680e449`, on the seventh pass's database at
   `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
-  the ninth and tenth passes' whole runs, with signoff 1.6d, gave
-  the same result. This is listed as a fault of the command (`tool:` row);
+  the ninth and tenth passes' whole runs and the eleventh pass's `make signoff` from
+  a clean checkout, with signoff 1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
-* Utilization as built is 62.8 % (tenth pass; 62.9 % on the eighth): placement repair, hold buffers, clock trees, spare
+* Utilization as built is 62.8 % (tenth and eleventh passes; 62.9 % on the eighth): placement repair, hold buffers, clock trees, spare
   cells, ties and antenna diodes add 32 % to the synthesized area, two thirds of it in
   the clock trees (`runs/cts_gated_trees.rst`). The largest L that keeps the northeast
   region (3.40 mm2) would hold these cells at 60.9 %, and 53 % in it leaves only 5.5 %
@@ -183,16 +180,21 @@ Open (each with its figure in `signoff/pending`):
   the tenth pass), because with both corners loaded the forwarded clocks' latencies
   mix and those ports look late. The second ECO round puts delay cells back, and sign-off
   passes output hold (worst +0.114 ns at the fast corner), but the removal itself is
-  not mended, since a change at global route needs a new layout. The flow's own port
+  not mended, since a change at global route needs a new layout. A trial that keeps
+  the delay cells through that repair kept 49 of 49 and left the fabric ports' output
+  hold at -0.07 ns instead of -0.94 ns at the fast corner, judged at global route only
+  (`runs/port_delay_cells.rst`). The flow's own port
   report after the final stage reads `e_tx_data[3]`, `[5]` and `[6]` at -0.05 ns and
   `e_tx_data[4]` and `w_tx_data[0]` at -0.01 ns at the fast corner (this item first
   named `w_tx_data[0]` alone, a misreading), where sign-off reads every transmit port
   met.
-* The tenth pass's figures come from its first ECO round built at `caea90d` and its
-  second round and later stages rebuilt at `64183af` (`make -o`). The first round's
-  code is unchanged between the two, but a whole `make signoff` from a clean checkout
-  of the current commit has not been run. The second round's legalization with
-  unchanged cells locked failed (DPL-0036) and ran with every cell free.
+* The second ECO round's legalization with unchanged cells locked fails (DPL-0036)
+  and runs with every cell free, since the round puts its delay cells at the pads.
+  A trial that puts them at their drivers legalized with the other cells locked
+  (`runs/port_delay_cells.rst`); it is not in the flow.
+* The hand-off SPEF files of the three corners are equal apart from their names: the
+  platform has one set of extraction rules (`doc/handoff.rst`), while the sign-off
+  command scales it by 1.12 and 0.88 for its max and min RC.
 * The layout check's self-test (`make check-layout-selftest`) on the third pass's
   database caught 24 of its 28 planted faults, every fault of the die, free-region,
   spare, layer and scan checks. The four utilization faults were not exercised, because
