@@ -43,8 +43,8 @@ at `caea90d` and its second round and later stages at `64183af`, so the flow rep
 exactly at these thread counts and the picture above is this layout's. The commits
 after `c4dcc59` change records, this file and the pending texts only. Two trials on
 the transmit pad delay cells ran beside it and are not in the flow
-(`runs/port_delay_cells.rst`). A clean-clone CI run of `d392d5b` with an empty HOME
-passed 17 of 17 steps in 9 min 55 s.
+(`runs/port_delay_cells.rst`). A clean-clone CI run of `ce85681` with an empty HOME
+passed 17 of 17 steps in 9 min 54 s; the commit after it changes this line only.
 
 ## Targets and results
 
