@@ -226,7 +226,7 @@ VIEWS := $(OUT)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-              $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN)_pads.txt \
+              $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN)_pads.txt $(VIEWS)/$(DESIGN)_spares.txt \
               $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
               $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 views: $(VIEW_FILES)
@@ -243,7 +243,8 @@ $(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN)_pads.txt &: $(OUT)/views.stamp
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN)_pads.txt \
+$(VIEWS)/$(DESIGN)_spares.txt &: $(OUT)/views.stamp
 	@mkdir -p $(LOGS)
 	$(OPENROAD_RUN) -log $(LOGS)/views.log flow/views.tcl > /dev/null
 

@@ -28,11 +28,18 @@ File                           Contents                                         
 ``inchworm_power.v``           the same with supply connections                             ``flow/views.tcl``
 ``inchworm_pads.txt``          every pad: edge, slot, name, instance, cell, pad centre and  ``flow/views.tcl``
                                bond-pad centre in um
+``inchworm_spares.txt``        every spare cell: group, place in um, orientation, cell,     ``flow/views.tcl``
+                               instance, and whether its inputs are still tied low
 ``inchworm_func.sdc``          functional constraints, clocks propagated                    ``flow/views_sdc.tcl``
 ``inchworm_shift.sdc``         scan shift constraints, clocks propagated                    ``flow/views_sdc.tcl``
 ``inchworm_<corner>.lib``      timing model at the ports, functional mode                   ``flow/views_timing.tcl``
 ``inchworm_<corner>.spef``     parasitics of the routed chip                                ``flow/views_timing.tcl``
 ============================== ============================================================ ==========================
+
+The spare-cell map is read from the final database, since the stages after the spare
+cells are placed legalize with them free to move. Each group holds a tie cell and seven
+cells (two NAND2, two NOR2, an inverter, a MUX2 and a scan flop held in reset), with
+every input on the group's tie net.
 
 The pad list is read from the layout, each pad given to its nearest die edge, and the
 stage stops unless every edge matches the pad order of the plan (section Pad order).

@@ -84,3 +84,46 @@ foreach edge {west east south north} {
 }
 close $handle
 utl::info FLW 20 "$count pads written in the pad order to $views/${design}_pads.txt"
+
+# SPARE CELLS
+# Later stages legalize with the spare cells free to move, so their places are read from
+# the final database. The last column tells whether every input is still on its group's
+# tie net.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> number]} {
+        lappend spares [list $number [$inst getName] $inst]
+    }
+}
+if {[llength $spares] == 0} {
+    utl::error FLW 92 "no spare cells in $source"
+}
+
+set handle [open $views/${design}_spares.txt w]
+puts $handle [format "%-6s %9s %9s  %-6s %-24s %-20s %s" group x_um y_um orient cell instance tied]
+set groups [dict create]
+set loose 0
+foreach spare [lsort -integer -index 0 [lsort -dictionary -index 1 $spares]] {
+    lassign $spare number name inst
+    set tied yes
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${number}_low")} {
+            set tied no
+        }
+    }
+    if {$tied eq "no"} {
+        incr loose
+    }
+    lassign [$inst getLocation] x y
+    dict incr groups $number
+    puts $handle [format "%-6d %9.3f %9.3f  %-6s %-24s %-20s %s" $number [um $x] [um $y] [$inst getOrient] \
+        [[$inst getMaster] getName] $name $tied]
+}
+close $handle
+dict for {number count} $groups {
+    if {$count != 8} {
+        utl::warn FLW 93 "spare group $number holds $count cells, 8 expected"
+    }
+}
+utl::info FLW 94 "[dict size $groups] spare groups, [llength $spares] cells ($loose not tied low) written to $views/${design}_spares.txt"
