@@ -134,8 +134,9 @@ Units
    Reads its transmit FIFO into the output flops one entry every line cycle once the
    FIFO has reached its start level of 3, which the section Pass-through pipeline and
    latency derives. If the FIFO is empty when a read is due it sends zeros, waits for
-   the start level again and signals a slip to the core. The transmit clock is the line
-   clock forwarded.
+   the start level again and signals a slip to the core. A level that the core side sees
+   at 8 or more for 32 core cycles, left by a stall of the line clock, re-centres the
+   FIFO in the same way. The transmit clock is the line clock forwarded.
 
 ``ring_path`` (two, core)
    Pops a byte, looks it up, selects pass, add or AIS, and writes the transmit FIFO
@@ -175,7 +176,8 @@ Units
 
 ``fabric_tx`` (fabric)
    Sends cells back to back: complete drop cells first, alternating between the ports,
-   then replies, then idle cells. It keeps a read slot index per channel and reads each
+   then replies, then idle cells. A reply that has waited behind 63 drop cells goes
+   first. It keeps a read slot index per channel and reads each
    word of a drop cell from the buffer's read port two cycles ahead of its first byte.
    After the last word it steps the channel's 3-bit Gray count of cells sent.
 
@@ -337,9 +339,16 @@ top-level testbench, workload run, ``passthrough_latency_cycles``      10       
   then finds the same slack as after a start at level 3, so a later pause again hands
   over without a slip, and the latency bound above still holds.
 * The transmit FIFO is mesochronous. Its read side runs every line cycle from the start
-  level, and it slips only when its own transmit clock stalls or runs fast against the
-  opposite receive clock. A slip re-centres it, the pass timeslots of the rest of that
-  frame and of the next whole frame carry AIS, and ``TX_SLIP`` is raised.
+  level, and it slips only when its own transmit clock stalls or runs fast or slow
+  against the opposite receive clock. A slip re-centres it, the pass timeslots of the
+  rest of that frame and of the next whole frame carry AIS, and ``TX_SLIP`` is raised.
+* A stall of the transmit clock that leaves room in the FIFO raises its level by the
+  bytes written meanwhile, and the latency with it, one line cycle for each stalled
+  cycle. The core side sees a running FIFO at 4 to 6 entries outside slips and
+  resets (a probe on the level in all twelve bench runs), so a level of 8 or more held
+  for 32 core cycles re-centres it as a slip. A stall of
+  three cycles may stay below 8 and leaves the latency within the limit, and a stall
+  of four or more always slips.
 
 Drop and add rates
 ------------------
@@ -361,7 +370,9 @@ CHANNELS   Drop cells a frame   Mean interval     Limit of the figure
 
 The link carries one cell every 56 cycles, 223.2 a frame, which leaves 27.5 slots a frame
 at six channels for replies and idle cells. Drop cells go first, so replies never hold
-them back. The sustained workload prints ``FIGURE drop_cell_cycles``, the mean over
+them back below the link rate. Above it, a reply that has waited behind 63 drop cells
+takes the next slot, so the host can always reach the chip. In every bench run a reply
+waited behind at most 25 drop cells, so the rule never acts there. The sustained workload prints ``FIGURE drop_cell_cycles``, the mean over
 whole frames in steady state with configuration reads running alongside. Its limit is
 the interval above rounded up, and it is locked again if ``CHANNELS`` changes.
 
@@ -400,7 +411,10 @@ Ingress FIFO, 128 entries, ready threshold 64
    last edge at which it saw ready high. Ready leaves a flop, and a new cell reaches the
    count through the pad and the input register, so a cell can start that the count
    has not seen. The threshold covers that cell, 56 entries, plus 8 for the reaction,
-   64 in all. The highest occupancy is then 64 + 56 = 120 entries. Header bytes are
+   64 in all. The highest occupancy is then 64 + 56 = 120 entries. The fabric samples
+   ready with ``fab_out_clk``, which lags ``fab_in_clk`` by the chip's clock insertion
+   delay, less than one fabric cycle, so its 8 edges can end one cycle later. That
+   cycle takes one more entry, 121 of 128. Header bytes are
    written after the HEC check and an event takes one entry, so no cell needs more
    than 56.
 
@@ -408,7 +422,7 @@ Reply queue, 4 entries
    The host keeps at most four requests outstanding, and ``config_ctrl`` counts the
    replies in the queue plus the requests it holds, so a host within its limit never
    finds the queue full. A request beyond four is discarded and counted. A reply waits
-   only for the next slot without a drop cell.
+   for the next slot without a drop cell, or behind 63 drop cells at most.
 
 Line FIFOs, 16 entries
    The receive FIFO holds two or three entries, since the core pops faster than the

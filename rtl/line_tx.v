@@ -28,6 +28,10 @@ module line_tx (
     // transmit frame when the received stream stops.
     localparam [4:0] START_LEVEL = 5'd3;
 
+    // The core sees the running FIFO at 4 to 6 entries. A level held at 8 or more means the
+    // line clock stalled while the core wrote on, so the FIFO is re-centred like a slip.
+    localparam [4:0] HIGH_LEVEL = 5'd8;
+
     assign tx_clk = line_clk;
 
     // CROSSING FROM THE CORE
@@ -59,7 +63,7 @@ module line_tx (
     );
 
     // RE-CENTRE HANDSHAKE
-    // An underrun or a refused write flips flush_request and stops the writes. The line
+    // An underrun, a level held high or a refused write flips flush_request and stops the writes. The line
     // side then discards every entry, answers on flushed once the FIFO is empty, and
     // waits for START_LEVEL fresh entries. Writes stop a cycle before the request
     // flips, so the line side never sees the request ahead of the last write pointer.
@@ -72,11 +76,13 @@ module line_tx (
 
     // CORE SIDE
     reg  underrun_last;
+    reg  [4:0] high_count;             // core cycles at HIGH_LEVEL or above
     wire holding = flush_request ^ flushed_seen;
     wire overflow = byte_write & ~fifo_ready;
+    wire drifted = (high_count == 5'd31);
     wire recentre = (slip | overflow) & ~holding;
 
-    assign slip = underrun_seen ^ underrun_last;
+    assign slip = (underrun_seen ^ underrun_last) | drifted;
     assign byte_ready = fifo_ready & ~holding;
     assign write_enable = byte_write & ~holding & ~slip;
 
@@ -91,8 +97,14 @@ module line_tx (
         if (!core_side_rst_n) begin
             underrun_last <= 1'b0;
             flush_request <= 1'b0;
+            high_count <= 5'd0;
         end else begin
             underrun_last <= underrun_seen;
+            if (holding || drifted || (byte_level < HIGH_LEVEL)) begin
+                high_count <= 5'd0;
+            end else begin
+                high_count <= high_count + 5'd1;
+            end
             if (recentre) begin
                 flush_request <= ~flush_request;
             end
