@@ -51,6 +51,7 @@ module fabric_tx #(
     reg  [2:0]  next_channel;
     reg  [2:0]  next_index;           // slot within the channel
     reg         last_east;            // the last drop cell came from East
+    reg  [5:0]  reply_wait;           // drop cells sent while a reply waits
     reg  [55:0] reply;
     reg  [8:0]  read_address;
 
@@ -126,10 +127,13 @@ module fabric_tx #(
     end
 
     // NEXT CELL
+    // Drop cells go first, but a reply that has waited behind 63 of them takes the next
+    // slot, so a drop load above the link rate cannot hold off the host for good.
     wire decide = (position == DECIDE);
-    wire take_west = w_done_valid && (!e_done_valid || last_east);
-    wire take_east = e_done_valid && !take_west;
-    wire take_reply = reply_valid && !w_done_valid && !e_done_valid;
+    wire reply_due = reply_valid && (reply_wait == 6'd63);
+    wire take_west = w_done_valid && (!e_done_valid || last_east) && !reply_due;
+    wire take_east = e_done_valid && !take_west && !reply_due;
+    wire take_reply = reply_valid && ((!w_done_valid && !e_done_valid) || reply_due);
 
     assign w_done_pop = decide && take_west;
     assign e_done_pop = decide && take_east;
@@ -141,8 +145,15 @@ module fabric_tx #(
             next_channel <= 3'd0;
             next_index <= 3'd0;
             last_east <= 1'b0;
+            reply_wait <= 6'd0;
             reply <= 56'd0;
         end else if (decide) begin
+            if (take_reply) begin
+                reply_wait <= 6'd0;
+            end else if (reply_valid) begin
+                reply_wait <= reply_wait + 6'd1;
+            end
+
             if (take_west) begin
                 next_source <= SOURCE_WEST;
                 next_channel <= w_done_channel;
