@@ -25,7 +25,7 @@ Pin                    Dir     Clock       Function
 ``fab_in_clk``         in      (clock)     fabric clock, 100 MHz
 ``fab_in_data[7:0]``   in      fab_in_clk  ingress cell byte
 ``fab_in_soc``         in      fab_in_clk  first byte of an ingress cell
-``fab_in_ready``       out     fab_in_clk  the chip can take another cell
+``fab_in_ready``       out     fab_out_clk the chip can take another cell
 ``fab_out_clk``        out     (clock)     ``fab_in_clk`` forwarded with the egress bus
 ``fab_out_data[7:0]``  out     fab_out_clk egress cell byte
 ``fab_out_soc``        out     fab_out_clk first byte of an egress cell
@@ -80,8 +80,10 @@ Transmit frame
 
 Each transmit port has a frame counter that follows the opposite port's receive
 frame, so ``e_tx`` follows ``w_rx`` and ``w_tx`` follows ``e_rx``. The transmit C1
-marker is at row 0, byte 24 of the transmit frame. What a transmit timeslot carries
-is set by the active transmit map of its port:
+marker is at row 0, byte 24 of the transmit frame. A reframe of the receive port
+moves the opposite transmit frame at once, so that transmit frame is shorter or longer
+than 9720 bytes, and pass-through goes on. What a transmit timeslot carries is set by
+the active transmit map of its port:
 
 ========== ===================================================================
 Source     Transmit timeslot contents
@@ -124,20 +126,24 @@ Once a frame, at H3, the channel's fill decides a justification for that timeslo
 * otherwise none.
 
 At least three frames without a justification lie between two justifications of one
-timeslot. The downstream framer builds the pointer from these markers.
+timeslot. With two timeslots playing one add channel, their justifications are free.
+The downstream framer builds the pointer from these markers.
 
 Pass-through latency
 ~~~~~~~~~~~~~~~~~~~~
 
 A byte received at a rising edge of ``w_rx_clk`` leaves on ``e_tx_data`` at most 13
 line-clock cycles later (13 edges of ``e_tx_clk``), and likewise from East to West.
-This holds in steady state with the two line clocks at one frequency and any phase.
+This holds with the two line clocks at one frequency and any phase, from the second
+transmit frame after the end of a pause, a slip, a line clock stall, a reset or a
+reframe.
 
 Stream loss, realignment and slip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A receive stream pauses when its bytes stop arriving, for example because its clock
-stops. The opposite transmit frame then runs on alone at its last phase from the
+stops. The byte sampled at the last edge before a receive clock stops is lost with the
+pause. The opposite transmit frame then runs on alone at its last phase from the
 first missing byte, so the transmit port never runs dry: pass timeslots carry AIS,
 and add and AIS timeslots go on as mapped. The stream is lost while its line domain
 is in reset or once the pause has lasted 64 core cycles, and ``STREAM_LOST`` is then
@@ -147,8 +153,9 @@ frame then takes the stream's phase at that C1. That one transmit frame can be
 shorter or longer than 9720 bytes. Pass-through then resumes.
 
 The transmit FIFO between the core and a transmit port runs at a fixed fill. If it
-runs dry or overflows while its stream is present (its transmit clock stalls or
-runs fast against the opposite receive clock), it is filled again to that level,
+runs dry, overflows, or stays three entries or more above that fill for 32 core cycles
+while its stream is present (its transmit clock stalls or runs fast or slow against the
+opposite receive clock), it is filled again to that level,
 every pass timeslot of the rest of that frame and of the next whole transmit frame
 carries AIS, and ``TX_SLIP`` is raised. While it refills the transmit port sends
 at most 21 zero bytes (``0x00`` with ``spe`` and ``c1j1`` low) in place of frame
@@ -156,7 +163,11 @@ bytes. The bytes after them are consecutive bytes of the transmit frame up to it
 next C1, with AIS in pass timeslots, so their places can be counted back from that
 C1. A FIFO that slips again before that C1 refills in the same way. The bound holds at
 every phase of the clocks while both line clocks run at their rate, from the first
-zero until the FIFO has refilled.
+zero until the FIFO has refilled. A stall of four or more cycles of a transmit clock
+slips its FIFO, and a stall of three cycles may. When a stalled
+transmit clock starts again the port first sends the bytes its FIFO holds, then
+refills. How many add bytes a channel gives for transmit positions lost or gained in a
+slip, a reset or a realignment is free.
 
 Fabric link
 -----------
@@ -176,7 +187,8 @@ Byte   Header field
 4      J1 offset (drop and add cells): the payload index 0 to 47 of the J1 byte,
        ``0xFF`` for none; else 0
 5, 6   0
-7      HEC: CRC-8, polynomial x^8 + x^2 + x + 1, initial value 0, over bytes 0 to 6
+7      HEC: CRC-8, polynomial x^8 + x^2 + x + 1, initial value 0, over bytes 0 to 6,
+       most significant bit first, no final inversion
 ====== ========================================================================
 
 ====== ================================ =====================================================
@@ -197,14 +209,18 @@ Egress
 The chip sends cells back to back, a new ``fab_out_soc`` every 56 cycles of
 ``fab_in_clk``. For each cell slot it chooses, in this order:
 
+#. a configuration reply that has waited behind 63 drop cells;
 #. a complete drop cell, alternating between the West and East drop buffers when
    both hold one;
 #. a configuration reply;
 #. an idle cell.
 
-At six drop channels a port the drop load is 195.75 cells a frame against 223 slots,
-so drop cells never wait for replies. Drop cells of one channel leave in sequence
-order. The order between channels and ports is free.
+At six drop channels a port, one timeslot a channel, the drop load is 195.75 cells a
+frame against 223 slots, so replies go out in slots that drop cells leave free. A
+drop load above the link rate (more than 13 timeslots dropped in all) fills every
+slot that a reply does not take, and a reply then leaves within 64 cell slots of reaching the head of the
+reply queue. Drop cells of one channel leave in sequence order. The order between
+channels and ports is free.
 
 While the fabric domain is in reset, ``fab_out_data`` and ``fab_out_soc`` are low,
 so a cell that is on the pins when the reset comes is cut short and the fabric
@@ -214,8 +230,9 @@ Ingress
 ~~~~~~~
 
 The fabric sends cells as 56 consecutive bytes, with ``fab_in_soc`` on byte 0. Bytes
-between cells, without ``soc``, are ignored. The fabric may start a cell only if
-``fab_in_ready`` was high at one of the last 8 rising edges of ``fab_in_clk``. The
+between cells, without ``soc``, are ignored. The fabric samples ``fab_in_ready`` with
+``fab_out_clk`` and may start a cell only if it was high at one of the last 8 rising
+edges of ``fab_out_clk``. The
 chip lowers ``fab_in_ready`` while less than 64 bytes of its ingress FIFO are free
 and while the fabric or core domain is in reset, so a cell that the fabric starts is
 never lost for lack of space.
@@ -233,6 +250,9 @@ type not 0, 1 or 2                discarded, ``UNKNOWN_CELLS`` counted
 type 1                            add cell, steered to add channels
 type 2                            configuration request
 ================================= ==============================================
+
+A wrong HEC is reported instead of an unknown type. A cell cut short after its byte 7
+counts as short and, if its header failed, as that failure too.
 
 After a reset of the core or fabric domain, bytes up to the next ``soc`` are ignored.
 
@@ -316,6 +336,12 @@ is filling it plays ``0xFF``. A channel that no active transmit map plays keeps 
 its ``PREFILL`` newest cells, discarding the oldest as new ones arrive, so that it
 is ready to play with a short delay when a swap brings it in.
 
+A played cell's slot is free from the read of its last word, a few bytes before its
+last byte leaves, and whether a cell fits is decided when it is written into the
+channel, which can be long after it ends at the fabric pins while the ingress FIFO
+holds other cells. Which cell of a burst into a full channel is discarded is
+therefore free.
+
 The fill seen by the justification is the number of whole cells held. ``FILL_HIGH``
 (default 7) and ``FILL_LOW`` (default 2) are the thresholds.
 
@@ -371,14 +397,20 @@ Registers
 
 Registers are 16 bits wide. Unused bits read 0. A write to a read-only or unused
 address, or a read of an unused one, gets ``BAD_ADDRESS``. ``ts`` is a timeslot
-(0 to 11), ``ch`` a channel (0 to 5), ``cid`` a connection ID.
+(0 to 11), ``ch`` a channel (0 to 5), ``cid`` a connection ID. With fewer than six
+channels (``CHANNELS`` 4 or 5) the registers of the missing channels are unused
+addresses, and a map entry or destination that names a channel at or above
+``CHANNELS`` selects none: nothing is dropped or stored, and a transmit timeslot sends
+AIS.
 
 =================== ====== =============================================================
 Address             Access Register
 =================== ====== =============================================================
 0x0000              R      ``ID``, 0x0ADA
-0x0001              R      ``STATUS``: bit 0 standby valid, 1 swap armed, 2 tables busy,
-                           3 West-to-East bank, 4 East-to-West bank
+0x0001              R      ``STATUS``: bit 0 standby valid, 1 swap armed (from the arming,
+                           for a pin swap the end of its copy, until both directions
+                           have flipped), 2 tables busy, 3 West-to-East bank,
+                           4 East-to-West bank
 0x0002              R/W1C  ``IRQ_STATUS`` (bits below)
 0x0003              R/W    ``IRQ_MASK``, 0 after reset
 0x0004              R      ``REQUEST_DISCARDS``
@@ -414,8 +446,9 @@ Address             Access Register
 0x3100 to 0x3115    R/W    East add channels, same layout
 =================== ====== =============================================================
 
-Counters saturate at 0xFFFF and clear only by reset. Reset values are 0 unless
-given.
+Counters saturate at 0xFFFF and clear only by reset. A counter read counts every cell
+that arrived before the request, and may count later cells up to its processing.
+Reset values are 0 unless given.
 
 =========== ======================== =======================================================
 Bits        Map entry                Values
@@ -475,8 +508,10 @@ Triggers
   host has rewritten and validated the standby banks, so it cannot put traffic back
   on the failed ring.
 * Falling edges of ``w_sf`` and ``e_sf`` do nothing. A pin that is already high when the
-  core leaves reset is not an edge. A second rising edge of the same pin while
-  its swap is still pending adds nothing.
+  core leaves reset is not an edge. An edge of a pin during a swap, that pin's own
+  included, starts one more swap of that pin when the swap has completed; further
+  edges of that pin meanwhile add nothing.
+* A level of a signal-fail pin must last at least two core cycles to be seen.
 
 Where triggers meet:
 
@@ -503,7 +538,8 @@ of a new frame reaches its map look-up. The West-to-East direction switches the 
 receive map, the East transmit map and the East squelch table. The East-to-West
 direction switches the others. Both ports' connection tables switch together, at
 the first of the two directions' flips. A direction whose stream is lost flips at
-its own transmit frame's C1. Every byte of a frame is handled by one bank, so no
+its own transmit frame's C1, as does one that is still realigning. Its receive map
+then changes within the receive frame. Every byte of a frame is handled by one bank, so no
 transmit frame mixes old and new maps. ``SWAP_DONE`` is raised when both directions
 have flipped.
 
@@ -526,7 +562,9 @@ core        every table, register, counter, add channel and drop channel returns
             send zeros.
 West line   the West receive and transmit FIFOs are emptied. West transmit pins send
             zeros while in reset. The East transmit frame runs alone with AIS in pass
-            timeslots. The West transmit port starts again at its fixed fill.
+            timeslots. After the reset the West transmit port sends zeros until its
+            FIFO has reached the fixed fill, then consecutive bytes of the transmit
+            frame, whose places count back from its next C1.
 East line   as West, mirrored.
 fabric      the ingress, reply and drop-cell FIFOs are emptied on both sides. Drop
             cells waiting or being packed and replies pending are lost. Drop sequence
