@@ -2918,6 +2918,8 @@ module inchworm_tb;
     x = drop_spacing(t0, t1);
     $display("FIGURE drop_cell_cycles %0.2f", x);
     $display("FIGURE passthrough_latency_cycles %0d", int'(tb.lat_max));
+    $display("FIGURE steady_start_ns %0.1f", tb.t_steady);
+    $display("FIGURE steady_end_ns %0.1f", t1);
     tb.check(x <= 64.0, $sformatf("mean spacing of drop cells %0.2f fabric cycles, limit 64", x));
     tb.check(tb.lat_max <= 13.0 && tb.lat_max > 0.0, $sformatf("pass-through latency %0.0f line cycles, limit 13", tb.lat_max));
     for (int p = 0; p < 2; p++)
