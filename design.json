@@ -72,10 +72,10 @@
       "+test=stream_stop",
       "+test=swap,protect_both",
       "+test=move,sf_edge",
-      "+test=config",
-      "+test=cells",
+      "+test=config,reply_overload",
+      "+test=cells,move_fed",
       "+test=tsi",
-      "+test=slip",
+      "+test=slip,stall",
       "+test=ready,backpressure"
     ]
   },

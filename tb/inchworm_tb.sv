@@ -1698,6 +1698,9 @@ package inchworm_tb_pkg;
     bit     tm_dist_slip [2];
     int     tm_force_ais [2];
     int     tm_either [2];
+    int     tm_dist_more [2];    // whole frames after a disturbed one that go unchecked as well
+    real    tm_dist_until [2];   // and every frame that starts before this
+    int     tm_c1_lat [2];       // line cycles from the opposite receive C1 to the last transmit C1
     bit     tm_len_free [2];
     bit     tm_on [2];
     int     tm_just_from [2];
@@ -1708,6 +1711,10 @@ package inchworm_tb_pkg;
     real    tm_zero_lo [2], tm_zero_hi [2];
     bit     tm_seen_c1 [2];
     real    lat_max = 0.0;
+    real    lat_seen [2];        // longest pass-through since the test cleared it, by transmit port
+    int     cap_ts [2] = '{-1, -1};   // timeslot whose SPE bytes are recorded, -1 none
+    logic [7:0] cap_d [2][$];
+    real    cap_t [2][$];
     int     just_seen [2];
     longint pass_checked = 0, add_checked = 0, ais_checked = 0;
     longint pass_port [2];
@@ -2115,6 +2122,7 @@ package inchworm_tb_pkg;
         return;
       end
       pass_port[q]++;
+      if (real'(lat) > lat_seen[q]) lat_seen[q] = lat;
       if ($realtime >= t_steady && real'(lat) > lat_max) lat_max = lat;
     endfunction
 
@@ -2296,6 +2304,7 @@ package inchworm_tb_pkg;
       int was_mode = tm_mode[q];
       int len = tm_len[q];
       tm_c1_hist[q].push_back($realtime);
+      tm_c1_lat[q] = int'(line_edges[q] - rx_stamp[1 - q][24]);
       if (tm_c1_hist[q].size() > 16) void'(tm_c1_hist[q].pop_front());
       if (tm_pos[q] >= 0 && tm_on[q]) tx_frame_end(q);
       tx_frame_start(q);
@@ -2311,7 +2320,10 @@ package inchworm_tb_pkg;
         if (tm_slip[q] == 3) slip_end(q);
         else if (tm_slip[q] == 1 && was_dist) tm_slip[q] = 0;
       end
-      if (was_dist) begin
+      if (was_dist && (tm_dist_more[q] > 0 || $realtime < tm_dist_until[q])) begin
+        if (tm_dist_more[q] > 0) tm_dist_more[q]--;
+        tm_dist_t[q] = $realtime;
+      end else if (was_dist) begin
         tm_in_dist[q] = 0;
         tm_dist_t[q] = 1.0e18;
         // a channel may also have started to play while the port was not followed
@@ -2460,6 +2472,10 @@ package inchworm_tb_pkg;
           tm_dual[q] = 0;
           return;
         end
+      end
+      if (cap_ts[q] >= 0 && tm_pos[q] >= 0 && tm_pos[q] % 12 == cap_ts[q] && spe === 1'b1) begin
+        cap_d[q].push_back(d);
+        cap_t[q].push_back(now);
       end
       if (tm_slip[q] == 3) begin
         slip_tail(q, d, spe, c1j1);
@@ -4573,6 +4589,249 @@ module inchworm_tb;
     tb.check(tb.pass_checked > pass0 + 1000, "pass-through did not resume after the core reset");
   endtask
 
+  // LINE CLOCK STALL
+  task automatic wait_tx_frame(int q, int f);
+    while (tb.tm_frame[q] < f) @(posedge core_clk);
+  endtask
+
+  // The receive clock of port p stops for some cycles in mid-frame, and its forwarded
+  // transmit clock with it. The transmit port p may slip in the frame of the stall or
+  // the next one, so those two go unchecked. The frame after may still carry AIS, but
+  // every byte it passes must be within the latency bound, and the two after that must
+  // pass.
+  //
+  // The opposite transmit port sees its stream pause and realigns about two frames
+  // later. It is not checked until then, because a pause shorter than 16 cycles puts
+  // its old-phase C1 so close behind the receive C1 that the model takes it as aligned.
+  task automatic line_stall(int p, int cycles);
+    string port = p ? "East" : "West";
+    real t;
+    int  f;
+    longint pass0;
+    tb.lat_seen[p] = 0.0;
+    wait_rx_pos(p, 4321);
+    tb.note($sformatf("%s line clock stops for %0d cycles, %s-to-%s pass-through was %0.0f line cycles", port, cycles,
+                      p ? "West" : "East", port, tb.lat_seen[p]));
+    t = $realtime;
+    f = tb.tm_frame[p];
+    line_stall_ns[p] = cycles * 12.86;
+    tb.interrupt(p, t, t + (cycles + 1) * 12.86, 1);
+    tb.tx_pause(1 - p, t);
+    tb.tx_disturb(1 - p, t, 0);
+    tb.tm_dist_until[1 - p] = t + 2.2 * FRAME_NS;
+    tb.tx_disturb(p, t, 0);
+    tb.tm_dist_more[p] = 1;
+    tb.irq_may |= p ? IRQ_SLIP_E : IRQ_SLIP_W;
+    wait_ns((cycles + 2) * 12.86 + 500.0);
+    tb.tx_resume(1 - p);
+
+    wait_tx_frame(p, f + 1);
+    tb.tm_either[p] = 1;
+
+    // AIS or pass within the bound, then pass only
+    wait_tx_frame(p, f + 2);
+    tb.check(tb.tm_c1_lat[p] >= 1 && tb.tm_c1_lat[p] <= 13,
+             $sformatf("%s transmit C1 of the second frame after the stall left %0d line cycles after the %s receive C1, at most 13 allowed",
+                       port, tb.tm_c1_lat[p], p ? "West" : "East"));
+    tb.lat_seen[p] = 0.0;
+    wait_tx_frame(p, f + 3);
+    pass0 = tb.pass_port[p];
+    wait_tx_frame(p, f + 5);
+    tb.note($sformatf("%s transmit port: pass-through of %0.0f line cycles at most in the three frames from the second after the stall",
+                      port, tb.lat_seen[p]));
+    tb.check(tb.pass_port[p] > pass0 + 10000,
+             $sformatf("%s transmit port passed only %0d bytes in the two frames from the third after a stall of %0d cycles",
+                       port, tb.pass_port[p] - pass0, cycles));
+    tb.check(tb.lat_seen[p] <= 13.0, $sformatf("%s transmit port: pass-through of %0.0f line cycles after a stall of %0d cycles",
+                                               port, tb.lat_seen[p], cycles));
+  endtask
+
+  task automatic test_stall();
+    wait_c1(0, 3);
+    line_stall(1, 7);
+    line_stall(0, 9);
+    irq_read();
+  endtask
+
+  // REPLIES UNDER DROP OVERLOAD
+  // Every timeslot of both ports is dropped and continued into drop channel 0, 391.5
+  // cells a frame against 223 slots, so the drop buffers never empty. A reply that is
+  // ready may wait for at most three drop cells besides the one under way. The time
+  // from a request to its reply on an idle link gives the core's share.
+  task automatic test_reply_overload();
+    Req  r, rs;
+    Req  busy [$];
+    real idle_lat = 0.0, bound, t_off;
+    int  idle0, drop0, reply0;
+    for (int i = 0; i < 4; i++) begin
+      req(i < 2 ? OP_READ : OP_WRITE, i < 2 ? 0 : 3, 0, r);
+      wait_req(r);
+      if (r.t_reply - r.t_end > idle_lat) idle_lat = r.t_reply - r.t_end;
+    end
+    bound = idle_lat + 4.0 * 56.0 * 10.0;
+    tb.note($sformatf("reply %0.0f ns after its request on an idle link, allowed %0.0f ns under overload", idle_lat, bound));
+
+    for (int p = 0; p < 2; p++)
+      for (int ts = 0; ts < 12; ts++) wr(map_addr(1, 0, p, ts), 16);
+    wr(16'h2000, 16'h8001);
+    wr(16'h2100, 16'h8002);
+    wait_all();
+    for (int p = 0; p < 2; p++) begin
+      tb.drop_ovf_may[p] = 1;
+      tb.dch[p][0].ovf_until = 1.0e18;
+    end
+    tb.irq_may |= IRQ_DROP_OVF;
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, "overload SWAP refused");
+    wait_swaps_done();
+    wait_ns(30000.0);
+    idle0 = tb.eg_types[0];
+    reply0 = tb.eg_types[3];
+    wait_ns(10000.0);
+    tb.check(tb.eg_types[0] == idle0 && tb.eg_types[3] == reply0,
+             $sformatf("egress not overloaded: %0d idle and %0d reply cells in 10 us", tb.eg_types[0] - idle0,
+                       tb.eg_types[3] - reply0));
+
+    // two reads and a write that stops the West channel, each once the one before has its reply
+    for (int i = 0; i < 3; i++) begin
+      real t0;
+      string what = "READ";
+      if (i == 2) begin
+        what = "WRITE";
+        tb.drop_off_t[0][0] = $realtime;
+      end
+      drop0 = tb.eg_types[1];
+      req(i == 2 ? OP_WRITE : OP_READ, i == 0 ? 16'h0000 : 16'h2000, 0, r);
+      r.want_status = ST_OK;
+      while (!r.sent) @(posedge fab_in_clk);
+      t0 = r.t_end;
+      while (!r.answered && $realtime < t0 + bound + 20000.0) @(posedge fab_in_clk);
+      if (r.answered) begin
+        tb.note($sformatf("%s %04h answered %0.0f ns after the request, behind %0d drop cells", what, r.addr, r.t_reply - t0,
+                          tb.eg_types[1] - drop0));
+        tb.check(r.t_reply - t0 <= bound, $sformatf("%s %04h under drop overload answered after %0.0f ns and %0d drop cells, limit %0.0f ns",
+                                                    what, r.addr, r.t_reply - t0, tb.eg_types[1] - drop0, bound));
+      end else begin
+        tb.fail($sformatf("%s %04h under drop overload not answered in %0.1f us, %0d drop cells left meanwhile", what, r.addr,
+                          ($realtime - t0) / 1000.0, tb.eg_types[1] - drop0));
+        busy.push_back(r);
+      end
+    end
+
+    // East off too, then every late reply must still come, in order
+    tb.drop_off_t[1][0] = $realtime;
+    wr(16'h2100, 0);
+    wait_all();
+    foreach (busy[i]) tb.note($sformatf("late reply to tag %0d after %0.1f us", busy[i].tag, (busy[i].t_reply - busy[i].t_end) / 1000.0));
+    t_off = $realtime + 6000.0;
+    for (int p = 0; p < 2; p++) tb.dch[p][0].ovf_until = t_off;
+    tb.irq_expect(IRQ_DROP_OVF, $realtime);
+    wait_ns(8000.0);
+    irq_read();
+  endtask
+
+  // MOVE ONTO A CHANNEL FED AHEAD
+  // Connection cid owns add channels a and b of port p. Timeslot ts plays a, and the
+  // standby bank moves the timeslot and the working destination to b, which the
+  // standby entry feeds from then on. The SPE bytes of the timeslot must run on across
+  // the flip without a byte skipped, repeated or replaced by filler.
+  function automatic string stream_check(int p, int ts, Conn k, output int n_checked);
+    logic [7:0] s [$];
+    int  base = k.seq0;
+    int  pos = -1;
+    int  n = tb.cap_d[p].size();
+    string where = $sformatf("%s timeslot %0d", p ? "East" : "West", ts);
+    n_checked = 0;
+    for (int sq = 0; sq < k.sent; sq++)
+      for (int i = 0; i < 48; i++) s.push_back(tb.add_payload(k.cid, (base + sq) & 16'hFFFF, i));
+    for (int j = 0; j + 8 <= n; j++) begin
+      if (pos >= 0) begin
+        if (pos < s.size() && tb.cap_d[p][j] == s[pos]) begin
+          pos++;
+          n_checked++;
+          continue;
+        end
+      end
+      // find the stream again from eight bytes
+      begin
+        int at = -1;
+        for (int x = 0; x + 8 <= s.size() && at < 0; x++) begin
+          bit m = 1;
+          for (int b = 0; b < 8 && m; b++) if (tb.cap_d[p][j + b] != s[x + b]) m = 0;
+          if (m) at = x;
+        end
+        if (pos < 0 && at >= 0) begin
+          pos = at + 1;
+          n_checked++;
+          continue;
+        end
+        if (pos < 0) continue;
+        if (at < 0)
+          return $sformatf("%s at %0.3f us: byte %02h after byte %0d of cell seq %0d is no byte of connection %02h",
+                           where, tb.cap_t[p][j] / 1000.0, tb.cap_d[p][j], (pos - 1) % 48, (base + (pos - 1) / 48) & 16'hFFFF, k.cid);
+        return $sformatf("%s at %0.3f us: byte %0d of cell seq %0d follows byte %0d of cell seq %0d, %0d bytes %s",
+                         where, tb.cap_t[p][j] / 1000.0, at % 48, (base + at / 48) & 16'hFFFF, (pos - 1) % 48,
+                         (base + (pos - 1) / 48) & 16'hFFFF, at > pos ? at - pos : pos - at,
+                         at > pos ? "skipped" : "sent twice");
+      end
+    end
+    return pos < 0 ? $sformatf("%s: connection %02h never found", where, k.cid) : "";
+  endfunction
+
+  task automatic test_move_fed();
+    int  cid [2] = '{16'h61, 16'h72};
+    int  ch_a [2] = '{1, 2};
+    int  ch_b [2] = '{4, 3};
+    int  ts [2] = '{2, 9};
+    Conn k [2];
+    Req  rs;
+    for (int p = 0; p < 2; p++) begin
+      wr(16'h3000 + 256 * p + ch_a[p], 16'h8000 | cid[p]);
+      wr(16'h3000 + 256 * p + ch_b[p], 16'h8000 | cid[p]);
+      wr(map_addr(1, 1, p, ts[p]), 8 + ch_a[p]);
+      wr(16'h1000 + 256 * p + cid[p], 16'h0800 | (ch_a[p] << 8));
+    end
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, "move SWAP refused");
+    wait_swaps_done();
+    for (int p = 0; p < 2; p++) k[p] = tb.conn_add(cid[p], 100 + 300 * p, 4);
+    wait_ns(3.0 * FRAME_NS);
+
+    for (int p = 0; p < 2; p++) begin
+      wr(map_addr(1, 1, p, ts[p]), 8 + ch_b[p]);
+      wr(16'h1000 + 256 * p + cid[p], 16'h0800 | (ch_b[p] << 8));
+    end
+    wait_all();
+    wait_ns(150000.0);
+
+    // Channel b takes up the stream where a leaves it, so the model finds its place by content.
+    for (int p = 0; p < 2; p++) begin
+      tb.cap_d[p].delete();
+      tb.cap_t[p].delete();
+      tb.cap_ts[p] = ts[p];
+      for (int h = 0; h < 2; h++)
+        if (tb.tm_h[p][h] != null) begin
+          tb.tm_h[p][h].mode[ch_b[p]] = 2;
+          tb.tm_h[p][h].sync_n[ch_b[p]] = 0;
+          tb.tm_h[p][h].sync_tries[ch_b[p]] = 0;
+        end
+    end
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, "move SWAP refused");
+    wait_swaps_done();
+    wait_ns(60000.0);
+    for (int p = 0; p < 2; p++) begin
+      int n;
+      string m = stream_check(p, ts[p], k[p], n);
+      tb.cap_ts[p] = -1;
+      tb.note($sformatf("%s timeslot %0d: %0d bytes followed across the move from channel %0d to %0d", p ? "East" : "West", ts[p],
+                        n, ch_a[p], ch_b[p]));
+      if (m != "") tb.fail(m);
+      else tb.check(n > 300, $sformatf("%s timeslot %0d: only %0d bytes of connection %02h followed", p ? "East" : "West", ts[p], n,
+                                   cid[p]));
+    end
+  endtask
+
   // CORE RESET BETWEEN TESTS
   // Add traffic is held from before the RESET, and the model returns to reset values
   // once ready has fallen. Cells queued between the two tasks go out as ready rises.
@@ -4633,6 +4892,9 @@ module inchworm_tb;
       "protect_both": return 700000.0;
       "sf_edge":      return 600000.0;
       "backpressure": return 550000.0;
+      "stall":        return 2000000.0;
+      "reply_overload": return 450000.0;
+      "move_fed":     return 1000000.0;
       default:        return 0.0;
     endcase
   endfunction
@@ -4712,6 +4974,9 @@ module inchworm_tb;
       "protect_both": begin watchdog_ns = next_test_ns("protect_both"); phase = 0.18; end
       "sf_edge":      begin watchdog_ns = next_test_ns("sf_edge"); phase = 0.83; end
       "backpressure": begin watchdog_ns = next_test_ns("backpressure"); phase = 0.66; end
+      "stall":        begin watchdog_ns = next_test_ns("stall"); phase = 0.4; end
+      "reply_overload": begin watchdog_ns = next_test_ns("reply_overload"); phase = 0.7; end
+      "move_fed":     begin watchdog_ns = next_test_ns("move_fed"); phase = 0.2; end
       default: ;
     endcase
     for (int i = 1; i < tests.size(); i++) watchdog_ns += next_test_ns(tests[i]);
@@ -4748,6 +5013,9 @@ module inchworm_tb;
         "protect_both": test_protect_both();
         "sf_edge":      test_sf_edge();
         "backpressure": test_backpressure();
+        "stall":        test_stall();
+        "reply_overload": test_reply_overload();
+        "move_fed":     test_move_fed();
         default: tb.fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
