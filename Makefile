@@ -298,6 +298,25 @@ check-floorplan-selftest: $(OUT)/placed.odb
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model -t .
 
+# The bench again with the core built for four channels. Verilator takes no defparam
+# through two levels, so the chip top is copied with the parameter set on the core.
+BENCH4 := build/bench_channels4
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+.PHONY: bench-channels4
+bench-channels4:
+	rm -rf $(BENCH4) && mkdir -p $(BENCH4)
+	sed 's/inchworm_core u_core (/inchworm_core #(.CHANNELS(4)) u_core (/' rtl/inchworm.v > $(BENCH4)/inchworm.v
+	grep -q 'CHANNELS(4)' $(BENCH4)/inchworm.v
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+	    -DFUNCTIONAL -DUNIT_DELAY= -DINCHWORM_CHANNELS=4 --x-initial unique --x-assign unique \
+	    --Mdir $(BENCH4)/obj --top-module inchworm_tb -o bench -Itb \
+	    $(BENCH4)/inchworm.v $(filter-out rtl/inchworm.v,$(RTL_FILES)) tb/inchworm_tb.sv tb/kit_cells.sv \
+	    $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+	    $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v > $(BENCH4)/build.log 2>&1
+	$(BENCH4)/obj/bench +test=channels4 +period_ns=8.5106 > $(BENCH4)/run.log 2>&1; grep -e ERROR -e 'BENCH ' $(BENCH4)/run.log
+	grep -qx 'BENCH PASS' $(BENCH4)/run.log && ! grep -q 'BENCH FAIL' $(BENCH4)/run.log
+
 # FORMAL
 # The copy-start mutant of add_steer must be proved equivalent to the RTL at its ports.
 # The self-test applies an edit that is not equivalent. Its induction step must then fail,

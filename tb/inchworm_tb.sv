@@ -1,8 +1,13 @@
 // Self-checking top-level testbench for the Inchworm-ADM chip.
 `timescale 1ns/1ps
 
+`ifndef INCHWORM_CHANNELS
+`define INCHWORM_CHANNELS 6
+`endif
+
 package inchworm_tb_pkg;
   // CONSTANTS
+  localparam int  CHANNELS    = `INCHWORM_CHANNELS;   // add and drop channels a port, as built
   localparam int  FRAME_BYTES = 9720;
   localparam real LINE_HALF   = 6.43005;
   localparam real FAB_HALF    = 5.0;
@@ -727,8 +732,8 @@ package inchworm_tb_pkg;
       if (a <= 16'h0007) return 1;
       if (page >= 1 && page <= 4) return tbl_addr(lo, grp, i);
       if (page >= 16'h10 && page <= 16'h13) return 1;
-      if (page == 16'h20 || page == 16'h21) return lo <= 5 || lo == 8;
-      if (page == 16'h30 || page == 16'h31) return lo <= 5 || (lo >= 8 && lo <= 10) || (lo >= 16 && lo <= 21);
+      if (page == 16'h20 || page == 16'h21) return lo < CHANNELS || lo == 8;
+      if (page == 16'h30 || page == 16'h31) return lo < CHANNELS || (lo >= 8 && lo <= 10) || (lo >= 16 && lo < 16 + CHANNELS);
       return 0;
     endfunction
 
@@ -739,8 +744,8 @@ package inchworm_tb_pkg;
       if (a == 16'h0002 || a == 16'h0003) return 1;
       if (page >= 1 && page <= 3) return tbl_addr(lo, grp, i);
       if (page == 16'h10 || page == 16'h11) return 1;
-      if (page == 16'h20 || page == 16'h21) return lo <= 5;
-      if (page == 16'h30 || page == 16'h31) return lo <= 5 || (lo >= 8 && lo <= 10) || (lo >= 16 && lo <= 21);
+      if (page == 16'h20 || page == 16'h21) return lo < CHANNELS;
+      if (page == 16'h30 || page == 16'h31) return lo < CHANNELS || (lo >= 8 && lo <= 10) || (lo >= 16 && lo < 16 + CHANNELS);
       return 0;
     endfunction
 
@@ -1665,16 +1670,16 @@ package inchworm_tb_pkg;
           bit [5:0] m = 0;
           logic [3:0] u;
           if (alt && !unsure) continue;
-          if (e[11] && e[10:8] < 6) m[e[10:8]] = 1;
-          if (e[7] && e[6:4] < 6) m[e[6:4]] = 1;
-          if (e[3] && e[2:0] < 6) m[e[2:0]] = 1;
+          if (e[11] && e[10:8] < CHANNELS) m[e[10:8]] = 1;
+          if (e[7] && e[6:4] < CHANNELS) m[e[6:4]] = 1;
+          if (e[3] && e[2:0] < CHANNELS) m[e[2:0]] = 1;
           case (s[15:14])
             2'd0: u = s[11:8];
             2'd1: u = s[7:4];
             2'd2: u = s[3:0];
             default: u = 0;
           endcase
-          if (u[3] && u[2:0] < 6) m[u[2:0]] = 1;
+          if (u[3] && u[2:0] < CHANNELS) m[u[2:0]] = 1;
           if (!alt) sure = m;
           else maybe = m ^ sure;
         end
@@ -2167,8 +2172,8 @@ package inchworm_tb_pkg;
         end
       end else if (tx[4:3] == 2'd1) begin
         int c = tx[2:0];
-        if (c > 5) begin
-          herr(q, h, "bench: add channel number above 5");
+        if (c >= CHANNELS) begin
+          herr(q, h, $sformatf("bench: add channel number %0d not built", c));
           return;
         end
         if (col < 3) begin
@@ -4832,6 +4837,81 @@ module inchworm_tb;
     end
   endtask
 
+  // FOUR CHANNELS
+  // Channels 0 to 3 of the West port carry connections 50 to 53 in timeslots 0 to 3.
+  // Channels 0 to 2 run alone for a frame, with channel 3 not set up, and a second swap
+  // brings channel 3 in. The ingress and the channel registers must keep answering, so
+  // every wait is bounded.
+  task automatic wait_req_within(Req r, real limit, string what);
+    real t0 = $realtime;
+    while (!r.answered && $realtime - t0 < limit) @(posedge fab_in_clk);
+    if (!r.answered) begin
+      tb.fail($sformatf("%s: no reply within %0.1f us, fab_in_ready %b, low for %0d fabric cycles so far", what, limit / 1000.0,
+                        fab_in_ready, tb.ready_low_cycles));
+      $display("BENCH FAIL: %0d errors in test %s", tb.errors, tb.test_name);
+      $finish;
+    end
+  endtask
+
+  task automatic channel_status(int n, int frames);
+    Req st [4];
+    for (int c = 0; c < n; c++) begin
+      req(OP_READ, 16'h3010 + c, 0, st[c]);
+      wait_req_within(st[c], 30000.0, $sformatf("READ of channel %0d status", c));
+    end
+    for (int c = 0; c < n; c++)
+      tb.check(st[c].got_data[10], $sformatf("West add channel %0d status reads %04h after %0d frames of cells, expected playing", c,
+                                             st[c].got_data, frames));
+  endtask
+
+  task automatic channels_swap(int n);
+    Req r;
+    for (int c = 0; c < n; c++) begin
+      wr(16'h1050 + c, 16'h0800 | (c << 8));
+      wr(map_addr(1, 1, 0, c), 8 + c);
+    end
+    req(OP_VALIDATE, 0, 0, r);
+    req(OP_SWAP, 0, 0, r);
+    wait_req_within(r, 20000.0, "four-channel SWAP");
+    tb.check(r.got_status == ST_OK, "four-channel SWAP refused");
+    wait_swaps_done();
+  endtask
+
+  task automatic test_channels4();
+    Conn k [4];
+    int  low0;
+    tb.check(CHANNELS == 4, $sformatf("bench built for %0d channels, the test needs 4", CHANNELS));
+    rd_want(16'h3004, ST_BAD_ADDRESS);
+    wr_want(16'h2005, 16'h8001, ST_BAD_ADDRESS);
+    rd_want(16'h3115, ST_BAD_ADDRESS);
+    for (int c = 0; c < 3; c++) wr(16'h3000 + c, 16'h8000 | (16'h50 + c));
+    channels_swap(3);
+    low0 = tb.ready_low_cycles;
+
+    // channels 0 to 2
+    for (int c = 0; c < 3; c++) k[c] = tb.conn_add(16'h50 + c, 37 + 200 * c, 4);
+    wait_ns(FRAME_NS);
+    channel_status(3, 1);
+    tb.note($sformatf("channels 0 to 2 alone: fab_in_ready low for %0d fabric cycles", tb.ready_low_cycles - low0));
+
+    // channel 3 as well
+    wr(16'h3003, 16'h8053);
+    channels_swap(4);
+    k[3] = tb.conn_add(16'h53, 637, 4);
+    for (int f = 0; f < 2; f++) begin
+      wait_ns(FRAME_NS);
+      channel_status(4, f + 1);
+    end
+    tb.played_flush(0);
+    for (int c = 0; c < 4; c++) begin
+      tb.note($sformatf("West add channel %0d: %0d cells sent, %0d played", c, k[c].sent, tb.played_cells[0][c]));
+      tb.check(tb.played_cells[0][c] >= 15, $sformatf("West add channel %0d played only %0d cells of %0d sent", c,
+                                                      tb.played_cells[0][c], k[c].sent));
+      tb.check(k[c].sent >= 30, $sformatf("fabric sent only %0d cells of connection %02h", k[c].sent, k[c].cid));
+    end
+    tb.note($sformatf("fab_in_ready low for %0d fabric cycles", tb.ready_low_cycles - low0));
+  endtask
+
   // CORE RESET BETWEEN TESTS
   // Add traffic is held from before the RESET, and the model returns to reset values
   // once ready has fallen. Cells queued between the two tasks go out as ready rises.
@@ -4977,6 +5057,7 @@ module inchworm_tb;
       "stall":        begin watchdog_ns = next_test_ns("stall"); phase = 0.4; end
       "reply_overload": begin watchdog_ns = next_test_ns("reply_overload"); phase = 0.7; end
       "move_fed":     begin watchdog_ns = next_test_ns("move_fed"); phase = 0.2; end
+      "channels4":    begin watchdog_ns = 700000.0; phase = 0.33; end
       default: ;
     endcase
     for (int i = 1; i < tests.size(); i++) watchdog_ns += next_test_ns(tests[i]);
@@ -5016,6 +5097,7 @@ module inchworm_tb;
         "stall":        test_stall();
         "reply_overload": test_reply_overload();
         "move_fed":     test_move_fed();
+        "channels4":    test_channels4();
         default: tb.fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
