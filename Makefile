@@ -32,7 +32,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 .PHONY: all synth floorplan pdn global-place place scan spares cts global-route route eco eco2 \
         final gds views early check-floorplan check-layout check-head-bound check-layout-selftest \
         check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
-        xcheck xcheck-selftest model-test prove-add-steer-copy prove-add-steer-copy-selftest \
+        xcheck xcheck-selftest lint-channels model-test prove-add-steer-copy prove-add-steer-copy-selftest \
         prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest drop-slot-crossings \
         prove-drop-slot-reset prove-drop-slot-reset-selftest prove-drop-slot-sequence \
         prove-drop-slot-choice cover-drop-slot-duplicate reset-crossings prove-reset-crossings \
@@ -276,6 +276,27 @@ xcheck:
 
 xcheck-selftest:
 	$(PYTHON) tests/xcheck/xcheck_selftest.py --rtl rtl --work build/xcheck
+
+# Every channel count that the core allows must elaborate with no select out of range,
+# since the bits beyond a bus read as unknown in simulation and as anything in gates.
+CORE_RTL := $(filter-out rtl/inchworm.v rtl/pad_%.v,$(RTL_FILES))
+LINT_CHANNELS := 4 5 6
+LINT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(LAYOUT_SRAMS:%=$(KIT_SRAM_DIR)/verilog/%.v) $(wildcard $(KIT_SRAM_DIR)/verilog/*behavioral*.v)
+
+lint-channels:
+	@mkdir -p build/lint
+	status=0; \
+	for channels in $(LINT_CHANNELS); do \
+	    verilator --lint-only -Wall -Wno-fatal -GCHANNELS=$$channels --top-module inchworm_core \
+	        $(CORE_RTL) $(LINT_MODELS:%=-v %) > build/lint/channels_$$channels.log 2>&1; \
+	    count=$$(grep -c -E '^%(Error|Warning-SELRANGE: rtl/)' build/lint/channels_$$channels.log); \
+	    echo "CHANNELS=$$channels: $$count errors or selects out of range"; \
+	    grep -E '^%(Error|Warning-SELRANGE: rtl/)' build/lint/channels_$$channels.log; \
+	    [ "$$count" -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # The chain heads' bound in the functional SDC, which sign-off's exceptions audit does
 # not see, must apply to every core chain's head on the routed database.

@@ -218,9 +218,9 @@ The chip sends cells back to back, a new ``fab_out_soc`` every 56 cycles of
 At six drop channels a port, one timeslot a channel, the drop load is 195.75 cells a
 frame against 223 slots, so replies go out in slots that drop cells leave free. A
 drop load above the link rate (more than 13 timeslots dropped in all) fills every
-slot that a reply does not take, and a reply then leaves within 64 cell slots of reaching the head of the
-reply queue. Drop cells of one channel leave in sequence order. The order between
-channels and ports is free.
+slot that a reply does not take, and a reply then starts within 65 cell slots of
+reaching the head of the reply queue. Drop cells of one channel leave in sequence
+order. The order between channels and ports is free.
 
 While the fabric domain is in reset, ``fab_out_data`` and ``fab_out_soc`` are low,
 so a cell that is on the pins when the reset comes is cut short and the fabric

@@ -106,3 +106,10 @@ name = "unreset_egress_position"
 patch = "tests/faults/unreset_egress_position.patch"
 command = "make xcheck"
 says = "UNKNOWN in"
+
+# POWER
+# Activity over the workload's steady state alone: both rings full, every drop and add
+# channel busy and a swap each frame.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

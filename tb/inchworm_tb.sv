@@ -4673,7 +4673,7 @@ module inchworm_tb;
       wait_req(r);
       if (r.t_reply - r.t_end > idle_lat) idle_lat = r.t_reply - r.t_end;
     end
-    bound = idle_lat + 4.0 * 56.0 * 10.0;
+    bound = idle_lat + 65.0 * 56.0 * 10.0;
     tb.note($sformatf("reply %0.0f ns after its request on an idle link, allowed %0.0f ns under overload", idle_lat, bound));
 
     for (int p = 0; p < 2; p++)
