@@ -34,6 +34,7 @@ module tsi #(
     localparam [3:0] LAST_SLOT = 4'd12;
     localparam [3:0] LAST_WORD = 4'd12;
     localparam [7:0] PAGE = (PORT == 0) ? 8'h30 : 8'h31;
+    localparam MACRO_CHANNELS = 6;       // both buffer macros, absent channels included
 
     localparam [1:0] IDLE = 2'd0;
     localparam [1:0] DECIDE = 2'd1;
@@ -112,28 +113,31 @@ module tsi #(
     end
 
     // CHANNEL BUSES
-    wire [CHANNELS-1:0]    owner_write;
-    wire [CHANNELS-1:0]    status_write;
-    wire [CHANNELS-1:0]    owner_valid_bus;
-    wire [8*CHANNELS-1:0]  owner_cid_bus;
-    wire [CHANNELS-1:0]    synced_bus;
-    wire [16*CHANNELS-1:0] expected_bus;
-    wire [4*CHANNELS-1:0]  cells_bus;
-    wire [4*CHANNELS-1:0]  tail_bus;
-    wire [16*CHANNELS-1:0] status_bus;
-    wire [CHANNELS-1:0]    flush_bus;
-    wire [CHANNELS-1:0]    gone_bus;
-    wire [CHANNELS-1:0]    precut_bus;
-    wire [CHANNELS-1:0]    request_bus;
-    wire [CHANNELS-1:0]    urgent_bus;
-    wire [CHANNELS-1:0]    read_fill_bus;
-    wire [4*CHANNELS-1:0]  read_word_bus;
-    wire [9*CHANNELS-1:0]  read_address_bus;
-    wire [CHANNELS-1:0]    issue_bus;
-    wire [CHANNELS-1:0]    return_bus;
-    wire [CHANNELS-1:0]    commit_bus;
-    wire [CHANNELS-1:0]    underrun_bus;
-    wire [CHANNELS-1:0]    overflow_bus;
+    // The buses span both macros whatever CHANNELS is. Absent channels are tied inactive.
+    wire [MACRO_CHANNELS-1:0]    steer_bus;
+    wire [MACRO_CHANNELS-1:0]    used_bus;
+    wire [MACRO_CHANNELS-1:0]    owner_write;
+    wire [CHANNELS-1:0]          status_write;
+    wire [MACRO_CHANNELS-1:0]    owner_valid_bus;
+    wire [8*MACRO_CHANNELS-1:0]  owner_cid_bus;
+    wire [MACRO_CHANNELS-1:0]    synced_bus;
+    wire [16*MACRO_CHANNELS-1:0] expected_bus;
+    wire [4*MACRO_CHANNELS-1:0]  cells_bus;
+    wire [4*MACRO_CHANNELS-1:0]  tail_bus;
+    wire [16*MACRO_CHANNELS-1:0] status_bus;
+    wire [MACRO_CHANNELS-1:0]    flush_bus;
+    wire [MACRO_CHANNELS-1:0]    gone_bus;
+    wire [MACRO_CHANNELS-1:0]    precut_bus;
+    wire [MACRO_CHANNELS-1:0]    request_bus;
+    wire [MACRO_CHANNELS-1:0]    urgent_bus;
+    wire [MACRO_CHANNELS-1:0]    read_fill_bus;
+    wire [4*MACRO_CHANNELS-1:0]  read_word_bus;
+    wire [9*MACRO_CHANNELS-1:0]  read_address_bus;
+    wire [MACRO_CHANNELS-1:0]    issue_bus;
+    wire [MACRO_CHANNELS-1:0]    return_bus;
+    wire [MACRO_CHANNELS-1:0]    commit_bus;
+    wire [MACRO_CHANNELS-1:0]    underrun_bus;
+    wire [MACRO_CHANNELS-1:0]    overflow_bus;
     wire [1:0]             return_header_bus;
     wire [7:0]             return_word_bus;
     wire [63:0]            return_data_bus;
@@ -247,6 +251,8 @@ module tsi #(
             wire       payload_issued = issue_bus[c] & (read_word != 4'd0);
             wire [2:0] words_pending = {2'd0, entry0_valid} + {2'd0, entry1_valid} + {1'b0, inflight};
 
+            assign steer_bus[c] = cell_channels[c];
+            assign used_bus[c] = channel_used[c];
             assign owner_write[c] = access_store & (access_offset[7:3] == 5'd0) & (access_offset[2:0] == c);
             assign status_write[c] = access_store & (access_offset[7:3] == 5'd2) & (access_offset[2:0] == c);
 
@@ -468,6 +474,34 @@ module tsi #(
         end
     endgenerate
 
+    // ABSENT CHANNELS
+    generate
+        for (c = CHANNELS; c < MACRO_CHANNELS; c = c + 1) begin : g_absent
+            assign steer_bus[c] = 1'b0;
+            assign used_bus[c] = 1'b0;
+            assign owner_write[c] = 1'b0;
+            assign owner_valid_bus[c] = 1'b0;
+            assign owner_cid_bus[8*c +: 8] = 8'd0;
+            assign synced_bus[c] = 1'b0;
+            assign expected_bus[16*c +: 16] = 16'd0;
+            assign cells_bus[4*c +: 4] = 4'd0;
+            assign tail_bus[4*c +: 4] = 4'd0;
+            assign status_bus[16*c +: 16] = 16'd0;
+            assign flush_bus[c] = 1'b0;
+            assign gone_bus[c] = 1'b0;
+            assign request_bus[c] = 1'b0;
+            assign urgent_bus[c] = 1'b0;
+            assign read_fill_bus[c] = 1'b0;
+            assign read_word_bus[4*c +: 4] = 4'd0;
+            assign read_address_bus[9*c +: 9] = 9'd0;
+            assign underrun_bus[c] = 1'b0;
+            assign overflow_bus[c] = 1'b0;
+
+            // never granted, since the channel never requests
+            wire unused_strobes = issue_bus[c] | return_bus[c] | commit_bus[c] | precut_bus[c];
+        end
+    endgenerate
+
     // BUFFER MACROS
     genvar m;
     generate
@@ -483,7 +517,7 @@ module tsi #(
             reg         abort_pending;
             reg         cell_open;
 
-            wire  [2:0] cell_mask = cell_channels[FIRST +: 3];
+            wire  [2:0] cell_mask = steer_bus[FIRST +: 3];
             wire        push_word = cell_valid & (cell_mask != 3'd0) & ~word_valid;
             wire        push_abort = cell_abort & cell_open;
             wire        abort_seen = abort_pending & ~word_valid;
@@ -687,7 +721,7 @@ module tsi #(
             wire  [3:0] place_fill = place_channel[0] ? plan_fill[3:0]
                                    : place_channel[1] ? plan_fill[7:4] : plan_fill[11:8];
             wire        place_valid = |(place_channel & plan_valid);
-            wire  [2:0] used_here = channel_used[FIRST +: 3];
+            wire  [2:0] used_here = used_bus[FIRST +: 3];
             wire  [2:0] gone_here = gone_bus[FIRST +: 3] & used_here;
             wire        trim = ~|(place_channel & used_here);
             wire        place_gone = |(place_channel & gone_here);
