@@ -138,6 +138,9 @@ module tsi #(
     wire [MACRO_CHANNELS-1:0]    commit_bus;
     wire [MACRO_CHANNELS-1:0]    underrun_bus;
     wire [MACRO_CHANNELS-1:0]    overflow_bus;
+    wire [8*MACRO_CHANNELS-1:0]  sequence_bus;
+    wire [6*MACRO_CHANNELS-1:0]  position_bus;
+    wire [MACRO_CHANNELS-1:0]    playing_bus;
     wire [1:0]             return_header_bus;
     wire [7:0]             return_word_bus;
     wire [63:0]            return_data_bus;
@@ -194,6 +197,20 @@ module tsi #(
             reg        j1_valid;
             reg  [3:0] j1_word;
             reg  [1:0] j1_lane;
+            reg  [5:0] head_bytes;         // bytes of the head cell played or skipped
+            reg  [MACRO_CHANNELS-1:0] same_owner;
+            reg  [MACRO_CHANNELS-1:0] leader;
+            reg        follow;
+            reg        lead_ready;         // lead registers hold the leader's position
+            reg  [7:0] lead_sequence;
+            reg  [5:0] lead_bytes;
+            reg        lead_playing;
+            reg        behind;
+            reg        level;
+            reg  [7:0] sibling_sequence;
+            reg  [5:0] sibling_bytes;
+            reg        sibling_playing;
+            integer    s;
 
             // commit from the writer of this macro
             wire        commit_now = commit_bus[c];
@@ -220,9 +237,30 @@ module tsi #(
             wire        returned_last = (returned_word == LAST_WORD);
             wire  [3:0] returned_j1 = (j1_valid & (j1_word == returned_word)) ? (4'b1000 >> j1_lane) : 4'b0000;
 
+            // following a played sibling
+            // A channel that is not played follows a played one of the same owner. It drops its
+            // head cell once that is older than the leader's and skips the bytes the leader has
+            // played of the head cell both hold. The head cell's sequence number (expected less
+            // cells) does not move on a commit, so the two may commit a cell in different cycles.
+            // A follower that a swap brings in keeps aligning on the frozen leader position until
+            // its first pop.
+            wire [7:0] head_sequence = expected[7:0] - {4'd0, cells};
+            wire [MACRO_CHANNELS-1:0] siblings = same_owner & used_bus & synced_bus;
+            wire [MACRO_CHANNELS-1:0] first_sibling = siblings & (~siblings + 6'd1);
+            wire       follow_start = ~channel_used[c] & (siblings != 6'd0);
+            wire       follow_hold = follow & channel_used[c] & ~play_pop[c];
+            wire       follow_next = follow_start | follow_hold;
+            wire       leader_change = follow_start & (first_sibling != leader);
+            wire       lead_capture = follow & (|(leader & used_bus));
+            wire [7:0] sequence_gap = head_sequence - lead_sequence;
+            wire       tracking = follow & lead_ready;
+            wire       skip = tracking & behind & (cells != 4'd0) & ~cut_flush & ~owner_write[c];
+            wire       discard = tracking & level & (head_bytes < lead_bytes) & ~play_pop[c];
+
             // playout; a filling channel starts with the first pop that finds PREFILL cells
-            wire       active = playing | prefilled;
-            wire       pop_byte = play_pop[c] & active & entry0_valid;
+            wire       active = playing | prefilled | (tracking & lead_playing);
+            wire       play_byte = play_pop[c] & active & entry0_valid;
+            wire       pop_byte = play_byte | (discard & entry0_valid);
             wire       underrun_now = play_pop[c] & playing & ~entry0_valid;
             wire       word_done = pop_byte & (byte_index == 2'd3);
             wire       advance = word_done & entry0_last;
@@ -233,17 +271,17 @@ module tsi #(
             // the last bytes play, so cells can reach 14 for a moment.
             wire       head_gone = (read_ahead != 4'd0);
 
-            // A channel taken out of service drops its part played cell, so that a later flip never
-            // brings it back mid-cell.
-            wire       leave = ~channel_used[c] & head_open;
-            wire       drop = advance | leave;
+            // A channel taken out of service drops its part played cell unless it follows a sibling,
+            // so that a later flip never brings it back mid-cell.
+            wire       leave = ~channel_used[c] & head_open & ~follow;
+            wire       drop = advance | leave | skip;
 
             // trimming of a channel that is not played
             // A cell planned before a flip can commit after the channel has started to play, so the
             // cut is taken only while the channel is still out of service. Its first pop then comes
             // well after the flush.
             wire [4:0] total = {1'b0, cells} + {1'b0, commit_fill} + 5'd1;
-            wire       cut = commit_store & commit_trim & ~channel_used[c] & (total > {1'b0, prefill});
+            wire       cut = commit_store & commit_trim & ~channel_used[c] & ~follow & (total > {1'b0, prefill});
             wire [4:0] head_difference = {1'b0, commit_tail} - {1'b0, prefill};
             wire [3:0] head_trimmed = head_difference[4] ? head_difference[3:0] + 4'd13 : head_difference[3:0];
             wire       flush = owner_write[c] | cut_flush;
@@ -271,6 +309,9 @@ module tsi #(
             assign read_word_bus[4*c +: 4] = read_word;
             assign read_address_bus[9*c +: 9] = read_address;
             assign underrun_bus[c] = underrun_now;
+            assign sequence_bus[8*c +: 8] = head_sequence;
+            assign position_bus[6*c +: 6] = head_bytes;
+            assign playing_bus[c] = playing;
             assign overflow_bus[c] = commit_overflow & ~owner_write[c];
 
             assign play_data[8*c +: 8] = (active & entry0_valid) ? entry0_data[31:24] : 8'hFF;
@@ -322,6 +363,7 @@ module tsi #(
                     playing <= 1'b0;
                     prefilled <= 1'b0;
                     head_open <= 1'b0;
+                    head_bytes <= 6'd0;
                     fill_flags <= 13'd0;
                 end else if (owner_write[c]) begin
                     synced <= 1'b0;
@@ -331,6 +373,7 @@ module tsi #(
                     playing <= 1'b0;
                     prefilled <= 1'b0;
                     head_open <= 1'b0;
+                    head_bytes <= 6'd0;
                 end else begin
                     if (precut_now) begin
                         cells <= precut_cells;
@@ -360,16 +403,66 @@ module tsi #(
                     // A flush replays the head cell from its first byte.
                     if (cut | precut_now | flush | drop) begin
                         head_open <= 1'b0;
+                        head_bytes <= 6'd0;
                     end else if (pop_byte) begin
                         head_open <= 1'b1;
+                        head_bytes <= head_bytes + 6'd1;
                     end
 
                     prefilled <= (cells >= prefill);
                     if (underrun_now) begin
                         playing <= 1'b0;
-                    end else if (pop_byte) begin
+                    end else if (play_byte) begin
                         playing <= 1'b1;
                     end
+                end
+            end
+
+            // SIBLING TRACKING
+            reg [MACRO_CHANNELS-1:0] owner_match;
+
+            always @(*) begin
+                sibling_sequence = 8'd0;
+                sibling_bytes = 6'd0;
+                sibling_playing = 1'b0;
+                for (s = 0; s < MACRO_CHANNELS; s = s + 1) begin
+                    owner_match[s] = (s != c) & owner_valid & owner_valid_bus[s] & (owner_cid_bus[8*s +: 8] == owner_cid);
+                    if (leader[s]) begin
+                        sibling_sequence = sibling_sequence | sequence_bus[8*s +: 8];
+                        sibling_bytes = sibling_bytes | position_bus[6*s +: 6];
+                        sibling_playing = sibling_playing | playing_bus[s];
+                    end
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    same_owner <= {MACRO_CHANNELS{1'b0}};
+                    leader <= {MACRO_CHANNELS{1'b0}};
+                    follow <= 1'b0;
+                    lead_ready <= 1'b0;
+                    lead_sequence <= 8'd0;
+                    lead_bytes <= 6'd0;
+                    lead_playing <= 1'b0;
+                    behind <= 1'b0;
+                    level <= 1'b0;
+                end else begin
+                    same_owner <= owner_match;
+                    follow <= follow_next;
+                    if (follow_start) begin
+                        leader <= first_sibling;
+                    end
+
+                    // The leader's position is frozen once it leaves service.
+                    if (lead_capture) begin
+                        lead_sequence <= sibling_sequence;
+                        lead_bytes <= sibling_bytes;
+                        lead_playing <= sibling_playing;
+                    end
+                    lead_ready <= follow_next & ~leader_change & (lead_ready | lead_capture);
+
+                    behind <= lead_ready & synced & sequence_gap[7];
+                    level <= lead_ready & synced & (sequence_gap == 8'd0);
                 end
             end
 
@@ -397,14 +490,14 @@ module tsi #(
                     j1_lane <= 2'd0;
                 end else if (flush) begin
                     // Reads in flight for this channel are dropped by the macro pipeline.
-                    cut_flush <= cut | precut_now | leave;
+                    cut_flush <= cut | precut_now | leave | skip;
                     reload <= 1'b1;
                     entry0_valid <= 1'b0;
                     entry1_valid <= 1'b0;
                     byte_index <= 2'd0;
                     inflight <= 2'd0;
                 end else begin
-                    cut_flush <= cut | precut_now | leave;
+                    cut_flush <= cut | precut_now | leave | skip;
                     if (reload) begin
                         reload <= 1'b0;
                         read_slot <= head;
@@ -496,6 +589,9 @@ module tsi #(
             assign read_address_bus[9*c +: 9] = 9'd0;
             assign underrun_bus[c] = 1'b0;
             assign overflow_bus[c] = 1'b0;
+            assign sequence_bus[8*c +: 8] = 8'd0;
+            assign position_bus[6*c +: 6] = 6'd0;
+            assign playing_bus[c] = 1'b0;
 
             // never granted, since the channel never requests
             wire unused_strobes = issue_bus[c] | return_bus[c] | commit_bus[c] | precut_bus[c];
