@@ -10,8 +10,6 @@ its severity, the fix as now specified (in the interface document and the plan) 
 reason for none, and the testbench run, flow stage or script that covers it. Model
 tests are those of the reference model under ``tests/model``.
 
-S6 is fixed only in part. A channel that is not played keeps its ``PREFILL`` newest
-cells, so a swap onto a bridged channel is prompt but not byte-exact.
 
 .. list-table::
    :header-rows: 1
@@ -215,14 +213,14 @@ cells, so a swap onto a bridged channel is prompt but not byte-exact.
        plays either 13 cells about 1 ms old and then a long gap, or starts 13 cells
        back and repeats data.
      - medium
-     - Partly fixed. A channel that no active transmit map plays keeps only its
-       ``PREFILL`` newest cells, so it never overflows and starts soon after the flip.
-       Read positions are not kept in step, so the switch is not byte-exact. The new
-       channel starts at the oldest of its ``PREFILL`` cells while the old one was
-       ``FILL_LOW`` to ``FILL_HIGH`` cells behind, so at the defaults up to about three
-       cells are skipped or two repeated (estimate).
-     - ``move`` run (bytes counted at the pads, the gap bounded, no overflow); model
-       bridged swap and trimming tests
+     - Fixed. A channel that no active transmit map plays and shares its ``OWNER``
+       with a played channel keeps its read position in step with that channel, so
+       the flip plays the byte after the old channel's last one. Any other unplayed
+       channel keeps only its ``PREFILL`` newest cells, so it never overflows and
+       starts soon after the flip.
+     - ``move_fed`` run (timeslot bytes across the flip in payload order, channels in
+       different macros and in one); ``move`` run (the gap bounded, no overflow);
+       model bridged swap and trimming tests
    * - F1
      - The West receive clock stops. The East transmit FIFO held only its start level,
        so under the old text it ran dry within three line cycles and had to slip,

@@ -332,9 +332,18 @@ cell (with its fill) does not fit            the cell and its fill are discarded
 A channel first fills to its pre-fill level (``PREFILL`` cells, default 4), then plays
 its bytes in order, 48 per cell. If it runs out, it plays ``0xFF`` bytes, flags
 ``UNDERRUN``, and plays again once it has refilled to the pre-fill level. While it
-is filling it plays ``0xFF``. A channel that no active transmit map plays keeps only
-its ``PREFILL`` newest cells, discarding the oldest as new ones arrive, so that it
-is ready to play with a short delay when a swap brings it in.
+is filling it plays ``0xFF``.
+
+A channel that no active transmit map plays, and that has the same valid ``OWNER`` as
+a played channel of its port (the lowest-numbered one if there are several), keeps
+its read position in step with that channel. It drops the cells that channel has
+finished and skips the bytes it has played. When a swap brings the channel in, its
+first byte is the byte after the last one the old channel played, with none skipped
+or repeated, provided it was fed at least as long as the old channel's fill and
+neither channel discarded a cell the other stored. Any other channel that no active
+transmit map plays keeps only its ``PREFILL`` newest cells, discarding the oldest as
+new ones arrive, so that it is ready to play with a short delay when a swap brings it
+in.
 
 A played cell's slot is free from the read of its last word, a few bytes before its
 last byte leaves, and whether a cell fits is decided when it is written into the
