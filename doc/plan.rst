@@ -201,8 +201,11 @@ Units
 ``tsi`` (two, core)
    Holds six add channels per port in two 512x32 macros, 13 cells of 13 words per
    channel. It checks ownership and sequence, stores fill cells as a flag, flags
-   overflow and underrun, trims channels that are not played, and plays bytes with
-   their J1 marks through a two-word prefetch per channel. The fill that it compares
+   overflow and underrun, keeps a channel that is not played in step with a played
+   channel of the same owner or else trims it, and plays bytes with their J1 marks
+   through a two-word prefetch per channel. A follower compares the sequence number of
+   its head cell (the next expected number less the cells held, modulo 256) and the
+   bytes played of it with its leader's, both taken through registers. The fill that it compares
    with ``FILL_HIGH`` and ``FILL_LOW`` for the justification counts whole cells and
    leaves out a head cell that has started to play. The status register counts every
    cell held.
@@ -737,8 +740,8 @@ testbench should accept them or treat the detail as free:
 * The cell count in the channel status register includes a head cell that has started
   to play. The fill compared with ``FILL_HIGH`` and ``FILL_LOW`` leaves that cell out,
   as the RTL does.
-* A channel that no transmit map plays is trimmed after each arrival and never
-  overflows, even when a gap fills it with more than 13 cells.
+* A channel that no transmit map plays and follows no played channel is trimmed after
+  each arrival and never overflows, even when a gap fills it with more than 13 cells.
 * Frames in which a timeslot is not added count toward the three frames between its
   justifications.
 * A pass timeslot sent as AIS carries ``0x00`` in its transport overhead bytes, and in
