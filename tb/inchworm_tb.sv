@@ -64,6 +64,16 @@ package inchworm_tb_pkg;
     bit  fresh [6];
     bit  settle [6];             // start not yet settled, its PREFILL checks wait for byte 8
     int  start_n [6];            // cells sent when the start was seen
+    bit  led [6];                // unplayed and in step with a played channel
+    real led_since [6];
+    real led_until [6];          // in step up to this, trimming to PREFILL after it
+    int  take_from [6];          // leader whose place the first byte must continue, -1 none
+    int  take_n [6];             // places the leader may have been at, more than one after an unsettled start
+    int  take_k [6][4];
+    int  take_i [6][4];
+    bit  take_unfed [6];         // the leader's cell may not have reached the follower
+    string notes [$];
+    int  taken;                  // take-overs checked, counted once the bank is settled
     function TxHyp copy();
       TxHyp h = new;
       h.mode = mode; h.ptr = ptr; h.idx = idx; h.played = played;
@@ -73,6 +83,8 @@ package inchworm_tb_pkg;
       h.pass_state = pass_state; h.pause_ais = pause_ais; h.errors = 0; h.played_bytes = played_bytes;
       h.filler_after_play = filler_after_play; h.counting = counting; h.pre = pre; h.fresh = fresh;
       h.settle = settle; h.start_n = start_n;
+      h.led = led; h.led_since = led_since; h.led_until = led_until; h.take_from = take_from; h.take_n = take_n;
+      h.take_k = take_k; h.take_i = take_i; h.take_unfed = take_unfed;
       return h;
     endfunction
   endclass
@@ -1091,8 +1103,12 @@ package inchworm_tb_pkg;
           if (in_cur.kind == 0)
             for (int p = 0; p < 2; p++)
               for (int c = 0; c < 6; c++) begin
-                in_cur.head_ptr[p][c] = tm_h[p][0] == null ? -1 : tm_h[p][0].ptr[c];
-                if (tm_h[p][1] != null && tm_h[p][1].ptr[c] < in_cur.head_ptr[p][c]) in_cur.head_ptr[p][c] = tm_h[p][1].ptr[c];
+                bit in_step;
+                in_cur.head_ptr[p][c] = tm_h[p][0] == null ? -1 : read_at(p, tm_h[p][0], c, in_step);
+                if (tm_h[p][1] != null) begin
+                  int at = read_at(p, tm_h[p][1], c, in_step);
+                  if (at < in_cur.head_ptr[p][c]) in_cur.head_ptr[p][c] = at;
+                end
               end
           if (!rdy_hist[0]) host_starts_late++;
           if (rdy_hist == 0) host_starts_blind++;
@@ -1581,16 +1597,15 @@ package inchworm_tb_pkg;
 
     function void add_chan_empty(int p, int c);
       ach[p][c] = new;
-      if (tm_h[p][0] != null) begin
-        tm_h[p][0].ptr[c] = 0;
-        tm_h[p][0].idx[c] = 0;
-        tm_h[p][0].mode[c] = 0;
-      end
-      if (tm_h[p][1] != null) begin
-        tm_h[p][1].ptr[c] = 0;
-        tm_h[p][1].idx[c] = 0;
-        tm_h[p][1].mode[c] = 0;
-      end
+      for (int i = 0; i < 2; i++)
+        if (tm_h[p][i] != null) begin
+          tm_h[p][i].ptr[c] = 0;
+          tm_h[p][i].idx[c] = 0;
+          tm_h[p][i].mode[c] = 0;
+          tm_h[p][i].take_from[c] = -1;
+          if (tm_h[p][i].led[c]) tm_h[p][i].led_until[c] = $realtime;
+          tm_h[p][i].led[c] = 0;
+        end
     endfunction
 
     function bit chan_played(int p, int c, int bank);
@@ -1599,25 +1614,50 @@ package inchworm_tb_pkg;
       return 0;
     endfunction
 
+    // Read position of a channel in its cell list. A channel in step with a leader reads
+    // where the leader does, and holds nothing when the leader has run dry. Where the two
+    // lists cannot be matched the position is unknown and the channel's own pointer is returned.
+    function int read_at(int p, TxHyp h, int c, output bit in_step);
+      int l;
+      int k;
+      string why;
+      bit unfed;
+      in_step = 0;
+      if (h == null) return 0;
+      if (h.played[c] || !h.led[c]) return h.ptr[c];
+      l = leader_of(p, h.played, c);
+      if (l < 0) return h.ptr[c];
+      if (h.ptr[l] >= ach[p][l].cells.size()) begin
+        in_step = 1;
+        return ach[p][c].cells.size();
+      end
+      k = follow_index(p, l, c, h.ptr[l], why, unfed);
+      in_step = k >= 0;
+      return k >= 0 ? k : h.ptr[c];
+    endfunction
+
     function void chan_accept(int p, int c, int cid, int seq, int j1, real t, bit maybe, int head_ptr);
       AddChan ch = ach[p][c];
       TxHyp h = tm_h[p][0];
       int nfill = 0;
       int held_hi, held_lo = 0;
       bit ovf_may = 0;
+      bit in_step;
+      int at = read_at(p, h, c, in_step);
+      bit lost = h.led[c] && !h.played[c] && !in_step;   // in step at a place the model cannot tell
       if (ch.have_first) begin
         int k = (seq - ch.exp_seq) & 16'hFFFF;
         if (k >= 1 && k <= 12) nfill = k;
       end
       // The chip may decide on room as soon as the header is in, before the cell then at
       // the transmit pins has finished, so the upper bound counts from the play pointer at byte 0.
-      if (head_ptr < 0 || head_ptr > h.ptr[c]) head_ptr = h.ptr[c];
+      if (head_ptr < 0 || head_ptr > at) head_ptr = at;
       held_hi = ch.cells.size() - head_ptr;
-      for (int i = h.ptr[c]; i < ch.cells.size(); i++)
+      for (int i = at; i < ch.cells.size(); i++)
         if (!ch.cells[i].optional && ch.cells[i].t_sent + INGRESS_NS <= t) held_lo++;
       held_lo -= 2;
-      if (chan_played(p, c, bank_dir[1 - p]) || (bank_unsure(t) && chan_played(p, c, 1 - bank_dir[1 - p]))) begin
-        if (held_lo + nfill + 1 > 13 && !bank_unsure(t)) begin
+      if (chan_played(p, c, bank_dir[1 - p]) || (bank_unsure(t) && chan_played(p, c, 1 - bank_dir[1 - p])) || in_step || lost) begin
+        if (held_lo + nfill + 1 > 13 && !bank_unsure(t) && !lost) begin
           irq_expect(IRQ_OVERFLOW, t + INGRESS_NS + 1000.0);
           chs_may[p][c] |= 16'h0200;
           chs_must[p][c] |= 16'h0200;
@@ -1722,6 +1762,7 @@ package inchworm_tb_pkg;
     real    cap_t [2][$];
     int     just_seen [2];
     longint pass_checked = 0, add_checked = 0, ais_checked = 0;
+    int     takeovers_checked = 0;
     longint pass_port [2];
     real    tm_pause_t [2];      // opposite receive stream paused since, 1e18 while it runs
     real    tm_pause_from [2];   // the current frame turns to AIS no earlier than this
@@ -1751,7 +1792,16 @@ package inchworm_tb_pkg;
       else if (h.msgs.size() < 4) h.msgs.push_back(m);
     endfunction
 
+    // A note on a frame checked against both banks waits for the bank to be settled.
+    function void hnote(int q, TxHyp h, string msg);
+      string m = $sformatf("%s transmit frame %0d: %s", q ? "East" : "West", tm_frame[q], msg);
+      if (tm_probe[q]) return;
+      if (!tm_dual[q]) note(m);
+      else h.notes.push_back(m);
+    endfunction
+
     function void play_update(int q, TxHyp h, int bank);
+      bit was [6] = h.played;
       for (int c = 0; c < 6; c++) begin
         bit pl = chan_played(q, c, bank);
         if (pl && !h.played[c]) begin
@@ -1760,17 +1810,28 @@ package inchworm_tb_pkg;
           h.filler_after_play[c] = 0;
           h.counting[c] = 1;
           if (h.mode[c] != 2) h.mode[c] = 0;
+          take_over(q, h, c, leader_of(q, was, c));
         end
         if (!pl && h.played[c]) begin
           h.played[c] = 0;
           h.unplayed_since[c] = tm_ref_t[q];
         end
       end
+
+      // channels in step with a played one
+      for (int c = 0; c < 6; c++) begin
+        bit f = !h.played[c] && leader_of(q, h.played, c) >= 0;
+        if (f && !h.led[c]) h.led_since[c] = tm_ref_t[q];
+        if (!f && h.led[c]) h.led_until[c] = tm_ref_t[q];
+        h.led[c] = f;
+      end
       for (int ts = 0; ts < 12; ts++) h.just[ts] = 0;
       h.pass_state = -1;
       h.pause_ais = 0;
       h.errors = 0;
       h.msgs.delete();
+      h.notes.delete();
+      h.taken = 0;
       h.done_cells.delete();
     endfunction
 
@@ -1880,6 +1941,7 @@ package inchworm_tb_pkg;
       int k = h.ptr[c];
       int n = h.start_n[c];
       int kk = k + m_prefill[q];
+      real trim_since = h.unplayed_since[c] > h.led_until[c] ? h.unplayed_since[c] : h.led_until[c];
       h.settle[c] = 0;
       if (debug) note($sformatf("debug %s add channel %0d settles on cell %0d seq %0d with %0d cells sent", q ? "East" : "West", c, k,
                                 ch.cells[k].seq, n - k));
@@ -1889,10 +1951,183 @@ package inchworm_tb_pkg;
       // cells that PREFILL newer ones followed well before the channel came into play must be gone
       if (kk < n) begin
         AddCell y = ch.cells[kk];
-        if (y.t_sent + INGRESS_NS < h.played_since[c] - 1000.0 && y.t_sent > h.unplayed_since[c] + 1000.0 && !y.optional)
+        if (y.t_sent + INGRESS_NS < h.played_since[c] - 1000.0 && y.t_sent > trim_since + 1000.0 && !y.optional)
           herr(q, h, $sformatf("add channel %0d starts with cell seq %0d although %0d newer cells (up to seq %0d) reached it while it was not played; PREFILL is %0d",
                                c, ch.cells[k].seq, n - k - 1, ch.cells[n - 1].seq, m_prefill[q]));
       end
+    endfunction
+
+    // CHANNELS IN STEP
+    function int leader_of(int q, bit played [6], int c);
+      logic [15:0] o = m_owner[q][c];
+      if (!o[15]) return -1;
+      for (int l = 0; l < CHANNELS; l++)
+        if (l != c && played[l] && m_owner[q][l][15] && m_owner[q][l][7:0] == o[7:0]) return l;
+      return -1;
+    endfunction
+
+    // Cell index in follower f of cell k of leader l, -1 when the start is free. Every cell
+    // of l from the follower's first one up to k must be held by both and be sure. The
+    // follower's first cells may be unsure for steering alone, as feeding may start with
+    // any of them, and so may its cells from k on, which sets unfed.
+    function int follow_index(int q, int l, int f, int k, output string why, output bit unfed);
+      AddChan a = ach[q][l];
+      AddChan b = ach[q][f];
+      int j = k;
+      int first = -1;
+      bit lead_in = 1;
+      unfed = 0;
+      while (j < a.cells.size() && a.cells[j].fill) j++;
+      if (j >= a.cells.size()) begin
+        why = "the leader holds no next cell";
+        return -1;
+      end
+      if (b.cells.size() == 0) begin
+        why = "it holds no cell";
+        return -1;
+      end
+      for (int i = j; i >= 0 && first < 0; i--)
+        if (!a.cells[i].fill && a.cells[i].seq == b.cells[0].seq && a.cells[i].t_sent == b.cells[0].t_sent) first = i;
+      if (first < 0 || first > k) begin
+        why = $sformatf("it was fed from cell seq %0d, after the leader's cell seq %0d", b.cells[0].seq, a.cells[j].seq);
+        return -1;
+      end
+      for (int i = first; i <= j; i++) begin
+        AddCell x = a.cells[i];
+        AddCell y;
+        if (i - first >= b.cells.size()) begin
+          why = $sformatf("it lacks cell seq %0d", x.seq);
+          return -1;
+        end
+        y = b.cells[i - first];
+        if (x.fill != y.fill || x.seq != y.seq || x.t_sent != y.t_sent) begin
+          why = $sformatf("the two channels differ at the leader's cell seq %0d", x.seq);
+          return -1;
+        end
+        if (!y.optional) lead_in = 0;
+        if (y.optional && !y.room_may && !x.optional && i >= k) unfed = 1;
+        else if (x.optional || (y.optional && (!lead_in || y.room_may))) begin
+          string who = x.optional ? "the leader" : "it";
+          why = $sformatf("cell seq %0d may have been discarded by %s", x.seq, who);
+          return -1;
+        end
+      end
+      return k - first;
+    endfunction
+
+    // Channel c comes into play while in step with leader l. Its first byte must follow the
+    // leader's last one, unless the proviso of the rule fails, and then the start is free.
+    function void take_over(int q, TxHyp h, int c, int l);
+      string why = "";
+      int n = 0;
+      h.take_from[c] = -1;
+      h.take_unfed[c] = 0;
+      if (l < 0) return;
+      if (h.mode[l] != 1) why = "the leader is not playing";
+      else begin
+        AddChan a = ach[q][l];
+        int kl = h.ptr[l];
+        int il = h.idx[l];
+        int early = 0;
+        if (h.led[c])
+          foreach (ach[q][c].cells[i])
+            if (ach[q][c].cells[i].t_sent < h.led_since[c] + LOOKUP_NS + INGRESS_NS) early++;
+        if (il >= 48) begin
+          kl++;
+          il = 0;
+        end
+        if (early > m_prefill[q]) why = $sformatf("it may have trimmed %0d cells before it came into step", early);
+        else
+          // an unsettled cell of the leader may yet turn out to be a later one with the same first bytes
+          for (int k = kl; k < a.cells.size() && n < 4; k++) begin
+            bit m = k == kl;
+            if (k > kl) begin
+              if (!h.fresh[l] || il == 0 || il >= 8 || !add_skippable(q, h, l, k - 1)) break;
+              m = !a.cells[k].fill;
+              for (int b = 0; b < il && m; b++)
+                if (add_payload(a.cells[k].cid, a.cells[k].seq, b) != h.pre[l][b] || (a.cells[k].j1 == b) != (a.cells[kl].j1 == b)) m = 0;
+            end
+            if (m) begin
+              bit unfed;
+              int kf = follow_index(q, l, c, k, why, unfed);
+              if (unfed) h.take_unfed[c] = 1;
+              if (kf < 0) begin
+                n = 0;
+                break;
+              end
+              h.take_k[c][n] = kf;
+              h.take_i[c][n] = il;
+              n++;
+            end
+          end
+      end
+      if (n == 0) begin
+        hnote(q, h, $sformatf("add channel %0d comes in after channel %0d with a free start: %s", c, l, why));
+        h.mode[c] = 2;
+        h.sync_n[c] = 0;
+        h.sync_tries[c] = 0;
+        return;
+      end
+      h.take_from[c] = l;
+      h.take_n[c] = n;
+      h.mode[c] = 0;
+    endfunction
+
+    function void take_first(int q, TxHyp h, int c, logic [7:0] d, logic j1);
+      AddChan ch = ach[q][c];
+      int l = h.take_from[c];
+      string want = "";
+      h.take_from[c] = -1;
+      for (int i = 0; i < h.take_n[c]; i++) begin
+        int k = h.take_k[c][i];
+        int b = h.take_i[c][i];
+        AddCell x = ch.cells[k];
+        logic [7:0] e = x.fill ? 8'hFF : add_payload(x.cid, x.seq, b);
+        bit ej = !x.fill && x.j1 == b;
+        if (d == e && j1 == ej) begin
+          string what = x.fill ? "a fill cell" : $sformatf("cell seq %0d", x.seq);
+          hnote(q, h, $sformatf("add channel %0d takes over from channel %0d at %s byte %0d", c, l, what, b));
+          if (!tm_dual[q]) takeovers_checked++;
+          else h.taken++;
+          h.ptr[c] = k;
+          h.idx[c] = b + 1;
+          h.mode[c] = 1;
+          h.counting[c] = 0;
+          h.fresh[c] = 0;
+          h.settle[c] = 0;
+          return;
+        end
+        if (i > 0) want = {want, " or "};
+        want = {want, $sformatf("byte %0d of cell seq %0d (%02h J1 %0b)", b, x.seq, e, ej)};
+      end
+
+      // Without the leader's cell the follower holds nothing, as long as nothing later surely reached it.
+      if (h.take_unfed[c]) begin
+        int k = h.take_k[c][0];
+        bit later = 0;
+        while (k < ch.cells.size() && ch.cells[k].fill) k++;
+        for (int i = k + 1; i < ch.cells.size(); i++)
+          if (!ch.cells[i].optional) later = 1;
+        if (later) begin
+          hnote(q, h, $sformatf("add channel %0d comes in after channel %0d with a free start: cell seq %0d may not have reached it",
+                                c, l, cell_seq(q, c, k)));
+          h.mode[c] = 2;
+          h.sync_n[c] = 0;
+          h.sync_tries[c] = 0;
+          return;
+        end
+        if (d == 8'hFF && !j1) begin
+          hnote(q, h, $sformatf("add channel %0d takes over from channel %0d empty, without cell seq %0d", c, l, cell_seq(q, c, k)));
+          h.ptr[c] = k + 1;
+          h.idx[c] = 0;
+          if (h.counting[c]) h.filler_after_play[c]++;
+          return;
+        end
+      end
+      herr(q, h, $sformatf("add channel %0d takes over from channel %0d with byte %02h (J1 %0b), expected %s", c, l, d, j1, want));
+      h.mode[c] = 2;
+      h.sync_n[c] = 0;
+      h.sync_tries[c] = 0;
     endfunction
 
     function void add_play(int q, TxHyp h, int c, logic [7:0] d, logic j1);
@@ -1902,6 +2137,10 @@ package inchworm_tb_pkg;
       h.played_bytes[c]++;
       if (h.mode[c] == 2) begin
         add_resync(q, h, c, d);
+        return;
+      end
+      if (h.mode[c] == 0 && h.take_from[c] >= 0) begin
+        take_first(q, h, c, d, j1);
         return;
       end
       if (h.mode[c] == 0) begin
@@ -2217,6 +2456,9 @@ package inchworm_tb_pkg;
                          q ? "East" : "West", tm_frame[q]));
           foreach (tm_h[q][pick].msgs[i]) fail(tm_h[q][pick].msgs[i]);
         end
+        foreach (tm_h[q][pick].notes[i]) note(tm_h[q][pick].notes[i]);
+        takeovers_checked += tm_h[q][pick].taken;
+        tm_h[q][pick].notes.delete();
         tm_h[q][0] = tm_h[q][pick];
         tm_h[q][1] = null;
         tm_dual[q] = 0;
@@ -2290,7 +2532,10 @@ package inchworm_tb_pkg;
       if (tm_h[q][0] == null) begin
         tm_h[q][0] = new;
         for (int ts = 0; ts < 12; ts++) tm_h[q][0].last_just_ts[ts] = -100;
-        for (int c = 0; c < 6; c++) tm_h[q][0].last_just_ch[c] = -100;
+        for (int c = 0; c < 6; c++) begin
+          tm_h[q][0].last_just_ch[c] = -100;
+          tm_h[q][0].take_from[c] = -1;
+        end
       end
       tm_bank[q][0] = bank_dir[p];
       tm_dual[q] = fl == 2;
@@ -4809,17 +5054,10 @@ module inchworm_tb;
     wait_all();
     wait_ns(150000.0);
 
-    // Channel b takes up the stream where a leaves it, so the model finds its place by content.
     for (int p = 0; p < 2; p++) begin
       tb.cap_d[p].delete();
       tb.cap_t[p].delete();
       tb.cap_ts[p] = ts[p];
-      for (int h = 0; h < 2; h++)
-        if (tb.tm_h[p][h] != null) begin
-          tb.tm_h[p][h].mode[ch_b[p]] = 2;
-          tb.tm_h[p][h].sync_n[ch_b[p]] = 0;
-          tb.tm_h[p][h].sync_tries[ch_b[p]] = 0;
-        end
     end
     swap_cmd(rs);
     tb.check(rs.got_status == ST_OK, "move SWAP refused");
@@ -5001,6 +5239,7 @@ module inchworm_tb;
     tb.note($sformatf("checked: %0d pass bytes, %0d add bytes, %0d AIS bytes, %0d drop cells, %0d replies, %0d transmit frames",
                       tb.pass_checked, tb.add_checked, tb.ais_checked, tb.drop_cells_checked, tb.n_replies,
                       tb.tm_frames[0] + tb.tm_frames[1]));
+    if (tb.takeovers_checked > 0) tb.note($sformatf("checked: %0d add channels taking over from a leader", tb.takeovers_checked));
     tb.note($sformatf("sent: %0d add cells, %0d requests, %0d other cells; egress: %0d idle, %0d drop, %0d reply cells",
                       tb.n_add_sent, tb.n_req_sent, tb.n_raw_sent, tb.eg_types[0], tb.eg_types[1], tb.eg_types[3]));
     if (tb.errors > 0) $display("BENCH FAIL: %0d errors in test %s", tb.errors, tb.test_name);
