@@ -43,6 +43,7 @@ class AddChannel:
         self.owner = 0
         self.underrun_flag = False
         self.overflow_flag = False
+        self.from_cell = False
         self.empty()
 
     def empty(self):
@@ -116,6 +117,7 @@ class AddChannel:
     # PLAYOUT
     def play(self):
         """Return the next byte and its J1 mark, as one pop of the transmit side."""
+        self.from_cell = False
         if not self.playing:
             if len(self.cells) < self.settings.prefill:
                 return 0xFF, False
@@ -125,6 +127,7 @@ class AddChannel:
             self.underrun_flag = True
             self.notify(UNDERRUN)
             return 0xFF, False
+        self.from_cell = True
         cell = self.cells[0]
         index = self.offset
         data = cell.payload[index]
@@ -135,14 +138,50 @@ class AddChannel:
             self.offset = 0
         return data, j1
 
+    def follow(self, playing, skip):
+        """Keep the read position of the played channel this one is in step with."""
+        self.playing = playing
+        if skip and self.cells:
+            self.offset += 1
+            if self.offset == PAYLOAD_BYTES:
+                self.cells.popleft()
+                self.offset = 0
+
 
 class AddPort:
     """One port's six add channels and their shared registers."""
 
-    def __init__(self, port, notify=None):
+    def __init__(self, port, notify=None, played=None):
         self.port = port
         self.settings = AddSettings()
         self.channels = [AddChannel(self.settings, notify) for _ in range(CHANNELS)]
+        self.played = played or (lambda channel: False)
+
+    # CHANNELS IN STEP
+    def leader(self, number, played=None):
+        """The lowest-numbered played channel with the same valid owner, for an unplayed channel."""
+        if played is None:
+            played = [self.played(channel) for channel in range(CHANNELS)]
+        channel = self.channels[number]
+        if not channel.owner_valid or played[number]:
+            return None
+        for other in range(CHANNELS):
+            peer = self.channels[other]
+            if other != number and played[other] and peer.owner_valid and peer.owner == channel.owner:
+                return other
+        return None
+
+    def in_step(self, number):
+        return self.leader(number) is not None
+
+    def play(self, number):
+        channel = self.channels[number]
+        data, j1 = channel.play()
+        played = [self.played(other) for other in range(CHANNELS)]
+        for other in range(CHANNELS):
+            if self.leader(other, played) == number:
+                self.channels[other].follow(channel.playing, channel.from_cell)
+        return data, j1
 
     def read(self, address):
         offset = address - (OWNER_BASE + 0x100 * self.port)

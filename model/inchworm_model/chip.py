@@ -45,7 +45,8 @@ class Chip:
         self.connections = ConnectionTables()
         self.switch = SwitchController(self.maps, self.connections, self.raise_irq, self.copy_cycles)
         self.drop = {port: DropAssembler(port, self.raise_irq) for port in (WEST, EAST)}
-        self.add = {port: AddPort(port, self.raise_irq) for port in (WEST, EAST)}
+        self.add = {port: AddPort(port, self.raise_irq, lambda channel, port=port: self.maps.channel_used(port, channel))
+                    for port in (WEST, EAST)}
         self.framers = {EAST: AddFramer(self.add[EAST]), WEST: AddFramer(self.add[WEST])}
         self.directions = {
             WE: RingDirection(WE, self.maps, self.switch, self.drop[WEST], self.framers[EAST]),
@@ -94,7 +95,7 @@ class Chip:
         outcomes = {}
         for port in (WEST, EAST):
             for channel in sorted(self.connections.destinations(port, head.byte1)):
-                used = self.maps.channel_used(port, channel)
+                used = self.maps.channel_used(port, channel) or self.add[port].in_step(channel)
                 outcomes[(port, channel)] = self.add[port].channels[channel].receive(
                     head.byte1, head.sequence, head.j1_offset, payload, used)
         return outcomes

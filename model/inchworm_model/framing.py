@@ -28,10 +28,10 @@ class AddFramer:
             return self.add_port.channels[channel_number]
         return None
 
-    def _play(self, channel):
-        if channel is None:
+    def _play(self, channel_number):
+        if self._channel(channel_number) is None:
             return 0xFF, False
-        return channel.play()
+        return self.add_port.play(channel_number)
 
     def _count_frame(self, timeslot, decision):
         self.decision[timeslot] = decision
@@ -60,12 +60,12 @@ class AddFramer:
             if row == POINTER_ROW and column == H3_COLUMN:
                 self._decide(timeslot, channel)
                 if self.decision[timeslot] == NEGATIVE:
-                    data, j1 = self._play(channel)
+                    data, j1 = self._play(channel_number)
                     return data, 1, int(j1)
             return 0x00, 0, 0
         if row == POINTER_ROW and column == FIRST_SPE_COLUMN and self.decision[timeslot] == POSITIVE:
             return 0x00, 0, 0
-        data, j1 = self._play(channel)
+        data, j1 = self._play(channel_number)
         return data, 1, int(j1)
 
 

@@ -244,9 +244,9 @@ class SharedDropChannelTest(unittest.TestCase):
 class BridgedSwapTest(unittest.TestCase):
     """A connection moves from West channel 0 to West channel 2 by a command swap."""
 
-    def test_new_channel_starts_at_its_newest_cells(self):
+    def bridge(self, old_played):
         chip = Chip()
-        chip.write_register(0x0120, (1 << 3) | 0)
+        chip.write_register(0x0120, ((1 << 3) | 0) if old_played else 0)
         chip.write_register(0x1000 + 6, make_entry(0, working=0))
         chip.write_register(0x3000, 0x8006)
         chip.write_register(0x3002, 0x8006)
@@ -256,17 +256,31 @@ class BridgedSwapTest(unittest.TestCase):
         chip.switch.cycle(validate_command=True)
         for sequence in range(10):
             chip.add_cell(add_cell(6, sequence, 0xFF, payload(sequence)))
-        old = chip.add[WEST].channels[0]
-        new = chip.add[WEST].channels[2]
-        self.assertEqual((old.cells_held(), new.cells_held()), (10, 4))
-        first = [old.play()[0] for _ in range(48)]
-        self.assertEqual(bytes(first), payload(0))
+        return chip
+
+    def swap_and_play(self, chip):
         chip.switch.cycle(swap_command=True)
         out = chip.directions[EW].frame(None)
         self.assertTrue(chip.maps.channel_used(WEST, 2))
-        played = bytes(out[position(row, column * 12)][0] for row in range(9) for column in range(3, 90))
-        self.assertEqual(played[:48], payload(6))
+        return bytes(out[position(row, column * 12)][0] for row in range(9) for column in range(3, 90))
+
+    def test_new_channel_continues_where_the_old_one_stopped(self):
+        chip = self.bridge(old_played=True)
+        old = chip.add[WEST].channels[0]
+        new = chip.add[WEST].channels[2]
+        self.assertEqual((old.cells_held(), new.cells_held()), (10, 10))
+        first = bytes(chip.add[WEST].play(0)[0] for _ in range(58))
+        self.assertEqual(first, payload(0) + payload(1)[:10])
+        self.assertEqual(new.cells_held(), 9)
+        played = self.swap_and_play(chip)
+        self.assertEqual(played[:38 + 48], payload(1)[10:] + payload(2))
         self.assertEqual(new.cells_held(), 0)
+
+    def test_new_channel_without_a_played_peer_starts_at_its_newest_cells(self):
+        chip = self.bridge(old_played=False)
+        self.assertEqual(chip.add[WEST].channels[2].cells_held(), 4)
+        played = self.swap_and_play(chip)
+        self.assertEqual(played[:48], payload(6))
 
 
 class HoldOffTest(unittest.TestCase):
