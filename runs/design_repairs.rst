@@ -138,11 +138,27 @@ group, place, orientation, cell, instance and whether every input is still on it
 group's tie net. On the spare stage's database of the ``pre`` build it listed 161
 groups and 1,288 cells, none untied.
 
-What was not run
-----------------
+Bench and model of the follower rule
+------------------------------------
 
-* The reference model under ``model/`` was not changed for the follower rule.
-* The bench's model of add channels expected every channel to start at a cell's first
-  byte, so ``ready,backpressure``, where protection channels share their connection's
-  owner, failed on the mended RTL with four such starts until the model followed the
-  new rule.
+The bench's model of add channels expected every channel to start at a cell's first
+byte, so ``ready,backpressure``, where protection channels share their connection's
+owner, failed on the mended RTL with four such starts. The model now works out each
+channel's leader from the ``OWNER`` registers and transmit maps it wrote, and a
+channel that comes into play in step with its leader must start with the byte after
+the leader's last one. The start is free only where the bench cannot tell that both
+channels held the same cells, with a note that says why; no run printed one.
+
+.. code-block:: text
+
+   [253.280 us] East transmit frame 4: add channel 1 takes over from channel 0 at cell seq 49175 byte 15
+   [253.331 us] East transmit frame 4: add channel 5 takes over from channel 4 at cell seq 22664 byte 8
+   [255.345 us] West transmit frame 4: add channel 1 takes over from channel 0 at cell seq 49175 byte 28
+   [255.396 us] West transmit frame 4: add channel 5 takes over from channel 4 at cell seq 22664 byte 21
+   c3ccdd5: ERROR East transmit frame 4: add channel 1 takes over from channel 0 with byte 2d (J1 0),
+            expected byte 15 of cell seq 49175 (71 J1 0)
+
+The reference model under ``model/`` follows the rule too: an unplayed channel in step
+with a played one skips the bytes its leader plays and is not trimmed. Its bridged swap
+test now continues mid-cell and fails on the old model; a second test keeps the
+``PREFILL`` start for a channel with no played peer (96 tests).
