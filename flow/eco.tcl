@@ -79,12 +79,16 @@ global_route -start_incremental
 # (flow/eco_clock.tcl), delay cells in front of the scan pins that miss hold under the
 # shift constraints (flow/eco_shift.tcl), and the drivers and buffers that the slew and
 # capacitance limits want at all three corners (flow/eco_electrical.tcl). Their steps
-# are replayed here in the same order. The second round replays its own clock-pin,
-# electrical, setup sizing and transmit pad hold steps here, ahead of the parasitics:
-# it repairs nothing afterwards, and its delay cells stopped on estimates laid under
-# the resized cells (EST-0104, inconsistent parasitics state).
+# are replayed here in the same order, ahead of the parasitics: a buffer put in front of
+# a single load pin stops on placement estimates laid under the extracted wires
+# (EST-0104, inconsistent parasitics state), as the second round's delay cells did.
+# The second round replays its own clock-pin, electrical, setup sizing and transmit pad
+# hold steps here too.
 if {$eco_round == 1} {
     source $out/eco_bypass_edits.tcl
+    source $out/eco_clock_edits.tcl
+    source $out/eco_shift_edits.tcl
+    source $out/eco_electrical_edits.tcl
 } else {
     source $out/eco2_clock_edits.tcl
     source $out/eco2_electrical_edits.tcl
@@ -92,23 +96,16 @@ if {$eco_round == 1} {
     source $out/eco2_ports_edits.tcl
 }
 
-# Placement estimates go under the extracted wires: a net that a step below changes is
-# estimated again from placement, where with extracted wires alone a new net had no wire
-# at all. On the third pass the ECO's clock buffer drove 200 fF that its hold repair did
-# not see (0.038 ns hold miss at sign-off), and a fanout buffer of repair_design drove
-# 303 fF (capacitance miss in shift mode). A probe on the third routed database read
-# the same worst slacks with and without the estimates underneath. The bypasses come
-# before: they change connections outside the repair's own commands, and with estimates
-# in place the next repair command stops on them (EST-0104, inconsistent parasitics
-# state). Their nets keep the extracted wires from before the bypass.
+# Placement estimates go under the extracted wires, so a net that the steps above or
+# the repair below create has a wire: with extracted wires alone a new net had none. On
+# the third pass the ECO's clock buffer drove 200 fF that its hold repair did not see
+# (0.038 ns hold miss at sign-off), and a fanout buffer of repair_design drove 303 fF
+# (capacitance miss in shift mode). A probe on the third routed database read the same
+# worst slacks with and without the estimates underneath. A net whose pins the steps
+# above changed keeps its extracted wires from before the change.
 estimate_parasitics -placement
 foreach corner $flow_corners {
     read_spef -corner $corner $out/${eco_name}_$corner.spef
-}
-if {$eco_round == 1} {
-    source $out/eco_clock_edits.tcl
-    source $out/eco_shift_edits.tcl
-    source $out/eco_electrical_edits.tcl
 }
 
 # REPAIR
