@@ -117,16 +117,18 @@ if {$eco_round == 1} {
     # Delay cells stand only for hold, and most of them on shift paths that this session
     # does not time: on the third pass repair_design made a chain head's delay cell a plain
     # buffer, and the head missed shift hold by 0.159 ns after the ECO (runs/eco_first.rst).
-    # They keep their size through the repair.
+    # They keep their size through the repair. In repair_design each delay cell has a
+    # footprint of its own, so matching footprints keeps it: a dont_touch delay cell among
+    # a net's loads stops repair_design when it buffers part of them (RSZ-3006).
     set delay_cells [get_cells -filter {ref_name =~ sg13g2_dlygate*} *]
-    set_dont_touch $delay_cells
-    utl::info FLW 79 "[llength $delay_cells] delay cells kept through the repair"
     # The scan enable is constant under the functional constraints as well; its tree is
     # judged here, since the shift mode uses it (a fanout buffer on it drove 303 fF on the
     # third pass).
     unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_design
+    repair_design -match_cell_footprint
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_dont_touch $delay_cells
+    utl::info FLW 79 "[llength $delay_cells] delay cells kept through the setup repair"
 
     # The repair commands also leave placement estimates on some nets that end as they were,
     # and the kit's wire values put some signal nets at twice their extracted capacitance.
