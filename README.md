@@ -18,7 +18,20 @@ utilization as built, which the command does not measure, misses (62.8 % of the 
 against 53 %, also in `signoff/pending`). The run ended `SIGNOFF OPEN inchworm (not signed off): 30
 passed; open: exceptions`.
 
-The RTL is frozen at `da8e031`. Formal checks of the core's reset crossings had found
+The layout shown and its figures below are those of the eleventh pass, built from the
+RTL of `da8e031`. The RTL since `e431135` mends five faults of that layout (`runs/design_repairs.rst`): the transmit FIFO now re-centres after a line
+clock stall that left its level high (`line_tx`), a configuration reply that has waited
+behind 63 drop cells takes the next egress slot (`fabric_tx`), the add channel buffers
+elaborate cleanly at `CHANNELS` 4 and 5 (`tsi`), an unplayed channel that shares its
+owner with a played one keeps its read position in step with it, so a swap onto it is
+byte-exact (review case S6, `tsi`), and `make views` writes the spare-cell map from the
+final database. Each of the four RTL mends has a bench test that fails on the RTL
+before it (`stall`, `reply_overload`, `channels4` in `make bench-channels4`, and
+`move_fed`). The mends add 3,488 logic cells, nearly all of them the followers of `tsi`.
+No layout of the mended RTL has been signed off yet: it is open until the twelfth pass
+lands.
+
+Before them the RTL was frozen at `da8e031`. Formal checks of the core's reset crossings had found
 nine faults in the RTL frozen before it (`566f312`) that a reset of one domain alone
 can trigger when it asserts inside a cycle of another domain's clock and a register
 there takes a mix of old and new values: two in the drop path
@@ -205,8 +218,14 @@ Open (each with its figure in `signoff/pending`):
 * The three SPEF files are equal, since the platform has one set of extraction rules.
 * The size is 46,087 logic cells against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
-* Weaknesses found and not yet covered: a bridged channel that is not played is prompt
-  but not byte-exact after a swap (review case S6); outside any reset, a drop
+* Weaknesses found and not yet covered: a swap onto a channel that follows a played
+  one is not byte-exact when the new channel was fed for less than the old one's fill,
+  when one of them discarded a cell the other stored or restarted its sequence, after
+  an `OWNER` write on either, or when the new channel's first byte is due within about
+  50 core cycles of its leader finishing a cell, before it has aligned; head sequence
+  numbers are compared modulo 256; the transmit FIFO's re-centre threshold (8 entries
+  for 32 core cycles) rests on the levels a probe read in the twelve bench runs, 4 to
+  6; outside any reset, a drop
   channel disabled and enabled again in the two cycles after a cell's last byte restarts
   its sequence numbers while that cell's header waits, so the cell carries number 0 (a
   bounded run with configuration requests at any pace; whether requests can come that
@@ -253,7 +272,9 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It checks the locked limits, `design.json`, the testbench, coverage and mutants with the
-sign-off command, runs the model tests, the copy-start rule's proof with its
+sign-off command, runs the model tests, lints the core at four, five and six channels
+(`make lint-channels`, which fails on any select out of range), runs the bench again
+with the core built for four channels (`make bench-channels4`), the copy-start rule's proof with its
 self-test, the drop-slot proof, the core's reset-crossing proofs and the FIFO
 reset-edge proofs with their self-tests, takes the flow through detailed placement (with
 the floorplan check) and scan stitching (with the early sign-off, which needs the
@@ -304,7 +325,7 @@ with the OpenROAD flow scripts' platform data in `$FLOW_HOME`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; `inchworm.v` is the chip with its pads |
-| `tb/` | top-level testbench, twelve runs selected by `+test=NAME` |
+| `tb/` | top-level testbench, twelve runs selected by `+test=NAME` (a comma list runs tests in turn), and simple pad and buffer models for the four-channel build |
 | `model/`, `tests/` | reference model and its unit tests; scan shift and four-state simulations; the copy mutant's proof in `tests/formal/`; `tests/cases/` holds test data |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their settings |
