@@ -279,7 +279,10 @@ self-test, the drop-slot proof, the core's reset-crossing proofs and the FIFO
 reset-edge proofs with their self-tests, takes the flow through detailed placement (with
 the floorplan check) and scan stitching (with the early sign-off, which needs the
 stitched scan inputs), simulates a shift through all eight chains and runs the
-four-state simulation and its self-test.
+four-state simulation and its self-test. The nineteen steps run in four lanes side by
+side (sign-off groups; model, lint and four-channel bench; proofs; flow and its checks),
+each lane's steps in order, with each step's time in the log; the run fails if a step
+fails or a lane ends before its last step.
 
 `make prove-add-steer-copy` runs the equivalence proof of the add-steering copy
 mutant with SymbiYosys (about 5 min) and fails unless it ends PASS. Its assumption on
