@@ -30,7 +30,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan pdn global-place place scan spares cts global-route route eco eco2 \
-        final gds views early check-floorplan check-layout check-head-bound check-layout-selftest \
+        final gds views early check-floorplan check-layout check-head-bound area-breakdown check-layout-selftest \
         check-floorplan-selftest signoff scan-shift scan-shift-final scan-shift-selftest \
         xcheck xcheck-selftest lint-channels model-test prove-add-steer-copy prove-add-steer-copy-selftest \
         prove-switch-ctrl-copy prove-switch-ctrl-copy-selftest drop-slot-crossings \
@@ -303,6 +303,11 @@ lint-channels:
 check-head-bound: $(OUT)/final.odb
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(OUT)/final.odb $(OPENROAD_RUN) -log $(LOGS)/check_head_bound.log scripts/check_head_bound.tcl
+
+# Where the area goes, by the stage that added each cell, as shares of the L.
+area-breakdown: $(OUT)/final.odb
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(OUT)/final.odb $(OPENROAD_RUN) -log $(LOGS)/area_breakdown.log scripts/area_breakdown.tcl
 
 check-layout: $(OUT)/final.odb
 	@mkdir -p $(LOGS)
