@@ -601,9 +601,13 @@ Core
   bring the rows to 95.7 % (``make check-layout`` on that database). On the tenth pass
   (``runs/signoff_tenth.rst``), and on the eleventh, its clean-checkout rebuild
   (``runs/signoff_eleventh.rst``), the check measures the L at 3,300,156 um2 and cells and
-  macros at 62.8 % of it, 1.340 mm2 of logic cells in 65,462 instances.
-* The northeast region has no rows, cells, macros or core straps. It is 794.4 by
-  1,043.0 um inside the pads, more than a third of the 2,080 um interior each way. A
+  macros at 62.8 % of it, 1.340 mm2 of logic cells in 65,462 instances. The twelfth
+  pass (``runs/signoff_twelfth.rst``), with 3,455 more logic cells in synthesis, has
+  the largest L that keeps the region: west arm 1,356.0 um wide, 3,398,983 um2, 53.1 %
+  at the floorplan and 63.0 % as routed, 1.408 mm2 of logic cells in 69,590 instances.
+* The northeast region has no rows, cells, macros or core straps. On the twelfth pass
+  it is 693.6 by 1,043.0 um inside the pads, at least a third of the 2,080 um interior
+  (693.3 um) each way. A
   routing channel stays between it and the pads for the east and north pads beside it.
   Routing obstructions on Metal1 to Metal5 cover the region up to the L's outer edges,
   so that no signal wire crosses it; the channel of about 30 um between those edges

@@ -345,6 +345,13 @@ Overflow is global routing's total.
      - +0.032 (sign-off); output hold +0.114
      - 0 (sign-off DRC)
      - SIGNOFF OPEN, 30 groups passed, exceptions open on its ``tool:`` row; every database byte for byte the tenth pass's; own checks through make: layout 9 of 10 (utilization 62.8 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_eleventh.rst``
+   * - twelfth_pass
+     - e431135, flow of 04ec459, fresh clone and empty build folder
+     - make views, then the whole sign-off command (not ended at the stop)
+     - met (sign-off slack 39 of 39)
+     - met (sign-off slack 39 of 39)
+     - DRC not reported; LVS 27 of 27
+     - sign-off clocks FAIL: port skew of clk_fab 0.546 ns against 0.5; exceptions open on its ``tool:`` row; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_twelfth.rst``
    * - trial_grt_delay_cells
      - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
      - global route, from the eleventh pass's ``cts.odb``
@@ -367,7 +374,8 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_sixth.rst``, ``cts_gated_trees.rst``, ``signoff_seventh.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
 ``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
-``fifo_reset_edge.rst``, ``signoff_tenth.rst``, ``port_delay_cells.rst``, ``signoff_eleventh.rst``.
+``fifo_reset_edge.rst``, ``signoff_tenth.rst``, ``port_delay_cells.rst``, ``signoff_eleventh.rst``,
+``design_repairs.rst``, ``signoff_twelfth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

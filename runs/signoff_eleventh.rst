@@ -169,4 +169,4 @@ Not run or not mended
   dates: the platform has one set of extraction rules, which the command scales by
   1.12 and 0.88 for its own max and min RC.
 
-The final stage's picture of this database is byte for byte ``routed.png``.
+The final stage's picture of this database is byte for byte ``routed_eleventh.png``.

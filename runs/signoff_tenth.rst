@@ -216,4 +216,4 @@ Not run or not mended:
 * The second round's legalization with unchanged cells locked failed (DPL-0036) and
   ran with every cell free.
 
-The final stage's picture of this database is ``routed.png``.
+The final stage's picture of this database is ``routed_eleventh.png`` (the eleventh pass rebuilt it byte for byte).

@@ -11,7 +11,7 @@
 #   ties            tie-high and tie-low cells (one per flop without a reset, and the SRAMs' ties)
 #   clock tree      the tree builder's buffers and loads, clock repair (clkbuf*, clkload*, grt_clock_*)
 #   hold and delay  hold repair and the port delay cells (hold*, port_hold_*, any dlygate)
-#   repair buffers  buffers and inverters added by electrical and setup repair
+#   repair buffers  buffers and inverters added by electrical and setup repair, the ECO rounds' too
 #   flops           flip-flops and latches from synthesis
 #   clock gates     gating cells from synthesis
 #   logic           every other cell from synthesis
@@ -42,7 +42,8 @@ proc classify {name master} {
     if {[regexp {^sg13g2_tie(hi|lo)} $master]} { return ties }
     if {[regexp {^(clkbuf|clkload|grt_clock_)} $name]} { return "clock tree" }
     if {[regexp {^(hold|port_hold_)} $name] || [string match sg13g2_dlygate* $master]} { return "hold and delay" }
-    if {[regexp {^(place|fanout|rebuffer|split|wire|load_slew|max_cap|max_length|input|output)[0-9]} $name]} {
+    if {[regexp {^(place|fanout|rebuffer|split|wire|load_slew|max_cap|max_length|input|output)[0-9]} $name]
+        || [regexp {^eco[0-9]*_} $name]} {
         return "repair buffers"
     }
     if {[regexp {^sg13g2_(s?dfr|s?dfrbp|dllr|dlh|dll|sdfbb|dfrbpq)} $master]} { return flops }

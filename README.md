@@ -10,16 +10,26 @@ in an L-shaped core inside an 88-pad ring.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**: the whole sign-off run of the current layout ends
-OPEN, not PASS. Every group that judges the design and the layout passes, among them
-slack, electrical, clocks, crossings, DRC and LVS; the exceptions group stays open on
-one row that `signoff/pending` lists as a fault of the command (`tool:`), and
-utilization as built, which the command does not measure, misses (62.8 % of the L
-against 53 %, also in `signoff/pending`). The run ended `SIGNOFF OPEN inchworm (not signed off): 30
-passed; open: exceptions`.
+The chip is **not signed off**. The current layout, the twelfth pass
+(`runs/signoff_twelfth.rst`), is of the mended RTL of `e431135`, and its whole sign-off
+run fails one item: the clocks group's port skew of `clk_fab` in the functional mode at
+the slow corner is 0.546 ns against at most 0.5 ns (the register of `fab_in_ready` is
+clocked at 1.763 ns against a mean of 2.31 ns; 3 of 19 fabric port registers lie over
+the bound). The exceptions group stays open on the row that `signoff/pending` lists as
+a fault of the command (`tool:`), and utilization as built, which the command does not
+measure, misses (63.0 % of the L against 53 %, also in `signoff/pending`). The run had
+not ended when this session stopped: by 09:31 lock, design, size, structure, equiv,
+antenna, crossings, placement, bench, coverage, parasitics, electrical, slack, corners,
+grid, constrained, sdc, routing, macros, power, LVS, IR and gatesim had passed, clocks
+had failed and exceptions was open; DRC, mutants, goals, faults, rtl and record had not
+reported, so they are not judged on this layout, and `runs/signoff.csv` was not
+written again (it holds the eleventh pass's figures).
+The eleventh pass, of the RTL of `da8e031`, ended OPEN with every other group passing
+(`runs/signoff_eleventh.rst`); its layout has the five faults below and is no longer
+the hand-off.
 
-The layout shown and its figures below are those of the eleventh pass, built from the
-RTL of `da8e031`. The RTL since `e431135` mends five faults of that layout (`runs/design_repairs.rst`): the transmit FIFO now re-centres after a line
+The RTL of the twelfth pass mends five faults of the eleventh
+(`runs/design_repairs.rst`): the transmit FIFO now re-centres after a line
 clock stall that left its level high (`line_tx`), a configuration reply that has waited
 behind 63 drop cells takes the next egress slot (`fabric_tx`), the add channel buffers
 elaborate cleanly at `CHANNELS` 4 and 5 (`tsi`), an unplayed channel that shares its
@@ -27,9 +37,8 @@ owner with a played one keeps its read position in step with it, so a swap onto 
 byte-exact (review case S6, `tsi`), and `make views` writes the spare-cell map from the
 final database. Each of the four RTL mends has a bench test that fails on the RTL
 before it (`stall`, `reply_overload`, `channels4` in `make bench-channels4`, and
-`move_fed`). The mends add 3,488 logic cells, nearly all of them the followers of `tsi`.
-No layout of the mended RTL has been signed off yet: it is open until the twelfth pass
-lands.
+`move_fed`). The mends add 3,455 logic cells in synthesis (49,876 against 46,421),
+nearly all of them the followers of `tsi`.
 
 Before them the RTL was frozen at `da8e031`. Formal checks of the core's reset crossings had found
 nine faults in the RTL frozen before it (`566f312`) that a reset of one domain alone
@@ -43,45 +52,43 @@ through synthesis. On `da8e031` the bench passes 18 of 18, coverage 99.3 % of li
 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the known survivor), and
 every reset-crossing check passes by k-induction while failing on the old timing.
 
-The figures below are from the eleventh pass (`runs/signoff_eleventh.rst`): one
-command, `make signoff`, in a fresh clone of `c4dcc59` beside the project's checkout
-on an empty build folder, with the Makefile's default thread counts. It rebuilt every
-stage from synthesis to the GDS and the hand-off views in 3 h 26 min, ran the whole
-sign-off command with the locked limits compared (1 h 07 min) and then the project's
-own checks through `make`: `check-layout` 9 of 10 (utilization the miss, so
-`make signoff` exits 1 on it), `scan-shift-final` 8 of 8, `xcheck` 34 of 34,
-`check-head-bound` 5 of 5. Every database, the netlists and the GDS came out byte for
-byte as in the tenth pass (`runs/signoff_tenth.rst`), whose first ECO round was built
-at `caea90d` and its second round and later stages at `64183af`, so the flow repeats
-exactly at these thread counts and the picture above is this layout's. The commits
-after `c4dcc59` change records, this file and the pending texts only. Two trials on
-the transmit pad delay cells ran beside it and are not in the flow
-(`runs/port_delay_cells.rst`). A clean-clone CI run of `ce85681` with an empty HOME
-passed 17 of 17 steps in 9 min 54 s; the commit after it changes this line only.
+The figures below are from the twelfth pass (`runs/signoff_twelfth.rst`): in a fresh
+clone of `04ec459` beside the project's checkout, on an empty build folder, `make views`
+with the Makefile's default thread counts built every stage from synthesis to the GDS
+and the hand-off views in 4 h 45 min (synthesis to detailed routing as at `e431135`;
+the first ECO round's steps of `05f400f` and `f56e78a` and the second round's of
+`04ec459`; no hand edit and no metal patch), then the whole sign-off command ran with
+the locked limits compared and `--record` (started 08:17), and the project's own checks
+ran through `make` on the final database: `check-layout` 9 of 10 (utilization the
+miss), `scan-shift-final` 8 of 8, `xcheck` 34 of 34, `check-head-bound` 5 of 5. The
+commits after `04ec459` change CI, records, this file, the pending texts and
+`make area-breakdown` only. A clean-clone CI run of `f8c161d` (the four lanes,
+before a lane that dies was counted as a failure) with an empty HOME passed 19 of 19
+steps in 781 s beside the layout run; the same steps in one lane had taken 1,591 s.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met, WNS +0.038 ns (a clock gate's enable) | sign-off slack |
-| Hold, functional | slow and fast | met, worst +0.032 ns fast, +0.072 ns typical, +0.096 ns slow; output hold +0.114 ns fast | sign-off slack |
-| Scan shift at 25 MHz | setup and hold at every corner | met: setup +2.724 ns slow, hold +0.032 ns fast | sign-off slack, mode shift |
-| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | met in every corner; port skew at most 0.19 ns (functional, slow) | sign-off slack and clocks |
-| Clock slew | at most 150 ps at typical | 134.5 ps at the worst of 10,854 clock pins | sign-off clocks |
+| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met: slack group 39 of 39 in the twelfth pass's run (its worst-slack figure is in the report the unfinished run had not written; the eleventh pass read +0.038 ns) | sign-off slack |
+| Hold, functional | slow and fast | met: slack group 39 of 39, output hold included (figures as for setup; the eleventh pass read +0.032 ns fast) | sign-off slack |
+| Scan shift at 25 MHz | setup and hold at every corner | met: slack group 39 of 39 | sign-off slack, mode shift |
+| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | budgets met (slack); port skew **missed**: `clk_fab`, functional, slow, 0.546 ns against 0.5 ns | sign-off slack and clocks |
+| Clock slew | at most 150 ps at typical | met (24 of 25 clocks items pass; the failing one is the port skew) | sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | sign-off electrical |
-| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 1.22 % (14.7 mV, VSS) at 141.4 mW, the peak workload | sign-off power and ir |
+| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.77 % (9.19 mV, VSS; VDD 0.48 %, 5.72 mV) at 61.6 mW, activity counted over the workload run's steady state, 127,999 to 514,325 ns | sign-off power and ir |
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 46,421 logic cells in synthesis (10,854 flip-flops); 65,462 placed without fill and decap | sign-off size, `check-layout` |
-| Utilization | 53 % | 53.0 % at the floorplan; 62.8 % of the L as built | floorplan report, `check-layout` |
+| Size | about 31,000 cells | 49,876 logic cells in synthesis (11,260 flip-flops); 69,590 placed without fill and decap | sign-off size, `check-layout` |
+| Utilization | 53 % | 53.1 % at the floorplan; 63.0 % of the L as built (missed) | floorplan report, `check-layout`, `make area-breakdown` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
-| Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 791.5 x 1,043.0 um, free of cells, straps and signal wires | `check-layout` |
-| Spare cells | at least 1.5 %, every flop within 150 um | 1,127 cells, 1.72 %; worst flop 124.6 um | `check-layout` |
-| Scan | full scan, eight chains on functional pads | 8 chains, 10,854 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
-| Antennas | fixed | 0 violations | sign-off antenna |
+| Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 693.6 x 1,043.0 um (a third of the 2,080 um interior is 693.3), free of cells, straps and signal wires | `check-layout` |
+| Spare cells | at least 1.5 %, every flop within 150 um | 1,176 cells in 168 groups with 168 ties, 1.69 %; worst flop 126.3 um; map in the hand-off views | `check-layout`, `make views` |
+| Scan | full scan, eight chains on functional pads | 8 chains, 11,260 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
+| Antennas | fixed | 0 violations (antenna 1 of 1) | sign-off antenna |
 | LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
-| DRC | clean on the merged GDS, no waivers | 0 violations in the kit's decks; the command leaves out, as inside the kit's black boxes, 1,015 markers where bond pads meet their I/O cells (Pad.fR rules) | sign-off drc |
+| DRC | clean on the merged GDS, no waivers | not judged on the twelfth pass: the group had not reported when the session stopped (the eleventh pass: 0 violations) | sign-off drc |
 
 ## What is closed and what is open
 
@@ -89,7 +96,11 @@ Closed:
 
 * Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
   (`doc/design_review.rst`); the reference model and its 95 tests.
-* RTL frozen at `da8e031`, which adds only the reset-crossing fix to `566f312`: bench
+* The RTL of `e431135` with the five mends (`runs/design_repairs.rst`): in the twelfth
+  pass's sign-off run bench 18 of 18 (with the tests `stall`, `reply_overload` and
+  `move_fed`), coverage 3 of 3 (mutants had not reported when the session stopped); in CI the same groups, the core's lint at four,
+  five and six channels and the bench at four channels (`channels4`) pass.
+* RTL of `da8e031`, which adds only the reset-crossing fix to `566f312`: bench
   18 of 18, coverage 99.3 % of lines and 98.2 % of branches, mutants 30 of 30 and 19 of
   20 in control, in CI and in the tenth and eleventh passes' sign-off. Before it, at `566f312`, the
   twelve bench runs pass, among them the pin-driven
@@ -167,23 +178,37 @@ Closed:
   taken out of the SDC), and the layout check (9 of 10 on this database, utilization
   the miss).
 
-Open (each with its figure in `signoff/pending`):
+Open (the exceptions row and utilization with their figures in `signoff/pending`; the
+port skew is a failing item of the sign-off run and is not listed there):
+
+* Clock port skew of the twelfth pass: the sign-off run's clocks group fails
+  `port_skew/func/slow_1p08V_125C/clk_fab` at 0.546 ns against at most 0.5 ns; the
+  register of `fab_in_ready` is clocked at 1.763 ns against a mean of 2.31 ns, and 3 of
+  the 19 fabric port registers lie over the bound. The eleventh pass met it (at most
+  0.19 ns). Neither ECO round plans port skew: their clock steps mend clock-pin slew
+  only. It needs an ECO step on the routed database that delays the early port
+  registers' clock pins, then sign-off again; it was not started in this session.
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
   passes and the group run alone at `680e449`, on the seventh pass's database at
   `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
-  the ninth and tenth passes' whole runs and the eleventh pass's `make signoff` from
-  a clean checkout, with signoff 1.6d, gave the same result. This is listed as a fault of the command (`tool:` row);
+  the ninth and tenth passes' whole runs, the eleventh pass's `make signoff` from
+  a clean checkout and the twelfth pass's whole run, with signoff 1.6d, gave the same
+  result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
-* Utilization as built is 62.8 % (tenth and eleventh passes; 62.9 % on the eighth): placement repair, hold buffers, clock trees, spare
-  cells, ties and antenna diodes add 32 % to the synthesized area, two thirds of it in
-  the clock trees (`runs/cts_gated_trees.rst`). The largest L that keeps the northeast
-  region (3.40 mm2) would hold these cells at 60.9 %, and 53 % in it leaves only 5.5 %
-  over the synthesized cells for everything the flow adds. Three clock-tree trials
-  saved at most 1.9 points and were not taken into the flow. Meeting 53 % as built
-  needs fewer cells (the `CHANNELS` decision below) or a target read at the floorplan,
-  where the L is sized to 53.0 %; both are decisions for the specification's owner.
+* Utilization as built is 63.0 % on the twelfth pass (62.8 % on the tenth and eleventh,
+  62.9 % on the eighth). `make area-breakdown` on its final database: synthesis gives
+  53.1 % of the L (macros 21.56, flip-flops 21.04, clock gates 0.81, other logic 9.66
+  points), and the stages after it add 9.9 points, of which the clock trees 6.06
+  (5,153 cells, 4,348 of them `sg13g2_buf_16`), repair buffers 1.85 (8,223 cells), tie
+  cells 0.80 (3,741: one per flop without a reset and the SRAMs' ties), spares 0.61 and
+  hold and delay cells 0.60 (`runs/signoff_twelfth.rst`). The largest L that keeps the
+  northeast region (3.40 mm2) is the one built. Three clock-tree trials saved at most
+  1.9 points and were not taken into the flow (`runs/cts_gated_trees.rst`). Meeting 53 %
+  as built needs fewer cells (the `CHANNELS` decision below) or a target read at the
+  floorplan, where the L is sized to 53.1 %; both are decisions for the specification's
+  owner.
 * The ECO session's timing of the nets that it changes is an estimate: new nets carry
   placement estimates, and the nets of a delay bypass keep the extracted wires from
   before the bypass. Sign-off judges the result. On the tenth pass the first round's
@@ -196,13 +221,14 @@ Open (each with its figure in `signoff/pending`):
   not mended, since a change at global route needs a new layout. A trial that keeps
   the delay cells through that repair kept 49 of 49 and left the fabric ports' output
   hold at -0.07 ns instead of -0.94 ns at the fast corner, judged at global route only
-  (`runs/port_delay_cells.rst`). The flow's own port
-  report after the final stage reads `e_tx_data[3]`, `[5]` and `[6]` at -0.05 ns and
-  `e_tx_data[4]` and `w_tx_data[0]` at -0.01 ns at the fast corner (this item first
-  named `w_tx_data[0]` alone, a misreading), where sign-off reads every transmit port
-  met.
+  (`runs/port_delay_cells.rst`). On the twelfth pass the flow's own port report after
+  the final stage reads `e_tx_data[3]`, `[4]`, `[6]` and `[0]` at -0.10, -0.07, -0.06
+  and -0.04 ns at the fast corner (two corners loaded), where the sign-off run's slack
+  group passes every output hold item.
 * The second ECO round's legalization with unchanged cells locked fails (DPL-0036)
-  and runs with every cell free, since the round puts its delay cells at the pads.
+  and runs with every cell free, since the round puts its delay cells at the pads; on
+  the twelfth pass the first round's did too (172 decap cells made room, 174 nets
+  rerouted), and so did the second's (138 decap cells, 41 nets).
   A trial that puts them at their drivers legalized with the other cells locked
   (`runs/port_delay_cells.rst`); it is not in the flow.
 * The hand-off SPEF files of the three corners are equal apart from their names: the
@@ -216,7 +242,7 @@ Open (each with its figure in `signoff/pending`):
   18 of its faults on the placed database, with all nine checks passing the clean
   input.
 * The three SPEF files are equal, since the platform has one set of extraction rules.
-* The size is 46,087 logic cells against the planned 31,000; `CHANNELS` stays 6, the
+* The size is 49,876 logic cells against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: a swap onto a channel that follows a played
   one is not byte-exact when the new channel was fed for less than the old one's fill,
