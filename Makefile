@@ -72,7 +72,8 @@ ROUTE_INPUTS := $(OUT)/global_route.odb flow/route.tcl flow/repair.tcl flow/timi
 ECO_INPUTS := $(OUT)/route.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_electrical.tcl \
               flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc
 ECO2_INPUTS := $(OUT)/eco.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_electrical.tcl \
-               flow/eco_timing.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_lib.tcl flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+               flow/eco_timing.tcl flow/eco_skew.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_lib.tcl \
+               flow/repair.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 FINAL_INPUTS := $(OUT)/eco2.odb flow/final.tcl flow/ports.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 
 define stamp
@@ -163,8 +164,9 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	@cat $(REPORTS)/eco_before.txt
 
 # The second round judges the first round's database on its own extracted wires and
-# mends the clock pins, slew and capacitance limits, setup (cells sized up in place) and
-# transmit pad hold that it still misses.
+# mends the clock pins, slew and capacitance limits, setup (cells sized up in place), the
+# clock arrival of port registers far before their clock's mean, and transmit pad hold
+# that it still misses.
 $(OUT)/eco2.odb: $(OUT)/eco2.stamp
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_extract.log flow/eco_extract.tcl > /dev/null
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_clock.log flow/eco_clock.tcl > /dev/null
@@ -173,6 +175,9 @@ $(OUT)/eco2.odb: $(OUT)/eco2.stamp
 	@tail -1 $(LOGS)/eco2_electrical.log
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_timing.log flow/eco_timing.tcl > /dev/null
 	@cat $(REPORTS)/eco2_timing.txt
+	ECO_ROUND=2 CORNER=slow $(OPENROAD_RUN) -log $(LOGS)/eco2_skew_slow.log flow/eco_skew.tcl > /dev/null
+	ECO_ROUND=2 CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/eco2_skew_fast.log flow/eco_skew.tcl > /dev/null
+	@tail -1 $(REPORTS)/eco2_skew_slow.txt
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(LOGS)/eco2_ports.log flow/eco_ports.tcl > /dev/null
 	@tail -1 $(LOGS)/eco2_ports.log
 	ECO_ROUND=2 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl > $(LOGS)/eco2.log 2>&1
