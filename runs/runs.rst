@@ -352,6 +352,13 @@ Overflow is global routing's total.
      - met (sign-off slack 39 of 39)
      - DRC not reported; LVS 27 of 27
      - sign-off clocks FAIL: port skew of clk_fab 0.546 ns against 0.5; exceptions open on its ``tool:`` row; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_twelfth.rst``
+   * - thirteenth_pass
+     - e431135, flow of 57b9d5d (second ECO round with the port register clock cells), in the twelfth pass's clone
+     - make views from the second ECO round (earlier stages' inputs unchanged), then the whole sign-off command
+     - met (sign-off slack 39 of 39; +0.103 slow)
+     - met (sign-off slack 39 of 39; +0.035 fast)
+     - DRC 0 (3 of 3); LVS 27 of 27
+     - sign-off clocks 25 of 25 (functional port skew at most 0.373 ns); SIGNOFF OPEN, 29 groups passed; exceptions open on its ``tool:`` row; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_thirteenth.rst``
    * - trial_grt_delay_cells
      - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
      - global route, from the eleventh pass's ``cts.odb``
@@ -375,7 +382,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
 ``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
 ``fifo_reset_edge.rst``, ``signoff_tenth.rst``, ``port_delay_cells.rst``, ``signoff_eleventh.rst``,
-``design_repairs.rst``, ``signoff_twelfth.rst``.
+``design_repairs.rst``, ``signoff_twelfth.rst``, ``signoff_thirteenth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

@@ -10,25 +10,25 @@ in an L-shaped core inside an 88-pad ring.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**. The current layout, the twelfth pass
-(`runs/signoff_twelfth.rst`), is of the mended RTL of `e431135`, and its whole sign-off
-run fails one item: the clocks group's port skew of `clk_fab` in the functional mode at
-the slow corner is 0.546 ns against at most 0.5 ns (the register of `fab_in_ready` is
-clocked at 1.763 ns against a mean of 2.31 ns; 3 of 19 fabric port registers lie over
-the bound). The exceptions group stays open on the row that `signoff/pending` lists as
-a fault of the command (`tool:`), and utilization as built, which the command does not
-measure, misses (63.0 % of the L against 53 %, also in `signoff/pending`). The run had
-not ended when this session stopped: by 09:31 lock, design, size, structure, equiv,
-antenna, crossings, placement, bench, coverage, parasitics, electrical, slack, corners,
-grid, constrained, sdc, routing, macros, power, LVS, IR and gatesim had passed, clocks
-had failed and exceptions was open; DRC, mutants, goals, faults, rtl and record had not
-reported, so they are not judged on this layout, and `runs/signoff.csv` was not
-written again (it holds the eleventh pass's figures).
-The eleventh pass, of the RTL of `da8e031`, ended OPEN with every other group passing
-(`runs/signoff_eleventh.rst`); its layout has the five faults below and is no longer
+The chip is **not signed off**. The current layout, the thirteenth pass
+(`runs/signoff_thirteenth.rst`), is the twelfth pass's layout of the mended RTL of
+`e431135` with its second ECO round run again at `57b9d5d`: that round now puts a cell
+in front of the clock pin of each port register clocked more than 0.4 ns before its
+clock's mean (`flow/eco_skew.tcl`), which mends the twelfth pass's one failing item, the
+port skew of `clk_fab` (0.546 ns against at most 0.5 ns). In the thirteenth pass's whole
+sign-off run the clocks group passes 25 of 25. The exceptions group stays open on the
+row that `signoff/pending` lists as a fault of the command (`tool:`), and utilization as
+built, which the command does not measure, misses (63.0 % of the L against 53 %, also in
+`signoff/pending`). The run ended SIGNOFF OPEN: 29 groups passed, DRC (0 violations),
+LVS, slack, clocks, mutants, goals, faults and rtl among them; exceptions is the only open
+group; frozen, rebuilt, levels and record had nothing to judge (record wrote
+`runs/signoff.csv`).
+The twelfth pass (`runs/signoff_twelfth.rst`) failed the port skew; the eleventh, of the
+RTL of `da8e031`, ended OPEN with every other group passing
+(`runs/signoff_eleventh.rst`), but its layout has the five faults below and is no longer
 the hand-off.
 
-The RTL of the twelfth pass mends five faults of the eleventh
+The RTL of the twelfth and thirteenth passes mends five faults of the eleventh
 (`runs/design_repairs.rst`): the transmit FIFO now re-centres after a line
 clock stall that left its level high (`line_tx`), a configuration reply that has waited
 behind 63 drop cells takes the next egress slot (`fabric_tx`), the add channel buffers
@@ -52,35 +52,36 @@ through synthesis. On `da8e031` the bench passes 18 of 18, coverage 99.3 % of li
 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the known survivor), and
 every reset-crossing check passes by k-induction while failing on the old timing.
 
-The figures below are from the twelfth pass (`runs/signoff_twelfth.rst`): in a fresh
-clone of `04ec459` beside the project's checkout, on an empty build folder, `make views`
-with the Makefile's default thread counts built every stage from synthesis to the GDS
-and the hand-off views in 4 h 45 min (synthesis to detailed routing as at `e431135`;
-the first ECO round's steps of `05f400f` and `f56e78a` and the second round's of
-`04ec459`; no hand edit and no metal patch), then the whole sign-off command ran with
-the locked limits compared and `--record` (started 08:17), and the project's own checks
-ran through `make` on the final database: `check-layout` 9 of 10 (utilization the
-miss), `scan-shift-final` 8 of 8, `xcheck` 34 of 34, `check-head-bound` 5 of 5. The
-commits after `04ec459` change CI, records, this file, the pending texts and
-`make area-breakdown` only. A clean-clone CI run of `f8c161d` (the four lanes,
-before a lane that dies was counted as a failure) with an empty HOME passed 19 of 19
-steps in 781 s beside the layout run; the same steps in one lane had taken 1,591 s.
+The figures below are from the thirteenth pass (`runs/signoff_thirteenth.rst`) unless
+a row names another. The twelfth pass built every stage in a fresh clone of `04ec459`
+beside the project's checkout, on an empty build folder, with `make views` and the
+Makefile's default thread counts in 4 h 45 min (synthesis to detailed routing as at
+`e431135`; the first ECO round's steps of `05f400f` and `f56e78a`; no hand edit and no
+metal patch; `runs/signoff_twelfth.rst`). In the same clone at `57b9d5d`, `make views`
+found every stage's inputs unchanged up to the first ECO round and rebuilt the second
+round, the final stage, the GDS and the views (10:06 to 11:55), then the whole
+sign-off command ran with the locked limits compared and `--record` (started 11:49), and
+the project's own checks ran through `make` on the final database: `check-layout` 9 of
+10 (utilization the miss), `scan-shift-final` 8 of 8, `xcheck` 34 of 34,
+`check-head-bound` 5 of 5. The commits after `57b9d5d` change records, this file and the
+pending texts only. A clean-clone CI run of `57b9d5d` with an empty HOME passed 19 of 19
+steps in 703 s beside the sign-off run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met: slack group 39 of 39 in the twelfth pass's run (its worst-slack figure is in the report the unfinished run had not written; the eleventh pass read +0.038 ns) | sign-off slack |
-| Hold, functional | slow and fast | met: slack group 39 of 39, output hold included (figures as for setup; the eleventh pass read +0.032 ns fast) | sign-off slack |
+| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met: slack group 39 of 39 (worst +0.103 ns) | sign-off slack |
+| Hold, functional | slow and fast | met: slack group 39 of 39, output hold included (worst +0.035 ns at the fast corner; output hold +0.042 ns) | sign-off slack |
 | Scan shift at 25 MHz | setup and hold at every corner | met: slack group 39 of 39 | sign-off slack, mode shift |
-| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | budgets met (slack); port skew **missed**: `clk_fab`, functional, slow, 0.546 ns against 0.5 ns | sign-off slack and clocks |
-| Clock slew | at most 150 ps at typical | met (24 of 25 clocks items pass; the failing one is the port skew) | sign-off clocks |
+| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | budgets met (slack); port skew met (clocks 25 of 25; functional at most 0.373 ns, `clk_line_e` at the slow corner; the twelfth pass missed it at 0.546 ns on `clk_fab`) | sign-off slack and clocks |
+| Clock slew | at most 150 ps at typical | met (clocks 25 of 25; worst 127.1 ps) | sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | sign-off electrical |
-| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.77 % (9.19 mV, VSS; VDD 0.48 %, 5.72 mV) at 61.6 mW, activity counted over the workload run's steady state, 127,999 to 514,325 ns | sign-off power and ir |
+| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.77 % (9.23 mV, VSS; VDD 0.48 %, 5.72 mV) at 61.6 mW of core power (the power group reads 159.0 mW, 97.3 mW of it in the pads' own cells), activity counted over the workload run's steady state, 127,999 to 514,325 ns | sign-off power and ir |
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 49,876 logic cells in synthesis (11,260 flip-flops); 69,590 placed without fill and decap | sign-off size, `check-layout` |
+| Size | about 31,000 cells | 49,876 logic cells in synthesis (11,260 flip-flops); 69,597 placed without fill and decap | sign-off size, `check-layout` |
 | Utilization | 53 % | 53.1 % at the floorplan; 63.0 % of the L as built (missed) | floorplan report, `check-layout`, `make area-breakdown` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
 | Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 693.6 x 1,043.0 um (a third of the 2,080 um interior is 693.3), free of cells, straps and signal wires | `check-layout` |
@@ -88,7 +89,7 @@ steps in 781 s beside the layout run; the same steps in one lane had taken 1,591
 | Scan | full scan, eight chains on functional pads | 8 chains, 11,260 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations (antenna 1 of 1) | sign-off antenna |
 | LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
-| DRC | clean on the merged GDS, no waivers | not judged on the twelfth pass: the group had not reported when the session stopped (the eleventh pass: 0 violations) | sign-off drc |
+| DRC | clean on the merged GDS, no waivers | 0 violations (drc 3 of 3: 863 rules and density; 1,015 markers inside the black boxes where a bond pad meets its I/O cell are not counted) | sign-off drc |
 
 ## What is closed and what is open
 
@@ -96,9 +97,9 @@ Closed:
 
 * Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
   (`doc/design_review.rst`); the reference model and its 95 tests.
-* The RTL of `e431135` with the five mends (`runs/design_repairs.rst`): in the twelfth
+* The RTL of `e431135` with the five mends (`runs/design_repairs.rst`): in the thirteenth
   pass's sign-off run bench 18 of 18 (with the tests `stall`, `reply_overload` and
-  `move_fed`), coverage 3 of 3 (mutants had not reported when the session stopped); in CI the same groups, the core's lint at four,
+  `move_fed`), coverage 3 of 3, mutants 2 of 2, rtl 6 of 6; in CI the same groups, the core's lint at four,
   five and six channels and the bench at four channels (`channels4`) pass.
 * RTL of `da8e031`, which adds only the reset-crossing fix to `566f312`: bench
   18 of 18, coverage 99.3 % of lines and 98.2 % of branches, mutants 30 of 30 and 19 of
@@ -151,18 +152,21 @@ Closed:
   (`runs/signoff_sixth.rst`).
 * The ECO's second round (`make eco2`): it extracts the first round's database and
   plans clock pins against the typical corner's limit, slew and capacitance steps,
-  setup sizing in place and transmit-pad hold delay cells (fast corner alone) on those
-  wires, and replays them with a small reroute (`runs/signoff_tenth.rst`).
-* Sign-off groups that pass in the eleventh pass's `make signoff` from a clean
-  checkout of `c4dcc59` (the same database as the tenth pass's second round): lock, design, size, structure, equivalence, crossings, bench (18 of 18),
-  placement, coverage, antenna, parasitics, electrical (19 of 19), slack (39 of 39),
-  corners, power, IR drop, LVS (27 of 27), grid, routing, macros, gate simulation (24 of
-  24), clocks (25 of 25), constrained, sdc, rtl, mutants, DRC, goals, faults and record
-  (30 groups).
-  Exceptions is open, under its `tool:` row of `signoff/pending`; the main figures
-  stand in `runs/signoff.csv` (written by `--record` on the tenth pass's
-  second-round database, byte for byte this one; the record group passed against
-  it).
+  setup sizing in place, cells in front of the clock pins of port registers clocked more
+  than 0.4 ns before their clock's mean (slow corner alone, checked for hold at the fast
+  corner; `flow/eco_skew.tcl`, seen to stop the stage with its bound set to 0.20 ns) and
+  transmit-pad hold delay cells (fast corner alone) on those wires, and replays them with
+  a small reroute (`runs/signoff_tenth.rst`, `runs/signoff_thirteenth.rst`). On the
+  thirteenth pass it put seven cells in front of `clk_fab`'s output registers.
+* Sign-off groups that pass in the thirteenth pass's whole run (`57b9d5d`, locked limits
+  compared, `--record`): lock, design, size, structure, equivalence, crossings, antenna,
+  placement, parasitics, electrical (19 of 19), corners, slack (39 of 39), grid, power,
+  clocks (25 of 25), constrained, sdc, coverage, macros, IR drop, bench (18 of 18), gate
+  simulation (24 of 24), LVS (27 of 27), routing, rtl, mutants, DRC, goals and faults
+  (29 groups). Exceptions is open, under its `tool:` row of `signoff/pending`; the main
+  figures stand in `runs/signoff.csv`, written by this run. The eleventh pass's
+  `make signoff` from a clean checkout of `c4dcc59` passed the same groups and the
+  record against the tenth pass's figures.
 * `make signoff` from a clean checkout rebuilds every stage and the sign-off run
   (eleventh pass, `c4dcc59`), with every result byte for byte as before.
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
@@ -178,32 +182,23 @@ Closed:
   taken out of the SDC), and the layout check (9 of 10 on this database, utilization
   the miss).
 
-Open (the exceptions row and utilization with their figures in `signoff/pending`; the
-port skew is a failing item of the sign-off run and is not listed there):
-
-* Clock port skew of the twelfth pass: the sign-off run's clocks group fails
-  `port_skew/func/slow_1p08V_125C/clk_fab` at 0.546 ns against at most 0.5 ns; the
-  register of `fab_in_ready` is clocked at 1.763 ns against a mean of 2.31 ns, and 3 of
-  the 19 fabric port registers lie over the bound. The eleventh pass met it (at most
-  0.19 ns). Neither ECO round plans port skew: their clock steps mend clock-pin slew
-  only. It needs an ECO step on the routed database that delays the early port
-  registers' clock pins, then sign-off again; it was not started in this session.
+Open (the exceptions row and utilization with their figures in `signoff/pending`):
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
   passes and the group run alone at `680e449`, on the seventh pass's database at
   `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
   the ninth and tenth passes' whole runs, the eleventh pass's `make signoff` from
-  a clean checkout and the twelfth pass's whole run, with signoff 1.6d, gave the same
+  a clean checkout and the twelfth and thirteenth passes' whole runs, with signoff 1.6d, gave the same
   result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
-* Utilization as built is 63.0 % on the twelfth pass (62.8 % on the tenth and eleventh,
-  62.9 % on the eighth). `make area-breakdown` on its final database: synthesis gives
+* Utilization as built is 63.0 % on the twelfth and thirteenth passes (62.8 % on the
+  tenth and eleventh, 62.9 % on the eighth). `make area-breakdown` on its final database: synthesis gives
   53.1 % of the L (macros 21.56, flip-flops 21.04, clock gates 0.81, other logic 9.66
   points), and the stages after it add 9.9 points, of which the clock trees 6.06
-  (5,153 cells, 4,348 of them `sg13g2_buf_16`), repair buffers 1.85 (8,223 cells), tie
+  (5,153 cells, 4,348 of them `sg13g2_buf_16`), repair buffers 1.85 (8,227 cells), tie
   cells 0.80 (3,741: one per flop without a reset and the SRAMs' ties), spares 0.61 and
-  hold and delay cells 0.60 (`runs/signoff_twelfth.rst`). The largest L that keeps the
+  hold and delay cells 0.60 (`runs/signoff_thirteenth.rst`). The largest L that keeps the
   northeast region (3.40 mm2) is the one built. Three clock-tree trials saved at most
   1.9 points and were not taken into the flow (`runs/cts_gated_trees.rst`). Meeting 53 %
   as built needs fewer cells (the `CHANNELS` decision below) or a target read at the
@@ -228,7 +223,9 @@ port skew is a failing item of the sign-off run and is not listed there):
 * The second ECO round's legalization with unchanged cells locked fails (DPL-0036)
   and runs with every cell free, since the round puts its delay cells at the pads; on
   the twelfth pass the first round's did too (172 decap cells made room, 174 nets
-  rerouted), and so did the second's (138 decap cells, 41 nets).
+  rerouted), and so did the second's (138 decap cells, 41 nets); on the thirteenth the
+  second round's failed on a transmit pad delay cell and a port register's clock cell
+  (176 decap cells, 74 nets).
   A trial that puts them at their drivers legalized with the other cells locked
   (`runs/port_delay_cells.rst`); it is not in the flow.
 * The hand-off SPEF files of the three corners are equal apart from their names: the
