@@ -40,7 +40,9 @@ Pin                    Dir     Clock       Function
 All data pins are launched and sampled on the rising edge of their clock. The core
 clock, the fabric clock and the line clocks are asynchronous to each other.
 ``w_rx_clk`` and ``e_rx_clk`` come from one framer clock, so they have the same
-frequency and a phase that wanders slowly. Pass-through depends on this. In functional mode ``test_mode`` and ``scan_en`` are
+frequency. Pass-through depends on this. Their phase may wander by one line cycle
+either way from its value at a transmit FIFO's last start, slip or realignment without
+a slip, and a wander of two cycles can slip. In functional mode ``test_mode`` and ``scan_en`` are
 held low.
 
 Telecom bus
@@ -142,8 +144,9 @@ Stream loss, realignment and slip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A receive stream pauses when its bytes stop arriving, for example because its clock
-stops. The byte sampled at the last edge before a receive clock stops is lost with the
-pause. The opposite transmit frame then runs on alone at its last phase from the
+stops. The byte sampled at the last edge before a receive clock stops enters the chip
+when the clock starts again, as the first byte after the pause, and the transmit frame
+sends AIS in its place. The opposite transmit frame then runs on alone at its last phase from the
 first missing byte, so the transmit port never runs dry: pass timeslots carry AIS,
 and add and AIS timeslots go on as mapped. The stream is lost while its line domain
 is in reset or once the pause has lasted 64 core cycles, and ``STREAM_LOST`` is then
@@ -164,7 +167,8 @@ next C1, with AIS in pass timeslots, so their places can be counted back from th
 C1. A FIFO that slips again before that C1 refills in the same way. The bound holds at
 every phase of the clocks while both line clocks run at their rate, from the first
 zero until the FIFO has refilled. A stall of four or more cycles of a transmit clock
-slips its FIFO, and a stall of three cycles may. When a stalled
+slips its FIFO, and a stall of three cycles may. A stall that does not slip leaves the
+FIFO as many entries above its fill, and later stalls add to it. When a stalled
 transmit clock starts again the port first sends the bytes its FIFO holds, then
 refills. How many add bytes a channel gives for transmit positions lost or gained in a
 slip, a reset or a realignment is free.
@@ -339,8 +343,10 @@ a played channel of its port (the lowest-numbered one if there are several), kee
 its read position in step with that channel. It drops the cells that channel has
 finished and skips the bytes it has played. When a swap brings the channel in, its
 first byte is the byte after the last one the old channel played, with none skipped
-or repeated, provided it was fed at least as long as the old channel's fill and
-neither channel discarded a cell the other stored. Any other channel that no active
+or repeated, provided it has taken every cell that the old channel still holds, the
+one being played included, neither channel discarded a cell the other stored or had
+its ``OWNER`` written meanwhile, and its first byte is not due within 50 core cycles
+of the old channel finishing a cell. Any other channel that no active
 transmit map plays keeps only its ``PREFILL`` newest cells, discarding the oldest as
 new ones arrive, so that it is ready to play with a short delay when a swap brings it
 in.

@@ -430,8 +430,8 @@ Reply queue, 4 entries
 Line FIFOs, 16 entries
    The receive FIFO holds two or three entries, since the core pops faster than the
    line writes. The transmit FIFO runs at its start level of 3, or at 9 entries of level
-   and pipeline while the ring path paces it, and has room for several bytes of phase
-   wander either way before it slips.
+   and pipeline while the ring path paces it, and takes one line cycle of phase wander
+   either way from its last start, slip or realignment without a slip.
 
 Done FIFOs, 64 entries
    At most 36 cells of a port are complete and not yet sent, so they never fill.
