@@ -188,6 +188,21 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 	@cat $(REPORTS)/final_summary.txt
 	$(call port_timing,$(OUT)/final.odb)
 
+# ADD CHANNEL COMPARE GATE AS AN ECO
+# The thirteenth pass's second-round database (make views at 57b9d5d) takes the change of
+# rtl/tsi.v that gates the follower's compares as 48 cells. Run in a build folder that
+# holds that pass, after make synth of this RTL, which sign-off compares the layout with;
+# then make -o $(OUT)/final.odb gds views. A build of this RTL from synthesis makes a new
+# layout without this target.
+.PHONY: eco-rtl
+eco-rtl:
+	test -f $(OUT)/eco2.odb
+	$(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_rtl.tcl > $(LOGS)/eco_rtl.log 2>&1
+	@head -2 $(REPORTS)/eco_rtl_paths.txt
+	FINAL_INPUT=eco_rtl $(OPENROAD_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null
+	@cat $(REPORTS)/final_summary.txt
+	$(call port_timing,$(OUT)/final.odb)
+
 # LAYOUT
 # The merged GDS holds the routed database's cells, wires and vias, the seal ring and
 # the density fill. The kit's views are read where they lie.

@@ -7,7 +7,9 @@ source flow/timing.tcl
 set out $::env(OUT)
 set reports $::env(REPORTS)
 
-read_db $out/eco2.odb
+# The add channel compare gate's ECO (flow/eco_rtl.tcl) hands its own database in.
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco2"}]
+read_db $out/$final_input.odb
 set block [ord::get_db_block]
 timing_setup
 

@@ -285,6 +285,8 @@ module tsi #(
             wire [4:0] head_difference = {1'b0, commit_tail} - {1'b0, prefill};
             wire [3:0] head_trimmed = head_difference[4] ? head_difference[3:0] + 4'd13 : head_difference[3:0];
             wire       flush = owner_write[c] | cut_flush;
+            wire       head_moves = cut | precut_now | leave | skip;
+            wire       compare_valid = (cells != 4'd0) & ~head_moves;
 
             wire       payload_issued = issue_bus[c] & (read_word != 4'd0);
             wire [2:0] words_pending = {2'd0, entry0_valid} + {2'd0, entry1_valid} + {1'b0, inflight};
@@ -461,8 +463,12 @@ module tsi #(
                     end
                     lead_ready <= follow_next & ~leader_change & (lead_ready | lead_capture);
 
-                    behind <= lead_ready & synced & sequence_gap[7];
-                    level <= lead_ready & synced & (sequence_gap == 8'd0);
+                    // Both compares are taken of a head cell that is held and stays the head at
+                    // this edge. A store into an empty channel (a restarted count among them), a
+                    // skip or a trim moves the head's number, and the flags would judge the new
+                    // head cell by the old one for a cycle.
+                    behind <= lead_ready & synced & sequence_gap[7] & compare_valid;
+                    level <= lead_ready & synced & (sequence_gap == 8'd0) & compare_valid;
                 end
             end
 
@@ -490,14 +496,14 @@ module tsi #(
                     j1_lane <= 2'd0;
                 end else if (flush) begin
                     // Reads in flight for this channel are dropped by the macro pipeline.
-                    cut_flush <= cut | precut_now | leave | skip;
+                    cut_flush <= head_moves;
                     reload <= 1'b1;
                     entry0_valid <= 1'b0;
                     entry1_valid <= 1'b0;
                     byte_index <= 2'd0;
                     inflight <= 2'd0;
                 end else begin
-                    cut_flush <= cut | precut_now | leave | skip;
+                    cut_flush <= head_moves;
                     if (reload) begin
                         reload <= 1'b0;
                         read_slot <= head;
