@@ -73,7 +73,7 @@
       "+test=swap,protect_both",
       "+test=move,sf_edge",
       "+test=config,reply_overload",
-      "+test=cells,move_fed",
+      "+test=cells,move_fed,move_refed",
       "+test=tsi",
       "+test=slip,stall",
       "+test=ready,backpressure"

@@ -5075,6 +5075,190 @@ module inchworm_tb;
     end
   endtask
 
+  // MOVE ONTO A CHANNEL FED AGAIN
+  // As above, but the standby entry stops feeding channel b for some 150 us and then
+  // names it again. The first cell b takes back is more than 12 ahead, so b restarts
+  // its count from that cell, and the swap is timed so that the flip falls while a
+  // plays it.
+  function automatic bit stream_locate(int p, Conn k, int j, output int seq, output int idx);
+    for (int back = 1; back <= 32; back++) begin
+      int sq = (k.seq - back) & 16'hFFFF;
+      for (int i = 0; i < 48; i++) begin
+        bit m = j >= 7;
+        for (int b = 0; b < 8 && m; b++) begin
+          int at = i - b;
+          logic [7:0] e = at < 0 ? tb.add_payload(k.cid, (sq - 1) & 16'hFFFF, at + 48) : tb.add_payload(k.cid, sq, at);
+          if (tb.cap_d[p][j - b] != e) m = 0;
+        end
+        if (m) begin
+          seq = sq;
+          idx = i;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic real cell_sent_at(Conn k, int seq);
+    int n = (seq - k.seq0) & 16'hFFFF;
+    return k.t0 + (n - k.burst + 1) * CELL_NS / k.rate;
+  endfunction
+
+  function automatic real next_tx_c1(int p, real t);
+    real c = tb.tm_c1_hist[p][tb.tm_c1_hist[p].size() - 1];
+    while (c < t) c += FRAME_NS;
+    return c;
+  endfunction
+
+  // The write goes out once cell seq - 1 is past the ingress, so that seq is the first
+  // cell the restored entry steers to the channel.
+  task automatic refeed(int p, Conn k, int addr, int data, int seq);
+    Req  r;
+    real t_end;
+    if (cell_sent_at(k, seq - 1) - 2000.0 > $realtime) wait_ns(cell_sent_at(k, seq - 1) - 2000.0 - $realtime);
+    while (k.seq != seq && ((k.seq - seq) & 16'h8000) != 0) @(posedge fab_in_clk);
+    tb.check(k.seq == seq, $sformatf("%s: cell seq %0d left the fabric before the entry was written again", p ? "East" : "West", seq));
+    wait_ns(INGRESS_NS);
+    req(OP_WRITE, addr, data, r);
+    while (!r.sent) @(posedge fab_in_clk);
+    t_end = r.t_end;
+    while (k.seq == seq) @(posedge fab_in_clk);
+    tb.check($realtime - t_end > 2000.0, $sformatf("%s: entry written only %0.3f us before cell seq %0d", p ? "East" : "West",
+                                               ($realtime - t_end) / 1000.0, seq));
+  endtask
+
+  task automatic test_move_refed();
+    int  cid [2] = '{16'h35, 16'h4A};
+    int  ch_a [2] = '{0, 3};
+    int  ch_b [2] = '{5, 1};
+    int  ts [2] = '{6, 10};
+    Conn k [2];
+    Req  rs;
+    int  seq_ref [2], idx_ref [2], seq_cut [2], first [2], pos [2];
+    real c1_ref [2], t_target [2], t_write [2];
+    real t_cut, t_swap;
+    bit  found = 0;
+
+    // a plays, b follows
+    for (int p = 0; p < 2; p++) begin
+      wr(16'h3000 + 256 * p + ch_a[p], 16'h8000 | cid[p]);
+      wr(16'h3000 + 256 * p + ch_b[p], 16'h8000 | cid[p]);
+      wr(map_addr(1, 1, p, ts[p]), 8 + ch_a[p]);
+      wr(16'h1000 + 256 * p + cid[p], 16'h0800 | (ch_a[p] << 8));
+    end
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, "move SWAP refused");
+    wait_swaps_done();
+    for (int p = 0; p < 2; p++) k[p] = tb.conn_add(cid[p], 311 + 250 * p, 4);
+    for (int p = 0; p < 2; p++) begin
+      wr(map_addr(1, 1, p, ts[p]), 8 + ch_b[p]);
+      wr(16'h1000 + 256 * p + cid[p], 16'h0800 | (ch_b[p] << 8));
+    end
+    wait_all();
+    wait_ns(3.0 * FRAME_NS);
+
+    // Three more cells put channel a some 23 us further ahead of the fabric. This leaves
+    // room for VALIDATE and SWAP between the write and the flip.
+    for (int p = 0; p < 2; p++) k[p].burst += 3;
+    wait_ns(2.0 * FRAME_NS);
+    for (int p = 0; p < 2; p++) begin
+      tb.cap_d[p].delete();
+      tb.cap_t[p].delete();
+      tb.cap_ts[p] = ts[p];
+    end
+    wait_ns(FRAME_NS);
+
+    // plan
+    // The position of a at a transmit C1 is taken from the last C1 seen, with 783
+    // bytes a frame, and the flip is aimed at a frame where both ports are inside a cell.
+    for (int p = 0; p < 2; p++) begin
+      int j = -1;
+      c1_ref[p] = tb.tm_c1_hist[p][tb.tm_c1_hist[p].size() - 1];
+      foreach (tb.cap_t[p][i]) if (tb.cap_t[p][i] < c1_ref[p]) j = i;
+      if (!stream_locate(p, k[p], j, seq_ref[p], idx_ref[p])) begin
+        tb.fail($sformatf("%s timeslot %0d: add channel %0d plays no cell of connection %02h", p ? "East" : "West", ts[p], ch_a[p],
+                          cid[p]));
+        return;
+      end
+    end
+    for (int m = 2; m < 16 && !found; m++) begin
+      found = 1;
+      t_target[0] = c1_ref[0] + m * FRAME_NS;
+      t_target[1] = next_tx_c1(1, t_target[0] - FRAME_NS / 2.0);
+      for (int p = 0; p < 2; p++) begin
+        int total = idx_ref[p] + 783 * int'($floor((t_target[p] - c1_ref[p]) / FRAME_NS + 0.5));
+        first[p] = (seq_ref[p] + total / 48) & 16'hFFFF;
+        pos[p] = total % 48;
+        t_write[p] = cell_sent_at(k[p], first[p] - 1) + INGRESS_NS;
+        if (pos[p] < 4 || pos[p] > 42) found = 0;
+      end
+      t_swap = (t_write[0] > t_write[1] ? t_write[0] : t_write[1]) + 12000.0;
+      t_cut = (t_write[0] < t_write[1] ? t_write[0] : t_write[1]) - 150000.0;
+      for (int p = 0; p < 2; p++)
+        if (t_swap > t_target[p] - 6000.0 || t_swap < t_target[p] - FRAME_NS || t_swap - t_write[p] > 75000.0) found = 0;
+      if (t_cut < $realtime + 5000.0) found = 0;
+    end
+    if (!found) begin
+      tb.fail("move_refed: no frame puts both flips inside the first cell taken back");
+      return;
+    end
+    for (int p = 0; p < 2; p++)
+      tb.note($sformatf("%s timeslot %0d: flip aimed after byte %0d of cell seq %0d at %0.3f us, entry written again %0.1f us before",
+                        p ? "East" : "West", ts[p], pos[p], first[p], t_target[p] / 1000.0, (t_target[p] - t_write[p]) / 1000.0));
+
+    // b no longer fed
+    wait_ns(t_cut - $realtime);
+    for (int p = 0; p < 2; p++) wr(16'h1000 + 256 * p + cid[p], 16'h0000);
+    wait_all();
+    for (int p = 0; p < 2; p++) seq_cut[p] = k[p].seq;
+
+    // b fed again, then the swap
+    fork
+      refeed(0, k[0], 16'h1000 + cid[0], 16'h0800 | (ch_b[0] << 8), first[0]);
+      refeed(1, k[1], 16'h1100 + cid[1], 16'h0800 | (ch_b[1] << 8), first[1]);
+    join
+    for (int p = 0; p < 2; p++)
+      tb.check(((first[p] - seq_cut[p]) & 16'hFFFF) > 12, $sformatf("%s: cell seq %0d is only %0d cells after the last one fed",
+                                                                    p ? "East" : "West", first[p], (first[p] - seq_cut[p]) & 16'hFFFF));
+    if (t_swap > $realtime) wait_ns(t_swap - $realtime);
+    swap_cmd(rs);
+    tb.check(rs.got_status == ST_OK, "move SWAP refused");
+    wait_swaps_done();
+    wait_ns(60000.0);
+
+    // judge
+    for (int p = 0; p < 2; p++) begin
+      string where = $sformatf("%s timeslot %0d", p ? "East" : "West", ts[p]);
+      real t_flip = -1.0;
+      int  last = -1, n, seq, idx;
+      string m;
+      foreach (tb.tm_c1_hist[p][i]) if (t_flip < 0.0 && tb.tm_c1_hist[p][i] >= rs.swap.flip[1 - p]) t_flip = tb.tm_c1_hist[p][i];
+      foreach (tb.cap_t[p][j]) if (tb.cap_t[p][j] < t_flip) last = j;
+      tb.check(t_flip > 0.0 && last >= 7 && last + 1 < tb.cap_d[p].size(), $sformatf("%s: flip not seen", where));
+      if (t_flip > 0.0 && last >= 7 && last + 1 < tb.cap_d[p].size()) begin
+        if (!stream_locate(p, k[p], last, seq, idx)) tb.fail($sformatf("%s: channel %0d played no cell of its own before the flip",
+                                                                       where, ch_a[p]));
+        else begin
+          tb.note($sformatf("%s: flip at %0.3f us, channel %0d played byte %0d of cell seq %0d last, then channel %0d %02h", where,
+                            t_flip / 1000.0, ch_a[p], idx, seq, ch_b[p], tb.cap_d[p][last + 1]));
+          tb.check(seq == first[p] && idx < 47, $sformatf("%s: flip fell after byte %0d of cell seq %0d, aimed within cell seq %0d",
+                                                          where, idx, seq, first[p]));
+          tb.check(tb.cap_d[p][last + 1] == tb.add_payload(cid[p], seq, idx + 1),
+                   $sformatf("%s: channel %0d begins with %02h, byte %0d of cell seq %0d is %02h", where, ch_b[p],
+                             tb.cap_d[p][last + 1], idx + 1, seq, tb.add_payload(cid[p], seq, idx + 1)));
+        end
+      end
+      tb.check(tb.cap_d[p].size() - last > 300, $sformatf("%s: only %0d bytes recorded after the flip", where,
+                                                          tb.cap_d[p].size() - last - 1));
+      m = stream_check(p, ts[p], k[p], n);
+      tb.cap_ts[p] = -1;
+      tb.note($sformatf("%s: %0d bytes followed across the move from channel %0d to %0d", where, n, ch_a[p], ch_b[p]));
+      if (m != "") tb.fail(m);
+      else tb.check(n > 1000, $sformatf("%s: only %0d bytes of connection %02h followed", where, n, cid[p]));
+    end
+  endtask
+
   // FOUR CHANNELS
   // Channels 0 to 3 of the West port carry connections 50 to 53 in timeslots 0 to 3.
   // Channels 0 to 2 run alone for a frame, with channel 3 not set up, and a second swap
@@ -5213,6 +5397,7 @@ module inchworm_tb;
       "stall":        return 2000000.0;
       "reply_overload": return 450000.0;
       "move_fed":     return 1000000.0;
+      "move_refed":   return 3000000.0;
       default:        return 0.0;
     endcase
   endfunction
@@ -5296,6 +5481,7 @@ module inchworm_tb;
       "stall":        begin watchdog_ns = next_test_ns("stall"); phase = 0.4; end
       "reply_overload": begin watchdog_ns = next_test_ns("reply_overload"); phase = 0.7; end
       "move_fed":     begin watchdog_ns = next_test_ns("move_fed"); phase = 0.2; end
+      "move_refed":   begin watchdog_ns = next_test_ns("move_refed"); phase = 0.85; end
       "channels4":    begin watchdog_ns = 700000.0; phase = 0.33; end
       default: ;
     endcase
@@ -5336,6 +5522,7 @@ module inchworm_tb;
         "stall":        test_stall();
         "reply_overload": test_reply_overload();
         "move_fed":     test_move_fed();
+        "move_refed":   test_move_refed();
         "channels4":    test_channels4();
         default: tb.fail($sformatf("unknown test %s", tests[i]));
       endcase
