@@ -108,6 +108,57 @@ foreach port {w e} {
 }
 utl::info FLW 91 "[llength $new_cells] cells added in front of 24 register inputs"
 
+# FANOUT OF THE CELL COUNT
+# Liberty allows a fanout of 8, and ten count bits of the thirteenth pass already drove
+# 8 pins, so the OR4 made 9. A buffer at the OR4 then drives the OR4 and the bit's scan
+# link (an SCD pin or the delay cell in front of one), which functional mode does not
+# time and which shift mode times at 25 MHz. Antenna diodes count as capacitance only.
+proc eco_rtl_feeds_scan_only {inst} {
+    set net [[$inst findITerm X] getNet]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set fanout_limit 8
+set buffers 0
+foreach or4 $new_cells {
+    if {[[$or4 getMaster] getName] ne "sg13g2_or4_1"} continue
+    foreach pin {A B C D} {
+        set iterm [$or4 findITerm $pin]
+        set net [$iterm getNet]
+        set sinks {}
+        set link NULL
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master getType] eq "CORE_ANTENNACELL"} continue
+            lappend sinks $load
+            if {[[$load getMTerm] getName] eq "SCD"} {
+                set link $load
+            } elseif {$link eq "NULL" && [string match sg13g2_dlygate* [$master getName]] && [eco_rtl_feeds_scan_only [$load getInst]]} {
+                set link $load
+            }
+        }
+        if {[llength $sinks] <= $fanout_limit} continue
+        if {$link eq "NULL"} {
+            error "flow/eco_rtl.tcl: [$net getName] drives [llength $sinks] pins and no scan link"
+        }
+        set name [$or4 getName]_$pin
+        set tap [odb::dbNet_create $block ${name}_tap]
+        $iterm disconnect
+        $iterm connect $tap
+        $link disconnect
+        $link connect $tap
+        lappend new_cells [eco_rtl_cell sg13g2_buf_1 ${name}_buf [list A $net X $tap] $or4]
+        incr buffers
+    }
+}
+utl::info FLW 94 "$buffers count bits over the fanout limit buffered"
+
 # PLACEMENT
 # Decap cells within 10 um of a new cell make room for it, on the rows under and above
 # its lower edge.
