@@ -101,7 +101,19 @@ foreach port {w e} {
 
         lappend new_cells [eco_rtl_cell sg13g2_or4_1 ${tag}_held_or \
             [list A [lindex $held_bits 0] B [lindex $held_bits 1] C [lindex $held_bits 2] D [lindex $held_bits 3] X $held] $behind]
-        lappend new_cells [eco_rtl_cell sg13g2_nor2b_1 ${tag}_valid_nor [list A $moves B_N $held Y $valid] $behind]
+        # The NOR2B stands at the driver of head_moves, which also feeds a clock gate's
+        # enable: placed at behind, its input wire slowed that enable, which sign-off
+        # found 0.023 ns short of setup on the fifteenth pass.
+        set moves_driver NULL
+        foreach iterm [$moves getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set moves_driver [$iterm getInst]
+            }
+        }
+        if {$moves_driver eq "NULL"} {
+            error "flow/eco_rtl.tcl: [$moves getName] has no driver"
+        }
+        lappend new_cells [eco_rtl_cell sg13g2_nor2b_1 ${tag}_valid_nor [list A $moves B_N $held Y $valid] $moves_driver]
         lappend new_cells [eco_rtl_cell sg13g2_and2_1 ${tag}_behind_and [list A $behind_next B $valid X $behind_gated] $behind]
         lappend new_cells [eco_rtl_cell sg13g2_and2_1 ${tag}_level_and [list A $level_next B $valid X $level_gated] $level]
     }
