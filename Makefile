@@ -190,7 +190,7 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 
 # ADD CHANNEL COMPARE GATE AS AN ECO
 # The thirteenth pass's second-round database (make views at 57b9d5d) takes the change of
-# rtl/tsi.v that gates the follower's compares as 48 cells. Run in a build folder that
+# rtl/tsi.v that gates the follower's compares as 48 cells and buffers. Run in a folder that
 # holds that pass, after make synth of this RTL, which sign-off compares the layout with;
 # then make -o $(OUT)/final.odb gds views. A build of this RTL from synthesis makes a new
 # layout without this target.

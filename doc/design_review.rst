@@ -219,7 +219,8 @@ tests are those of the reference model under ``tests/model``.
        channel keeps only its ``PREFILL`` newest cells, so it never overflows and
        starts soon after the flip.
      - ``move_fed`` run (timeslot bytes across the flip in payload order, channels in
-       different macros and in one); ``move`` run (the gap bounded, no overflow);
+       different macros and in one; ``move_refed``, a follower fed again after a pause
+       restarts its count and the flip falls inside the first cell it takes back); ``move`` run (the gap bounded, no overflow);
        model bridged swap and trimming tests
    * - F1
      - The West receive clock stops. The East transmit FIFO held only its start level,

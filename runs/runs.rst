@@ -359,6 +359,27 @@ Overflow is global routing's total.
      - met (sign-off slack 39 of 39; +0.035 fast)
      - DRC 0 (3 of 3); LVS 27 of 27
      - sign-off clocks 25 of 25 (functional port skew at most 0.373 ns); SIGNOFF OPEN, 29 groups passed; exceptions open on its ``tool:`` row; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_thirteenth.rst``
+   * - fourteenth_pass
+     - 49c0512 as an ECO on the thirteenth pass's second-round database (make eco-rtl at 49c0512), bench of 9d62552
+     - make eco-rtl, make synth, GDS, then the whole sign-off command (stopped in DRC once the rest had ended)
+     - met (sign-off slack 39 of 39)
+     - met (sign-off slack 39 of 39)
+     - DRC not judged; LVS 27 of 27
+     - sign-off electrical FAIL: fanout of ten count bits 9 against 8; equiv, rtl, bench, gatesim, mutants pass; ``signoff_fourteenth.rst``
+   * - fifteenth_pass
+     - as fourteenth, with the count bits' buffers (make eco-rtl at af38d3e)
+     - make eco-rtl, GDS, views, then the whole sign-off command and the own checks
+     - -0.023 (sign-off, one clock gate enable in tsi_e)
+     - +0.035 (sign-off, fast); output hold +0.042
+     - DRC 0 (3 of 3); LVS 27 of 27
+     - SIGNOFF FAIL, 28 groups passed; slack failed (one endpoint), exceptions open on its ``tool:`` row; electrical 19 of 19; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_fourteenth.rst``
+   * - sixteenth_pass
+     - as fifteenth, with each NOR2B at the driver of head_moves (make eco-rtl at f028a89)
+     - make eco-rtl, GDS and views, then the sign-off command in part (timing, equivalence, structure, placement, antenna)
+     - +0.103 (sign-off, slack 39 of 39)
+     - +0.035 (sign-off, fast); output hold +0.042
+     - not judged
+     - SIGNOFF PARTIAL in two runs, 28 groups passed, exceptions open on its ``tool:`` row, DRC not run; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_fourteenth.rst``
    * - trial_grt_delay_cells
      - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
      - global route, from the eleventh pass's ``cts.odb``
@@ -382,7 +403,8 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``signoff_eighth.rst``, ``add_steer_copy_proof.rst``, ``switch_ctrl_copy_proof.rst``, ``scan_restitch.rst``, ``drop_slot_reset_crossing.rst``,
 ``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
 ``fifo_reset_edge.rst``, ``signoff_tenth.rst``, ``port_delay_cells.rst``, ``signoff_eleventh.rst``,
-``design_repairs.rst``, ``signoff_twelfth.rst``, ``signoff_thirteenth.rst``.
+``design_repairs.rst``, ``signoff_twelfth.rst``, ``signoff_thirteenth.rst``,
+``signoff_fourteenth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

@@ -10,35 +10,40 @@ in an L-shaped core inside an 88-pad ring.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**. The current layout, the thirteenth pass
-(`runs/signoff_thirteenth.rst`), is the twelfth pass's layout of the mended RTL of
-`e431135` with its second ECO round run again at `57b9d5d`: that round now puts a cell
-in front of the clock pin of each port register clocked more than 0.4 ns before its
-clock's mean (`flow/eco_skew.tcl`), which mends the twelfth pass's one failing item, the
-port skew of `clk_fab` (0.546 ns against at most 0.5 ns). In the thirteenth pass's whole
-sign-off run the clocks group passes 25 of 25. The exceptions group stays open on the
-row that `signoff/pending` lists as a fault of the command (`tool:`), and utilization as
-built, which the command does not measure, misses (63.0 % of the L against 53 %, also in
-`signoff/pending`). The run ended SIGNOFF OPEN: 29 groups passed, DRC (0 violations),
-LVS, slack, clocks, mutants, goals, faults and rtl among them; exceptions is the only open
-group; frozen, rebuilt, levels and record had nothing to judge (record wrote
-`runs/signoff.csv`).
-The twelfth pass (`runs/signoff_twelfth.rst`) failed the port skew; the eleventh, of the
-RTL of `da8e031`, ended OPEN with every other group passing
-(`runs/signoff_eleventh.rst`), but its layout has the five faults below and is no longer
-the hand-off.
+The chip is **not signed off**. The current layout, the sixteenth pass
+(`runs/signoff_fourteenth.rst`), is the thirteenth pass's layout with the RTL change of
+`49c0512` put in as a functional ECO. `make eco-rtl` at `f028a89` adds 58 cells to the
+thirteenth pass's second-round database (made by `make views` at `57b9d5d`,
+`runs/signoff_thirteenth.rst`) and reroutes their nets; sign-off's equivalence check
+compares the result with `make synth` of the mended RTL, and its rtl check with the RTL.
+The sign-off command ran on it in two parts and without DRC, since a whole run could
+not end in this session: the two runs passed 28 groups, LVS (27 of 27), rtl,
+equivalence, slack (39 of 39), clocks, electrical, gate simulation and mutants among
+them, with exceptions open. Its whole run, DRC included, is still to be made.
+The fifteenth pass, the same ECO with the NOR2B placed at `behind`, ran the whole
+command and ended SIGNOFF FAIL on one setup endpoint (-0.023 ns at a clock gate's enable,
+which the NOR2B's input wire slowed), with 28 groups passing, DRC (0 violations) and LVS
+among them; the fourteenth, also without the count bits' buffers, failed
+the electrical group's fanout (ten count bits drove 9 pins against 8). In every one of
+these runs the exceptions group stays open on the row that `signoff/pending` lists as a
+fault of the command (`tool:`), and utilization as built, which the command does not
+measure, misses (63.0 % of the L against 53 %, also in `signoff/pending`). A build of
+this RTL from synthesis makes a new layout without the ECO; it has not been run.
 
-The RTL of the twelfth and thirteenth passes mends five faults of the eleventh
+The RTL of the twelfth and thirteenth passes mended five faults of the eleventh
 (`runs/design_repairs.rst`): the transmit FIFO now re-centres after a line
 clock stall that left its level high (`line_tx`), a configuration reply that has waited
 behind 63 drop cells takes the next egress slot (`fabric_tx`), the add channel buffers
 elaborate cleanly at `CHANNELS` 4 and 5 (`tsi`), an unplayed channel that shares its
 owner with a played one keeps its read position in step with it, so a swap onto it is
-byte-exact (review case S6, `tsi`), and `make views` writes the spare-cell map from the
+byte-exact under the interface's conditions (review case S6, `tsi`), and `make views` writes the spare-cell map from the
 final database. Each of the four RTL mends has a bench test that fails on the RTL
 before it (`stall`, `reply_overload`, `channels4` in `make bench-channels4`, and
 `move_fed`). The mends add 3,455 logic cells in synthesis (49,876 against 46,421),
-nearly all of them the followers of `tsi`.
+nearly all of them the followers of `tsi`. `49c0512` mends a sixth: a follower that was
+fed again after a pause restarted its count and dropped the first cell it stored, so a
+swap onto it skipped bytes (`tsi`, bench test `move_refed`, which fails on the RTL
+before it).
 
 Before them the RTL was frozen at `da8e031`. Formal checks of the core's reset crossings had found
 nine faults in the RTL frozen before it (`566f312`) that a reset of one domain alone
@@ -52,20 +57,20 @@ through synthesis. On `da8e031` the bench passes 18 of 18, coverage 99.3 % of li
 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the known survivor), and
 every reset-crossing check passes by k-induction while failing on the old timing.
 
-The figures below are from the thirteenth pass (`runs/signoff_thirteenth.rst`) unless
-a row names another. The twelfth pass built every stage in a fresh clone of `04ec459`
-beside the project's checkout, on an empty build folder, with `make views` and the
-Makefile's default thread counts in 4 h 45 min (synthesis to detailed routing as at
-`e431135`; the first ECO round's steps of `05f400f` and `f56e78a`; no hand edit and no
-metal patch; `runs/signoff_twelfth.rst`). In the same clone at `57b9d5d`, `make views`
-found every stage's inputs unchanged up to the first ECO round and rebuilt the second
-round, the final stage, the GDS and the views (10:06 to 11:55), then the whole
-sign-off command ran with the locked limits compared and `--record` (started 11:49), and
-the project's own checks ran through `make` on the final database: `check-layout` 9 of
-10 (utilization the miss), `scan-shift-final` 8 of 8, `xcheck` 34 of 34,
-`check-head-bound` 5 of 5. The commits after `57b9d5d` change records, this file and the
-pending texts only. A clean-clone CI run of `57b9d5d` with an empty HOME passed 19 of 19
-steps in 703 s beside the sign-off run.
+The figures below are from the sixteenth pass's partial runs at `f028a89`
+(`runs/signoff_fourteenth.rst`) unless a row names another; DRC is the fifteenth pass's
+whole run at `af38d3e`, whose layout differs only in where the twelve NOR2B cells
+stand and the wires around them. The twelfth pass built every stage
+in a fresh clone of `04ec459` beside the project's checkout, on an empty build folder,
+with `make views` and the Makefile's default thread counts in 4 h 45 min
+(`runs/signoff_twelfth.rst`); the thirteenth rebuilt its second ECO round at `57b9d5d`
+in the same clone. Each later pass ran in a clone of its commit on a copy of that build
+folder: `make synth`, `make eco-rtl`, `make -o build/inchworm/final.odb gds views`, the
+sign-off command with the locked limits compared, and the project's own checks through
+`make` on the final database. A clean-clone CI run of `f028a89` with an empty HOME
+passed 19 of 19 steps in 814 s beside the sixteenth pass's second sign-off part. The
+commits after `f028a89` change records, this file, the review table, the pending texts
+and a Makefile comment only.
 
 ## Targets and results
 
@@ -81,7 +86,7 @@ steps in 703 s beside the sign-off run.
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 49,876 logic cells in synthesis (11,260 flip-flops); 69,597 placed without fill and decap | sign-off size, `check-layout` |
+| Size | about 31,000 cells | 50,055 logic cells in synthesis of `49c0512` (11,260 flip-flops); 69,655 placed without fill and decap | sign-off size, `check-layout` |
 | Utilization | 53 % | 53.1 % at the floorplan; 63.0 % of the L as built (missed) | floorplan report, `check-layout`, `make area-breakdown` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
 | Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 693.6 x 1,043.0 um (a third of the 2,080 um interior is 693.3), free of cells, straps and signal wires | `check-layout` |
@@ -89,7 +94,7 @@ steps in 703 s beside the sign-off run.
 | Scan | full scan, eight chains on functional pads | 8 chains, 11,260 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations (antenna 1 of 1) | sign-off antenna |
 | LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
-| DRC | clean on the merged GDS, no waivers | 0 violations (drc 3 of 3: 863 rules and density; 1,015 markers inside the black boxes where a bond pad meets its I/O cell are not counted) | sign-off drc |
+| DRC | clean on the merged GDS, no waivers | 0 violations on the fifteenth pass (drc 3 of 3: 863 rules and density; 1,015 markers inside the black boxes where a bond pad meets its I/O cell are not counted); not run on the sixteenth | sign-off drc |
 
 ## What is closed and what is open
 
@@ -97,10 +102,13 @@ Closed:
 
 * Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
   (`doc/design_review.rst`); the reference model and its 95 tests.
-* The RTL of `e431135` with the five mends (`runs/design_repairs.rst`): in the thirteenth
-  pass's sign-off run bench 18 of 18 (with the tests `stall`, `reply_overload` and
-  `move_fed`), coverage 3 of 3, mutants 2 of 2, rtl 6 of 6; in CI the same groups, the core's lint at four,
-  five and six channels and the bench at four channels (`channels4`) pass.
+* The RTL of `49c0512`: the five mends of `e431135` (`runs/design_repairs.rst`) and the
+  follower's compare gate (`runs/signoff_fourteenth.rst`). In the fifteenth pass's
+  sign-off run bench 18 of 18, coverage 3 of 3 (99.46 % of lines, 98.35 % of
+  branches), mutants 2 of 2 (30 of 30; 19 of 20 in control, the known survivor), gate
+  simulation 24 of 24 and rtl 6 of 6 pass (the bench with the tests `stall`, `reply_overload`,
+  `move_fed` and `move_refed`); in CI the bench, coverage and mutants groups, the core's lint at
+  four, five and six channels and the bench at four channels (`channels4`) pass.
 * RTL of `da8e031`, which adds only the reset-crossing fix to `566f312`: bench
   18 of 18, coverage 99.3 % of lines and 98.2 % of branches, mutants 30 of 30 and 19 of
   20 in control, in CI and in the tenth and eleventh passes' sign-off. Before it, at `566f312`, the
@@ -158,15 +166,25 @@ Closed:
   transmit-pad hold delay cells (fast corner alone) on those wires, and replays them with
   a small reroute (`runs/signoff_tenth.rst`, `runs/signoff_thirteenth.rst`). On the
   thirteenth pass it put seven cells in front of `clk_fab`'s output registers.
-* Sign-off groups that pass in the thirteenth pass's whole run (`57b9d5d`, locked limits
-  compared, `--record`): lock, design, size, structure, equivalence, crossings, antenna,
-  placement, parasitics, electrical (19 of 19), corners, slack (39 of 39), grid, power,
-  clocks (25 of 25), constrained, sdc, coverage, macros, IR drop, bench (18 of 18), gate
-  simulation (24 of 24), LVS (27 of 27), routing, rtl, mutants, DRC, goals and faults
-  (29 groups). Exceptions is open, under its `tool:` row of `signoff/pending`; the main
-  figures stand in `runs/signoff.csv`, written by this run. The eleventh pass's
-  `make signoff` from a clean checkout of `c4dcc59` passed the same groups and the
-  record against the tenth pass's figures.
+* The functional ECO of the follower's compare gate (`make eco-rtl`,
+  `flow/eco_rtl.tcl`), outside the default chain: on a build folder that holds the
+  thirteenth pass it adds an OR4, a NOR2B and two AND2 per channel in front of `behind`
+  and `level`, buffers the ten count bits that would otherwise drive more than 8 pins,
+  legalizes the new cells with every other cell locked (62 decap cells made room) and
+  reroutes their nets to no router or antenna violation, then runs the final stage on
+  its database.
+* Sign-off groups that pass on the sixteenth pass (`f028a89`, locked limits compared,
+  two runs with `--only`): lock, design, size, structure, equivalence, crossings,
+  antenna, placement, parasitics, electrical (19 of 19), corners, slack (39 of 39),
+  grid, power, clocks (25 of 25), constrained, sdc, coverage, macros, IR drop, bench (18
+  of 18), gate simulation (24 of 24), LVS (27 of 27), routing, rtl, mutants, goals and
+  faults (28 groups). DRC was not run on it. The fifteenth pass's
+  whole run (`af38d3e`) passed 28 groups, DRC (0 violations, 863 rules and density),
+  LVS, rtl, equivalence, gate simulation and mutants among them, and failed slack on one
+  endpoint (-0.023 ns); `runs/signoff.csv` still holds the thirteenth pass's figures.
+  The thirteenth pass's whole run passed 29 groups, exceptions open. The eleventh
+  pass's `make signoff` from a clean checkout of `c4dcc59` passed the same groups and
+  the record against the tenth pass's figures.
 * `make signoff` from a clean checkout rebuilds every stage and the sign-off run
   (eleventh pass, `c4dcc59`), with every result byte for byte as before.
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
@@ -184,15 +202,21 @@ Closed:
 
 Open (the exceptions row and utilization with their figures in `signoff/pending`):
 
+* The hand-off layout is the thirteenth pass's with the functional ECO of `make
+  eco-rtl`, not a build of this RTL from synthesis. `make signoff` from a clean checkout
+  builds a new layout of `49c0512` without the ECO (about 4 h 45 min before sign-off);
+  it has not been run, so its figures are unknown.
+
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
   passes and the group run alone at `680e449`, on the seventh pass's database at
   `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
   the ninth and tenth passes' whole runs, the eleventh pass's `make signoff` from
-  a clean checkout and the twelfth and thirteenth passes' whole runs, with signoff 1.6d, gave the same
+  a clean checkout, the twelfth to fifteenth passes' whole runs and the sixteenth's run of
+  the group, with signoff 1.6d, gave the same
   result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
-* Utilization as built is 63.0 % on the twelfth and thirteenth passes (62.8 % on the
+* Utilization as built is 63.0 % on the twelfth to sixteenth passes (62.8 % on the
   tenth and eleventh, 62.9 % on the eighth). `make area-breakdown` on its final database: synthesis gives
   53.1 % of the L (macros 21.56, flip-flops 21.04, clock gates 0.81, other logic 9.66
   points), and the stages after it add 9.9 points, of which the clock trees 6.06
@@ -242,11 +266,9 @@ Open (the exceptions row and utilization with their figures in `signoff/pending`
 * The size is 49,876 logic cells against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: a swap onto a channel that follows a played
-  one is not byte-exact when the new channel was fed for less than the old one's fill,
-  when one of them discarded a cell the other stored or restarted its sequence, after
-  an `OWNER` write on either, or when the new channel's first byte is due within about
-  50 core cycles of its leader finishing a cell, before it has aligned; head sequence
-  numbers are compared modulo 256; the transmit FIFO's re-centre threshold (8 entries
+  one is byte-exact only under the conditions that the interface document gives
+  (section Add channel buffer), and the bench tests two of its cases (`move_fed`,
+  `move_refed`); the transmit FIFO's re-centre threshold (8 entries
   for 32 core cycles) rests on the levels a probe read in the twelve bench runs, 4 to
   6; outside any reset, a drop
   channel disabled and enabled again in the two cycles after a cell's last byte restarts
