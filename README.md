@@ -169,8 +169,10 @@ Closed:
 * The functional ECO of the follower's compare gate (`make eco-rtl`,
   `flow/eco_rtl.tcl`), outside the default chain: on a build folder that holds the
   thirteenth pass it adds an OR4, a NOR2B and two AND2 per channel in front of `behind`
-  and `level`, buffers the ten count bits that would otherwise drive more than 8 pins,
-  legalizes the new cells with every other cell locked (62 decap cells made room) and
+  and `level`, the NOR2B at the driver of `head_moves`, buffers the ten count bits that
+  would otherwise drive more than 8 pins,
+  legalizes the new cells with every other cell locked (on the sixteenth pass 117 decap
+  cells made room) and
   reroutes their nets to no router or antenna violation, then runs the final stage on
   its database.
 * Sign-off groups that pass on the sixteenth pass (`f028a89`, locked limits compared,
@@ -202,6 +204,8 @@ Closed:
 
 Open (the exceptions row and utilization with their figures in `signoff/pending`):
 
+* The sixteenth pass's layout has not had DRC or one whole sign-off run with
+  `--record`; its two `--only` runs passed every other group but exceptions.
 * The hand-off layout is the thirteenth pass's with the functional ECO of `make
   eco-rtl`, not a build of this RTL from synthesis. `make signoff` from a clean checkout
   builds a new layout of `49c0512` without the ECO (about 4 h 45 min before sign-off);
