@@ -375,11 +375,11 @@ Overflow is global routing's total.
      - SIGNOFF FAIL, 28 groups passed; slack failed (one endpoint), exceptions open on its ``tool:`` row; electrical 19 of 19; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_fourteenth.rst``
    * - sixteenth_pass
      - as fifteenth, with each NOR2B at the driver of head_moves (make eco-rtl at f028a89)
-     - make eco-rtl, GDS and views, then the sign-off command in part (timing, equivalence, structure, placement, antenna)
+     - make eco-rtl, GDS and views, the sign-off command in two parts, then the whole sign-off command with --record
      - +0.103 (sign-off, slack 39 of 39)
      - +0.035 (sign-off, fast); output hold +0.042
-     - not judged
-     - SIGNOFF PARTIAL in two runs, 28 groups passed, exceptions open on its ``tool:`` row, DRC not run; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_fourteenth.rst``
+     - DRC 0 (3 of 3); LVS 27 of 27
+     - whole run SIGNOFF OPEN, 29 groups passed, exceptions open on its ``tool:`` row, figures in ``signoff.csv``; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_fourteenth.rst``
    * - trial_grt_delay_cells
      - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
      - global route, from the eleventh pass's ``cts.odb``

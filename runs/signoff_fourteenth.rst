@@ -1,5 +1,5 @@
-Fourteenth and fifteenth passes: the add channel compare gate as an ECO
-=====================================================================
+Fourteenth to sixteenth passes: the add channel compare gate as an ECO
+======================================================================
 
 A swap onto an add channel that follows a played channel skipped bytes when the
 follower had just been fed again. While a following channel is empty its head sequence
@@ -210,7 +210,61 @@ port skew at most 0.373 ns, clock slew 127.1 ps, coverage 99.46 % and 98.35 %, m
 (utilization 63.0 %), ``check-head-bound`` 5 of 5, ``scan-shift-final`` 8 of 8,
 ``xcheck`` 34 of 34.
 
-Not run on the sixteenth pass's layout: DRC, and the whole command in one run with
-``--record``. The fifteenth pass's layout, which differs in the twelve NOR2B places and
-the wires around them, had 0 DRC violations. The final stage's picture of the sixteenth
-pass is ``routed.png``; the thirteenth pass's is ``routed_thirteenth.png``.
+The whole command was then run once on the same build folder, at ``f028a89``
+(``signoff run signoff/inchworm.toml -j 8 --record``, locked limits compared, 21:33 to
+23:31 on a later day, beside a build from synthesis in another clone). It ended
+SIGNOFF OPEN: 29 groups passed and exceptions stayed open on its ``tool:`` row with the
+same audit line. DRC found 0 violations in 6,792 s. Its lines, one-line notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  structure    6 of 6 items passed, 77 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  placement    3 of 3 items passed, 313 s
+   PASS  crossings    12 of 12 items passed, 365 s
+   PASS  antenna      1 of 1 items passed, 445 s
+   PASS  grid         11 of 11 items passed, 917 s
+   PASS  bench        18 of 18 items passed, 1002 s
+   PASS  coverage     3 of 3 items passed, 1037 s
+   PASS  macros       15 of 15 items passed, 1211 s
+   PASS  parasitics   3 of 3 items passed, 1245 s
+   PASS  electrical   19 of 19 items passed, 1245 s
+   PASS  corners      12 of 12 items passed, 1247 s
+   PASS  slack        39 of 39 items passed, 1247 s
+   PASS  power        6 of 6 items passed, 1294 s
+   OPEN  exceptions   2 of 3 items passed, 2431 s
+   PASS  clocks       25 of 25 items passed, 2432 s
+   PASS  constrained  19 of 19 items passed, 2432 s
+   PASS  sdc          23 of 23 items passed, 2432 s
+   PASS  lvs          27 of 27 items passed, 3166 s
+   PASS  ir           2 of 2 items passed, 4523 s
+   PASS  gatesim      24 of 24 items passed, 4659 s
+   PASS  routing      6 of 6 items passed, 4739 s
+   PASS  mutants      2 of 2 items passed, 5124 s
+           note: survivor 92 (control): rtl/add_steer.v:467: 'copy_start & ~clearing' stuck at 0 as the condit
+   PASS  rtl          6 of 6 items passed, 5368 s
+   PASS  drc          3 of 3 items passed, 6792 s
+           note: not counted: 1015 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2,
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 53 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN inchworm (not signed off): 29 passed; open: exceptions; not applicable: frozen,
+   rebuilt, levels, record
+
+   fail paths: 1 of 22 exceptions match no path in any mode: set_max_delay at
+        constraints/func.sdc:86 [open: tool: the audit finds no path under the chain
+        heads' bound ...]
+
+Its ``--record`` wrote ``runs/signoff.csv``: setup +0.102925 ns, hold +0.034639 ns,
+power 158.972 mW, cell area 1,420,216 um2, wire length 4,198,830 um, ``synth_cells``
+50,139, 22 exceptions over 21,058 endpoints.
+Its other figures equal the two parts': clock slew 127.12 ps, coverage 99.46 % and
+98.35 %, mutants 30 of 30 and 19 of 20 in control, IR drop 9.23 mV (0.77 %).
+The final stage's picture of the sixteenth pass is ``routed.png``; the thirteenth
+pass's is ``routed_thirteenth.png``.

@@ -16,10 +16,9 @@ The chip is **not signed off**. The current layout, the sixteenth pass
 thirteenth pass's second-round database (made by `make views` at `57b9d5d`,
 `runs/signoff_thirteenth.rst`) and reroutes their nets; sign-off's equivalence check
 compares the result with `make synth` of the mended RTL, and its rtl check with the RTL.
-The sign-off command ran on it in two parts and without DRC, since a whole run could
-not end in this session: the two runs passed 28 groups, LVS (27 of 27), rtl,
-equivalence, slack (39 of 39), clocks, electrical, gate simulation and mutants among
-them, with exceptions open. Its whole run, DRC included, is still to be made.
+The whole sign-off command at `f028a89`, with `--record`, ended SIGNOFF OPEN: 29 groups
+passed, DRC (0 violations), LVS (27 of 27), rtl, equivalence, slack (39 of 39), clocks,
+electrical, gate simulation and mutants among them, and exceptions stayed open.
 The fifteenth pass, the same ECO with the NOR2B placed at `behind`, ran the whole
 command and ended SIGNOFF FAIL on one setup endpoint (-0.023 ns at a clock gate's enable,
 which the NOR2B's input wire slowed), with 28 groups passing, DRC (0 violations) and LVS
@@ -57,10 +56,8 @@ through synthesis. On `da8e031` the bench passes 18 of 18, coverage 99.3 % of li
 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the known survivor), and
 every reset-crossing check passes by k-induction while failing on the old timing.
 
-The figures below are from the sixteenth pass's partial runs at `f028a89`
-(`runs/signoff_fourteenth.rst`) unless a row names another; DRC is the fifteenth pass's
-whole run at `af38d3e`, whose layout differs only in where the twelve NOR2B cells
-stand and the wires around them. The twelfth pass built every stage
+The figures below are from the sixteenth pass's whole sign-off run at `f028a89`
+(`runs/signoff_fourteenth.rst`, `runs/signoff.csv`) unless a row names another. The twelfth pass built every stage
 in a fresh clone of `04ec459` beside the project's checkout, on an empty build folder,
 with `make views` and the Makefile's default thread counts in 4 h 45 min
 (`runs/signoff_twelfth.rst`); the thirteenth rebuilt its second ECO round at `57b9d5d`
@@ -68,9 +65,8 @@ in the same clone. Each later pass ran in a clone of its commit on a copy of tha
 folder: `make synth`, `make eco-rtl`, `make -o build/inchworm/final.odb gds views`, the
 sign-off command with the locked limits compared, and the project's own checks through
 `make` on the final database. A clean-clone CI run of `f028a89` with an empty HOME
-passed 19 of 19 steps in 814 s beside the sixteenth pass's second sign-off part. The
-commits after `f028a89` change records, this file, the review table, the pending texts
-and a Makefile comment only.
+passed 19 of 19 steps in 814 s. The commits after `f028a89` change records, this file,
+the review table, the pending texts and a Makefile comment only.
 
 ## Targets and results
 
@@ -94,7 +90,7 @@ and a Makefile comment only.
 | Scan | full scan, eight chains on functional pads | 8 chains, 11,260 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations (antenna 1 of 1) | sign-off antenna |
 | LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
-| DRC | clean on the merged GDS, no waivers | 0 violations on the fifteenth pass (drc 3 of 3: 863 rules and density; 1,015 markers inside the black boxes where a bond pad meets its I/O cell are not counted); not run on the sixteenth | sign-off drc |
+| DRC | clean on the merged GDS, no waivers | 0 violations (drc 3 of 3: 863 rules and density; 1,015 markers inside the black boxes where a bond pad meets its I/O cell are not counted) | sign-off drc |
 
 ## What is closed and what is open
 
@@ -103,8 +99,8 @@ Closed:
 * Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
   (`doc/design_review.rst`); the reference model and its 95 tests.
 * The RTL of `49c0512`: the five mends of `e431135` (`runs/design_repairs.rst`) and the
-  follower's compare gate (`runs/signoff_fourteenth.rst`). In the fifteenth pass's
-  sign-off run bench 18 of 18, coverage 3 of 3 (99.46 % of lines, 98.35 % of
+  follower's compare gate (`runs/signoff_fourteenth.rst`). In the sixteenth pass's
+  whole sign-off run bench 18 of 18, coverage 3 of 3 (99.46 % of lines, 98.35 % of
   branches), mutants 2 of 2 (30 of 30; 19 of 20 in control, the known survivor), gate
   simulation 24 of 24 and rtl 6 of 6 pass (the bench with the tests `stall`, `reply_overload`,
   `move_fed` and `move_refed`); in CI the bench, coverage and mutants groups, the core's lint at
@@ -176,14 +172,15 @@ Closed:
   reroutes their nets to no router or antenna violation, then runs the final stage on
   its database.
 * Sign-off groups that pass on the sixteenth pass (`f028a89`, locked limits compared,
-  two runs with `--only`): lock, design, size, structure, equivalence, crossings,
+  one whole run with `--record`, SIGNOFF OPEN): lock, design, size, structure, equivalence, crossings,
   antenna, placement, parasitics, electrical (19 of 19), corners, slack (39 of 39),
   grid, power, clocks (25 of 25), constrained, sdc, coverage, macros, IR drop, bench (18
   of 18), gate simulation (24 of 24), LVS (27 of 27), routing, rtl, mutants, goals and
-  faults (28 groups). DRC was not run on it. The fifteenth pass's
-  whole run (`af38d3e`) passed 28 groups, DRC (0 violations, 863 rules and density),
-  LVS, rtl, equivalence, gate simulation and mutants among them, and failed slack on one
-  endpoint (-0.023 ns); `runs/signoff.csv` still holds the thirteenth pass's figures.
+  faults, and DRC (0 violations, 863 rules and density): 29 groups. Its record step
+  wrote the figures to `runs/signoff.csv` without comparing them (not applicable). Two earlier `--only` runs on the same layout
+  passed the same groups but DRC, which they left out. The fifteenth pass's
+  whole run (`af38d3e`) passed 28 groups and failed slack on one
+  endpoint (-0.023 ns).
   The thirteenth pass's whole run passed 29 groups, exceptions open. The eleventh
   pass's `make signoff` from a clean checkout of `c4dcc59` passed the same groups and
   the record against the tenth pass's figures.
@@ -204,8 +201,6 @@ Closed:
 
 Open (the exceptions row and utilization with their figures in `signoff/pending`):
 
-* The sixteenth pass's layout has not had DRC or one whole sign-off run with
-  `--record`; its two `--only` runs passed every other group but exceptions.
 * The hand-off layout is the thirteenth pass's with the functional ECO of `make
   eco-rtl`, not a build of this RTL from synthesis. `make signoff` from a clean checkout
   builds a new layout of `49c0512` without the ECO (about 4 h 45 min before sign-off);
@@ -216,8 +211,7 @@ Open (the exceptions row and utilization with their figures in `signoff/pending`
   passes and the group run alone at `680e449`, on the seventh pass's database at
   `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
   the ninth and tenth passes' whole runs, the eleventh pass's `make signoff` from
-  a clean checkout, the twelfth to fifteenth passes' whole runs and the sixteenth's run of
-  the group, with signoff 1.6d, gave the same
+  a clean checkout and the twelfth to sixteenth passes' whole runs, with signoff 1.6d, gave the same
   result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
 * Utilization as built is 63.0 % on the twelfth to sixteenth passes (62.8 % on the
