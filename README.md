@@ -260,8 +260,7 @@ Open (the exceptions row and utilization with their figures in `signoff/pending`
   placed database each of them was caught. The floorplan check's self-test caught all
   18 of its faults on the placed database, with all nine checks passing the clean
   input.
-* The three SPEF files are equal, since the platform has one set of extraction rules.
-* The size is 49,876 logic cells against the planned 31,000; `CHANNELS` stays 6, the
+* The size is 50,055 logic cells in synthesis of `49c0512` against the planned 31,000; `CHANNELS` stays 6, the
   only count that meets the drop-rate goal (`doc/plan.rst`, section Size).
 * Weaknesses found and not yet covered: a swap onto a channel that follows a played
   one is byte-exact only under the conditions that the interface document gives
