@@ -380,6 +380,13 @@ Overflow is global routing's total.
      - +0.035 (sign-off, fast); output hold +0.042
      - DRC 0 (3 of 3); LVS 27 of 27
      - whole run SIGNOFF OPEN, 29 groups passed, exceptions open on its ``tool:`` row, figures in ``signoff.csv``; own checks: layout 9 of 10 (utilization 63.0 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_fourteenth.rst``
+   * - seventeenth_pass
+     - 49c0512 from synthesis, flow of f028a89 (clone of b8a4f20), without make eco-rtl
+     - make views on an empty build folder, then the sign-off command in two parts without DRC, and the own checks
+     - +0.122 (sign-off, slack 39 of 39)
+     - +0.033 (sign-off, fast)
+     - 0 overflow; router 0 violations; DRC not run; LVS 27 of 27
+     - sign-off electrical FAIL: one SRAM data output at 95.93 fF against 64 (its second-round buffer legalized 549.6 um away); 27 groups passed, exceptions open on its ``tool:`` row; own checks: layout 9 of 10 (utilization 62.95 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_seventeenth.rst``
    * - trial_grt_delay_cells
      - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
      - global route, from the eleventh pass's ``cts.odb``
@@ -404,7 +411,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
 ``fifo_reset_edge.rst``, ``signoff_tenth.rst``, ``port_delay_cells.rst``, ``signoff_eleventh.rst``,
 ``design_repairs.rst``, ``signoff_twelfth.rst``, ``signoff_thirteenth.rst``,
-``signoff_fourteenth.rst``.
+``signoff_fourteenth.rst``, ``signoff_seventeenth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

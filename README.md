@@ -202,9 +202,17 @@ Closed:
 Open (the exceptions row and utilization with their figures in `signoff/pending`):
 
 * The hand-off layout is the thirteenth pass's with the functional ECO of `make
-  eco-rtl`, not a build of this RTL from synthesis. `make signoff` from a clean checkout
-  builds a new layout of `49c0512` without the ECO (about 4 h 45 min before sign-off);
-  it has not been run, so its figures are unknown.
+  eco-rtl`, not a build of this RTL from synthesis. The seventeenth pass
+  (`runs/signoff_seventeenth.rst`) built `49c0512` from synthesis with the flow of
+  `f028a89` in a clean clone (`make views`, 4 h 10 min): in two sign-off runs without
+  DRC it met slack (39 of 39, setup +0.122 ns, hold +0.033 ns), clocks, LVS, rtl,
+  equivalence and 22 more groups, but failed electrical on one SRAM data output
+  (`u_drop_buffer_e` `B_DOUT[26]`, 95.93 fF against 64 fF). The second ECO round had
+  planned a buffer at that pin; it stands outside the rows, no decap lay within 10 um
+  to clear, and legalization with the other cells locked moved the buffer 549.6 um
+  away. Moving the planned place onto the nearest row alone did not mend it (trial in
+  that record). So `make signoff` from a clean checkout does not sign off this RTL
+  today; DRC of that layout was not run.
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
