@@ -203,9 +203,32 @@ set changed_names [dict create]
 foreach inst $changed {
     dict set changed_names [$inst getName] 1
 }
+# In the second round, standard cells within 10 um of a new or resized cell stay free as
+# well, so that a new cell at a crowded place (an SRAM pin with no decap near it) moves
+# its neighbours aside instead of being carried hundreds of um away; their nets are
+# rerouted below (runs/signoff_seventeenth.rst). The first round changes a thousand cells
+# and more, which this search over every cell would take too long for, and its locked
+# legalization has failed on every pass so far anyway.
+set near_names [dict create]
+set near_of {}
+if {$eco_round == 2} {
+    set near_of $changed
+}
+foreach inst $near_of {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] getType] ne "CORE"} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [$box xMin] - $room && [$other_box xMin] < [$box xMax] + $room &&
+            [$other_box yMax] > [$box yMin] - $room && [$other_box yMin] < [$box yMax] + $room} {
+            dict set near_names [$other getName] 1
+        }
+    }
+}
+utl::info FLW 96 "[dict size $near_names] cells near the new and resized ones left free"
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]] && ![dict exists $near_names [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

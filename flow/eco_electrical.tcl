@@ -9,7 +9,8 @@
 #   - a driver of the standard cells one size up, while a larger size exists;
 #   - else a buffer beside the pins that miss (slew at the far end of a net), or beside
 #     the driving pin (a macro's output, or a flop of the largest allowed size, over its
-#     capacitance limit), which then drives one short wire.
+#     capacitance limit), which then drives one short wire; either place is moved onto
+#     the nearest placement row, so that legalization keeps the buffer there.
 # Pad pins that face the board are judged against their delay tables by sign-off and
 # left out, and so are clock nets, which flow/repair.tcl mends.
 set flow_corners {slow typ fast}
@@ -153,6 +154,27 @@ proc net_driver {net} {
 
 # Nets into a pad cell or a bond pad face the board; sign-off holds them to the pad's
 # delay tables ([[timing.macro_pin]] in signoff/inchworm.toml).
+# The nearest point on a placement row, in database units. A macro's pins lie on its
+# edge, inside its halo and outside every row; flow/eco.tcl frees the cells within 10 um
+# of a new cell's place, which must lie on a row for that to reach its neighbours. On the
+# seventeenth pass a buffer planned at an SRAM data output was legalized 549.6 um away,
+# and the pin still drove 96 fF (runs/signoff_seventeenth.rst).
+proc row_point {x y} {
+    set best {}
+    set best_distance {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+        set row_y [$box yMin]
+        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $row_x $row_y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 proc touches_pad {net} {
     foreach iterm [$net getITerms] {
         set type [[[$iterm getInst] getMaster] getType]
@@ -237,13 +259,15 @@ for {set round 0} {$round < 6} {incr round} {
             }
             set count [llength $far]
             if {$count} {
+                lassign [row_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
                 set line "insert_buffer -buffer_cell sg13g2_buf_4\
                     -net \[get_nets -of_objects \[get_pins [list $pin_name]\]\]\
                     -load_pins [eco_pins_text $far]\
-                    -location [list [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]]\
+                    -location [list [list [um $x] [um $y]]]\
                     -buffer_name ${eco_name}_electrical_$buffers -net_name ${eco_name}_electrical_net_$buffers"
             } else {
                 lassign [$driver getAvgXY] - x y
+                lassign [row_point $x $y] x y
                 set line "insert_buffer -buffer_cell sg13g2_buf_4\
                     -net \[get_nets -of_objects \[get_pins [list $driver_name/[[$driver getMTerm] getName]]\]\]\
                     -location [list [list [um $x] [um $y]]]\

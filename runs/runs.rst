@@ -387,6 +387,13 @@ Overflow is global routing's total.
      - +0.033 (sign-off, fast)
      - 0 overflow; router 0 violations; DRC not run; LVS 27 of 27
      - sign-off electrical FAIL: one SRAM data output at 95.93 fF against 64 (its second-round buffer legalized 549.6 um away); 27 groups passed, exceptions open on its ``tool:`` row; own checks: layout 9 of 10 (utilization 62.95 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_seventeenth.rst``
+   * - trial_eco2_near_cells_free
+     - as seventeenth, second round again with the electrical buffer on the nearest row and cells within 10 um of a new cell left free (in the flow after 9132de0)
+     - second ECO round and final stage, from the seventeenth pass's ``eco.odb``, twelve threads; sign-off parasitics, electrical, corners, slack
+     - +0.121 (sign-off, slack 39 of 39)
+     - +0.033 (sign-off, fast)
+     - 0 router violations, 0 antenna violations
+     - electrical 19 of 19; buffer at the pin, max displacement 19.6 um (549.6 before); ``signoff_seventeenth.rst``
    * - trial_grt_delay_cells
      - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
      - global route, from the eleventh pass's ``cts.odb``

@@ -144,5 +144,26 @@ A trial in a copy of this build folder with the buffer's place moved onto the ne
 (``-location {2116.85 585.9}``, second round alone at six threads, ``make -o
 build/inchworm/eco.odb build/inchworm/final.odb``) did not mend it: legalization still
 moved a cell by 534.9 um (826.9 um in all, against 822.6), with the same 8 decap cells
-cleared. The change was not kept. Mending it needs room made at the pin, for example
-cells near the pin moved aside, and a run to show it.
+cleared.
+
+A second trial, in another copy of the build folder, added to that a second-round change
+in ``flow/eco.tcl``: the standard cells within 10 um of a new or resized cell stay free
+while every other cell is locked. The second round alone ran again at the default twelve
+threads (02:32 to 03:07): 119 cells were left free, legalization moved cells by 142.1 um
+in all and 19.6 um at most, 30 nets were rerouted, and the router went from 1,731
+violations to 0 with no antenna violation. The buffer stands at (2119.20, 585.90) um, at
+the pin. Sign-off with ``--only parasitics,electrical,corners,slack`` on its
+``final.odb`` (03:09 to 03:17):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 458 s
+   PASS  electrical   19 of 19 items passed, 458 s
+   PASS  slack        39 of 39 items passed, 460 s
+   PASS  corners      12 of 12 items passed, 460 s
+   figures: period_ns=8.5106 setup_slack_ns=0.12121 hold_slack_ns=0.032664
+
+Both changes are in the flow from the commit after ``9132de0`` (the neighbour search
+only in the second round; the trial's message had another number). Not run with them:
+the first round (whose inputs change too, so ``make`` redoes it), the GDS, the other
+sign-off groups and DRC, and a build from a clean checkout.

@@ -210,9 +210,12 @@ Open (the exceptions row and utilization with their figures in `signoff/pending`
   (`u_drop_buffer_e` `B_DOUT[26]`, 95.93 fF against 64 fF). The second ECO round had
   planned a buffer at that pin; it stands outside the rows, no decap lay within 10 um
   to clear, and legalization with the other cells locked moved the buffer 549.6 um
-  away. Moving the planned place onto the nearest row alone did not mend it (trial in
-  that record). So `make signoff` from a clean checkout does not sign off this RTL
-  today; DRC of that layout was not run.
+  away. The flow now plans such a buffer on the nearest row and, in the second round,
+  leaves the cells within 10 um of a new cell free: with both, the second round run
+  again on a copy of that build put the buffer at the pin and passed electrical (19 of
+  19), slack (39 of 39, +0.121 / +0.033 ns), parasitics and corners. The first round,
+  the GDS, the other groups and DRC were not run with the change, nor `make signoff`
+  from a clean checkout, so whether that signs off this RTL is still open.
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
