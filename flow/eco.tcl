@@ -208,7 +208,7 @@ foreach inst $changed {
 # its neighbours aside instead of being carried hundreds of um away; their nets are
 # rerouted below (runs/signoff_seventeenth.rst). The first round changes a thousand cells
 # and more, which this search over every cell would take too long for, and its locked
-# legalization has failed on every pass so far anyway.
+# legalization failed on the twelfth and seventeenth passes; it is not changed here.
 set near_names [dict create]
 set near_of {}
 if {$eco_round == 2} {
