@@ -155,23 +155,23 @@ AIS until a whole frame of the stream has been received from C1 to C1. The trans
 frame then takes the stream's phase at that C1. That one transmit frame can be
 shorter or longer than 9720 bytes. Pass-through then resumes.
 
-The transmit FIFO between the core and a transmit port runs at a fixed fill. If it
-runs dry, overflows, or stays three entries or more above that fill for 32 core cycles
-while its stream is present (its transmit clock stalls or runs fast or slow against the
-opposite receive clock), it is filled again to that level,
-every pass timeslot of the rest of that frame and of the next whole transmit frame
-carries AIS, and ``TX_SLIP`` is raised. While it refills the transmit port sends
-at most 21 zero bytes (``0x00`` with ``spe`` and ``c1j1`` low) in place of frame
-bytes. The bytes after them are consecutive bytes of the transmit frame up to its
-next C1, with AIS in pass timeslots, so their places can be counted back from that
-C1. A FIFO that slips again before that C1 refills in the same way. The bound holds at
-every phase of the clocks while both line clocks run at their rate, from the first
-zero until the FIFO has refilled. A stall of four or more cycles of a transmit clock
-slips its FIFO, and a stall of three cycles may. A stall that does not slip leaves the
-FIFO as many entries above its fill, and later stalls add to it. When a stalled
-transmit clock starts again the port first sends the bytes its FIFO holds, then
-refills. How many add bytes a channel gives for transmit positions lost or gained in a
-slip, a reset or a realignment is free.
+The transmit FIFO between the core and a transmit port runs at a fixed fill. If it runs
+dry, overflows, or stays at least two to four entries above that fill (the figure set
+by the phase of the clocks at its last start or slip) for 32 core cycles while its
+stream is present (its transmit clock stalls or runs fast or slow against the opposite
+receive clock), it is filled again to that level, every pass timeslot of the rest of
+that frame and of the next whole transmit frame carries AIS, and ``TX_SLIP`` is raised.
+While it refills the transmit port sends at most 21 zero bytes (``0x00`` with ``spe``
+and ``c1j1`` low) in place of frame bytes. The bytes after them are consecutive bytes
+of the transmit frame up to its next C1, with AIS in pass timeslots, so their places
+can be counted back from that C1. A FIFO that slips again before that C1 refills in the
+same way. The bound holds at every phase of the clocks while both line clocks run at
+their rate, from the first zero until the FIFO has refilled. A stall of four or more
+cycles of a transmit clock slips its FIFO, and a stall of two or three cycles may. A
+stall that does not slip leaves the FIFO as many entries above its fill, and later
+stalls add to it. When a stalled transmit clock starts again the port first sends the
+bytes its FIFO holds, then refills. How many add bytes a channel gives for transmit
+positions lost or gained in a slip, a reset or a realignment is free.
 
 Fabric link
 -----------

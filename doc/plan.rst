@@ -349,9 +349,10 @@ top-level testbench, workload run, ``passthrough_latency_cycles``      10       
   bytes written meanwhile, and the latency with it, one line cycle for each stalled
   cycle. The core side sees a running FIFO at 4 to 6 entries outside slips and
   resets (a probe on the level in all twelve bench runs), so a level of 8 or more held
-  for 32 core cycles re-centres it as a slip. A stall of
-  three cycles may stay below 8 and leaves the latency within the limit, and a stall
-  of four or more always slips.
+  for 32 core cycles re-centres it as a slip. That threshold lies two to four entries
+  above the level the core sees, by the phase of the clocks at the FIFO's last start
+  or slip: a stall of two or three cycles may reach it, a stall of four or more always
+  does, and a stall that stays below it leaves the latency within the limit.
 
 Drop and add rates
 ------------------
