@@ -394,6 +394,13 @@ Overflow is global routing's total.
      - +0.033 (sign-off, fast)
      - 0 router violations, 0 antenna violations
      - electrical 19 of 19; buffer at the pin, max displacement 19.6 um (549.6 before); ``signoff_seventeenth.rst``
+   * - eighteenth_pass
+     - 49c0512 from synthesis, flow of 641d8ae (clone), the seventeenth pass's stages to detailed route kept by make
+     - make views (first and second ECO rounds, final, GDS, views), the whole sign-off command with --record, and the own checks
+     - +0.121 (sign-off, slack 39 of 39)
+     - +0.033 (sign-off, fast); output hold +0.075
+     - router 0 violations; DRC 0 (3 of 3); LVS 27 of 27
+     - whole run SIGNOFF OPEN, 29 groups passed, electrical 19 of 19, exceptions open on its ``tool:`` row, figures in ``signoff.csv``; own checks: layout 9 of 10 (utilization 62.95 %), scan shift 8 of 8, xcheck 34 of 34, head bound 5 of 5; ``signoff_eighteenth.rst``
    * - trial_grt_delay_cells
      - da8e031, flow of c4dcc59 with the delay cells kept through the global-route setup repair (not in the flow)
      - global route, from the eleventh pass's ``cts.odb``
@@ -418,7 +425,7 @@ Records: ``synth_first.rst``, ``place_readback.rst``, ``place_gates.rst``,
 ``eco_threads.rst``, ``reset_crossings_core.rst``, ``signoff_ninth.rst``,
 ``fifo_reset_edge.rst``, ``signoff_tenth.rst``, ``port_delay_cells.rst``, ``signoff_eleventh.rst``,
 ``design_repairs.rst``, ``signoff_twelfth.rst``, ``signoff_thirteenth.rst``,
-``signoff_fourteenth.rst``, ``signoff_seventeenth.rst``.
+``signoff_fourteenth.rst``, ``signoff_seventeenth.rst``, ``signoff_eighteenth.rst``.
 The last row of
 the first table is the placement before scan stitching at ba9d0bc (``place_clocks.txt``,
 ``place_worst_core_path.txt``, ``placed.png``).

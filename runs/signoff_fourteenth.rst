@@ -266,5 +266,5 @@ power 158.972 mW, cell area 1,420,216 um2, wire length 4,198,830 um, ``synth_cel
 50,139, 22 exceptions over 21,058 endpoints.
 Its other figures equal the two parts': clock slew 127.12 ps, coverage 99.46 % and
 98.35 %, mutants 30 of 30 and 19 of 20 in control, IR drop 9.23 mV (0.77 %).
-The final stage's picture of the sixteenth pass is ``routed.png``; the thirteenth
+The final stage's picture of the sixteenth pass is ``routed_sixteenth.png``; the thirteenth
 pass's is ``routed_thirteenth.png``.

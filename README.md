@@ -10,24 +10,21 @@ in an L-shaped core inside an 88-pad ring.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**. The current layout, the sixteenth pass
-(`runs/signoff_fourteenth.rst`), is the thirteenth pass's layout with the RTL change of
-`49c0512` put in as a functional ECO. `make eco-rtl` at `f028a89` adds 58 cells to the
-thirteenth pass's second-round database (made by `make views` at `57b9d5d`,
-`runs/signoff_thirteenth.rst`) and reroutes their nets; sign-off's equivalence check
-compares the result with `make synth` of the mended RTL, and its rtl check with the RTL.
-The whole sign-off command at `f028a89`, with `--record`, ended SIGNOFF OPEN: 29 groups
-passed, DRC (0 violations), LVS (27 of 27), rtl, equivalence, slack (39 of 39), clocks,
-electrical, gate simulation and mutants among them, and exceptions stayed open.
-The fifteenth pass, the same ECO with the NOR2B placed at `behind`, ran the whole
-command and ended SIGNOFF FAIL on one setup endpoint (-0.023 ns at a clock gate's enable,
-which the NOR2B's input wire slowed), with 28 groups passing, DRC (0 violations) and LVS
-among them; the fourteenth, also without the count bits' buffers, failed
-the electrical group's fanout (ten count bits drove 9 pins against 8). In every one of
-these runs the exceptions group stays open on the row that `signoff/pending` lists as a
-fault of the command (`tool:`), and utilization as built, which the command does not
-measure, misses (63.0 % of the L against 53 %, also in `signoff/pending`). A build of
-this RTL from synthesis makes a new layout without the ECO; it has not been run.
+The chip is **not signed off**. The current layout, the eighteenth pass
+(`runs/signoff_eighteenth.rst`), is a build of the RTL of `49c0512` from synthesis with
+the flow of `641d8ae`. The whole sign-off command on it, with `--record`, ended SIGNOFF
+OPEN: 29 groups passed, DRC (0 violations), LVS (27 of 27), rtl, equivalence, slack (39
+of 39, setup +0.121 ns, hold +0.033 ns), clocks, electrical (19 of 19), gate simulation
+and mutants among them, and exceptions stayed open on the row that `signoff/pending`
+lists as a fault of the command (`tool:`). Utilization as built, which the command does
+not measure, misses (62.95 % of the L against 53 %, also in `signoff/pending`). The
+seventeenth pass, the same RTL built with the flow of `f028a89`, failed the electrical
+group on one SRAM data output whose second-round buffer legalization had moved 549.6 um
+away (`runs/signoff_seventeenth.rst`); the flow of `641d8ae` plans such buffers on the
+nearest placement row and leaves the cells near a new cell free in the second round's
+legalization. The sixteenth pass, the thirteenth pass's layout with the same RTL change
+put in by `make eco-rtl`, also ended SIGNOFF OPEN with 29 groups passed
+(`runs/signoff_fourteenth.rst`).
 
 The RTL of the twelfth and thirteenth passes mended five faults of the eleventh
 (`runs/design_repairs.rst`): the transmit FIFO now re-centres after a line
@@ -56,37 +53,37 @@ through synthesis. On `da8e031` the bench passes 18 of 18, coverage 99.3 % of li
 98.2 % of branches, mutants 30 of 30 and 19 of 20 in control (the known survivor), and
 every reset-crossing check passes by k-induction while failing on the old timing.
 
-The figures below are from the sixteenth pass's whole sign-off run at `f028a89`
-(`runs/signoff_fourteenth.rst`, `runs/signoff.csv`) unless a row names another. The twelfth pass built every stage
-in a fresh clone of `04ec459` beside the project's checkout, on an empty build folder,
-with `make views` and the Makefile's default thread counts in 4 h 45 min
-(`runs/signoff_twelfth.rst`); the thirteenth rebuilt its second ECO round at `57b9d5d`
-in the same clone. Each later pass ran in a clone of its commit on a copy of that build
-folder: `make synth`, `make eco-rtl`, `make -o build/inchworm/final.odb gds views`, the
-sign-off command with the locked limits compared, and the project's own checks through
-`make` on the final database. A clean-clone CI run of `f028a89` with an empty HOME
-passed 19 of 19 steps in 814 s. The commits after `f028a89` change records, this file,
-the review table, the pending texts and a Makefile comment only.
+The figures below are from the eighteenth pass's whole sign-off run at `641d8ae`
+(`runs/signoff_eighteenth.rst`, `runs/signoff.csv`) unless a row names another. The
+seventeenth pass ran `make views` in a fresh clone of `b8a4f20` beside the project's
+checkout, on an empty build folder, with the Makefile's default thread counts (4 h 10
+min). The eighteenth ran `make views` in a fresh clone of `641d8ae` on a copy of that
+build folder: `make` found the inputs of synthesis to detailed routing unchanged and
+redid the two ECO rounds, the final stage, the GDS and the views (2 h 15 min), then the
+sign-off command ran with the locked limits compared, and the project's own checks
+through `make` on the final database. A clean-clone CI run of `bac9d39` with an empty
+HOME passed 19 of 19 steps in 571 s. The commits after `641d8ae` change documents,
+records and this file only.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met: slack group 39 of 39 (worst +0.103 ns) | sign-off slack |
-| Hold, functional | slow and fast | met: slack group 39 of 39, output hold included (worst +0.035 ns at the fast corner; output hold +0.042 ns) | sign-off slack |
+| Core clock, setup | 117.5 MHz (8.5106 ns), slow corner, 5 % OCV, extracted | met: slack group 39 of 39 (worst +0.121 ns) | sign-off slack |
+| Hold, functional | slow and fast | met: slack group 39 of 39, output hold included (worst +0.033 ns at the fast corner; output hold +0.075 ns) | sign-off slack |
 | Scan shift at 25 MHz | setup and hold at every corner | met: slack group 39 of 39 | sign-off slack, mode shift |
-| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | budgets met (slack); port skew met (clocks 25 of 25; functional at most 0.373 ns, `clk_line_e` at the slow corner; the twelfth pass missed it at 0.546 ns on `clk_fab`) | sign-off slack and clocks |
-| Clock slew | at most 150 ps at typical | met (clocks 25 of 25; worst 127.1 ps) | sign-off clocks |
+| Port budgets | 5.8 ns rings, 5.0 ns fabric, 10 pF | budgets met (slack); port skew met (clocks 25 of 25; functional at most 0.351 ns, `clk_fab` at the slow corner; the twelfth pass missed it at 0.546 ns on `clk_fab`) | sign-off slack and clocks |
+| Clock slew | at most 150 ps at typical | met (clocks 25 of 25; worst 131.0 ps) | sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | sign-off electrical |
-| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 0.77 % (9.23 mV, VSS; VDD 0.48 %, 5.72 mV) at 61.6 mW of core power (the power group reads 159.0 mW, 97.3 mW of it in the pads' own cells), activity counted over the workload run's steady state, 127,999 to 514,325 ns | sign-off power and ir |
+| Static IR drop | 2 % per rail at 1.25 x peak (limit 1.6 % at peak) | 1.01 % (12.1 mV, VSS; VDD 0.47 %, 5.66 mV) at 61.4 mW of core power (the power group reads 158.7 mW, 97.3 mW of it in the pads' own cells), activity counted over the workload run's steady state, 127,999 to 514,325 ns | sign-off power and ir |
 | Signal layers | Metal1 to Metal5 | wires on Metal2 to Metal5, port pins on the pad cells' Metal5 pins | sign-off routing |
 | Pass-through latency | at most 13 line cycles | 10 line cycles | bench run workload |
 | Drop cells at the egress | mean at most 64 fabric cycles at six channels | 63.85 fabric cycles | bench run workload |
-| Size | about 31,000 cells | 50,055 logic cells in synthesis of `49c0512` (11,260 flip-flops); 69,655 placed without fill and decap | sign-off size, `check-layout` |
-| Utilization | 53 % | 53.1 % at the floorplan; 63.0 % of the L as built (missed) | floorplan report, `check-layout`, `make area-breakdown` |
+| Size | about 31,000 cells | 50,055 logic cells in synthesis of `49c0512` (11,260 flip-flops); 69,814 placed without fill and decap | sign-off size, `check-layout` |
+| Utilization | 53 % | 53.1 % at the floorplan; 62.95 % of the L as built (missed) | floorplan report, `check-layout`, `make area-breakdown` |
 | Die | smallest square that seats the pad ring | 2,720 um | `check-layout` |
 | Northeast region free | no rows, cells, macros or core straps, a third of the interior each way | 693.6 x 1,043.0 um (a third of the 2,080 um interior is 693.3), free of cells, straps and signal wires | `check-layout` |
-| Spare cells | at least 1.5 %, every flop within 150 um | 1,176 cells in 168 groups with 168 ties, 1.69 %; worst flop 126.3 um; map in the hand-off views | `check-layout`, `make views` |
+| Spare cells | at least 1.5 %, every flop within 150 um | 1,176 cells in 168 groups with 168 ties, 1.68 %; worst flop 117.3 um; map in the hand-off views | `check-layout`, `make views` |
 | Scan | full scan, eight chains on functional pads | 8 chains, 11,260 flops; shift simulation passes all eight on the routed netlist | `make scan-shift-final` |
 | Antennas | fixed | 0 violations (antenna 1 of 1) | sign-off antenna |
 | LVS | clean on the merged GDS | matched, 27 of 27 items (the kit's pads and the SRAMs as black boxes) | sign-off lvs |
@@ -99,7 +96,7 @@ Closed:
 * Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
   (`doc/design_review.rst`); the reference model and its 95 tests.
 * The RTL of `49c0512`: the five mends of `e431135` (`runs/design_repairs.rst`) and the
-  follower's compare gate (`runs/signoff_fourteenth.rst`). In the sixteenth pass's
+  follower's compare gate (`runs/signoff_fourteenth.rst`). In the eighteenth pass's
   whole sign-off run bench 18 of 18, coverage 3 of 3 (99.46 % of lines, 98.35 % of
   branches), mutants 2 of 2 (30 of 30; 19 of 20 in control, the known survivor), gate
   simulation 24 of 24 and rtl 6 of 6 pass (the bench with the tests `stall`, `reply_overload`,
@@ -161,7 +158,12 @@ Closed:
   corner; `flow/eco_skew.tcl`, seen to stop the stage with its bound set to 0.20 ns) and
   transmit-pad hold delay cells (fast corner alone) on those wires, and replays them with
   a small reroute (`runs/signoff_tenth.rst`, `runs/signoff_thirteenth.rst`). On the
-  thirteenth pass it put seven cells in front of `clk_fab`'s output registers.
+  thirteenth pass it put seven cells in front of `clk_fab`'s output registers. In both
+  rounds a buffer planned at a pin outside the placement rows (an SRAM's data output)
+  goes on the nearest row, and the second round leaves the standard cells within 10 um
+  of a new or resized cell free in its locked legalization; on the eighteenth pass it
+  then put the buffer on `u_drop_buffer_e` `B_DOUT[26]` at its pin, moving no cell more
+  than 19.6 um (`runs/signoff_eighteenth.rst`).
 * The functional ECO of the follower's compare gate (`make eco-rtl`,
   `flow/eco_rtl.tcl`), outside the default chain: on a build folder that holds the
   thirteenth pass it adds an OR4, a NOR2B and two AND2 per channel in front of `behind`
@@ -171,19 +173,18 @@ Closed:
   cells made room) and
   reroutes their nets to no router or antenna violation, then runs the final stage on
   its database.
-* Sign-off groups that pass on the sixteenth pass (`f028a89`, locked limits compared,
-  one whole run with `--record`, SIGNOFF OPEN): lock, design, size, structure, equivalence, crossings,
-  antenna, placement, parasitics, electrical (19 of 19), corners, slack (39 of 39),
-  grid, power, clocks (25 of 25), constrained, sdc, coverage, macros, IR drop, bench (18
-  of 18), gate simulation (24 of 24), LVS (27 of 27), routing, rtl, mutants, goals and
-  faults, and DRC (0 violations, 863 rules and density): 29 groups. Its record step
-  wrote the figures to `runs/signoff.csv` without comparing them (not applicable). Two earlier `--only` runs on the same layout
-  passed the same groups but DRC, which they left out. The fifteenth pass's
-  whole run (`af38d3e`) passed 28 groups and failed slack on one
-  endpoint (-0.023 ns).
-  The thirteenth pass's whole run passed 29 groups, exceptions open. The eleventh
-  pass's `make signoff` from a clean checkout of `c4dcc59` passed the same groups and
-  the record against the tenth pass's figures.
+* Sign-off groups that pass on the eighteenth pass (`641d8ae`, locked limits compared,
+  one whole run with `--record`, SIGNOFF OPEN): lock, design, size, structure,
+  equivalence, crossings, antenna, placement, parasitics, electrical (19 of 19), corners,
+  slack (39 of 39), grid, power, clocks (25 of 25), constrained, sdc, coverage, macros,
+  IR drop, bench (18 of 18), gate simulation (24 of 24), LVS (27 of 27), routing, rtl,
+  mutants, goals and faults, and DRC (0 violations, 863 rules and density): 29 groups.
+  Its record step wrote the figures to `runs/signoff.csv` without comparing them (not
+  applicable). The sixteenth pass's whole run (`f028a89`) passed the same 29 groups;
+  the fifteenth pass's (`af38d3e`) passed 28 and failed slack on one endpoint (-0.023
+  ns); the seventeenth pass, in two runs without DRC, passed 27 and failed electrical
+  on one pin. The eleventh pass's `make signoff` from a clean checkout of `c4dcc59`
+  passed the same groups and the record against the tenth pass's figures.
 * `make signoff` from a clean checkout rebuilds every stage and the sign-off run
   (eleventh pass, `c4dcc59`), with every result byte for byte as before.
 * The merged GDS (seal ring, density fill of Metal1 to TopMetal2, Activ and GatPoly)
@@ -201,37 +202,31 @@ Closed:
 
 Open (the exceptions row and utilization with their figures in `signoff/pending`):
 
-* The hand-off layout is the thirteenth pass's with the functional ECO of `make
-  eco-rtl`, not a build of this RTL from synthesis. The seventeenth pass
-  (`runs/signoff_seventeenth.rst`) built `49c0512` from synthesis with the flow of
-  `f028a89` in a clean clone (`make views`, 4 h 10 min): in two sign-off runs without
-  DRC it met slack (39 of 39, setup +0.122 ns, hold +0.033 ns), clocks, LVS, rtl,
-  equivalence and 22 more groups, but failed electrical on one SRAM data output
-  (`u_drop_buffer_e` `B_DOUT[26]`, 95.93 fF against 64 fF). The second ECO round had
-  planned a buffer at that pin; it stands outside the rows, no decap lay within 10 um
-  to clear, and legalization with the other cells locked moved the buffer 549.6 um
-  away. The flow now plans such a buffer on the nearest row and, in the second round,
-  leaves the cells within 10 um of a new cell free: with both, the second round run
-  again on a copy of that build put the buffer at the pin and passed electrical (19 of
-  19), slack (39 of 39, +0.121 / +0.033 ns), parasitics and corners. The first round,
-  the GDS, the other groups and DRC were not run with the change, nor `make signoff`
-  from a clean checkout, so whether that signs off this RTL is still open.
+* The eighteenth pass was not built by one command from an empty build folder: its
+  stages from synthesis to detailed routing are the seventeenth pass's, made by `make
+  views` on an empty build folder at `b8a4f20`, whose inputs `make` found unchanged at
+  `641d8ae`. A `make views` or `make signoff` from a clean checkout of `641d8ae` in one
+  command (about 4 h 10 min to the views and 2 h of sign-off) has not been run; the
+  eighth and eleventh passes' clean rebuilds came out byte for byte as the passes before
+  them.
 
 * The exceptions group reports the chain heads' bound as matching no path, while its
   slack check applies it to the five heads; the whole runs of the fifth to eighth
   passes and the group run alone at `680e449`, on the seventh pass's database at
   `29a2e6f` and on the eighth pass's at `0ce5b6a` (652 s) and again at `55c314b` (698 s), and
   the ninth and tenth passes' whole runs, the eleventh pass's `make signoff` from
-  a clean checkout and the twelfth to sixteenth passes' whole runs, with signoff 1.6d, gave the same
+  a clean checkout and the twelfth to sixteenth and eighteenth passes' whole runs, with signoff 1.6d, gave the same
   result. This is listed as a fault of the command (`tool:` row);
   `make check-head-bound` stands in.
-* Utilization as built is 63.0 % on the twelfth to sixteenth passes (62.8 % on the
-  tenth and eleventh, 62.9 % on the eighth). `make area-breakdown` on its final database: synthesis gives
-  53.1 % of the L (macros 21.56, flip-flops 21.04, clock gates 0.81, other logic 9.66
-  points), and the stages after it add 9.9 points, of which the clock trees 6.06
-  (5,153 cells, 4,348 of them `sg13g2_buf_16`), repair buffers 1.85 (8,227 cells), tie
-  cells 0.80 (3,741: one per flop without a reset and the SRAMs' ties), spares 0.61 and
-  hold and delay cells 0.60 (`runs/signoff_thirteenth.rst`). The largest L that keeps the
+* Utilization as built is 62.95 % on the seventeenth and eighteenth passes (63.0 % on
+  the twelfth to sixteenth, 62.8 % on the tenth and eleventh, 62.9 % on the eighth).
+  `make area-breakdown` on the eighteenth pass's final database: synthesis gives 53.1 %
+  of the L (macros 21.56, flip-flops 21.04, clock gates 0.81, other logic 9.67 points),
+  and the stages after it add 9.9 points, of which the clock trees 5.97 (5,102 cells),
+  repair buffers 1.90 (8,347 cells), tie cells 0.80 (3,741: one per flop without a
+  reset and the SRAMs' ties), spares 0.61 and hold and delay cells 0.58
+  (`runs/signoff_eighteenth.rst`; on the thirteenth pass the clock trees' 5,153 cells
+  held 4,348 `sg13g2_buf_16`, `runs/signoff_thirteenth.rst`). The largest L that keeps the
   northeast region (3.40 mm2) is the one built. Three clock-tree trials saved at most
   1.9 points and were not taken into the flow (`runs/cts_gated_trees.rst`). Meeting 53 %
   as built needs fewer cells (the `CHANNELS` decision below) or a target read at the
@@ -253,12 +248,14 @@ Open (the exceptions row and utilization with their figures in `signoff/pending`
   the final stage reads `e_tx_data[3]`, `[4]`, `[6]` and `[0]` at -0.10, -0.07, -0.06
   and -0.04 ns at the fast corner (two corners loaded), where the sign-off run's slack
   group passes every output hold item.
-* The second ECO round's legalization with unchanged cells locked fails (DPL-0036)
-  and runs with every cell free, since the round puts its delay cells at the pads; on
-  the twelfth pass the first round's did too (172 decap cells made room, 174 nets
+* An ECO round's legalization with unchanged cells locked can fail (DPL-0036) and then
+  runs with every cell free, since the rounds put delay cells at the pads: on the
+  twelfth pass the first round's failed (172 decap cells made room, 174 nets
   rerouted), and so did the second's (138 decap cells, 41 nets); on the thirteenth the
   second round's failed on a transmit pad delay cell and a port register's clock cell
-  (176 decap cells, 74 nets).
+  (176 decap cells, 74 nets). On the seventeenth and eighteenth passes the first
+  round's failed too (265 and 261 decap cells, 165 nets; which cell it could not place
+  was not read) and the second round's held.
   A trial that puts them at their drivers legalized with the other cells locked
   (`runs/port_delay_cells.rst`); it is not in the flow.
 * The hand-off SPEF files of the three corners are equal apart from their names: the
