@@ -141,3 +141,30 @@ The exceptions group stays open on its ``tool:`` row, as in every earlier whole 
 included. Not run: ``make views`` or ``make signoff`` from an empty build folder at
 ``641d8ae`` in one command; the stages up to detailed routing come from the seventeenth
 pass's build of ``b8a4f20``, whose inputs ``make`` found unchanged.
+
+MD5 sums
+--------
+
+For a later rebuild to compare with (``md5sum`` on the eighteenth pass's build folder):
+
+.. code-block:: text
+
+   3e78c27f9c7f660c25fc2245b8df3faf  build/inchworm/route.odb
+   b0608dc2eda0a793e3df374abbcb1ca0  build/inchworm/eco.odb
+   2f612ec2afbf83bb083b9b9684d43891  build/inchworm/eco2.odb
+   2f612ec2afbf83bb083b9b9684d43891  build/inchworm/final.odb
+   f3a2e1a892d04d1f5a838e1c50d9e76f  build/inchworm/final.v
+   d8c31c3f4af3dd34c46f79da1ba7dda6  build/inchworm/views/inchworm.gds
+   f5f8695ce145afee1d911f87e9a63b70  build/inchworm/views/inchworm.lef
+   f3a2e1a892d04d1f5a838e1c50d9e76f  build/inchworm/views/inchworm.v
+   c7634f5bff986bcc267a25a2e075b1f9  build/inchworm/views/inchworm_fast_1p32V_m40C.lib
+   eebe94e5e93f32c216f64c52012f0dbe  build/inchworm/views/inchworm_fast_1p32V_m40C.spef
+   b7fc0b51173670b9fa6eaaa8e5b76a0d  build/inchworm/views/inchworm_func.sdc
+   b63bbf691da79e1d197672043d9fc75d  build/inchworm/views/inchworm_pads.txt
+   ba89610a71a0ae1bd528987da2dcb823  build/inchworm/views/inchworm_power.v
+   48628b4cdb16f21d466605212fa32d4b  build/inchworm/views/inchworm_shift.sdc
+   1dc64cf0bf846dfe029bd350025d5a84  build/inchworm/views/inchworm_slow_1p08V_125C.lib
+   f65b978d49d9a5028d610e1377bf7dea  build/inchworm/views/inchworm_slow_1p08V_125C.spef
+   3df3ebe15c4d61820c85dfc37a5e1bf3  build/inchworm/views/inchworm_spares.txt
+   ea58ad274ccbe8c78391972b1a79a38c  build/inchworm/views/inchworm_typ_1p20V_25C.lib
+   2fb94c03a37d93084ed133c2010b280a  build/inchworm/views/inchworm_typ_1p20V_25C.spef

@@ -61,9 +61,9 @@ min). The eighteenth ran `make views` in a fresh clone of `641d8ae` on a copy of
 build folder: `make` found the inputs of synthesis to detailed routing unchanged and
 redid the two ECO rounds, the final stage, the GDS and the views (2 h 15 min), then the
 sign-off command ran with the locked limits compared, and the project's own checks
-through `make` on the final database. A clean-clone CI run of `bac9d39` with an empty
-HOME passed 19 of 19 steps in 571 s. The commits after `641d8ae` change documents,
-records and this file only.
+through `make` on the final database. A clean-clone CI run of `6141ced` with an empty
+HOME passed 19 of 19 steps in 470 s. The commits after `641d8ae` change documents,
+records, the pending texts and this file only.
 
 ## Targets and results
 
