@@ -2,15 +2,15 @@ Inchworm-ADM hand-off
 =====================
 
 Inchworm-ADM is handed on as the merged layout of the whole die, 2,720 um square with
-its 88 pads, bond pads, seal ring and density fill, and a set of views written from the
-same final database. ``make gds`` writes the layout and ``make views`` writes
-everything in ``build/inchworm/views/``. The layout handed on is the eighteenth
-pass (``runs/signoff_eighteenth.rst``), whose record gives the MD5 sums of its
-databases, netlist and views. A clean checkout rebuilt the eighth pass's database,
-netlist and GDS byte for byte (``runs/signoff_eighth.rst``); the eighteenth pass's
-stages up to detailed routing come from the seventeenth pass, built from an empty
-build folder with the same inputs, and a
-rebuild of it from a clean checkout in one command has not been run.
+its 88 pads, bond pads, seal ring and density fill, and a set of views written from
+the same final database. ``make gds`` writes the layout and ``make views`` writes
+everything in ``build/inchworm/views/``. The layout handed on is the eighteenth pass
+(``runs/signoff_eighteenth.rst``), whose record gives the MD5 sums of its databases,
+netlist and views. A clean checkout rebuilt the eighth pass's database, netlist and
+GDS byte for byte (``runs/signoff_eighth.rst``); the eighteenth pass's stages up to
+detailed routing come from the seventeenth pass, built from an empty build folder with
+the same inputs, and a rebuild of it from a clean checkout in one command has not been
+run.
 
 The chip is not signed off. The sign-off run ends OPEN on the exceptions audit, which
 ``signoff/pending`` lists as a fault of the command, and the utilization of the L as
