@@ -142,6 +142,16 @@ included. Not run: ``make views`` or ``make signoff`` from an empty build folder
 ``641d8ae`` in one command; the stages up to detailed routing come from the seventeenth
 pass's build of ``b8a4f20``, whose inputs ``make`` found unchanged.
 
+Repeat of the second round
+--------------------------
+
+In another clone with a copy of this build folder, the second ECO round and the final
+stage ran again from this pass's ``eco.odb`` at the default twelve threads (``make -o
+build/inchworm/eco.odb build/inchworm/final.odb`` with the round's stamp removed, 08:15
+to 08:44): ``eco2.odb``, ``final.odb`` and ``final.v`` came out with the MD5 sums below,
+byte for byte as in this pass (119 cells left free, max displacement 19.6 um, 8 decap
+cells, 30 nets rerouted).
+
 MD5 sums
 --------
 
